@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone,
+by readings that took no part in writing it: ordinary operation, limits and
+mode changes, and the budgets. Each finding was worked through a concrete
+case, and the plan carries the fix. A second reading of the plan added the
+cases C1 to C6. The last column names the bench run (``+test=...``) or the
+flow run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 30 30
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Staging beside the macros with a registered crossing each way: a freed entry reached the scheduler 4 to 6 cycles late, and ports {0,2,4,1} gave at most 1.83 cells a cycle.
+     - serious
+     - Staging on the lane side, read data straight into it, one register on the free pulse, decision in the read slot. ``STAGE_DEPTH`` is 2 or 3 only.
+     - ``four_ports`` (sets {0,2,4,1}, {1,3,5,0}, {0,1,2,3}), ``single_queue``, scoreboard catches duplicated cells
+   * - R2
+     - A read record for a register 380 um away returned after its cell was written.
+     - serious
+     - Port 0's beats pass a fixed delay equal to the register bus read latency (4 cycles), with 4 more credits.
+     - ``config`` (reads of port 5 counters and quanta and lane counters mid-traffic)
+   * - R3
+     - A mid-packet refusal had no descriptor left to mark, so two packets merged on a lane.
+     - serious
+     - A closing cell with ``end`` and ``error`` from the reserve. No descriptor is rewritten.
+     - ``admission`` (2nd and 3rd cell of 4- and 5-beat packets, queue holding 0, 1, 2)
+   * - R4
+     - Quanta under one cell wasted read slots.
+     - serious
+     - Quanta of at least 32 bytes, clamped on write, and work-conserving refill in the same decision.
+     - ``lanes`` (quanta 32 against 1024), ``four_ports`` and ``single_queue``
+   * - R5
+     - Back-to-back 5-beat packets made a cell wait more than one write slot.
+     - minor
+     - Beat FIFO of 8 beats (12 on port 0), credits tied to its entries.
+     - ``short_packets``
+   * - R6
+     - A block reset alone broke both credit loops.
+     - serious
+     - ``ready``; partners hold zero credits while it is low; initial credits after it rises; discard until ``start``.
+     - ``reset`` (agents not reset, minimum length, random mid-packet cycles, beat in the first cycle after)
+   * - R7
+     - BIST collided with credits held and cells in flight.
+     - serious
+     - BIST only at reset release with ``ready`` low.
+     - ``bist`` (MACs offer traffic throughout)
+   * - R8
+     - The shared pool filled with no queue at XOFF, and headroom ran out.
+     - serious
+     - Port pause at ``PORT_XOFF`` on all eight priorities, headroom of at least 52 cells.
+     - ``pause`` (eight priorities evenly loaded, XOFF times eight above the pool)
+   * - R9
+     - Threshold writes at edge values jammed pause.
+     - serious
+     - Clamps on write, XOFF and XON in one record, pause recomputed every cycle.
+     - ``config`` (edge values mid-traffic, pause within 5 cycles of the write)
+   * - R10
+     - Clock gates held open in shift left registers untimed in the flow.
+     - minor
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free; sign-off modes fix them.
+     - Sign-off timing in ``shift`` at the fast corner (not run yet)
+   * - R11
+     - Twelve macros in one row left 8 um channels.
+     - serious
+     - Link SRAM below its data SRAM, three channels of about 20 um.
+     - Floorplan check in CI, legal macros, global route overflow (not run yet)
+   * - R12
+     - The peak workload cannot last.
+     - minor
+     - Power window is the fill to the first pause (about 1,150 cycles).
+     - ``workload`` prints the window; sign-off ``power_mw`` over it (not run yet)
+   * - R13
+     - A strap-free pin band had no supply feed.
+     - minor
+     - M5 straps run into the pin band, pins between them.
+     - ``check_power_grid`` in the flow, IR on pin-band cells (not run yet)
+   * - C1
+     - One 1518-byte frame on each priority in turn overflows 256 cells with per-priority pause alone.
+     - serious
+     - Port pause raises all eight bits at ``PORT_XOFF``; headroom covers 51 cells.
+     - ``pause`` (six frames, lane credits held)
+   * - C2
+     - Refilling the reserve cell from a freed pool cell admitted a cell with no free cell left.
+     - serious
+     - Closing cells are charged to the port and queue; ordinary cells need ``total < S + H`` with S + H at most 255.
+     - ``admission`` (pools full, closing cell, one dequeue, new packet)
+   * - C3
+     - Discarded beats never returned credits, so a port hung after a reset or a drop.
+     - serious
+     - Every beat taken off the port returns a credit, stored or discarded.
+     - ``reset`` and ``admission`` (long tails after a reset and after a refusal)
+   * - C4
+     - Asynchronous reset assertion reached synchronous-reset flip-flops.
+     - serious
+     - Two plain flip-flops synchronize both edges of ``rst_n``; minimum length 8 cycles.
+     - ``reset`` (outputs stable between edges); crossings check at sign-off (not run yet)
+   * - C5
+     - Beat credits allowed more one-beat cells than a cell FIFO held.
+     - serious
+     - The FIFO holds beats, so every credit owns an entry.
+     - ``short_packets`` (one-beat packets every cycle)
+   * - C6
+     - Nothing defined the order of one port's cells across two lanes.
+     - minor
+     - A port's cells are ordered by departure cycle across both lanes; at most one a port a cycle.
+     - ``lanes`` (unequal lane stalls)
+
+Findings from writing the specification
+---------------------------------------
+
+- The admission stage, not the FIFO output, must update the counters. A cell
+  that waited in the FIFO for its write slot would otherwise cross XOFF late,
+  and pause could miss its 5-cycle limit.
+- A departure is counted one cycle after its cell returns to the free map.
+  Counting it earlier lets admission take a cell that the free map cannot hand
+  out yet.
+- The scheduler decides in the read slot itself. A decision registered one
+  cycle ahead could not use a free pulse that arrives in the read slot, and
+  two staging entries would then not tolerate a late pick.

@@ -1,0 +1,64 @@
+Srirangam-IBA integration notes
+===============================
+
+The switch carries twelve copies of ``iba``, one for each group of six 100GbE
+ports. Each copy abuts its six MACs on the south edge and sends cells across
+the channel to the forwarding pipeline on two lanes. These notes give what
+the top level must do around a copy.
+
+Reset and ready
+---------------
+
+A copy can be reset alone while its MACs and the pipeline run on.
+
+- Hold ``rst_n`` low for at least 8 ``clk`` cycles. Both edges are
+  synchronized inside, so ``rst_n`` may come from any source in the ``clk``
+  domain or from an asynchronous one.
+- ``ready`` falls 3 cycles after ``rst_n`` falls. While it is low, every MAC
+  holds its credit count at zero and the pipeline holds both lane credit
+  counts at zero and discards any packet left open on a lane.
+- After ``ready`` rises, the block grants each MAC its initial credits (8,
+  or 12 on port 0) as one pulse a cycle, and the pipeline grants its lane
+  credits again (up to 32 a lane). Each port discards beats until the next
+  ``start`` and returns their credits, so a MAC that was mid-packet resumes
+  at its next packet.
+- Drive ``bist_start`` high during reset to run the memory self-test after
+  it. ``ready`` then rises about 2,600 cycles later, after ``bist_done``.
+
+Pin order
+---------
+
+All MAC, lane and scan pins are on the south edge on M5, in the order of the
+interface note: MAC 0 to MAC 5, lane 0, lane 1, ``scan_in``, ``scan_out``,
+each bus from bit 0 in the west. The clock, reset, test and status pins are
+on the west edge on M4, with ``clk`` at mid-height. The pin positions are in
+the LEF that the build writes with the other hand-off views.
+
+Power grid and bumps
+--------------------
+
+The grid runs from M1 rails and M2 followpins through M5, M6 and M7 straps to
+M8 and M9 meshes, which carry power only. Bumps sit over the block at a 50 um
+pitch with VDD and VSS alternating in both directions. The build writes the
+bump map beside the grid: its origin, the rail of each bump and the landing
+pad on M9. The top level must place its bumps on that map. Signals use M1 to
+M7 only.
+
+The static drop inside the block is held to 2.4% of the supply at peak power,
+which is 3% at 1.25 times peak power. The top level's own drop adds to this.
+
+Scan
+----
+
+Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched
+after placement, and the chain description written with the netlist gives
+each chain's length and polarity (the ASAP7 scan flip-flops have inverting
+outputs). ``test_mode`` high bypasses the reset synchronizer, and ``scan_en``
+high shifts at up to 100 MHz.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the GDS, LEF, Liberty (slow and fast), the final
+netlist, SPEF, the SDC of each mode, the pin order and the grid description
+with the bump map into ``build/handoff``.
