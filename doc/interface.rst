@@ -138,11 +138,12 @@ Discarded beats still return their credits.
 Pause
 ~~~~~
 
-``macN_pause[p]`` asks the MAC to start no new packet of priority p. A MAC
-must not start a packet of a paused priority from the second edge after it
-samples the pause bit high, and it finishes a packet in progress. The block
-raises a pause bit within 5 cycles of the edge that samples, at the pins, the
-beat whose cell crosses a threshold (it takes 2 cycles in this design).
+``macN_pause[p]`` asks the MAC to start no new packet of priority p. When
+the MAC samples a pause bit high at edge k, no ``start`` beat of that priority
+may be sampled by the block at edge k + 2 or later, so the MAC has one cycle
+to react. It finishes a packet in progress. The block raises a pause bit
+within 5 cycles of the edge that samples, at the pins, the beat whose cell
+crosses a threshold (it takes 2 cycles in this design).
 
 Reset and ready
 ~~~~~~~~~~~~~~~
@@ -230,12 +231,13 @@ Losslessness
 ~~~~~~~~~~~~
 
 The headroom pool is at least 52 cells and ``PORT_XOFF`` is at most S, so
-when port pause rises at least 52 cells remain. After the beat that sets port
-pause, a MAC that obeys pause can still deliver the beats of the next 4 cycles
-and then the rest of a packet already started. The worst case is three
-one-beat packets followed by a new packet of 48 cells, 51 cells in all. No
-cell is refused at any load from MACs that obey pause and send packets of 96
-beats or fewer.
+when port pause rises at least 52 cells remain. Let edge e sample the beat
+that sets port pause. The pause pin rises at e + 2 and the MAC samples it at
+e + 3, so beats sampled at e + 1 to e + 4 may still start packets, and the
+packet started last may run to its end. The worst case is three one-beat
+packets followed by a new packet of 48 cells, 51 cells in all. No cell is
+refused at any load from MACs that obey pause and send packets of 96 beats
+or fewer.
 
 Arbitration
 -----------
