@@ -106,13 +106,14 @@ Longest packet                   96 beats (1,536 bytes)
 Beats a cycle                    at most 1
 ================================ =============================================
 
-Initial credits are granted as one pulse a cycle from the first cycle in
-which ``ready`` is high. A MAC never holds more credits than the initial
+Initial credits are granted as one pulse a cycle, beginning within 2 cycles
+after ``ready`` rises. A MAC never holds more credits than the initial
 grant.
 
 A packet is a sequence of beats that begins with ``start`` and ends with
-``end``. A beat with both is a one-beat packet. Every beat but the last
-carries 16 bytes. Idle cycles may appear between the beats of a packet.
+``end``. A MAC must not send ``start`` inside an open packet. A beat with both
+is a one-beat packet. Every beat but the last carries 16 bytes. Idle cycles
+may appear between the beats of a packet.
 
 Cells
 ~~~~~
@@ -306,8 +307,10 @@ quanta         Q' = max(Q, 32)
 ============== =========================================================
 
 XOFF and XON are always written together by one record. A write of ``POOL``
-does not change thresholds already stored, so a threshold may then exceed S.
-Pause then still rises through port pause, which keeps the port lossless.
+also lowers ``PORT_THRESH`` to fit the new pool, as XOFF' = min(XOFF, S') and
+XON' = min(XON, XOFF' - 1), so that port pause can always rise before the
+pools run out. Queue thresholds are left as stored and may then exceed S,
+which port pause covers.
 
 Register map
 ~~~~~~~~~~~~
