@@ -55,6 +55,9 @@ module iba_admission #(
   logic [7:0]      queue_pause_next;
   logic            port_pause_next;
 
+  // Kept per unit so that each reset register sits beside its unit; synthesis
+  // would otherwise merge them into one register that drives the whole die.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= rst;
   end
@@ -158,6 +161,8 @@ module iba_admission #(
   logic [15:0] req_addr_q;
   logic [31:0] req_wdata_q;
 
+  // Kept per unit, because each copy is the local end of a long bus wire.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset_q) begin
       req_valid_q <= 1'b0;

@@ -48,6 +48,9 @@ module iba_bist (
   logic       check_q;
   logic       expect_q;
 
+  // Kept per unit so that each reset register sits beside its unit; synthesis
+  // would otherwise merge them into one register that drives the whole die.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= rst;
   end

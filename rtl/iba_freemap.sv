@@ -23,6 +23,9 @@ module iba_freemap (
   logic [255:0] taken_mask;
   logic [255:0] returned_mask;
 
+  // Kept per unit so that each reset register sits beside its unit; synthesis
+  // would otherwise merge them into one register that drives the whole die.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= rst;
   end

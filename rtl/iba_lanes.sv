@@ -88,6 +88,9 @@ module iba_lanes (
   logic [31:0]                     read_value;
   logic [10:0]                     quantum_written;
 
+  // Kept per unit so that each reset register sits beside its unit; synthesis
+  // would otherwise merge them into one register that drives the whole die.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= rst;
   end
@@ -271,6 +274,8 @@ module iba_lanes (
   end
 
   // REGISTER BUS
+  // Kept per unit, because each copy is the local end of a long bus wire.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset_q)
       request_valid <= 1'b0;

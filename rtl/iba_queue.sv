@@ -61,6 +61,9 @@ module iba_queue (
   logic            relink;           // queue held two or more cells at the read
   logic            enqueue_linked;
 
+  // Kept per unit so that each reset register sits beside its unit; synthesis
+  // would otherwise merge them into one register that drives the whole die.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= rst;
   end

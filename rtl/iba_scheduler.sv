@@ -40,6 +40,9 @@ module iba_scheduler #(
   logic                   refill;
   logic [7:0]             choice;
 
+  // Kept per unit so that each reset register sits beside its unit; synthesis
+  // would otherwise merge them into one register that drives the whole die.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= rst;
   end
@@ -128,6 +131,8 @@ module iba_scheduler #(
   logic [2:0]  owned_queue;
   logic [10:0] write_quantum;
 
+  // Kept per unit, because each copy is the local end of a long bus wire.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset_q) begin
       req_valid_q <= 1'b0;

@@ -35,10 +35,15 @@ module iba_sram_link (
   logic [31:0]  ram_rdata;
 
   // RESET AND SELF-TEST REGISTERS
+  // Kept per unit so that each reset register sits beside its unit; synthesis
+  // would otherwise merge them into one register that drives the whole die.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= rst;
   end
 
+  // Kept per unit, because each copy is the local end of a long bus wire.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset_q) begin
       test_active <= 1'b0;

@@ -41,6 +41,9 @@ module iba_staging #(
   logic [DEPTH-1:0]        entry_clk;
   logic [CELL_BITS-1:0]    entry_cell [DEPTH];
 
+  // Kept per unit so that each reset register sits beside its unit; synthesis
+  // would otherwise merge them into one register that drives the whole die.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= rst;
   end

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/iba/1_synth.v"
+synth = "build/iba/orfs/results/asap7/iba/base/1_2_yosys.v"
 odb = "build/iba/6_final.odb"
 gds = "build/iba/6_final.gds"
 
@@ -18,6 +18,49 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+
+# Port budgets outside the specification's func and capture entries. Shift
+# keeps the func budgets on the data ports; scan pins get half the func period
+# at speed and half the shift period in shift; the test and status pins take
+# the MAC budgets.
+[[timing.port]]
+name = "mac*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "lane*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.550]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
 
 [[macro]]
 name = "fakeram7_256x256"

@@ -1,0 +1,35 @@
+# Srirangam-IBA build: bench, flow and sign-off
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+CONFIG := signoff/iba.toml
+JOBS ?= 8
+
+.PHONY: all bench mutants coverage early ci help
+
+all: place
+
+include flow/flow.mk
+include model/model.mk
+include scripts/own.mk
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
+
+# CONSTRAINTS ON THE PLACED DATABASE
+early: $(PLACED_ODB)
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_ODB) --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) place flow-check early
+
+help:
+	@echo "bench mutants coverage synth floorplan place flow-check early model own-checks ci"

@@ -1,0 +1,11 @@
+# Liberty, constraints and parasitic estimates for the stages that time the design.
+# The database is read first, then the constraints.
+foreach lib $slow_libs { read_liberty $lib }
+read_db $input_db
+read_sdc_strict $::env(IBA_SDC)
+
+source $platform_dir/setRC.tcl
+# The platform estimates clock wires at 51 ohm/um, well above the M5 they will use.
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
