@@ -48,7 +48,8 @@
       "+test=reset",
       "+test=bist",
       "+test=short_packets",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=fairness"
     ]
   },
   "spec": "doc/plan.rst",

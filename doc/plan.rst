@@ -91,7 +91,8 @@ the memories free. ``ready`` rises 2 cycles after that, or 2 cycles after
 ``bist_done`` rises. Ingress ports discard beats while ``ready`` is low
 (without a credit) and then until the first ``start`` (with a credit). The
 credit counters of every port are loaded with the initial credits in reset
-and start to pulse in the first cycle in which ``ready`` is high.
+and start to pulse one cycle after ``ready`` rises, within the interface's
+limit of 2 cycles.
 
 Memory slots
 ------------

@@ -611,6 +611,7 @@ module iba_tb;
   int ready_latency = -1;
   bit ready_last = 0;
   longint lane_cells[LANES] = '{0, 0};
+  longint queue_cells[PORTS][PRIOS];  // cells seen on the lanes, by source queue
   longint first_beat_cycle = -1;
   longint first_pause_cycle = -1;
   longint last_lane_cycle = 0;
@@ -705,9 +706,10 @@ module iba_tb;
           fail($sformatf("ready rose %0d cycles after bist_done, expected 2", cycle - bist_done_cycle));
       end else begin
         int latency = int'(cycle - release_cycle);
-        if (ready_latency < 0) ready_latency = latency;
-        else if (latency != ready_latency)
-          fail($sformatf("ready rose %0d cycles after reset release, %0d before", latency, ready_latency));
+        int bypassed = (test_mode === 1'b1) ? 2 : 0;  // test mode skips the two synchronizer stages
+        if (ready_latency < 0) ready_latency = latency + bypassed;
+        else if (latency + bypassed != ready_latency)
+          fail($sformatf("ready rose %0d cycles after reset release, expected %0d", latency, ready_latency - bypassed));
         if (latency > 12) fail($sformatf("ready rose %0d cycles after reset release", latency));
       end
     end
@@ -738,7 +740,7 @@ module iba_tb;
 
   // PIN CHECKS
   task automatic check_pins(bit ready_now);
-    if (scan_out !== 12'd0) fail($sformatf("scan_out is %03h with test_mode low", scan_out));
+    if (test_mode === 1'b0 && scan_out !== 12'd0) fail($sformatf("scan_out is %03h with test_mode low", scan_out));
     if (bist_done === 1'b1 && !bist_ran) fail("bist_done is high although no self-test ran");
     if (bist_done === 1'b1 && bist_fail !== 1'b0) fail("bist_fail is set after the self-test");
     if (bist_ran && rst_n === 1'b1 && bist_done !== 1'b1 && cycle - release_cycle > 2560 + 40 && bist_done_cycle == 0)
@@ -760,9 +762,8 @@ module iba_tb;
       fail($sformatf("port %0d sends on both lanes in one cycle", lane_port[0]));
   endtask
 
-  // The grant may begin in any of the first three cycles with ready high,
-  // and then runs as one pulse a cycle. Credits beyond the grant show up in
-  // the MAC agent as more credits held than granted.
+  // The grant may begin in any of the first three cycles with ready high.
+  // Credits beyond it are caught by the MAC agent as more than the grant held.
   function automatic void check_initial_credit(int p);
     if (initial_granted[p] >= initial_credits(p)) return;
     if (mac_credit[p] === 1'b1) begin
@@ -794,7 +795,10 @@ module iba_tb;
       if (lane[l].received + 1 > lane[l].granted_through(3))
         fail($sformatf("lane %0d sends without a credit (%0d cells for %0d credits)", l, lane[l].received + 1, lane[l].granted_through(3)));
       board.check_cell(l, seen);
-      if (seen.port < PORTS) model.depart(seen.port, seen.prio);
+      if (seen.port < PORTS) begin
+        model.depart(seen.port, seen.prio);
+        queue_cells[seen.port][seen.prio]++;
+      end
     end
   endtask
 
@@ -1388,6 +1392,7 @@ module iba_tb;
     int port = 2;
     int limit = 54;
     packet item;
+    packet last_packets[PORTS];
     max_cycles = 12000;
     start_up();
     board.lossless = 0;
@@ -1474,7 +1479,24 @@ module iba_tb;
       settle();
     end
     drain();
-    mac[port].obey_pause = 1;
+
+    // every port on its last cell, the closing cell taking the reserve
+    for (int p = 0; p < PORTS; p++) mac[p].obey_pause = 0;
+    hold_lanes();
+    for (int p = 0; p < PORTS; p++) begin
+      send_cells(p, 0, model.stage_depth);
+      send_cells(p, (p + 1) % PRIOS, 254);
+    end
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    settle();
+    for (int p = 0; p < PORTS; p++) last_packets[p] = send(p, 4, 4, 2);
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    settle();
+    for (int p = 0; p < PORTS; p++)
+      if (last_packets[p].cut_cell != 1)
+        fail($sformatf("bench: model expected cell 1 of the last packet of port %0d refused, not %0d", p, last_packets[p].cut_cell));
+    drain();
+    for (int p = 0; p < PORTS; p++) mac[p].obey_pause = 1;
     board.lossless = 1;
   endtask
 
@@ -1579,13 +1601,36 @@ module iba_tb;
     addresses = '{'h600, 'h604, 'h608, 'h60C};
     read_registers(addresses);
 
+    // every writable register of every port, with POOL writes that keep and lower port XOFF
+    for (int p = 0; p < PORTS; p++) begin
+      int base = 'h100 * p;
+      record_begin();
+      record_add(OP_WRITE, base + 'h04, fields(100, 50));
+      record_add(OP_WRITE, base + 'h00, fields(170, 85));
+      record_add(OP_READ, base + 'h00);
+      record_add(OP_READ, base + 'h04);
+      record_add(OP_WRITE, base + 'h00, fields(85, 170));
+      record_add(OP_READ, base + 'h00);
+      record_add(OP_READ, base + 'h04);
+      record_add(OP_WRITE, base + 'h00, fields(170, 85));
+      record_add(OP_WRITE, base + 'h04, fields(170, 85));
+      record_add(OP_WRITE, base + 'h08, (p % 2 == 1) ? 'h555 : 'h2AA);
+      for (int q = 0; q < PRIOS; q++) begin
+        record_add(OP_WRITE, base + 'h10 + 4 * q, (q % 2 == 1) ? fields(170, 85) : fields(85, 42));
+        record_add(OP_WRITE, base + 'h30 + 4 * q, (q % 2 == 1) ? 'h2AA : 'h555);
+      end
+      configure(record_send());
+      read_port_registers(p);
+    end
+
     // reset returns every register to its reset value
     write_register('h100, fields(120, 100));
     write_register('h534, 32'h0000_0500);
     reset_block(8);
     wait_ready();
-    read_port_registers(1);
-    read_port_registers(5);
+    for (int p = 0; p < PORTS; p++) read_port_registers(p);
+    addresses = '{'h600, 'h604, 'h608, 'h60C};
+    read_registers(addresses);
   endtask
 
   // RESET
@@ -1631,6 +1676,16 @@ module iba_tb;
     reset_block(8);
     wait_ready();
     drain();
+
+    // reset in scan capture mode, in mid-traffic
+    test_mode = 1;
+    for (int p = 0; p < PORTS; p++) traffic_on(p, 1, 40);
+    tick(200);
+    reset_block(8, 0, 1);
+    wait_ready();
+    tick(200);
+    drain();
+    test_mode = 0;
   endtask
 
   // SELF-TEST
@@ -1741,6 +1796,90 @@ module iba_tb;
     drain();
   endtask
 
+  // FAIRNESS
+  function automatic longint port_cells(int port);
+    longint sum = 0;
+    for (int q = 0; q < PRIOS; q++) sum += queue_cells[port][q];
+    return sum;
+  endfunction
+
+  // With every quantum at 32 bytes and full cells, a backlogged requester
+  // sends one cell a round, so two of them drift at most 2 cells apart once
+  // the deficits left from start-up are spent. The check allows 3.
+  task automatic test_fairness();
+    int cells = 31;
+    int spread = 3;
+    longint start[PORTS][PRIOS];
+    longint base[PORTS][PRIOS];
+    longint port_start[PORTS];
+    longint port_base[PORTS];
+    bit warm = 0;
+    int worst_queue = 0;
+    int worst_port = 0;
+    max_cycles = 5000;
+    start_up();
+    set_quanta(1);
+
+    // load every queue
+    hold_lanes();
+    for (int p = 0; p < PORTS; p++) begin
+      mac[p].obey_pause = 0;
+      for (int q = 0; q < PRIOS; q++) void'(send(p, q, 2 * cells));
+    end
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    settle();
+    for (int p = 0; p < PORTS; p++)
+      if (model.counters[p].total < PRIOS * cells)
+        fail($sformatf("bench: port %0d holds %0d cells, expected %0d", p, model.counters[p].total, PRIOS * cells));
+    start = queue_cells;
+    for (int p = 0; p < PORTS; p++) port_start[p] = port_cells(p);
+
+    // drain and compare
+    lanes_mode(LANE_FULL);
+    for (int waited = 0; waited < 2000 && board.pending() > 0; waited++) begin
+      bit all_ports = 1;
+      tick();
+      if (!warm) begin
+        warm = 1;
+        for (int p = 0; p < PORTS; p++) if (port_cells(p) - port_start[p] < 16) warm = 0;
+        if (warm) begin
+          base = queue_cells;
+          for (int p = 0; p < PORTS; p++) port_base[p] = port_cells(p);
+        end
+        continue;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        longint low = 1 << 30;
+        longint high = 0;
+        longint ahead = 0;
+        for (int q = 0; q < PRIOS; q++) begin
+          longint sent = queue_cells[p][q] - base[p][q];
+          low = sent < low ? sent : low;
+          high = sent > high ? sent : high;
+          if (queue_cells[p][q] - start[p][q] > ahead) ahead = queue_cells[p][q] - start[p][q];
+        end
+        if (ahead > cells - 3) all_ports = 0;
+        else if (high - low > worst_queue) worst_queue = int'(high - low);
+      end
+      if (all_ports) begin
+        longint low = 1 << 30;
+        longint high = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          longint sent = port_cells(p) - port_base[p];
+          low = sent < low ? sent : low;
+          high = sent > high ? sent : high;
+        end
+        if (high - low > worst_port) worst_port = int'(high - low);
+      end
+    end
+    $display("largest spread: %0d cells between queues of a port, %0d cells between ports", worst_queue, worst_port);
+    if (!warm) fail("bench: the ports never sent their first cells");
+    if (worst_queue > spread) fail($sformatf("queues of one port drifted %0d cells apart with equal quanta", worst_queue));
+    if (worst_port > spread) fail($sformatf("ports drifted %0d cells apart with equal quanta", worst_port));
+    for (int p = 0; p < PORTS; p++) mac[p].obey_pause = 1;
+    drain();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1753,6 +1892,7 @@ module iba_tb;
       "bist": test_bist();
       "short_packets": test_short_packets();
       "lanes": test_lanes();
+      "fairness": test_fairness();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
