@@ -5,13 +5,15 @@ IBA_ROOT := $(abspath $(FLOW_DIR)/..)
 IBA_BUILD ?= $(IBA_ROOT)/build/iba
 IBA_RTL ?= $(IBA_ROOT)/rtl
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS := 6
+FLOW_THREADS := 8
 export FLOW_HOME FLOW_DIR IBA_ROOT IBA_BUILD IBA_RTL
 
 IBA_SDC := $(IBA_ROOT)/constraints/flow.sdc
 ORFS_WORK := $(IBA_BUILD)/orfs
 SYNTH_NETLIST := $(ORFS_WORK)/results/asap7/iba/base/1_2_yosys.v
 PLACED_ODB := $(IBA_BUILD)/3_3_place.odb
+FINAL_ODB := $(IBA_BUILD)/6_final.odb
+FINAL_GDS := $(IBA_BUILD)/6_final.gds
 STAMPS := $(IBA_BUILD)/stamps
 IBA_NETLIST := $(SYNTH_NETLIST)
 export IBA_SDC IBA_NETLIST
@@ -23,7 +25,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-.PHONY: synth floorplan place flow-check FORCE
+.PHONY: synth floorplan place cts route final gds flow-check FORCE
 
 # STAGE INPUTS
 # Each stage reruns when the content of its own inputs changes, or when the stage
@@ -38,6 +40,10 @@ PINS_INPUTS := $(FLOW_DIR)/pins.tcl $(COMMON_TCL)
 GLOBAL_INPUTS := $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 STITCH_INPUTS := $(FLOW_DIR)/scan_stitch.tcl $(COMMON_TCL)
 DETAIL_INPUTS := $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
+CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
+GRT_INPUTS := $(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
+DRT_INPUTS := $(FLOW_DIR)/route_detail.tcl $(COMMON_TCL)
+FINISH_INPUTS := $(FLOW_DIR)/finish.tcl $(COMMON_TCL)
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they
 # differ, so a fresh checkout or a touched file starts nothing again.
@@ -97,6 +103,47 @@ $(IBA_BUILD)/3_2_stitched.odb: $(IBA_BUILD)/3_1_global.odb $(STAMPS)/stitch.md5
 $(PLACED_ODB): $(IBA_BUILD)/3_2_stitched.odb $(STAMPS)/detail.md5
 	$(call openroad_stage,place_detail,3_3_place)
 
+# CLOCK TREE
+cts: $(IBA_BUILD)/4_1_cts.odb
+
+$(IBA_BUILD)/4_1_cts.odb: $(PLACED_ODB) $(STAMPS)/cts.md5
+	$(call openroad_stage,cts,4_1_cts)
+
+# ROUTING
+route: $(IBA_BUILD)/5_2_route.odb
+
+$(IBA_BUILD)/5_1_grt.odb: $(IBA_BUILD)/4_1_cts.odb $(STAMPS)/grt.md5
+	$(call openroad_stage,route_global,5_1_grt)
+
+$(IBA_BUILD)/5_2_route.odb: $(IBA_BUILD)/5_1_grt.odb $(STAMPS)/drt.md5
+	$(call openroad_stage,route_detail,5_2_route)
+
+# FILL, FINAL VIEWS AND GDS
+# The cells are kept as instances of the library's own layouts. The SRAMs have
+# no layout and stay empty.
+final: $(FINAL_ODB)
+
+$(FINAL_ODB): $(IBA_BUILD)/5_2_route.odb $(STAMPS)/finish.md5
+	$(call openroad_stage,finish,6_final)
+
+gds: $(FINAL_GDS)
+
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef \
+  $(ASAP7_DIR)/lef/fakeram7_256x32.lef
+
+$(FINAL_GDS): $(FINAL_ODB)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(IBA_BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(IBA_BUILD)
+	@rm -f $@
+	@set -o pipefail; start=$$SECONDS; \
+	GDS_ALLOW_EMPTY='fakeram7_256x(256|32)' klayout -zz -rd design_name=iba -rd in_def=$(IBA_BUILD)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(IBA_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(IBA_BUILD)/logs/6_gds.log && \
+	echo "6_gds: $$((SECONDS - start)) s" | tee -a $(IBA_BUILD)/logs/runtime.txt
+
 # CHECKS
 # The placed database against the floorplan and scan targets, then the func and
 # capture SDCs against the placed netlist. Shift is left to signoff's early run:
@@ -110,3 +157,14 @@ flow-check: $(PLACED_ODB)
 	  openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/check_modes.tcl 2>&1 \
 	  | tee $(IBA_BUILD)/logs/check_$$mode.log || exit 1; \
 	done
+
+# SIGN-OFF
+# The whole flow from synthesis to GDS, the bump sources for the drop analysis,
+# then every sign-off check and the project's own. Both run even if the first fails.
+.PHONY: signoff
+signoff: $(FINAL_GDS)
+	tclsh $(FLOW_DIR)/bump_sources.tcl $(IBA_BUILD)/bumps.txt $(IBA_ROOT)/signoff/bumps.toml
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -22,6 +22,17 @@ foreach vt {LVT SLVT} {
 }
 lappend slow_libs $lib_dir/fakeram7_256x256.lib $lib_dir/fakeram7_256x32.lib
 
+# The SRAMs have one view, so the fast corner reads it too.
+set fast_libs {}
+foreach vt {LVT SLVT} {
+  lappend fast_libs $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
+  lappend fast_libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+  lappend fast_libs $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+  lappend fast_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+  lappend fast_libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+}
+lappend fast_libs $lib_dir/fakeram7_256x256.lib $lib_dir/fakeram7_256x32.lib
+
 # The platform's list, and DFFHQx4, which has no scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
@@ -30,8 +41,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 # 0.27 um rows meet the 0.048 um M4 tracks of the SRAM pins.
 set site_name asap7sc7p5t
 set core_margin 2.16
-set core_sites 5370                             ;# 289.98 um
-set core_rows 768                               ;# 207.36 um
+# The outline was fixed at RTL freeze, so that cells, taps and macros fill 52% of it.
+set core_sites 5752                             ;# 310.608 um
+set core_rows 816                               ;# 220.32 um
 
 # MACROS
 set data_master fakeram7_256x256

@@ -1,6 +1,13 @@
 # Liberty, constraints and parasitic estimates for the stages that time the design.
-# The database is read first, then the constraints.
-foreach lib $slow_libs { read_liberty $lib }
+# The database is read first, then the constraints. A stage that sets
+# timing_corners to {slow fast} times and repairs both corners at once.
+if {[info exists timing_corners] && [llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+  foreach lib $slow_libs { read_liberty -corner slow $lib }
+  foreach lib $fast_libs { read_liberty -corner fast $lib }
+} else {
+  foreach lib $slow_libs { read_liberty $lib }
+}
 read_db $input_db
 read_sdc_strict $::env(IBA_SDC)
 

@@ -16,8 +16,8 @@ proc fail {message} {
 proc pass {message} { puts "ok   $message" }
 
 # UTILIZATION
-# Cells, taps and macros over the core. The outline is fixed at 52% when the RTL
-# freezes, and routing is not expected to close above 60%.
+# Cells, taps and macros over the core. The outline was set from the placed
+# netlist at RTL freeze to 52%, and the placed design must stay within a point of it.
 set cell_area 0
 set macro_area 0
 set slvt 0
@@ -35,9 +35,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-set summary [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; 52%% at RTL freeze)" \
+set summary [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; 52%% +/- 1)" \
   $utilization $cell_area $macro_area $core_area]
-if {$utilization > 60} { fail $summary } else { pass $summary }
+if {abs($utilization - 52) > 1} { fail $summary } else { pass $summary }
 
 set share [expr {100.0 * $slvt / $instances}]
 set summary [format "SLVT %.1f%% of %d instances (at most 25%%)" $share $instances]

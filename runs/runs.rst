@@ -1,0 +1,25 @@
+Runs
+====
+
+Every run of the flow that decided something. Timing is at SS (setup) and at
+SS and FF (hold), from the flow's own reports at the stage reached, with
+estimated parasitics before routing. Cell area counts standard cells and taps.
+Utilization counts cells, taps and macros over the 68,433 um2 core (60,130 um2
+for P1 and P2).
+
+===== ============== ========= ========== ========= ========== ===== ========== ===========
+Run   Stage reached  WNS (ps)  TNS (ps)   Hold WNS  Overflow   DRC   Cell area  Utilization
+                                          (ps)                       (um2)
+===== ============== ========= ========== ========= ========== ===== ========== ===========
+P1    placement      -23.48    -630.44    not run   not run    --    16,645     59.1%
+P2    placement      -2.11     -2.83      not run   not run    --    16,725     59.2%
+P3    placement      +17.27    0          not run   not run    --    16,773     52.1%
+C1    clock tree     -55.43    -565.0     -199.09   not run    --    stopped    --
+C2    clock tree     -1.45     -2.87      -30.27    not run    --    19,113     55.5%
+===== ============== ========= ========== ========= ========== ===== ========== ===========
+
+Records:
+
+- ``place_reset_registers.rst``: P1 and P2, the merged reset register.
+- ``outline_freeze.rst``: P3, the outline at RTL freeze.
+- ``clock_tree_srams.rst``: C1 and C2, the SRAM clock pins on the register tree.
