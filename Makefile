@@ -27,9 +27,17 @@ early: $(PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_ODB) --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
+# The function checks and the flow share no files, so they run side by side.
+.PHONY: ci-function ci-flow
 ci:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) place flow-check early
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory flow-check early
 
 help:
 	@echo "bench mutants coverage synth floorplan place flow-check early model own-checks ci"

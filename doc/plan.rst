@@ -293,6 +293,11 @@ cycles at best (0.25 cells a cycle for one queue, 1.0 for four ports).
 chosen depth, and we take the depth that comes nearest to 50,000 cells among
 those that pass both.
 
+The first full synthesis gave 106,917 cells with 22,416 flip-flops at depth
+2 (run P2). Depth 3 adds 1,632 flip-flops and their selects, so both depths
+are far above 50,000, and depth 2, which passes both figures at 2.000 and
+0.500 cells a cycle, is the nearer. ``STAGE_DEPTH`` is 2.
+
 Lanes
 ~~~~~
 
