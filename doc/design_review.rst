@@ -36,7 +36,7 @@ flow run that covers each finding.
      - Quanta under one cell wasted read slots.
      - serious
      - Quanta of at least 32 bytes, clamped on write, and work-conserving refill in the same decision.
-     - ``lanes`` (quanta 32 against 1024), ``four_ports`` and ``single_queue``
+     - ``lanes`` (quanta 32 against 1024), ``fairness`` (every queue at 32 bytes), ``four_ports`` and ``single_queue``
    * - R5
      - Back-to-back 5-beat packets made a cell wait more than one write slot.
      - minor
@@ -125,3 +125,14 @@ Findings from writing the specification
 - The scheduler decides in the read slot itself. A decision registered one
   cycle ahead could not use a free pulse that arrives in the read slot, and
   two staging entries would then not tolerate a late pick.
+- The MAC's pause reaction was stated one cycle looser than the losslessness
+  count allowed. The port protocol model found a start beat five cycles after
+  the crossing beat, which made the worst case 52 cells against a headroom of
+  52. The interface now states the reaction by the block's sampling edge, the
+  worst case is 51 cells, and the ``pause`` run drives the slowest allowed MAC
+  against the smallest headroom.
+- A ``POOL`` write that shrinks the pools below ``PORT_XOFF`` left port pause
+  unable to rise, and a stress run with S = 2 and H = 52 lost cells from MACs
+  that obeyed pause. A ``POOL`` write now lowers ``PORT_THRESH`` under the new
+  pool. The ``config`` and ``admission`` runs write ``POOL`` on every port and
+  check the stored thresholds.
