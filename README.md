@@ -67,13 +67,13 @@ Figures are from commit 0a7e55b (RTL, constraints and flow) and 320d84b
 | Pause latency | at most 5 cycles | 2 cycles (checked exactly) | bench `pause` |
 | Lossless with pause | no refusal | none refused; peak 242 of 243 cells with the slowest MAC | bench `pause` |
 | Cells | about 50,000 (ceiling 150,000 synthesized) | 106,917 | P2 synthesis |
-| SLVT share | at most 25% of instances | 7.6% of instances (flow check); 8.35% of logic cells (own check, P2) | P3, P2 |
+| SLVT share | at most 25% of instances | 7.6% of instances (flow check); 8.28% of logic cells (own check) | P3 |
 | Utilization at RTL freeze | 52% | 52.1% | P3 |
 | Outline | about 1.4:1, long side south | 310.6 x 220.3 um core (1.41:1) | P3 |
-| Scan | 12 chains within 5% | 12 chains of 1,868 flip-flops each | P3 |
+| Scan | 12 chains within 5% | 12 chains of 1,868 flip-flops each; every chain shifts its pattern in simulation | P3, own check |
 | Routing layers | signals M1 to M7 | M2 to M7 set in the flow; not routed yet | not run |
 | Static IR drop | 2.4% a rail at peak power | not run | not run |
-| BIST | passes on the final netlist | passes on the placed netlist (2,566 cycles) | own check on P2's database |
+| BIST | passes on the final netlist | passes on the placed and stitched netlist (2,566 cycles); final netlist not built yet | own check on P3 |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 | `signoff --only mutants` |
 | Power window | fill to first pause | 44.5 to 1078.5 ns (1,034 cycles) | bench `workload` |
