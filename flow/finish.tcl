@@ -12,6 +12,15 @@ global_connect
 check_placement -verbose
 check_supply
 
+# NAMES
+# A net may not share its name with an instance in Verilog, and Yosys refuses
+# the netlist. Scan stitching names each chain's output gate and its net alike.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # FINAL VIEWS
 # The DEF goes next to the layer file that the GDS step writes, whose LEF paths
 # count from the DEF's folder.

@@ -13,19 +13,20 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 # GLOBAL ROUTE
 # An overflow stops the stage. The congested database is kept beside the report
 # so that the map can be read in the GUI.
-pin_access
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt} message]} {
   write_db $::env(IBA_BUILD)/5_1_grt_failed.odb
   error "global route: $message"
 }
 
 # REPAIR ON ROUTED WIRES
+# Setup and slew only. Hold was repaired after the tree, and hold repair on
+# global route parasitics made no visible progress in 25 minutes on 8,796
+# endpoints, so hold is left to the extracted sign-off figures.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
 global_route -start_incremental
 detailed_placement

@@ -52,5 +52,8 @@ Utilization                    59.2%        52.1%
 South edge M5 tracks free      91.5%        91.5%
 ============================== ============ ============
 
+.. image:: layout_p3_placed.png
+   :alt: P3 placed, cells coloured by port and unit, SRAMs in grey
+
 Every floorplan and scan check passed on P3, and the func and capture SDCs
 were clean on the placed netlist (``check_setup``).

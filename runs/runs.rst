@@ -16,6 +16,8 @@ P2    placement      -2.11     -2.83      not run   not run    --    16,725     
 P3    placement      +17.27    0          not run   not run    --    16,773     52.1%
 C1    clock tree     -55.43    -565.0     -199.09   not run    --    stopped    --
 C2    clock tree     -1.45     -2.87      -30.27    not run    --    19,113     55.5%
+R1    global route   -31.51    -31.5      -132.94   0          --    stopped    --
+R2    global route   -29.55    -238.77    -90.26    0          --    19,151     55.6%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -23,3 +25,5 @@ Records:
 - ``place_reset_registers.rst``: P1 and P2, the merged reset register.
 - ``outline_freeze.rst``: P3, the outline at RTL freeze.
 - ``clock_tree_srams.rst``: C1 and C2, the SRAM clock pins on the register tree.
+- ``global_route_hold.rst``: R1 and R2, hold on the routed clock wires.
+- ``signoff_netlist.rst``: S0, the sign-off netlist checks on R2's netlist.

@@ -88,6 +88,13 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the synchronizer is bypassed so that the tester controls the reset synchronously"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+to = ["u_bist.start_delay"]
+stages = 3
+reason = "bist_start is a level set before rst_n rises; three flip-flops sample it during reset and the controller reads the last sample taken in reset"
+
 [power]
 workload = "test=workload"
 from_ns = "fill_start_ns"

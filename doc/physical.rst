@@ -1,0 +1,134 @@
+Srirangam-IBA physical design
+=============================
+
+``iba`` is laid out flat in ASAP7 on a core of 310.608 x 220.32 um, with the
+twelve SRAMs in a band along the north edge and the logic below and between
+them. The flow is a sequence of OpenROAD scripts in ``flow/``, one for each
+stage, driven by ``flow/flow.mk``. Each stage writes its database to
+``build/iba`` and reruns only when its own scripts or the database before it
+change. These notes give the sizes that the scripts use and where each one
+comes from. The figures of each run are in ``runs/``.
+
+Outline
+-------
+
+The outline was set at RTL freeze from the placed netlist, so that standard
+cells, taps and macros fill 52% of the core:
+
+- Cells and taps took 16,725 um2 and the macros 18,865 um2, so the core needs
+  35,590 / 0.52 = 68,442 um2, or 309.6 x 221.1 um at 1.4:1.
+- The core height is a multiple of 2.16 um, where the 0.27 um rows meet the
+  M4 tracks of the SRAM pins. We use 816 rows (220.32 um) and 5,752 sites
+  (310.608 um), a ratio of 1.41:1.
+- The die adds 2.16 um on each side and is 314.928 x 224.64 um.
+
+``scripts/check_floorplan.tcl`` holds the placed utilization to 52% within one
+point, as part of ``make flow-check``.
+
+Macro band
+----------
+
+The data SRAMs stand in one row under the north edge, ports 0 to 5 from west
+to east, and each link SRAM stands directly below its data SRAM, flush with
+its pin edge. Port 2k is mirrored (FN) and port 2k+1 is not (N), so both pin
+edges of a pair face the channel between them. Pairs stand back to back, 0.54
+um apart.
+
+============================= ============ =====================================
+Item                          Value        Derivation
+============================= ============ =====================================
+Data SRAM                     33.25 x 84   ``fakeram7_256x256``
+Link SRAM                     8.36 x 42    ``fakeram7_256x32``
+Channel between a pair        36.68 um     (310.608 - 6 x 33.25 - 2 x 0.54) / 3
+Data SRAM row                 y = 138.24   top row of the core on the 2.16 grid
+Link SRAM row                 y = 95.04    one link height and 1.2 um below
+Keep-out around each SRAM     2.16 x 1.08  pin access and SRAM hold buffers
+Rows below the band           92.9 um      ingress, admission and lanes
+============================= ============ =====================================
+
+Every SRAM pin is on the vertical M4 edge that faces its channel, and the
+clock pin is at the top of that edge.
+
+Power grid and bumps
+--------------------
+
+The grid is built by ``flow/pdn.tcl`` over the whole core. M1 rails and M2
+followpins feed the rows, and the SRAMs' M4 supply bars are joined by the M5
+straps that cross them.
+
+====== ========= ============== ========= =====================================
+Layer  Width     VDD to VSS     Pitch     Use
+====== ========= ============== ========= =====================================
+M5     0.12 um   0.072 um       5.4 um    rows, SRAM pins, pin band
+M6     0.288 um  0.096 um       5.4 um    joins M5 to M7
+M7     0.544 um  4.856 um       10.8 um   joins M6 to M8
+M8     1.6 um    3.4 um         10.0 um   mesh, power only
+M9     1.6 um    3.4 um         10.0 um   mesh, bumps
+====== ========= ============== ========= =====================================
+
+The M5 pitch leaves 91.5% of the south edge's M5 tracks free for pins. The
+V6 and V8 arrays are given a cut pitch (0.078 and 0.114 um), because the
+default arrays break the via spacing rules.
+
+Bumps sit on a 50 um grid centred on the die, VDD and VSS alternating in both
+directions, which gives 6 x 5 bumps (15 a rail). ``flow/bump_map.tcl`` writes
+each bump's 16 um pad and its feed points, every 2 um along each M9 strap of
+its rail under the pad, to ``build/iba/bumps.txt``. ``flow/bump_sources.tcl``
+turns them into ``signoff/bumps.toml``, so that the drop analysis feeds the
+grid at the bumps alone.
+
+Clock tree
+----------
+
+``flow/cts.tcl`` builds the tree from LVT BUFx12 cells, with clock wires
+estimated as M5 (the platform's default clock wire is about 2.7 times as
+resistive). The 70 clock gates get subtrees of their own, and their registers
+come out at the same mean latency as the free ones.
+
+The SRAM clock pins are taken off ``clk`` while the tree is built, because the
+builder would give them a tree of their own. Afterwards each SRAM gets a BUFx12
+beside its clock pin. Its input is moved up the register tree until the SRAM
+is clocked no more than 15 ps after the mean of the registers at SS. The data
+SRAMs need two or three levels, because their clock pins are up to 110 um from
+the nearest leaf buffer.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so that
+the port budgets count from the mean arrival at the registers. Setup and hold
+are then repaired at SS and FF together, with 5 ps of hold margin.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the supply
+meshes only. Global routing keeps the platform's 25% reduction on each
+signal layer and stops on any overflow, keeping the congested database for
+inspection. Setup and slew are repaired once more on the global routes. Hold
+is not, because that repair made no progress in 25 minutes at this size. After
+detailed routing, ``flow/finish.tcl`` fills the rows with plain filler
+cells (decap cells can break spacing to routed wires) and writes the final
+database, DEF and netlist. The GDS is streamed by KLayout with the platform's
+layer map, with each cell kept as an instance of its library layout. The
+SRAMs have no layout and stay empty.
+
+Stages
+------
+
+========== ======================== ===========================================
+Target     Script                   Database
+========== ======================== ===========================================
+synth      ORFS synthesis           ``orfs/results/asap7/iba/base/1_2_yosys.v``
+floorplan  ``floorplan.tcl`` to     ``2_1_floorplan.odb`` to ``2_5_pins.odb``
+           ``pins.tcl``
+place      ``place_global.tcl`` to  ``3_1_global.odb`` to ``3_3_place.odb``
+           ``place_detail.tcl``
+cts        ``cts.tcl``              ``4_1_cts.odb``
+route      ``route_global.tcl``,    ``5_1_grt.odb``, ``5_2_route.odb``
+           ``route_detail.tcl``
+final      ``finish.tcl``           ``6_final.odb``, ``.def``, ``.v``
+gds        KLayout                  ``6_final.gds``
+signoff    all of the above         then ``signoff run`` and ``own-checks``
+========== ======================== ===========================================
+
+``make signoff`` starts from a clean checkout. It regenerates the bump sources,
+runs every sign-off check with 8 jobs and then the project's own checks, and
+fails if either fails.
