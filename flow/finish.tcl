@@ -4,9 +4,10 @@ read_db $::env(IBA_BUILD)/5_2_route.odb
 set block [ord::get_db_block]
 
 # FILL
-# Plain fillers only. Decap cells carry M1 shapes that can break spacing to the
+# Plain fillers only, of both threshold voltages so that each gap takes its
+# neighbours' implant. Decap cells carry M1 shapes that can break spacing to the
 # routed wires.
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -25,7 +25,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final gds flow-check FORCE
+.PHONY: synth floorplan place cts route final gds picture flow-check FORCE
 
 # STAGE INPUTS
 # Each stage reruns when the content of its own inputs changes, or when the stage
@@ -144,6 +144,16 @@ $(FINAL_GDS): $(FINAL_ODB)
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(IBA_BUILD)/logs/6_gds.log && \
 	echo "6_gds: $$((SECONDS - start)) s" | tee -a $(IBA_BUILD)/logs/runtime.txt
 
+# LAYOUT PICTURE
+# M3 and M4 only, which carry most signal wires and the SRAM pins but neither
+# the M2 followpins nor the supply straps.
+picture: $(IBA_BUILD)/6_final.png
+
+$(IBA_BUILD)/6_final.png: $(FINAL_GDS)
+	klayout -zz -rd layout_file=$(FINAL_GDS) -rd tech_file=$(IBA_BUILD)/klayout.lyt \
+	  -rd layer_file=$(ASAP7_DIR)/KLayout/asap7.lyp -rd layers="30/0,40/0" \
+	  -rd width=900 -rd height=650 -rd out_file=$@ -r $(FLOW_DIR)/picture.py
+
 # CHECKS
 # The placed database against the floorplan and scan targets, then the func and
 # capture SDCs against the placed netlist. Shift is left to signoff's early run:
@@ -160,11 +170,12 @@ flow-check: $(PLACED_ODB)
 
 # SIGN-OFF
 # The whole flow from synthesis to GDS, the bump sources for the drop analysis,
-# then every sign-off check and the project's own. Both run even if the first fails.
+# then every sign-off check and the project's own. The own checks run even when
+# sign-off fails, and the target fails if either does.
 .PHONY: signoff
 signoff: $(FINAL_GDS)
 	tclsh $(FLOW_DIR)/bump_sources.tcl $(IBA_BUILD)/bumps.txt $(IBA_ROOT)/signoff/bumps.toml
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	@rm -f $(IBA_BUILD)/signoff.failed
+	$(SIGNOFF) run $(CONFIG) -j 8 || touch $(IBA_BUILD)/signoff.failed
+	$(MAKE) --no-print-directory own-checks
+	@test ! -e $(IBA_BUILD)/signoff.failed || { echo "signoff failed"; exit 1; }

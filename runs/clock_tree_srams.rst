@@ -2,9 +2,10 @@ Clock tree: SRAM clock pins
 ===========================
 
 Runs C1 and C2 built the tree with ``flow/cts.tcl``, C1 as a trial on P2's
-placed database and C2 on P3's. The SRAM clock pins are taken off ``clk`` before ``clock_tree_synthesis``, so that
-the tree builder does not give them a macro tree of their own, and are hung on
-the register tree afterwards. The two runs differ only in how they are hung.
+placed database and C2 on P3's. The SRAM clock pins are taken off ``clk``
+before ``clock_tree_synthesis``, so that the tree builder does not give them a
+macro tree of their own, and are hung on the register tree afterwards. The two
+runs differ only in how they are hung.
 
 C1: a shared leaf net
 ---------------------
@@ -67,17 +68,17 @@ C2 then re-read the SDC with the tree built, repaired setup and hold at SS and
 FF together (hold margin 5 ps) and legalized. Figures from ``4_1_cts.log``,
 with placement parasitics and clock wires estimated as M5:
 
-============================== ============ =============
-Figure                         before repair after repair
-============================== ============ =============
-Setup WNS                      -43.75 ps    -1.45 ps
-Setup TNS                      -1268.5 ps   -2.87 ps
-Hold WNS                       -90.53 ps    -30.27 ps
-Hold violating endpoints       8,997        (not counted)
-Hold buffers                               21,234
-Design area                    35,638 um2   37,978 um2
-Utilization                    52%          55%
-============================== ============ =============
+============================== ============== =============
+Figure                         Before repair  After repair
+============================== ============== =============
+Setup WNS                      -43.75 ps      -1.45 ps
+Setup TNS                      -1268.5 ps     -2.87 ps
+Hold WNS                       -90.53 ps      -30.27 ps
+Hold violating endpoints       8,997          not counted
+Hold buffers                   0              21,234
+Design area                    35,638 um2     37,978 um2
+Utilization                    52%            55%
+============================== ============== =============
 
 Most hold repairs are on the scan inputs, because the flow SDC leaves
 ``scan_en`` free and every SI pin of the 22,416 scan flops is timed for hold.
@@ -91,4 +92,4 @@ What is left after the stage:
   -30.27 ps, which repair gave up on (RSZ-0064).
 - Hold at SS on a few scan inputs, down to -18.41 ps.
 
-Both are repaired again on the global route parasitics in the next stage.
+Hold was not repaired again after this stage (``global_route_hold.rst``).

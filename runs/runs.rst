@@ -5,7 +5,8 @@ Every run of the flow that decided something. Timing is at SS (setup) and at
 SS and FF (hold), from the flow's own reports at the stage reached, with
 estimated parasitics before routing. Cell area counts standard cells and taps.
 Utilization counts cells, taps and macros over the 68,433 um2 core (60,130 um2
-for P1 and P2).
+for P1 and P2). R3 was stopped at 30% of the router's first pass, and its DRC
+figure is the router's count of markers at that point.
 
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 Run   Stage reached  WNS (ps)  TNS (ps)   Hold WNS  Overflow   DRC   Cell area  Utilization
@@ -18,6 +19,7 @@ C1    clock tree     -55.43    -565.0     -199.09   not run    --    stopped    
 C2    clock tree     -1.45     -2.87      -30.27    not run    --    19,113     55.5%
 R1    global route   -31.51    -31.5      -132.94   0          --    stopped    --
 R2    global route   -29.55    -238.77    -90.26    0          --    19,151     55.6%
+R3    detailed route not timed not timed  not timed 0          9,369 19,151     55.6%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -26,4 +28,5 @@ Records:
 - ``outline_freeze.rst``: P3, the outline at RTL freeze.
 - ``clock_tree_srams.rst``: C1 and C2, the SRAM clock pins on the register tree.
 - ``global_route_hold.rst``: R1 and R2, hold on the routed clock wires.
+- ``detailed_route_memory.rst``: R3, the router's memory.
 - ``signoff_netlist.rst``: S0, the sign-off netlist checks on R2's netlist.

@@ -44,7 +44,11 @@ structure  PASS          6 of 6 items
 equiv      PASS          compared with scan_en = 0 and test_mode = 0
 crossings  PASS          after the bist_start entry, 7 of 7 items
 gatesim    PASS          22 of 22 runs, synthesized and routed netlists
+placement  PASS          4 of 4 items, cell area 18,926 um2
+macros     PASS          11 of 11 items
+grid       PASS          7 of 7 items
 ========== ============= ====================================================
 
-The checks that need the detailed routes, the GDS or extracted parasitics did
-not run in S0.
+The timing checks stopped at once on the global-route database, because
+extraction found no routed net. They, and every check that needs the detailed
+routes or the GDS, did not run in S0.

@@ -1,0 +1,36 @@
+Detailed route: memory
+======================
+
+Run R3 started ``flow/route_detail.tcl`` on R2's global route, with 8
+threads. Pin access took 7.5 minutes and track assignment under one. The
+first pass of the router then grew to 33 GB in under seven minutes::
+
+  [INFO DRT-0194] Start detail routing.
+      Completing 10% with 0 violations.
+      elapsed time = 00:02:14, memory = 15474.50 (MB).
+      Completing 20% with 0 violations.
+      elapsed time = 00:04:32, memory = 28651.59 (MB).
+      Completing 30% with 9369 violations.
+      elapsed time = 00:06:42, memory = 33194.85 (MB).
+
+The machine has 48 GB for every job on it, and 10 GB were left. The run was
+stopped at 30% of the first pass so that it could not take the memory of
+other jobs. No detailed route, fill, final database or GDS exists yet.
+
+Cause and next step
+-------------------
+
+The database holds about 140,000 instances and 133,552 nets, of which about
+21,000 are hold buffers, nearly all on the scan inputs. The closing notes give
+19 GB for a flat block of 59,000 cells, so this size was expected to be
+heavy, but not to grow this fast. We have not yet found out whether the
+memory follows the thread count or the design.
+
+- Rerun ``make route`` when the machine is otherwise idle, and watch the
+  memory over the first pass.
+- If it still grows past about 35 GB, run the detailed route with fewer
+  threads and compare the memory at 30% with the figures above.
+- Fewer hold buffers also shrink the router's work. Most of them repair SI
+  pins whose launching and capturing registers sit on different leaves, and a
+  chain order that follows the clock tree's leaves would remove much of that
+  skew.
