@@ -25,10 +25,13 @@ eleven runs, and the outline was set at RTL freeze so that cells, taps and
 macros fill 52% of a 310.6 x 220.3 um core (run P3 in `runs/`). After freeze
 an RTL change needs a reason from a report, a review or a failing test.
 
-The block is **not signed off**. The flow has reached placement with setup met
-at the slow corner, and a clock tree has been built, but routing, GDS and a
-whole sign-off run have not been completed yet. Open items stand in
-`signoff/pending`:
+The block is **not signed off**. The flow has reached global routing: setup
+is met at placement on the frozen outline, the clock tree is built, and the
+global route has no overflow (M3 the busiest layer at 38%). Detailed routing
+was stopped at 30% of its first pass when it reached 33 GB of the machine's
+48 GB (run R3), so no final database, GDS or whole sign-off run exists yet.
+The netlist-level sign-off checks were run on the global-route database (run
+S0). Open items stand in `signoff/pending`:
 
 - Mutants: 25 of 30 drawn mutants are caught, one short of the bar of 26, and
   18 of 20 control mutants. The pending row gives, for each survivor, why no
@@ -45,9 +48,13 @@ Weaknesses known from the runs and reviews:
 - The placer puts the staging registers beside the SRAMs rather than beside
   the lane registers that the plan describes. Placed timing is met, so this
   was left to the tool.
-- The first clock-tree runs needed about 21,000 hold buffers at the fast
-  corner (runs C1 and C2), most of them expected on scan shift paths. This is
-  being worked on in the clock-tree stage.
+- The clock-tree stage inserts about 21,000 hold buffers (run C2), nearly all
+  on scan inputs whose launching and capturing registers sit on different
+  clock leaves. They make the detailed route heavy. A chain order that follows
+  the clock leaves should remove most of them.
+- Hold after global routing was -147 ps on gated branches whose clock wires
+  were twice the placement estimate (run R1); hold is judged after detailed
+  routing, which has not finished.
 - The Murphi port model lets the MAC start a packet one edge later than the
   interface allows, so it checks a looser MAC than the interface's.
 
