@@ -30,8 +30,11 @@ is met at placement on the frozen outline, the clock tree is built, and the
 global route has no overflow (M3 the busiest layer at 38%). Detailed routing
 was stopped at 30% of its first pass when it reached 33 GB of the machine's
 48 GB (run R3), so no final database, GDS or whole sign-off run exists yet.
-The netlist-level sign-off checks were run on the global-route database (run
-S0). Open items stand in `signoff/pending`:
+Sign-off's netlist and placement checks were run on the global-route
+database (run S0) and passed: size, structure, equivalence with the
+synthesized netlist, clock-domain crossings, gate-level simulation of all
+runs on both netlists, placement, macros and grid. Timing, routing, power, IR,
+DRC and LVS need the detailed routes and did not run. Open items stand in `signoff/pending`:
 
 - Mutants: 25 of 30 drawn mutants are caught, one short of the bar of 26, and
   18 of 20 control mutants. The pending row gives, for each survivor, why no
