@@ -14,7 +14,7 @@ A copy can be reset alone while its MACs and the pipeline run on.
 - Hold ``rst_n`` low for at least 8 ``clk`` cycles. Both edges are
   synchronized inside, so ``rst_n`` may come from any source in the ``clk``
   domain or from an asynchronous one.
-- ``ready`` falls 3 cycles after ``rst_n`` falls. While it is low, every MAC
+- ``ready`` falls 4 cycles after ``rst_n`` falls. While it is low, every MAC
   holds its credit count at zero and the pipeline holds both lane credit
   counts at zero and discards any packet left open on a lane.
 - After ``ready`` rises, the block grants each MAC its initial credits (8,
@@ -59,6 +59,9 @@ high shifts at up to 100 MHz.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, LEF, Liberty (slow and fast), the final
+The hand-off views (GDS, LEF, Liberty at the slow and fast corners, the final
 netlist, SPEF, the SDC of each mode, the pin order and the grid description
-with the bump map into ``build/handoff``.
+with the bump map) follow the routed database, which does not exist yet. Today
+the build writes the pin order (``build/iba/pin_order.txt``), the bump map
+(``build/iba/bumps.txt``) and the scan chain description
+(``build/iba/scan_chains.txt``) with the placed database.

@@ -34,3 +34,25 @@ memory follows the thread count or the design.
   pins whose launching and capturing registers sit on different leaves, and a
   chain order that follows the clock tree's leaves would remove much of that
   skew.
+
+Finish and GDS steps, tried ahead
+---------------------------------
+
+So that the later steps are not first run on the routed database, we ran
+``flow/finish.tcl`` and the GDS step of ``flow/flow.mk`` on a copy of R2's
+global-route database, which has no wires. The first attempt stopped at fill::
+
+  [ERROR DPL-0050] No fillers found for SLVTN.
+
+Rows that hold SLVT cells need SLVT fillers, so the finish script now places
+the plain fillers of both threshold voltages. The second attempt placed
+973,099 fillers, passed ``check_placement`` and both supply checks, and wrote
+the database, DEF and netlist. KLayout then streamed the GDS in 19 s with both
+SRAMs left empty as intended::
+
+  [WARNING] LEF Cell 'fakeram7_256x256' ignored. Matches GDS_ALLOW_EMPTY.
+  [WARNING] LEF Cell 'fakeram7_256x32' ignored. Matches GDS_ALLOW_EMPTY.
+  [INFO] No orphan cells in the final layout
+
+Neither the fill nor the GDS of a routed database has been checked by
+``drc`` or ``lvs``.
