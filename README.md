@@ -64,13 +64,14 @@ Weaknesses known from the runs and reviews:
 Targets against measured results
 --------------------------------
 
-Figures are from commit 0a7e55b (RTL, constraints and flow) and 320d84b
-(bench), in the runs named. "Not run" means that no run has measured it yet.
+Figures are from the RTL and constraints of commit 0a7e55b, the flow up to
+commit ce7063b and the bench of 320d84b, in the runs named (records in
+`runs/`). "Not run" means that no run has measured it yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +17.3 ps placed, ideal clock; -1.45 ps after the clock tree (estimated parasitics) | P3, C2 |
-| Hold at SS and FF, 8 ps | slack >= 0 | -30.3 ps after the clock tree | C2 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +17.3 ps placed, ideal clock; -1.45 ps after the clock tree; -29.6 ps on global-route parasitics (flow's own figures, nothing extracted) | P3, C2, R2 |
+| Hold at SS and FF, 8 ps | slack >= 0 | -30.3 ps after the clock tree; -90.3 ps on global-route parasitics, where hold is not repaired | C2, R2 |
 | Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` | CI |
 | Four ports backlogged | 2.0 cells a cycle | 2.000 (sets {0,2,4,1}, {1,3,5,0}, {0,1,2,3}) | bench `four_ports` |
 | One queue | 0.5 cells a cycle | 0.500 | bench `single_queue` |
