@@ -145,6 +145,18 @@ for {set round 0} {$round < 4} {incr round} {
 }
 global_connect
 
+# SCAN ORDER
+# Chains are reordered along the leaves of the tree (flow/scan_restitch.tcl). In C2,
+# with the placement order alone, 6,402 of the 10,300 endpoints that needed hold
+# buffers were scan inputs.
+source $::env(FLOW_DIR)/scan_restitch.tcl
+restitch_chains $block $scan_chain_count $::env(IBA_BUILD)/scan_chains.txt
+
+# HOLD CELLS
+# The platform's list bars every *xp* cell, the HB delay cells too. Hold repair may
+# use the LVT ones, which give more delay per cell than a chain of buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
