@@ -11,6 +11,7 @@ all: place
 include flow/flow.mk
 include model/model.mk
 include scripts/own.mk
+include flow/handoff.mk
 
 # FUNCTION
 bench:

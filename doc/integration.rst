@@ -51,7 +51,9 @@ Scan
 ----
 
 Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched
-after placement, and the chain description written with the netlist gives
+after placement, each in a stripe of the core, and reordered after the clock
+tree so that flip-flops on one leaf of the tree follow each other. The chain
+description written with the netlist gives
 each chain's length and polarity (the ASAP7 scan flip-flops have inverting
 outputs). ``test_mode`` high bypasses the reset synchronizer, and ``scan_en``
 high shifts at up to 100 MHz.

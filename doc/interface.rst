@@ -403,7 +403,8 @@ Scan
 
 In scan test, ``test_mode`` is high. ``scan_en`` high shifts the twelve
 chains from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz. Chains are
-stitched after placement and their lengths differ by at most 5%. The output
+stitched after placement, their order is set after the clock tree, and their
+lengths differ by at most 5%. The output
 at ``scan_out[i]`` may be the inverted chain data because the scan flip-flops
 have inverting outputs; the chain description handed over with the netlist
 gives the polarity of each chain.

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
-read_db $::env(IBA_BUILD)/5_2_route.odb
+source $::env(FLOW_DIR)/names.tcl
+read_db $::env(IBA_BUILD)/5_3_eco.odb
 set block [ord::get_db_block]
 
 # FILL
@@ -14,13 +15,7 @@ check_placement -verbose
 check_supply
 
 # NAMES
-# A net may not share its name with an instance in Verilog, and Yosys refuses
-# the netlist. Scan stitching names each chain's output gate and its net alike.
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-  }
-}
+rename_clashing_nets $block
 
 # FINAL VIEWS
 # The DEF goes next to the layer file that the GDS step writes, whose LEF paths

@@ -25,7 +25,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final gds picture flow-check FORCE
+.PHONY: synth floorplan place cts route eco final gds picture flow-check FORCE
 
 # STAGE INPUTS
 # Each stage reruns when the content of its own inputs changes, or when the stage
@@ -43,7 +43,8 @@ DETAIL_INPUTS := $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/timing_setup.tcl $(COM
 CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 GRT_INPUTS := $(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 DRT_INPUTS := $(FLOW_DIR)/route_detail.tcl $(COMMON_TCL)
-FINISH_INPUTS := $(FLOW_DIR)/finish.tcl $(COMMON_TCL)
+ECO_INPUTS := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
+FINISH_INPUTS := $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/names.tcl $(COMMON_TCL)
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they
 # differ, so a fresh checkout or a touched file starts nothing again.
@@ -118,12 +119,22 @@ $(IBA_BUILD)/5_1_grt.odb: $(IBA_BUILD)/4_1_cts.odb $(STAMPS)/grt.md5
 $(IBA_BUILD)/5_2_route.odb: $(IBA_BUILD)/5_1_grt.odb $(STAMPS)/drt.md5
 	$(call openroad_stage,route_detail,5_2_route)
 
+# TIMING ECO
+# Setup and hold repaired on the routed database with extracted parasitics. The
+# extraction runs in its own session and writes the SPEF that the ECO reads.
+eco: $(IBA_BUILD)/5_3_eco.odb
+
+$(IBA_BUILD)/5_3_eco.odb: $(IBA_BUILD)/5_2_route.odb $(STAMPS)/eco.md5
+	@rm -f $(IBA_BUILD)/5_2_route.spef
+	$(call openroad_stage,eco_extract,5_2_extract)
+	$(call openroad_stage,eco,5_3_eco)
+
 # FILL, FINAL VIEWS AND GDS
 # The cells are kept as instances of the library's own layouts. The SRAMs have
 # no layout and stay empty.
 final: $(FINAL_ODB)
 
-$(FINAL_ODB): $(IBA_BUILD)/5_2_route.odb $(STAMPS)/finish.md5
+$(FINAL_ODB): $(IBA_BUILD)/5_3_eco.odb $(STAMPS)/finish.md5
 	$(call openroad_stage,finish,6_final)
 
 gds: $(FINAL_GDS)

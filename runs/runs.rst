@@ -20,6 +20,8 @@ C2    clock tree     -1.45     -2.87      -30.27    not run    --    19,113     
 R1    global route   -31.51    -31.5      -132.94   0          --    stopped    --
 R2    global route   -29.55    -238.77    -90.26    0          --    19,151     55.6%
 R3    detailed route not timed not timed  not timed 0          9,369 19,151     55.6%
+C3    clock tree     -2.16     -2.16      -16.02    not run    --    18,085     54.0%
+R4    global route   -44.16    -157.88    -90.89    0          --    18,119     54.0%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -30,3 +32,4 @@ Records:
 - ``global_route_hold.rst``: R1 and R2, hold on the routed clock wires.
 - ``detailed_route_memory.rst``: R3, the router's memory.
 - ``signoff_netlist.rst``: S0, the sign-off netlist checks on R2's netlist.
+- ``clock_tree_scan_order.rst``: C3, the scan order along the tree's leaves.

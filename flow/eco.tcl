@@ -1,0 +1,85 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/names.tcl
+set input_db $::env(IBA_BUILD)/5_2_route.odb
+set timing_corners {slow fast}
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing_setup.tcl
+set block [ord::get_db_block]
+set reports $::env(IBA_BUILD)/reports
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+
+# EXTRACTED PARASITICS
+rename_clashing_nets $block
+foreach corner $timing_corners {
+  read_spef -corner $corner $::env(IBA_BUILD)/5_2_route.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end > $reports/5_3_eco_before.rpt
+foreach corner $timing_corners {
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format end >> $reports/5_3_eco_before.rpt
+}
+
+# STATE BEFORE
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Setup first, then hold at both corners with the same 5 ps margin as after the
+# tree. New nets are timed without wire parasitics until they are routed.
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+
+# LEGALIZE
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+puts "eco: [llength $changed] new or resized instances"
+
+# REROUTE
+# Every net on a new or resized cell loses its wires, so that the router
+# connects it afresh.
+set touched 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [info exists done([$net getName])]} continue
+    set done([$net getName]) 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+  }
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+global_connect
+check_supply
+
+set markers 0
+if {[file exists $reports/5_3_eco_drc.rpt]} {
+  set markers [regexp -all {violation type:} [read [open $reports/5_3_eco_drc.rpt]]]
+}
+puts "router violations: $markers"
+
+write_db $::env(IBA_BUILD)/5_3_eco.odb
