@@ -61,9 +61,27 @@ high shifts at up to 100 MHz.
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF, Liberty at the slow and fast corners, the final
-netlist, SPEF, the SDC of each mode, the pin order and the grid description
-with the bump map) follow the routed database, which does not exist yet. Today
-the build writes the pin order (``build/iba/pin_order.txt``), the bump map
-(``build/iba/bumps.txt``) and the scan chain description
-(``build/iba/scan_chains.txt``) with the placed database.
+``make handoff`` writes the views from the final database into
+``build/handoff/``:
+
+=================================== ==========================================
+File                                Contents
+=================================== ==========================================
+``iba.gds``                         layout, SRAMs as empty cells
+``iba.lef``                         abstract, M1 to M7 blocked over the block,
+                                    VDD and VSS straps on M8 and M9 as pins
+``iba_slow.lib``, ``iba_fast.lib``  timing models at SS and FF, each written in
+                                    a session with only its corner loaded
+``iba_nominal.spef``                parasitics from the platform's single
+                                    extraction corner
+``iba.v``, ``iba_pg.v``             final netlist, without and with supply pins
+``iba_func.sdc`` and the others     the constraints of the three modes
+=================================== ==========================================
+
+The timing models are written from the functional SDC without its driving
+cells, because the model would otherwise count the clock port's driving cell
+into every arc. The SDCs source the sign-off helper that counts port budgets
+from the mean clock arrival at the registers, so a top level reads the timing
+models rather than these files. The pin order (``build/iba/pin_order.txt``),
+the bump map (``build/iba/bumps.txt``) and the scan chain description
+(``build/iba/scan_chains.txt``) are written by the flow beside the database.

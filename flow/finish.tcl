@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/names.tcl
-read_db $::env(IBA_BUILD)/5_3_eco.odb
+read_db $::env(ROUTED_ODB)
 set block [ord::get_db_block]
 
 # FILL

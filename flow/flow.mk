@@ -129,12 +129,17 @@ $(IBA_BUILD)/5_3_eco.odb: $(IBA_BUILD)/5_2_route.odb $(STAMPS)/eco.md5
 	$(call openroad_stage,eco_extract,5_2_extract)
 	$(call openroad_stage,eco,5_3_eco)
 
+# ECO=0 builds the final database from the detailed route alone.
+ECO ?= 1
+ROUTED_ODB := $(if $(filter 1,$(ECO)),$(IBA_BUILD)/5_3_eco.odb,$(IBA_BUILD)/5_2_route.odb)
+export ROUTED_ODB
+
 # FILL, FINAL VIEWS AND GDS
 # The cells are kept as instances of the library's own layouts. The SRAMs have
 # no layout and stay empty.
 final: $(FINAL_ODB)
 
-$(FINAL_ODB): $(IBA_BUILD)/5_3_eco.odb $(STAMPS)/finish.md5
+$(FINAL_ODB): $(ROUTED_ODB) $(STAMPS)/finish.md5
 	$(call openroad_stage,finish,6_final)
 
 gds: $(FINAL_GDS)
