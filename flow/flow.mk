@@ -192,6 +192,6 @@ flow-check: $(PLACED_ODB)
 signoff: $(FINAL_GDS)
 	tclsh $(FLOW_DIR)/bump_sources.tcl $(IBA_BUILD)/bumps.txt $(IBA_ROOT)/signoff/bumps.toml
 	@rm -f $(IBA_BUILD)/signoff.failed
-	$(SIGNOFF) run $(CONFIG) -j 8 || touch $(IBA_BUILD)/signoff.failed
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || touch $(IBA_BUILD)/signoff.failed
 	$(MAKE) --no-print-directory own-checks
 	@test ! -e $(IBA_BUILD)/signoff.failed || { echo "signoff failed"; exit 1; }
