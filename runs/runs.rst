@@ -3,10 +3,11 @@ Runs
 
 Every run of the flow that decided something. Timing is at SS (setup) and at
 SS and FF (hold), from the flow's own reports at the stage reached, with
-estimated parasitics before routing. Cell area counts standard cells and taps.
+estimated parasitics before routing and extracted ones from R5 on. Cell area counts standard cells and taps.
 Utilization counts cells, taps and macros over the 68,433 um2 core (60,130 um2
 for P1 and P2). R3 was stopped at 30% of the router's first pass, and its DRC
-figure is the router's count of markers at that point.
+figure is the router's count of markers at that point. R5's DRC figure is the
+router's final count, and S1's is sign-off's drc check.
 
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 Run   Stage reached  WNS (ps)  TNS (ps)   Hold WNS  Overflow   DRC   Cell area  Utilization
@@ -22,6 +23,8 @@ R2    global route   -29.55    -238.77    -90.26    0          --    19,151     
 R3    detailed route not timed not timed  not timed 0          9,369 19,151     55.6%
 C3    clock tree     -2.16     -2.16      -16.02    not run    --    18,085     54.0%
 R4    global route   -44.16    -157.88    -90.89    0          --    18,119     54.0%
+R5    detailed route -46.83    -2,217     -108.70   0          0     18,119     54.0%
+S1    sign-off       -46.83    -2,217     -108.70   0          0     18,119     54.0%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -33,3 +36,5 @@ Records:
 - ``detailed_route_memory.rst``: R3, the router's memory.
 - ``signoff_netlist.rst``: S0, the sign-off netlist checks on R2's netlist.
 - ``clock_tree_scan_order.rst``: C3, the scan order along the tree's leaves.
+- ``first_full_pass.rst``: R4, R5 and S1, routing, GDS and the whole sign-off
+  run without the timing ECO.
