@@ -10,7 +10,7 @@ them on two 256-bit cell lanes. The block is lossless for MACs that obey
 pause. It is one flat level, `iba`, in ASAP7 at 1.0 GHz with twelve SRAM
 macros.
 
-![Placed block, run P3: SRAMs dark grey, each port in its own colour (darker: ingress, admission and free map; lighter: queue and scheduler), staging olive, lane unit pink, unnamed logic light grey](runs/layout_p3_placed.png)
+![Final layout, run S1: SRAMs dark grey, each port in its own colour (darker: ingress, admission and free map; lighter: queue and scheduler), staging olive, lane unit pink, unnamed logic light grey](runs/layout_s1_final.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`, sizes, floorplan
 and clocking), the interface (`doc/interface.rst`, ports, protocols and
@@ -25,17 +25,22 @@ eleven runs, and the outline was set at RTL freeze so that cells, taps and
 macros fill 52% of a 310.6 x 220.3 um core (run P3 in `runs/`). After freeze
 an RTL change needs a reason from a report, a review or a failing test.
 
-The block is **not signed off**. The flow has reached global routing: setup
-is met at placement on the frozen outline, the clock tree is built, and the
-global route has no overflow (M3 the busiest layer at 38%). Detailed routing
-was stopped at 30% of its first pass when it reached 33 GB of the machine's
-48 GB (run R3), so no final database, GDS or whole sign-off run exists yet.
-Sign-off's netlist and placement checks were run on the global-route
-database (run S0) and passed: size, structure, equivalence with the
-synthesized netlist, clock-domain crossings, gate-level simulation of all
-runs on both netlists, placement, macros and grid. Timing, routing, power, IR,
-DRC and LVS need the detailed routes and did not run. Open items stand in `signoff/pending`:
+The block is **not signed off**. The first full pass has reached GDS (runs
+R5 and S1 in `runs/`): the detailed route is clean, and a whole sign-off run
+on the final database passed DRC, LVS, power, IR and every netlist and
+layout check that had ended when these notes were written. It failed slack
+and electrical. The timing ECO stage (`make eco`) is written and was tried on
+the global-route database, but S1 was built without it (`ECO=0`), so its
+timing is that of the detailed route alone. Open items stand in
+`signoff/pending`:
 
+- Slack: hold misses by up to 108.7 ps at FF (1,513 endpoints), 100.7 ps at
+  SS, on registers behind clock gates whose routed branches are much slower
+  than the placement estimate used for hold repair. Setup misses by 46.8 ps
+  at SS (105 endpoints). The ECO repairs both on extracted parasitics and has
+  not run on the routed database yet.
+- Electrical: 415 pins over the 320 ps slew limit at SS, on a scan enable
+  buffer tree.
 - Mutants: 25 of 30 drawn mutants are caught, one short of the bar of 26, and
   18 of 20 control mutants. The pending row gives, for each survivor, why no
   input that the interface allows can show it.
@@ -51,27 +56,28 @@ Weaknesses known from the runs and reviews:
 - The placer puts the staging registers beside the SRAMs rather than beside
   the lane registers that the plan describes. Placed timing is met, so this
   was left to the tool.
-- The clock-tree stage inserts about 21,000 hold buffers (run C2), nearly all
-  on scan inputs whose launching and capturing registers sit on different
-  clock leaves. They make the detailed route heavy. A chain order that follows
-  the clock leaves should remove most of them.
-- Hold after global routing was -147 ps on gated branches whose clock wires
-  were twice the placement estimate (run R1); hold is judged after detailed
-  routing, which has not finished.
+- The detailed route peaks at 47.6 GB on a 48 GB machine (run R5), so it
+  must run alone, and the ECO's route needs the same.
+- Hold repair after the clock tree works on placement estimates, which put
+  the gated clock branches 90 to 130 ps early. Until the ECO has run, hold is
+  the largest miss.
+- The head of scan chain 0 is the first stage of the `bist_start`
+  synchronizer. Sign-off's crossings check passed with it there.
 - The Murphi port model lets the MAC start a packet one edge later than the
   interface allows, so it checks a looser MAC than the interface's.
 
 Targets against measured results
 --------------------------------
 
-Figures are from the RTL and constraints of commit 0a7e55b, the flow up to
-commit ce7063b and the bench of 320d84b, in the runs named (records in
-`runs/`). "Not run" means that no run has measured it yet.
+Figures are from the RTL and constraints of commit 0a7e55b, the flow of
+commit 4751f75 and the bench of 320d84b, in the runs named (records in
+`runs/`). Timing of R5 and S1 is on extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +17.3 ps placed, ideal clock; -1.45 ps after the clock tree; -29.6 ps on global-route parasitics (flow's own figures, nothing extracted) | P3, C2, R2 |
-| Hold at SS and FF, 8 ps | slack >= 0 | -30.3 ps after the clock tree; -90.3 ps on global-route parasitics, where hold is not repaired | C2, R2 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +17.3 ps placed, ideal clock; -2.16 ps after the clock tree; -46.8 ps routed (105 endpoints), output setup -19.6 ps | P3, C3, S1 |
+| Hold at SS and FF, 8 ps | slack >= 0 | -16.0 ps after the clock tree; routed -100.7 ps at SS, -108.7 ps at FF (1,513 endpoints) | C3, S1 |
+| Slew | Liberty's and the SDC's limits | 415 pins over at SS, worst 625 ps against 320 ps | S1 |
 | Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` | CI |
 | Four ports backlogged | 2.0 cells a cycle | 2.000 (sets {0,2,4,1}, {1,3,5,0}, {0,1,2,3}) | bench `four_ports` |
 | One queue | 0.5 cells a cycle | 0.500 | bench `single_queue` |
@@ -79,14 +85,16 @@ commit ce7063b and the bench of 320d84b, in the runs named (records in
 | Lossless with pause | no refusal | none refused; peak 242 of 243 cells with the slowest MAC | bench `pause` |
 | Cells | about 50,000 (ceiling 150,000 synthesized) | 106,917 | P2 synthesis |
 | SLVT share | at most 25% of instances | 7.6% of instances (flow check); 8.28% of logic cells (own check) | P3 |
-| Utilization at RTL freeze | 52% | 52.1% | P3 |
+| Utilization at RTL freeze | 52% | 52.1% placed; 54.0% routed | P3, R5 |
 | Outline | about 1.4:1, long side south | 310.6 x 220.3 um core (1.41:1) | P3 |
-| Scan | 12 chains within 5% | 12 chains of 1,868 flip-flops each; every chain shifts its pattern in simulation | P3, own check |
-| Routing layers | signals M1 to M7 | M2 to M7 set in the flow; not routed yet | not run |
-| Static IR drop | 2.4% a rail at peak power | not run | not run |
-| BIST | passes on the final netlist | passes on the placed and stitched netlist (2,566 cycles); final netlist not built yet | own check on P3 |
+| Scan | 12 chains within 5% | 12 chains of 1,868 flip-flops each, ordered along the clock leaves | C3 |
+| Routing layers | signals M1 to M7 | M2 to M7, nothing above M7; 0 router violations | R5 |
+| DRC, LVS | no class beyond a stock block's | both pass (148 of 736 DRC windows) | S1 |
+| Power | on the peak fill window | 131 mW, SRAMs from their Liberty only (estimate) | S1 |
+| Static IR drop | 2.4% a rail at peak power | VDD 1.65%, VSS 1.80% | S1 |
+| BIST | passes on the final netlist | passes on the placed and stitched netlist (2,566 cycles) | own check on P3 |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 | `signoff --only mutants` |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 | S1 |
 | Power window | fill to first pause | 44.5 to 1078.5 ns (1,034 cycles) | bench `workload` |
 
 Building and testing
@@ -117,7 +125,9 @@ that matches nothing, an illegal macro or an unconnected supply), and
 | `make flow-check`, `make early` | the placed design against the floorplan, scan and constraint targets |
 | `make model` | the two Murphi models and their broken variants (outside CI) |
 | `make own-checks` | scan shift, four-state reset, BIST on the netlist, SLVT share |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off |
+| `make cts`, `make route`, `make eco` | clock tree, global and detailed route, timing ECO on extracted parasitics |
+| `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off and the own checks (`ECO=0` leaves the ECO out, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, SPEF, netlists and SDCs in `build/handoff/` (not yet built from a final database) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 the committed files.
