@@ -72,7 +72,8 @@ S1: sign-off
 ------------
 
 ``make signoff ECO=0 SIGNOFF_FLAGS=--record`` filled the routed database,
-wrote the GDS and ran every check. Results as printed:
+wrote the GDS and started every check. Results as printed before the run
+was stopped:
 
 =========== ======= ==================================================
 Check       Result  Figure or note
@@ -128,8 +129,10 @@ What is open
   endpoints. It also runs the detailed route again, which needs the whole
   machine.
 - The slew misses on the scan enable buffers are left to the same ECO.
-- The results of the remaining checks of S1 (routing, clocks, sdc,
-  constrained, exceptions, goals, record) are listed in the README when the
-  run has ended.
+- S1 did not end. It was stopped after 2 h 20 min, during the timing audit
+  of shift mode at SS, which had run for over 25 minutes. Routing, clocks,
+  sdc, constrained, exceptions, levels, goals, faults and record gave no
+  result, ``runs/signoff.csv`` was not written, and the own checks that
+  ``make signoff`` runs afterwards did not run on the final database.
 
 .. image:: layout_s1_final.png

@@ -27,9 +27,12 @@ an RTL change needs a reason from a report, a review or a failing test.
 
 The block is **not signed off**. The first full pass has reached GDS (runs
 R5 and S1 in `runs/`): the detailed route is clean, and a whole sign-off run
-on the final database passed DRC, LVS, power, IR and every netlist and
-layout check that had ended when these notes were written. It failed slack
-and electrical. The timing ECO stage (`make eco`) is written and was tried on
+on the final database passed DRC, LVS, power, IR and the netlist, placement,
+macro, grid, parasitics and corner checks, and failed slack and electrical.
+The run was stopped during its timing audits, so routing, clocks, sdc,
+constrained, exceptions, levels, goals, faults and record have no result
+yet, and the own checks have not run on the final database (their last
+results are from the placed database of P3). The timing ECO stage (`make eco`) is written and was tried on
 the global-route database, but S1 was built without it (`ECO=0`), so its
 timing is that of the detailed route alone. Open items stand in
 `signoff/pending`:
