@@ -28,9 +28,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Setup first, then hold at both corners with the same 5 ps margin as after the
+# Slew and capacitance, then setup, then hold at both corners with the same 5 ps margin as after the
 # tree. New nets are timed without wire parasitics until they are routed.
 global_route -start_incremental
+# Slew and capacitance first: the extracted scan-enable tree breaks the slow
+# corner's transition limit, and a repaired net changes the paths behind it.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
@@ -72,7 +75,27 @@ foreach inst $changed {
 puts "eco: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not
+# touch, whose old access point a new neighbour has taken. That net then loses
+# its wires too and the route starts again; a pin named twice, or a fifth
+# stop, ends the stage with the error.
+set reroutes {}
+for {set attempt 1} {1} {incr attempt} {
+  set drt_log $reports/5_3_eco_drt_$attempt.log
+  if {![catch {tee -file $drt_log {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1}} err]} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [open $drt_log]]]
+  if {$pins eq "" || $attempt >= 5} { error "eco: detailed route stopped: $err" }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [lsearch $reroutes $pin] >= 0} { error "eco: no remedy for $line" }
+    lappend reroutes $pin
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco: attempt $attempt stopped on $pin, net [$net getName] loses its wires"
+  }
+}
+puts "eco: detailed route passed at attempt $attempt"
 global_connect
 check_supply
 
