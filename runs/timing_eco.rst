@@ -47,8 +47,8 @@ the same time and memory as R5's first pass, and stopped at 20%::
     elapsed time = 00:04:52, memory = 42353.65 (MB).
   [ERROR DRT-1231] Pin u_port\[1\].u_ingress.entry\[725\]$_DFF_P_/SE does not have access point
 
-The pin is a scan enable of an ingress FIFO register, on one of the nets
-that the slew pass rebuffered. The stage now catches this error: the log of
+The pin is a scan enable of an ingress FIFO register; whether its net was
+among those that the repair changed was not checked. The stage now catches this error: the log of
 each attempt is kept (``5_3_eco_drt_N.log`` in the reports folder), the named
 pin's net loses its wires, and the route starts again, up to five attempts,
 ending with an error on a pin named twice. That loop has not run yet.
