@@ -78,6 +78,12 @@ File                                Contents
 ``iba_func.sdc`` and the others     the constraints of the three modes
 =================================== ==========================================
 
+The views were first built from the final database of run S2, which has
+no timing ECO, so they carry that database's hold and slew misses. In
+them, the clock-to-output of ``lane0_valid`` at the smallest load is 617 ps
+in the SS model and 370 ps in the FF model, so each model holds its own
+corner's delays.
+
 The timing models are written from the functional SDC without its driving
 cells, because the model would otherwise count the clock port's driving cell
 into every arc. The SDCs source the sign-off helper that counts port budgets

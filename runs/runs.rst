@@ -7,7 +7,7 @@ estimated parasitics before routing and extracted ones from R5 on. Cell area cou
 Utilization counts cells, taps and macros over the 68,433 um2 core (60,130 um2
 for P1 and P2). R3 was stopped at 30% of the router's first pass, and its DRC
 figure is the router's count of markers at that point. R5's DRC figure is the
-router's final count, and S1's is sign-off's drc check.
+router's final count, and S1's and S2's are sign-off's drc check.
 
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 Run   Stage reached  WNS (ps)  TNS (ps)   Hold WNS  Overflow   DRC   Cell area  Utilization
@@ -25,6 +25,9 @@ C3    clock tree     -2.16     -2.16      -16.02    not run    --    18,085     
 R4    global route   -44.16    -157.88    -90.89    0          --    18,119     54.0%
 R5    detailed route -46.83    -2,217     -108.70   0          0     18,119     54.0%
 S1    sign-off       -46.83    -2,217     -108.70   0          0     18,119     54.0%
+E1    ECO, stopped   +0.04 est 0 est      +5.0 est  --         --    --         --
+S2    sign-off       -46.83    -2,217     -108.70   0          0     18,119     54.0%
+E2    ECO, stopped   +0.04 est 0 est      +5.0 est  --         --    --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -38,3 +41,8 @@ Records:
 - ``clock_tree_scan_order.rst``: C3, the scan order along the tree's leaves.
 - ``first_full_pass.rst``: R4, R5 and S1, routing, GDS and the whole sign-off
   run without the timing ECO.
+- ``timing_eco.rst``: E1 and E2, the timing ECO on the routed database, both
+  stopped in its detailed route (est: after repair, on estimates for the new
+  nets).
+- ``signoff_s2.rst``: S2, the first whole sign-off run that ended, on S1's
+  database; the clock slew at port 4's ingress.

@@ -1,10 +1,10 @@
 Timing ECO on the routed database
 =================================
 
-Run E1 is the first run of the ECO stage (``make eco``: ``flow/eco_extract.tcl``
-then ``flow/eco.tcl``) on R5's routed database. It was stopped by the router
+Runs E1 and E2 are the first runs of the ECO stage (``make eco``: ``flow/eco_extract.tcl``
+then ``flow/eco.tcl``) on R5's routed database. E1 was stopped by the router
 and then left, so that the whole sign-off run S2 could end in the same
-session; the figures below are from the stage's log.
+session; the figures below are from the stage's logs.
 
 Repair
 ------
@@ -51,12 +51,32 @@ The pin is a scan enable of an ingress FIFO register; whether its net was
 among those that the repair changed was not checked. The stage now catches this error: the log of
 each attempt is kept (``5_3_eco_drt_N.log`` in the reports folder), the named
 pin's net loses its wires, and the route starts again, up to five attempts,
-ending with an error on a pin named twice. That loop has not run yet.
+ending with an error on a pin named twice. E2 ran that loop once.
+
+E2: the retry
+-------------
+
+E2 ran the stage again beside the sign-off run S2. Its repair repeated E1's
+figures exactly (8 threads), and its route stopped on the same pin. The retry
+then did what it was written for::
+
+  eco: attempt 1 stopped on u_port\[1\].u_ingress.entry\[725\]$_DFF_P_/SE, net net5675 loses its wires
+
+``net5675`` has the same name in R5's database, so the ECO had not touched
+it. The second attempt passed the point where the first had stopped::
+
+    Completing 30% with 3485 violations.
+    Completing 40% with 3485 violations.
+
+At that point the router (38 GB) and sign-off's routing check filled memory
+and swap. The router had been marked as the process to stop first, and the
+kernel stopped it (make reported error 137), so S2 went on. E2 wrote no
+database.
 
 Cost
 ----
 
 Since the first pass covers the whole die, the ECO's route costs at least
 R5's first pass (38 minutes, 43 GB) and needs the whole machine, so it cannot
-run beside a sign-off run. The next run of the stage is E2, followed by a
-sign-off run on its database.
+run beside a sign-off run. The next run of the stage must have the
+machine to itself, followed by a sign-off run on its database.

@@ -10,7 +10,7 @@ them on two 256-bit cell lanes. The block is lossless for MACs that obey
 pause. It is one flat level, `iba`, in ASAP7 at 1.0 GHz with twelve SRAM
 macros.
 
-![Final layout, run S1: SRAMs dark grey, each port in its own colour (darker: ingress, admission and free map; lighter: queue and scheduler), staging olive, lane unit pink, unnamed logic light grey](runs/layout_s1_final.png)
+![Final layout, runs S1 and S2: SRAMs dark grey, each port in its own colour (darker: ingress, admission and free map; lighter: queue and scheduler), staging olive, lane unit pink, unnamed logic light grey](runs/layout_s1_final.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`, sizes, floorplan
 and clocking), the interface (`doc/interface.rst`, ports, protocols and
@@ -25,25 +25,29 @@ eleven runs, and the outline was set at RTL freeze so that cells, taps and
 macros fill 52% of a 310.6 x 220.3 um core (run P3 in `runs/`). After freeze
 an RTL change needs a reason from a report, a review or a failing test.
 
-The block is **not signed off**. The first full pass has reached GDS (runs
-R5 and S1 in `runs/`): the detailed route is clean, and a whole sign-off run
-on the final database passed DRC, LVS, power, IR and the netlist, placement,
-macro, grid, parasitics and corner checks, and failed slack and electrical.
-The run was stopped during its timing audits, so routing, clocks, sdc,
-constrained, exceptions, levels, goals, faults and record have no result
-yet, and the own checks have not run on the final database (their last
-results are from the placed database of P3). The timing ECO stage (`make eco`) is written and was tried on
-the global-route database, but S1 was built without it (`ECO=0`), so its
-timing is that of the detailed route alone. Open items stand in
+The block is **not signed off**. The first full pass has reached GDS, and
+the whole sign-off run S2 (`make signoff ECO=0 SIGNOFF_FLAGS=--record`,
+all checks in all three modes at SS, TT and FF) ended on the final database
+with `SIGNOFF FAIL`: 24 checks passed, among them DRC, LVS, routing, power,
+IR, crossings, constraints and the netlist checks; clocks failed; slack,
+electrical and mutants are open (records in `runs/signoff_s2.rst`, figures
+in `runs/signoff.csv`). The own checks passed on the same database. That
+database has no timing ECO (`ECO=0`): the ECO stage (`make eco`) meets setup
+and hold on estimates (run E1), but its detailed route has not yet finished
+(runs E1 and E2 in `runs/timing_eco.rst`). Misses stand in
 `signoff/pending`:
 
 - Slack: hold misses by up to 108.7 ps at FF (1,513 endpoints), 100.7 ps at
-  SS, on registers behind clock gates whose routed branches are much slower
-  than the placement estimate used for hold repair. Setup misses by 46.8 ps
-  at SS (105 endpoints). The ECO repairs both on extracted parasitics and has
-  not run on the routed database yet.
+  SS, on port 4 ingress and port 1 staging registers behind clock gates whose
+  routed branches are much later than the placement estimate used for hold
+  repair. Setup misses by 46.8 ps at SS (105 endpoints), output setup by
+  19.6 ps (2 ports).
 - Electrical: 415 pins over the 320 ps slew limit at SS, on a scan enable
-  buffer tree.
+  net of the port 1 staging.
+- Clocks: 97 clock pins of the port 4 ingress FIFO over the 60 ps clock slew
+  limit at TT (worst 100.3 ps), made on the last wire of their leaf nets,
+  whose drivers stand crowded together. No pending row covered this when S2
+  ran, hence FAIL rather than OPEN; the row is now listed.
 - Mutants: 25 of 30 drawn mutants are caught, one short of the bar of 26, and
   18 of 20 control mutants. The pending row gives, for each survivor, why no
   input that the interface allows can show it.
@@ -60,10 +64,13 @@ Weaknesses known from the runs and reviews:
   the lane registers that the plan describes. Placed timing is met, so this
   was left to the tool.
 - The detailed route peaks at 47.6 GB on a 48 GB machine (run R5), so it
-  must run alone, and the ECO's route needs the same.
+  must run alone. The ECO's route goes over the whole die in its first pass
+  and needs the same (E1, E2); a pin that loses its access point stops it
+  (DRT-1231), and the stage then strips that net and routes again.
 - Hold repair after the clock tree works on placement estimates, which put
   the gated clock branches 90 to 130 ps early. Until the ECO has run, hold is
-  the largest miss.
+  the largest miss. The clock gates hang from a tree of their own on `clk`,
+  apart from the `clk_regs` tree of the registers.
 - The head of scan chain 0 is the first stage of the `bist_start`
   synchronizer. Sign-off's crossings check passed with it there.
 - The Murphi port model lets the MAC start a packet one edge later than the
@@ -74,30 +81,33 @@ Targets against measured results
 
 Figures are from the RTL and constraints of commit 0a7e55b, the flow of
 commit 4751f75 and the bench of 320d84b, in the runs named (records in
-`runs/`). Timing of R5 and S1 is on extracted parasitics.
+`runs/`); S2 ran at commit f7a7e4f on the database that the flow of 4751f75 built. Timing of R5, S1 and S2 is on extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +17.3 ps placed, ideal clock; -2.16 ps after the clock tree; -46.8 ps routed (105 endpoints), output setup -19.6 ps | P3, C3, S1 |
-| Hold at SS and FF, 8 ps | slack >= 0 | -16.0 ps after the clock tree; routed -100.7 ps at SS, -108.7 ps at FF (1,513 endpoints) | C3, S1 |
-| Slew | Liberty's and the SDC's limits | 415 pins over at SS, worst 625 ps against 320 ps | S1 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +17.3 ps placed, ideal clock; -2.16 ps after the clock tree; -46.8 ps routed (105 endpoints), output setup -19.6 ps | P3, C3, S2 |
+| Hold at SS and FF, 8 ps | slack >= 0 | -16.0 ps after the clock tree; routed -100.7 ps at SS, -108.7 ps at FF (1,513 endpoints) | C3, S2 |
+| Slew | Liberty's and the SDC's limits | 415 pins over at SS, worst 625 ps against 320 ps | S2 |
+| Clock slew at TT | at most 60 ps | 100.3 ps, 97 of 22,418 clock pins over (port 4 ingress) | S2 |
+| Port skew | at most 50 ps | 44.1 ps at SS | S2 |
 | Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` | CI |
 | Four ports backlogged | 2.0 cells a cycle | 2.000 (sets {0,2,4,1}, {1,3,5,0}, {0,1,2,3}) | bench `four_ports` |
 | One queue | 0.5 cells a cycle | 0.500 | bench `single_queue` |
 | Pause latency | at most 5 cycles | 2 cycles (checked exactly) | bench `pause` |
 | Lossless with pause | no refusal | none refused; peak 242 of 243 cells with the slowest MAC | bench `pause` |
 | Cells | about 50,000 (ceiling 150,000 synthesized) | 106,917 | P2 synthesis |
-| SLVT share | at most 25% of instances | 7.6% of instances (flow check); 8.28% of logic cells (own check) | P3 |
+| SLVT share | at most 25% of instances | 7.6% of instances (flow check, P3); 8.26% of standard cells (own check, S2's database) | P3, S2 |
 | Utilization at RTL freeze | 52% | 52.1% placed; 54.0% routed | P3, R5 |
 | Outline | about 1.4:1, long side south | 310.6 x 220.3 um core (1.41:1) | P3 |
 | Scan | 12 chains within 5% | 12 chains of 1,868 flip-flops each, ordered along the clock leaves | C3 |
 | Routing layers | signals M1 to M7 | M2 to M7, nothing above M7; 0 router violations | R5 |
-| DRC, LVS | no class beyond a stock block's | both pass (148 of 736 DRC windows) | S1 |
-| Power | on the peak fill window | 131 mW, SRAMs from their Liberty only (estimate) | S1 |
-| Static IR drop | 2.4% a rail at peak power | VDD 1.65%, VSS 1.80% | S1 |
-| BIST | passes on the final netlist | passes on the placed and stitched netlist (2,566 cycles) | own check on P3 |
+| DRC, LVS | no class beyond a stock block's | both pass (148 of 736 DRC windows) | S2 |
+| Power | on the peak fill window | 131.5 mW, SRAMs from their Liberty only (estimate) | S2 |
+| Static IR drop | 2.4% a rail at peak power | VDD 1.65%, VSS 1.80% | S2 |
+| BIST | passes on the final netlist | passes on the final netlist (2,566 cycles) | own check on S2's database |
+| Scan shift | every chain | 12 chains of 1,868 flip-flops reproduce their patterns | own check on S2's database |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 | S1 |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 | S2 |
 | Power window | fill to first pause | 44.5 to 1078.5 ns (1,034 cycles) | bench `workload` |
 
 Building and testing
@@ -130,7 +140,7 @@ that matches nothing, an illegal macro or an unconnected supply), and
 | `make own-checks` | scan shift, four-state reset, BIST on the netlist, SLVT share |
 | `make cts`, `make route`, `make eco` | clock tree, global and detailed route, timing ECO on extracted parasitics |
 | `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off and the own checks (`ECO=0` leaves the ECO out, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, SPEF, netlists and SDCs in `build/handoff/` (not yet built from a final database) |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, SPEF, netlists and SDCs in `build/handoff/` (built from S2's database with `ECO=0`) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 the committed files.
