@@ -118,7 +118,9 @@ Own checks on the final database
 --------------------------------
 
 ``make own-checks`` ran on the final database of S1 and S2 (the first time on
-a routed database)::
+a routed database), once by hand while S2 ran and again as the last step of
+``make signoff``, with the same lines both times; ``make signoff`` then ended
+with its error for the failed sign-off::
 
   OWN PASS trace-case 2 chains traced through an inverter and a buffer, as expected
   OWN PASS xprop 75 control bits known for 32 cycles after an 8-cycle reset, with and without BIST
