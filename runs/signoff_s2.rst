@@ -106,10 +106,21 @@ shows where the slew is made, on the last wire of the tree::
                  104.9   33.3  553.0 ^ u_port[4].u_ingress.entry[193]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
 
 The driver leaves 34 ps, and the register's pin sees 105 ps after 33 ps of
-wire delay on a net whose pins span 24 x 11 um, so the routed leaf wires are
-far longer or more resistive than their span. The crowd of clock buffers
-around the drivers is the likely reason; the routes themselves have not been
-looked at yet. The same path shows the clock gate fed by a separate tree
+wire delay on a net whose pins span 24 x 11 um. The routed wires, summed per
+layer from the final DEF by a short script run by hand:
+
+=============================================== ======== ==================
+Leaf net                                        Wire     Layers (um)
+=============================================== ======== ==================
+``clknet_4_4_0`` of port 4 ``g_entry[6]``       99.5 um  M2 14, M3 68, M4 18
+``clknet_4_4_0`` of port 4 ``g_entry[5]``       87.2 um  M2 8, M3 44, M4 19, M5 15
+``clknet_4_6_0`` of port 4 ``g_entry[1]``       97.4 um  M2 16, M3 39, M4 5, M5 36
+``clknet_4_4_0`` of port 2 ``g_entry[6]``       21.4 um  M2 13, M3 8, M4 1
+=============================================== ======== ==================
+
+So the port 4 leaves are detoured to three or four times their span, most of
+it on M3. The crowd of clock buffers around their drivers is the likely
+reason; the congestion map of that area has not been read yet. The same path shows the clock gate fed by a separate tree
 on the net ``clk`` (``clkbuf_0_clk``, ``clkbuf_1_1_0_clk``, then a 128 ps stage
 to ``clkbuf_leaf_11_clk`` and a delay buffer), not by the ``clk_regs`` tree
 that clocks the launching register; the two trees meet only at the port.
