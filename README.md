@@ -46,7 +46,8 @@ and hold on estimates (run E1), but its detailed route has not yet finished
   net of the port 1 staging.
 - Clocks: 97 clock pins of the port 4 ingress FIFO over the 60 ps clock slew
   limit at TT (worst 100.3 ps), made on the last wire of their leaf nets,
-  whose drivers stand crowded together. No pending row covered this when S2
+  which are routed to three or four times their span (mostly on M3) around
+  drivers that stand crowded together. No pending row covered this when S2
   ran, hence FAIL rather than OPEN; the row is now listed.
 - Mutants: 25 of 30 drawn mutants are caught, one short of the bar of 26, and
   18 of 20 control mutants. The pending row gives, for each survivor, why no
