@@ -28,6 +28,7 @@ S1    sign-off       -46.83    -2,217     -108.70   0          0     18,119     
 E1    ECO, stopped   +0.04 est 0 est      +5.0 est  --         --    --         --
 S2    sign-off       -46.83    -2,217     -108.70   0          0     18,119     54.0%
 E2    ECO, stopped   +0.04 est 0 est      +5.0 est  --         --    --         --
+E3    ECO, stopped   +0.04 est 0 est      +5.0 est  --         --    --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -41,7 +42,7 @@ Records:
 - ``clock_tree_scan_order.rst``: C3, the scan order along the tree's leaves.
 - ``first_full_pass.rst``: R4, R5 and S1, routing, GDS and the whole sign-off
   run without the timing ECO.
-- ``timing_eco.rst``: E1 and E2, the timing ECO on the routed database, both
+- ``timing_eco.rst``: E1, E2 and E3, the timing ECO on the routed database, both
   stopped in its detailed route (est: after repair, on estimates for the new
   nets).
 - ``signoff_s2.rst``: S2, the first whole sign-off run that ended, on S1's

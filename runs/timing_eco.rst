@@ -1,7 +1,7 @@
 Timing ECO on the routed database
 =================================
 
-Runs E1 and E2 are the first runs of the ECO stage (``make eco``: ``flow/eco_extract.tcl``
+Runs E1, E2 and E3 are the first runs of the ECO stage (``make eco``: ``flow/eco_extract.tcl``
 then ``flow/eco.tcl``) on R5's routed database. E1 was stopped by the router
 and then left, so that the whole sign-off run S2 could end in the same
 session; the figures below are from the stage's logs.
@@ -72,6 +72,27 @@ At that point the router (38 GB) and sign-off's routing check filled memory
 and swap. The router had been marked as the process to stop first, and the
 kernel stopped it (make reported error 137), so S2 went on. E2 wrote no
 database.
+
+E3: a second pin
+-----------------
+
+E3 ran the stage alone after S2. The first attempt stopped as before, and
+the second went through 70% of the first pass, then stopped on another
+scan enable pin of an ingress FIFO register whose net the ECO had not
+touched::
+
+    Completing 60% with 5596 violations.
+  [ERROR DRT-1231] Pin u_port\[4\].u_ingress.entry\[303\]$_DFF_P_/SE does not have access point
+  eco: attempt 2 stopped on u_port\[4\].u_ingress.entry\[303\]$_DFF_P_/SE, net net5479 loses its wires
+
+The third attempt was stopped at its start, so that the session could end
+between runs; E3 wrote no database. Each attempt costs the router's pin
+access and most of a first pass (about 35 minutes at 45 GB), so a pin at a
+time does not converge in reasonable time. Both pins so far are scan
+enables of ingress FIFO registers; the next run should strip, before the
+first attempt, the nets of every pin next to a new or moved cell, or every
+scan enable net of those registers, rather than wait for the router to name
+them one by one.
 
 Cost
 ----

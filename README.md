@@ -34,7 +34,7 @@ electrical and mutants are open (records in `runs/signoff_s2.rst`, figures
 in `runs/signoff.csv`). The own checks passed on the same database. That
 database has no timing ECO (`ECO=0`): the ECO stage (`make eco`) meets setup
 and hold on estimates (run E1), but its detailed route has not yet finished
-(runs E1 and E2 in `runs/timing_eco.rst`). Misses stand in
+(runs E1 to E3 in `runs/timing_eco.rst`). Misses stand in
 `signoff/pending`:
 
 - Slack: hold misses by up to 108.7 ps at FF (1,513 endpoints), 100.7 ps at
@@ -66,8 +66,9 @@ Weaknesses known from the runs and reviews:
   was left to the tool.
 - The detailed route peaks at 47.6 GB on a 48 GB machine (run R5), so it
   must run alone. The ECO's route goes over the whole die in its first pass
-  and needs the same (E1, E2); a pin that loses its access point stops it
-  (DRT-1231), and the stage then strips that net and routes again.
+  and needs the same (E1 to E3); a pin that loses its access point stops it
+  (DRT-1231), and the stage then strips that net and routes again, but each
+  attempt costs about 35 minutes and E3 met a second such pin.
 - Hold repair after the clock tree works on placement estimates, which put
   the gated clock branches 90 to 130 ps early. Until the ECO has run, hold is
   the largest miss. The clock gates hang from a tree of their own on `clk`,
