@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000
+cells = 100000                      # twice the estimate of 50,000
 
 [[timing.clock]]
 name = "clk"
@@ -47,3 +47,8 @@ min = 2.0
 [[goal]]
 figure = "bench_single_queue_cells_per_cycle"
 min = 0.5
+
+# Outline fixed at RTL freeze: 52% utilization, core 310.608 x 220.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 70746
