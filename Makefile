@@ -9,6 +9,7 @@ JOBS ?= 8
 all: place
 
 include flow/flow.mk
+include scripts/cells.mk
 include model/model.mk
 include scripts/own.mk
 include flow/handoff.mk
