@@ -13,6 +13,7 @@ include scripts/cells.mk
 include model/model.mk
 include scripts/own.mk
 include flow/handoff.mk
+include scripts/handoff/handoff_docs.mk
 
 # FUNCTION
 bench:

@@ -29,23 +29,81 @@ Pin order
 ---------
 
 All MAC, lane and scan pins are on the south edge on M5, in the order of the
-interface note: MAC 0 to MAC 5, lane 0, lane 1, ``scan_in``, ``scan_out``,
+interface note (Srirangam-IBA interface, section Pins): MAC 0 to MAC 5, lane
+0, lane 1, ``scan_in``, ``scan_out``, inputs before outputs inside a group,
 each bus from bit 0 in the west. The clock, reset, test and status pins are
-on the west edge on M4, with ``clk`` at mid-height. The pin positions are in
-the LEF that the build writes with the other hand-off views.
+on the west edge on M4, with ``clk`` at mid-height. The Srirangam-IBA pin
+order table lists every pin with its edge, layer, centre and width as read
+from the final layout, and ``make pin-order-check`` compares the layout with
+the interface note, pin by pin.
+
+A neighbour abuts the pin order as follows:
+
+- Each south pin is an M5 shape 0.024 um wide and 0.192 um deep, from the
+  die's south edge (y = 0) up, on an M5 track between the M5 power straps.
+  Pins are at least three tracks (0.144 um) apart. A neighbour meets each
+  pin at its x on M5 and keeps the block's order from west to east.
+- Each MAC group takes about 31.3 um of the edge, MAC 0 from x = 2.172 um,
+  with MAC 5 ending at 191.004 um. Lane 0 and lane 1 take about 58 um each,
+  from 191.196 to 307.596 um, and the scan pins the last 5 um, to
+  312.732 um. The group table of the pin order table gives the exact first
+  and last pin of each group.
+- The west pins are M4 shapes 0.024 um wide and 0.192 um deep from x = 0,
+  2.16 um apart: ``clk`` at y = 112.332 um, then ``rst_n``, ``scan_en``,
+  ``test_mode``, ``bist_start``, ``bist_done``, ``bist_fail`` and ``ready``
+  going south to 97.212 um.
+
+The LEF that the build writes with the other hand-off views carries the same
+pins.
 
 Power grid and bumps
 --------------------
 
 The grid runs from M1 rails and M2 followpins through M5, M6 and M7 straps to
-M8 and M9 meshes, which carry power only. Bumps sit over the block at a 50 um
-pitch with VDD and VSS alternating in both directions. The build writes the
-bump map beside the grid: its origin, the rail of each bump and the landing
-pad on M9. The top level must place its bumps on that map. Signals use M1 to
-M7 only.
+M8 and M9 meshes, which carry power only. The Srirangam-IBA grid description
+gives each layer's straps (width, spacing, pitch, offset, direction), the
+vias between layers and the bump map, as read from the final layout and
+checked against the flow's settings and the sign-off feed points. Signals
+use M1 to M7 only.
 
-The static drop inside the block is held to 2.4% of the supply at peak power,
-which is 3% at 1.25 times peak power. The top level's own drop adds to this.
+The top level feeds the grid through bumps alone:
+
+- Bumps sit on a 50 um grid in the block's coordinates, 6 columns by 5 rows,
+  with the south-west bump at (32.464, 12.320) um. VDD and VSS alternate in
+  both directions with VDD at the south-west corner, 15 bumps a rail. The
+  map moves with each copy of the block.
+- Each bump lands on a 16 um square pad centred on it. The pad joins the M9
+  straps of its rail under it, with feed points every 2 um along each
+  strap's centre line (12 or 16 a bump). It also covers M9 straps of the
+  other rail, to which it must not connect. The landing straps of each bump
+  are in the bump map of the grid description.
+- The M9 straps run north to south, 1.6 um wide, VSS at x = 4.66 um and VDD
+  at x = 9.66 um, then every 10 um. M8 runs east to west on the same
+  pattern in y. Over the block, M8 and M9 carry power only.
+
+Sign-off fed the grid at exactly these feed points, 228 a rail, and nowhere
+else.
+
+Power and IR
+------------
+
+The figures below are from sign-off run S2, on the final database without
+the timing ECO; the run record IR drop at peak load, run S2 has the drop map
+and the worst instances.
+
+- Power is 131.5 mW at TT on the peak workload's fill window (all six ports
+  writing back-to-back while both lanes drain). The twelve SRAMs draw
+  70.2 mW of it: their Liberty views give 36.0 mW, and 34.2 mW is the plan's
+  estimate of 4.5 mW a data SRAM and 1.2 mW a link SRAM, which sign-off adds
+  on top. The power figure and the drop are therefore estimates.
+- The static drop inside the block is 1.65% on VDD (11.6 mV at 0.7 V) and
+  1.80% on VSS (12.6 mV), against 2.4% of the supply at peak power.
+- At 1.25 times peak power the drop is 2.07% on VDD and 2.25% on VSS,
+  against 3%. Static drop is linear in the currents, so these are the
+  figures at peak power scaled by 1.25.
+
+The block was solved with ideal supplies at its bumps. The top level's own
+drop from the package to the bumps adds to these figures.
 
 Scan
 ----
