@@ -8,12 +8,14 @@ OWN_SCRIPTS := scripts/own
 OWN_NETLIST := $(OWN_OUT)/iba_netlist.v
 OWN_CELLS := $(OWN_OUT)/cells/asap7_cells.v
 OWN_FAULTS := $(OWN_OUT)/faults
+# Empty: the clock check extracts parasitics from OWN_ODB itself.
+OWN_SPEF ?=
 export OWN_THREADS
 
 .PHONY: own-checks own-netlist own-gatesim own-scan-shift own-xprop own-bist-netlist \
-  own-slvt-share own-trace-case own-faults
+  own-slvt-share own-trace-case own-clock-budget own-faults
 
-own-checks: own-trace-case own-xprop own-slvt-share own-scan-shift own-bist-netlist
+own-checks: own-trace-case own-xprop own-slvt-share own-scan-shift own-bist-netlist own-clock-budget
 
 # NETLIST AND CELL MODELS
 # The netlist is written on every run, because OWN_ODB may name another database.
@@ -49,6 +51,9 @@ own-slvt-share:
 own-trace-case:
 	$(OWN_SCRIPTS)/trace_case.sh
 
+own-clock-budget:
+	$(OWN_SCRIPTS)/clock_budget.sh $(OWN_ODB) $(OWN_SPEF)
+
 # BROKEN INPUTS
 # Each check runs once on a copy of its good input with one fault, and must fail
 # for the stated reason.
@@ -77,4 +82,13 @@ own-faults: $(OWN_CELLS)
 	  $(OWN_SCRIPTS)/slvt_share.sh $(OWN_FAULTS)/slvt-heavy/iba.odb
 	OWN_OUT=$(OWN_FAULTS)/missing $(OWN_SCRIPTS)/expect_fail.sh missing-database "missing input" \
 	  $(OWN_SCRIPTS)/slvt_share.sh $(OWN_FAULTS)/missing/none.odb
-	@echo "OWN PASS faults 7 broken inputs rejected"
+	OWN_OUT=$(OWN_FAULTS)/clock-leaf $(OWN_SCRIPTS)/clock_budget.sh --extract $(OWN_ODB) $(OWN_FAULTS)/clock-leaf/good.spef
+	python3 $(OWN_SCRIPTS)/clock_budget.py $(OWN_FAULTS)/clock-leaf/good.spef $(OWN_FAULTS)/clock-leaf/iba.spef \
+	  > $(OWN_FAULTS)/clock-leaf/net.txt
+	@rm $(OWN_FAULTS)/clock-leaf/good.spef
+	OWN_OUT=$(OWN_FAULTS)/clock-leaf OWN_CLOCK_CORNERS=SS $(OWN_SCRIPTS)/expect_fail.sh clock-leaf \
+	  "on net $$(cat $(OWN_FAULTS)/clock-leaf/net.txt)" \
+	  $(OWN_SCRIPTS)/clock_budget.sh $(OWN_ODB) $(OWN_FAULTS)/clock-leaf/iba.spef
+	OWN_OUT=$(OWN_FAULTS)/missing $(OWN_SCRIPTS)/expect_fail.sh missing-spef "missing input" \
+	  $(OWN_SCRIPTS)/clock_budget.sh $(OWN_ODB) $(OWN_FAULTS)/missing/none.spef
+	@echo "OWN PASS faults 9 broken inputs rejected"
