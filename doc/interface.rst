@@ -175,6 +175,17 @@ When only one lane has a credit, the block may send one cell on it. Which
 port wins a lane is decided by the arbiters below and is not otherwise
 fixed.
 
+Every cell fills the 32 bytes of ``laneL_data``, whatever its length. In a
+cell other than a closing cell:
+
+- the bytes of each beat past the beat's valid bytes leave as the MAC sent
+  them with that beat;
+- bytes 16 to 31 of a one-beat cell repeat a whole beat that the same port
+  has taken off its pins, stored or discarded (a record beat with the status
+  and read data that the block wrote into it). Until the port has stored as
+  many beats as its initial credits between two resets, they may instead
+  hold any value.
+
 Admission rules
 ---------------
 
@@ -262,6 +273,13 @@ requesters that are not eligible are left unchanged. Quanta are at least
 
 Over a long backlog the bytes sent by each requester are in proportion to
 its quantum. The exact order of decisions is not part of the interface.
+
+At the queue level, deficits are zero after reset, never fall below -31
+bytes and never exceed the quantum of the queue's last refill. So while two
+queues of a port stay eligible, and every refill of either since the reset
+has used its present quantum, the bytes that each sends in any run of
+consecutive decisions are within its quantum plus 31 bytes of its quantum
+times the number of refills in that run.
 
 Configuration
 -------------

@@ -73,6 +73,8 @@ package iba_agents;
     bit obey_pause = 1;
     bit lazy_pause = 1;            // react on the last edge that the interface allows
     bit noise;                     // random beats while ready is low
+    bit idle_noise;                // random pins in cycles without a beat
+    random_source idle_rng;        // its own source, so that the traffic stays as drawn
     int hold_at_beat = -1;         // stop inside the current packet at this beat
     int gap_left;
 
@@ -89,6 +91,7 @@ package iba_agents;
       port = port_number;
       limit = initial_credits(port_number);
       rng = new(seed * 7 + port_number + 1);
+      idle_rng = new(seed * 11 + port_number + 301);
       pause_last = 0;
       pause_before = 0;
     endfunction
@@ -134,6 +137,14 @@ package iba_agents;
       logic [7:0] pause_seen;
       drive.valid = 0;
       sent_packet = null;
+      // With valid low the other pins carry no meaning, so they need not hold.
+      if (idle_noise) begin
+        drive.start = idle_rng.chance(50);
+        drive.last = idle_rng.chance(50);
+        drive.bytes = 4'(idle_rng.range(0, 15));
+        drive.prio = 3'(idle_rng.range(0, 7));
+        drive.data = idle_rng.word128();
+      end
 
       // credits
       if (!ready) begin
@@ -300,6 +311,18 @@ package iba_agents;
     longint refusals_seen;
     longint closing_cells;
 
+    // Bytes 16 to 31 of a one-beat cell repeat a beat that the same port took
+    // off its pins, once the port has stored as many beats as its initial
+    // credits between two resets; before that they may hold any value
+    // (Srirangam-IBA interface, Lane protocol). The bench keeps every beat
+    // sent with valid high, a superset of those taken, and counts stored
+    // beats from the cells that left, a lower bound.
+    bit beats_taken[longint];
+    int stored_beats[PORTS];
+    bit slots_written[PORTS];
+    longint bytes_checked;
+    longint followers_checked;
+
     function new(reference reference_model);
       model = reference_model;
       for (int p = 0; p < PORTS; p++)
@@ -324,6 +347,24 @@ package iba_agents;
           waiting[p][q].items.delete();
           open[p][q] = null;
         end
+      foreach (stored_beats[p]) stored_beats[p] = 0;
+    endfunction
+
+    // Bytes 1 and 4 to 7 are left out of the key: there the block writes a
+    // record's status and read data.
+    function longint beat_key(int port, logic [127:0] data);
+      logic [127:0] kept = data & ~128'h0000_0000_0000_0000_FFFF_FFFF_0000_FF00;
+      return longint'(kept[63:0] ^ {kept[100:64], kept[127:101]}) ^ (longint'(port) << 56);
+    endfunction
+
+    function void note_beat(int port, logic [127:0] data);
+      beats_taken[beat_key(port, data)] = 1;
+    endfunction
+
+    // A cell of 17 bytes or more holds two beats.
+    function void count_stored(int port, logic [4:0] bytes);
+      stored_beats[port] += (bytes > 5'd15) ? 2 : 1;
+      if (stored_beats[port] >= initial_credits(port)) slots_written[port] = 1;
     endfunction
 
     function void refused(packet item, int cell_number, string how);
@@ -339,14 +380,27 @@ package iba_agents;
         logic [127:0] seen_beat = data[128 * half +: 128];
         logic [127:0] want;
         read_check check;
-        if (beat >= item.beats()) break;
+        if (beat >= item.beats()) begin
+          if (half == 1 && slots_written[item.port]) begin
+            followers_checked++;
+            if (!beats_taken.exists(beat_key(item.port, seen_beat))) begin
+              why = $sformatf("bytes 16 to 31 of the one-beat cell are %032h, no beat that port %0d took", seen_beat, item.port);
+              return 0;
+            end
+          end
+          break;
+        end
         want = item.expected.size() > beat ? item.expected[beat] : item.data[beat];
         check = item.read_of(beat);
-        for (int k = 0; k < item.beat_bytes(beat); k++) begin
+        // Bytes past the valid ones leave as the MAC sent them
+        // (Srirangam-IBA interface, Lane protocol).
+        for (int k = 0; k < 16; k++) begin
           if (check != null && k >= 4 && k < 8) continue;
+          if (k >= item.beat_bytes(beat)) bytes_checked++;
           if (seen_beat[8 * k +: 8] !== want[8 * k +: 8]) begin
-            why = $sformatf("beat %0d byte %0d is 0x%02h, expected 0x%02h (beat %032h, expected %032h)",
-                            beat, k, seen_beat[8 * k +: 8], want[8 * k +: 8], seen_beat, want);
+            why = $sformatf("beat %0d byte %0d%s is 0x%02h, expected 0x%02h (beat %032h, expected %032h)",
+                            beat, k, k >= item.beat_bytes(beat) ? " (past the valid bytes)" : "",
+                            seen_beat[8 * k +: 8], want[8 * k +: 8], seen_beat, want);
             return 0;
           end
         end
@@ -651,6 +705,7 @@ module iba_tb;
       mac_prio[p] <= mac[p].drive.prio;
       mac_data[p] <= mac[p].drive.data;
       if (mac[p].drive.valid && mac[p].sent_packet != null && first_beat_cycle < 0) first_beat_cycle = cycle + 1;
+      if (mac[p].drive.valid) board.note_beat(p, mac[p].drive.data);
       if (mac[p].drive.valid) last_beat_cycle = cycle;
     end
     for (int l = 0; l < LANES; l++) begin
@@ -795,6 +850,7 @@ module iba_tb;
       if (lane[l].received + 1 > lane[l].granted_through(3))
         fail($sformatf("lane %0d sends without a credit (%0d cells for %0d credits)", l, lane[l].received + 1, lane[l].granted_through(3)));
       board.check_cell(l, seen);
+      if (seen.port < PORTS) board.count_stored(seen.port, seen.bytes);
       if (seen.port < PORTS) begin
         model.depart(seen.port, seen.prio);
         queue_cells[seen.port][seen.prio]++;
@@ -937,6 +993,8 @@ module iba_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("cells checked %0d, packets closed %0d, closing cells %0d, refusals %0d, pause bits checked %0d, reads %0d",
              board.cells_checked, board.packets_closed, board.closing_cells, board.refusals_seen, pause_checks, read_checks);
+    $display("bytes past the valid length checked %0d, one-beat cells with bytes 16 to 31 checked %0d",
+             board.bytes_checked, board.followers_checked);
     if (errors > 0) $display("BENCH FAIL %s: %0d errors", test_name, errors);
     else $display("BENCH PASS");
     $finish;
@@ -1741,11 +1799,89 @@ module iba_tb;
   endtask
 
   // LANES
+  // Queue deficits stay between -31 and the quantum of the last refill, so
+  // while two queues of a port stay eligible and have been refilled with
+  // their present quanta only, the bytes that each sends in a run of
+  // decisions lie within its quantum plus 31 bytes of its quantum times the
+  // refills in that run (Srirangam-IBA interface, Arbitration). The refills
+  // of a run are then bounded by the bytes of one queue, and so are the
+  // bytes of the other.
+  function automatic void check_share(int port, int q_a, longint bytes_a, int quantum_a,
+                                      int q_b, longint bytes_b, int quantum_b);
+    longint refills = (bytes_a + quantum_a + 31) / quantum_a;
+    longint most = longint'(quantum_b) * refills + quantum_b + 31;
+    if (bytes_b > most)
+      fail($sformatf("port %0d queue %0d sent %0d bytes beside %0d of queue %0d with quanta %0d and %0d, at most %0d allowed",
+                     port, q_b, bytes_b, bytes_a, q_a, quantum_b, quantum_a, most));
+  endfunction
+
   task automatic test_lanes();
-    int counts[PRIOS];
+    // Ports 0 to 3 each load one queue whose quantum is written at or below
+    // the clamp bound, so that it stores 32 bytes, and one queue with a
+    // larger quantum. The queues are chosen so that no two ports use the same
+    // pair. Large quanta show a queue that takes more than its share; the
+    // smaller ones give enough refills in the window to show one that takes
+    // less.
+    int low_queue[4] = '{4, 2, 7, 5};
+    int high_queue[4] = '{1, 6, 3, 0};
+    int low_written[4] = '{0, 32, 31, 16};
+    int high_quantum[4] = '{1024, 1024, 256, 96};
+    longint bytes[4][PRIOS];
+    longint cells[4];
     int addresses[$];
     max_cycles = 9000;
     start_up();
+
+    // queue quanta at the clamp bound and above it, with deficits still
+    // at their reset value of zero; port 0's queue 0 carries the records
+    begin
+      logic [31:0] values[$];
+      for (int p = 0; p < 4; p++) begin
+        addresses.push_back('h100 * p + 'h10 + 4 * low_queue[p]);
+        values.push_back(fields(191, 150));
+        addresses.push_back('h100 * p + 'h30 + 4 * low_queue[p]);
+        values.push_back(low_written[p]);
+        addresses.push_back('h100 * p + 'h10 + 4 * high_queue[p]);
+        values.push_back(fields(191, 150));
+        addresses.push_back('h100 * p + 'h30 + 4 * high_queue[p]);
+        values.push_back(high_quantum[p]);
+      end
+      write_registers(addresses, values);
+    end
+    hold_lanes();
+    for (int p = 0; p < 4; p++) begin
+      send_cells(p, low_queue[p], 40);
+      send_cells(p, high_queue[p], 60);
+    end
+    for (int p = 0; p < 4; p++) wait_sent(p);
+    settle();
+    lanes_mode(LANE_FULL);
+    tick(10);
+    for (int p = 0; p < 4; p++) begin
+      cells[p] = 0;
+      for (int q = 0; q < PRIOS; q++) bytes[p][q] = 0;
+    end
+    for (int c = 0; c < 80; c++) begin
+      tick();
+      for (int l = 0; l < LANES; l++)
+        if (lane_valid[l] === 1'b1 && lane_port[l] < 4) begin
+          bytes[lane_port[l]][lane_prio[l]] += longint'(lane_bytes[l]) + 1;
+          cells[lane_port[l]]++;
+        end
+    end
+    for (int p = 0; p < 4; p++) begin
+      int low = low_queue[p];
+      int high = high_queue[p];
+      $display("port %0d queue quanta 32 and %0d: %0d and %0d bytes", p, high_quantum[p], bytes[p][low], bytes[p][high]);
+      if (model.occ_low(p, low) < 2 || model.occ_low(p, high) < 2)
+        fail($sformatf("bench: port %0d ran a queue empty during the quantum window", p));
+      if (cells[p] < 16) fail($sformatf("bench: port %0d sent only %0d cells in the quantum window", p, cells[p]));
+      check_share(p, high, bytes[p][high], high_quantum[p], low, bytes[p][low], 32);
+      check_share(p, low, bytes[p][low], 32, high, bytes[p][high], high_quantum[p]);
+    end
+    drain();
+    addresses = '{'h600, 'h604, 'h608, 'h60C};
+    read_registers(addresses);
 
     // unequal stalls on the two lanes
     for (int p = 0; p < PORTS; p++) traffic_on(p, 1, MAX_BEATS);
@@ -1768,32 +1904,6 @@ module iba_tb;
     drain();
     addresses = '{'h600, 'h604, 'h608, 'h60C};
     read_registers(addresses);
-
-    // queue quanta of 32 and 1024 bytes on one port
-    addresses = '{'h118, 'h138, 'h128, 'h148};
-    begin
-      logic [31:0] values[$] = '{fields(191, 150), 32'd32, fields(191, 150), 32'd1024};
-      write_registers(addresses, values);
-    end
-    hold_lanes();
-    send_cells(1, 2, 60);
-    send_cells(1, 6, 90);
-    wait_sent(1);
-    settle();
-
-    // Deficits left from earlier traffic are spent before counting.
-    lanes_mode(LANE_FULL);
-    tick(40);
-    for (int q = 0; q < PRIOS; q++) counts[q] = 0;
-    for (int c = 0; c < 80; c++) begin
-      tick();
-      for (int l = 0; l < LANES; l++)
-        if (lane_valid[l] === 1'b1 && lane_port[l] == 1) counts[lane_prio[l]]++;
-    end
-    $display("queue quanta 32 and 1024: %0d and %0d cells", counts[2], counts[6]);
-    if (counts[2] > 5 || counts[6] < 30)
-      fail($sformatf("queue quanta 32 and 1024 gave %0d and %0d cells", counts[2], counts[6]));
-    drain();
   endtask
 
   // FAIRNESS
@@ -1880,6 +1990,16 @@ module iba_tb;
     drain();
   endtask
 
+  // Three mutants of the mutants run of 2026-12-24 (27 of 30 caught) change
+  // nothing that a bench may see within the interface:
+  // - the admission's bus request register without its reset takes, in
+  //   every reset cycle, the request valid of the register bus master, which
+  //   its own reset clears from the second reset cycle on, and rst_n is held
+  //   low for at least 8 cycles (iba_admission line 168);
+  // - a quantum clamp of 'below 33 gives 32' stores the same value as
+  //   'below 32 gives 32' (iba_scheduler line 156);
+  // - a FIFO full test that also matches a fill of 10 needs two beats
+  //   beyond the MAC's credits (iba_ingress line 228).
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1908,6 +2028,9 @@ module iba_tb;
     model = new();
     board = new(model);
     for (int p = 0; p < PORTS; p++) mac[p] = new(p, seed);
+    // The workload run's pin activity gives the power figure, so its MACs
+    // hold their pins between beats; every other run drives them at random.
+    for (int p = 0; p < PORTS; p++) mac[p].idle_noise = test_name != "workload";
     for (int l = 0; l < LANES; l++) lane[l] = new(l, seed);
     fork
       forever #(period_ns / 2.0) clk = ~clk;
