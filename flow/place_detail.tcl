@@ -8,6 +8,8 @@ file mkdir $reports
 # REPAIR
 # Ports are buffered only now, after the scan outputs have left their tie cell.
 buffer_ports -inputs -outputs
+source $::env(FLOW_DIR)/scan_enable.tcl
+build_scan_enable_tree [ord::get_db_block] scan_en
 estimate_parasitics -placement
 repair_design
 

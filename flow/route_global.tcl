@@ -19,9 +19,9 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
 }
 
 # REPAIR ON ROUTED WIRES
-# Setup and slew only. Hold was repaired after the tree, and hold repair on
-# global route parasitics made no visible progress in 25 minutes on 8,796
-# endpoints, so hold is left to the extracted sign-off figures.
+# Setup and slew only. Hold repair on global-route parasitics made no step in
+# 12 minutes on 1,083 endpoints (run R6), as in R1, so hold is repaired after the
+# tree and by the ECO on the routed database.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

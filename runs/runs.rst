@@ -29,6 +29,11 @@ E1    ECO, stopped   +0.04 est 0 est      +5.0 est  --         --    --         
 S2    sign-off       -46.83    -2,217     -108.70   0          0     18,119     54.0%
 E2    ECO, stopped   +0.04 est 0 est      +5.0 est  --         --    --         --
 E3    ECO, stopped   +0.04 est 0 est      +5.0 est  --         --    --         --
+P4    placement      +17.27    0          not run   not run    --    16,609     52%
+C4    clock tree     stopped   --         --        not run    --    --         --
+C6    clock tree     +2.30     0          -11.11    not run    --    17,821     54%
+R6    global route   stopped   --         -113.89   0          --    --         --
+R7    global route   -26.81    -592.74    -126.03   0          --    17,852     54%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -47,3 +52,5 @@ Records:
   nets).
 - ``signoff_s2.rst``: S2, the first whole sign-off run that ended, on S1's
   database; the clock slew at port 4's ingress.
+- ``clock_tree_gates.rst``: P4, C4 to C6, R6 and R7, one tree through the
+  clock gates and a buffer tree for scan enable, judged at global route.

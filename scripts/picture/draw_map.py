@@ -6,6 +6,7 @@ import zlib
 
 boxes_file, png_file = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 620
+clock_view = len(sys.argv) > 4 and sys.argv[4] == "clock"
 
 # PORT COLOURS
 port_colours = [(31, 119, 180), (255, 127, 14), (44, 160, 44),
@@ -29,6 +30,23 @@ def colour_of(name):
         if "u_" + unit in name:
             return colour
     return other_colour
+
+
+# CLOCK COLOURS
+# In the clock view the tree's cells are drawn over grey logic, each kind in
+# its own colour and at least 3 pixels wide.
+clock_colours = [("clkbuf_port", (0, 0, 0)), ("clkbuf_root_delay", (0, 0, 0)),
+                 ("clkbuf_hook", (214, 39, 40)), ("clkbuf_delay", (255, 127, 14)),
+                 ("clkbuf_sram", (148, 103, 189)), ("u_icg", (44, 160, 44)),
+                 ("gated_clk", (23, 190, 207)), ("entry_clk", (23, 190, 207)),
+                 ("clkbuf_", (31, 119, 180))]
+
+
+def clock_colour_of(name):
+    for pattern, colour in clock_colours:
+        if pattern in name:
+            return colour
+    return None
 
 
 # READ BOXES
@@ -61,8 +79,20 @@ def fill(box, colour):
 
 for box in macros:
     fill(box, macro_colour)
-for box, name in cells:
-    fill(box, colour_of(name))
+if clock_view:
+    marked = []
+    for box, name in cells:
+        colour = clock_colour_of(name)
+        if colour is None:
+            fill(box, other_colour)
+        else:
+            marked.append((box, colour))
+    grow = 1.5 / scale
+    for box, colour in marked:
+        fill([box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow], colour)
+else:
+    for box, name in cells:
+        fill(box, colour_of(name))
 
 # WRITE PNG
 raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
