@@ -66,22 +66,22 @@ flow run that covers each finding.
      - Clock gates held open in shift left registers untimed in the flow.
      - minor
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free; sign-off modes fix them.
-     - Sign-off timing in ``shift`` at the fast corner (not run yet)
+     - Sign-off timing in ``shift`` at SS, TT and FF, run S2 (shift paths are timed; hold in shift misses with func, see the slack row of the pending list)
    * - R11
      - Twelve macros in one row left 8 um channels.
      - serious
      - Link SRAM below its data SRAM, three channels of about 20 um.
-     - Floorplan check in CI, legal macros, global route overflow (not run yet)
+     - Floorplan check in CI; macros legal in sign-off run S2; no global route overflow in runs R2, R4 and R7
    * - R12
      - The peak workload cannot last.
      - minor
      - Power window is the fill to the first pause (about 1,150 cycles).
-     - ``workload`` prints the window; sign-off ``power_mw`` over it (not run yet)
+     - ``workload`` prints the window (44.5 to 1,078.5 ns); sign-off power over it, 131.5 mW in run S2
    * - R13
      - A strap-free pin band had no supply feed.
      - minor
      - M5 straps run into the pin band, pins between them.
-     - ``check_power_grid`` in the flow, IR on pin-band cells (not run yet)
+     - ``check_supply`` in every flow stage; sign-off grid and IR checks in run S2 (worst drop VDD 1.65%, VSS 1.80% over the whole core, pin band included)
    * - C1
      - One 1518-byte frame on each priority in turn overflows 256 cells with per-priority pause alone.
      - serious
@@ -101,7 +101,7 @@ flow run that covers each finding.
      - Asynchronous reset assertion reached synchronous-reset flip-flops.
      - serious
      - Two plain flip-flops synchronize both edges of ``rst_n``; minimum length 8 cycles.
-     - ``reset`` (outputs stable between edges); crossings check at sign-off (not run yet)
+     - ``reset`` (outputs stable between edges); sign-off crossings check in runs S0 and S2
    * - C5
      - Beat credits allowed more one-beat cells than a cell FIFO held.
      - serious

@@ -26,9 +26,26 @@ if {[llength $misses]} {
 
 # CONSTRAINTS
 # The functional SDC without its driving cells, which the model would otherwise
-# add to every arc from the clock port. The port budgets count from the built tree.
+# add to every arc from the clock port, and without its port loads, which it would
+# add to every load of a clock-to-output table. The port budgets count from the
+# built tree. The model holds no derate and no clock uncertainty: write_timing_model
+# leaves them out.
+set source_sdc $::env(IBA_ROOT)/constraints/func.sdc
+set model_sdc $::env(HANDOFF_WORK)/model_func_$corner.sdc
+file mkdir $::env(HANDOFF_WORK)
+set file [open $source_sdc]
+set lines [split [read $file] \n]
+close $file
+set left_out 0
+set file [open $model_sdc w]
+foreach line $lines {
+  if {[regexp {^\s*(set_driving_cell|set_load)\s} $line]} { incr left_out; continue }
+  puts $file $line
+}
+close $file
+if {!$left_out} { error "$source_sdc has no driving cell or port load to leave out" }
 set ::clock_tree_built 1
-read_sdc_strict $::env(IBA_BUILD)/handoff_func.sdc
+read_sdc_strict $model_sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
