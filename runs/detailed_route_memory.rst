@@ -56,3 +56,28 @@ SRAMs left empty as intended::
 
 Neither the fill nor the GDS of a routed database has been checked by
 ``drc`` or ``lvs``.
+
+Memory against thread count (run M1)
+------------------------------------
+
+M1 started ``flow/route_detail.tcl`` with 12 threads on R7's global route
+(about 122,000 instances, 3,171 hold buffers), beside a placement run and
+other jobs, and was stopped at 30% of the first pass. Pin access took 5:47
+against R3's 7:30. The memory at 30% of the first pass was nearly the same as
+R3's with 8 threads:
+
+======================== =========== ===========
+At 30% of the first pass R3          M1
+======================== =========== ===========
+Threads                  8           12
+Instances                about 140k  about 122k
+Violations               9,369       9,890
+Memory                   33.2 GB     34.2 GB
+======================== =========== ===========
+
+So the memory follows the state of the route over the die rather than the
+thread count, and the thread count can be raised to the machine's cores
+without raising the peak; R5 peaked at 47.6 GB with 8 threads. M1's time to
+30% (about 8.5 minutes) is not comparable with R3's 6:42, because other jobs
+shared the cores. The thread count of the flow's stages stays at 8 until a
+whole route at 12 or 14 threads has been timed on an otherwise idle machine.
