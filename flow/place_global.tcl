@@ -33,6 +33,8 @@ set fill [expr {$cell_area / $row_area}]
 set density [expr {min(0.90, $fill + $place_density_margin)}]
 puts [format "cells fill %.1f%% of the rows, placement density %.2f" [expr {100 * $fill}] $density]
 
+source $::env(FLOW_DIR)/place_regions.tcl
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $density
 

@@ -34,6 +34,10 @@ C4    clock tree     stopped   --         --        not run    --    --         
 C6    clock tree     +2.30     0          -11.11    not run    --    17,821     54%
 R6    global route   stopped   --         -113.89   0          --    --         --
 R7    global route   -26.81    -592.74    -126.03   0          --    17,852     54%
+M1    detailed route stopped   --         --        0          9,890 --         --
+P5    placement      -1.58     -5.60      not run   not run    --    16,592     52%
+C7    clock tree     +0.38     0          +2.25     not run    --    17,914     54%
+R8    global route   -5.67     -14.91     -14.58    0          --    17,919     54%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -54,3 +58,6 @@ Records:
   database; the clock slew at port 4's ingress.
 - ``clock_tree_gates.rst``: P4, C4 to C6, R6 and R7, one tree through the
   clock gates and a buffer tree for scan enable, judged at global route.
+- ``detailed_route_memory.rst``: also M1, the router's memory at 12 threads.
+- ``staging_region.rst``: P5, C7 and R8, the staging registers on the lane
+  side.

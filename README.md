@@ -30,12 +30,14 @@ the whole sign-off run S2 (`make signoff ECO=0 SIGNOFF_FLAGS=--record`,
 all checks in all three modes at SS, TT and FF) ended on the final database
 with `SIGNOFF FAIL`: 24 checks passed, among them DRC, LVS, routing, power,
 IR, crossings, constraints and the netlist checks; clocks failed; slack,
-electrical and mutants are open (records in `runs/signoff_s2.rst`, figures
-in `runs/signoff.csv`). The own checks passed on the same database. That
-database has no timing ECO (`ECO=0`): the ECO stage (`make eco`) meets setup
-and hold on estimates (run E1), but its detailed route has not yet finished
-(runs E1 to E3 in `runs/timing_eco.rst`). Misses stand in
-`signoff/pending`:
+electrical and mutants were open (records in `runs/signoff_s2.rst`, figures
+in `runs/signoff.csv`). That database has no timing ECO (`ECO=0`): the ECO
+stage (`make eco`) meets setup and hold on estimates (run E1), but its
+detailed route has not yet finished (runs E1 to E3 in `runs/timing_eco.rst`).
+
+Since S2 the flow has changed at the placement and clock tree stages (runs
+P4, P5, C6, C7, R7 and R8 below), and no detailed route or sign-off run has been made
+with the new stages yet. Misses from S2 that stand in `signoff/pending`:
 
 - Slack: hold misses by up to 108.7 ps at FF (1,513 endpoints), 100.7 ps at
   SS, on port 4 ingress and port 1 staging registers behind clock gates whose
@@ -43,55 +45,91 @@ and hold on estimates (run E1), but its detailed route has not yet finished
   repair. Setup misses by 46.8 ps at SS (105 endpoints), output setup by
   19.6 ps (2 ports).
 - Electrical: 415 pins over the 320 ps slew limit at SS, on a scan enable
-  net of the port 1 staging.
+  net of the port 1 staging. Scan enable now has a designed buffer tree
+  (run P4), not yet routed.
 - Clocks: 97 clock pins of the port 4 ingress FIFO over the 60 ps clock slew
   limit at TT (worst 100.3 ps), made on the last wire of their leaf nets,
   which are routed to three or four times their span (mostly on M3) around
-  drivers that stand crowded together. No pending row covered this when S2
-  ran, hence FAIL rather than OPEN; the row is now listed.
-- Mutants: 25 of 30 drawn mutants are caught, one short of the bar of 26, and
-  18 of 20 control mutants. The pending row gives, for each survivor, why no
-  input that the interface allows can show it.
+  drivers that stand crowded together.
+
+Closed since S2:
+
+- Mutants: 27 of 30 drawn mutants caught (bar 26) and 18 of 20 control
+  mutants, in `signoff run --only mutants` on the bench of commit 28eab5b.
+  The bench now checks every byte of every lane beat, including the bytes past
+  a cell's valid length that the interface now defines, and the queue quanta
+  at the clamp bound. The three survivors cannot be shown by any input that
+  the interface allows (a request register cleared by the bus master's own
+  reset within the 8-cycle minimum, a clamp at 33 that stores the same value
+  as one at 32, and a FIFO full test at a fill that credits never allow).
+- One clock tree through the clock gates (run C6, `runs/clock_tree_gates.rst`):
+  the gates and the SRAMs hang on a small tree of their own from a BUFx24
+  root, each delayed to the free registers' mean. On placement estimates all
+  70 gates and 12 SRAMs are within 12 ps of that mean and 98% of the register
+  clock pins lie within 37 ps (S2's tree: 245 to 561 ps at SS), with 3,171
+  hold buffers against 4,701.
+- Scan enable reaches its 22,486 pins through a buffer tree built by location
+  (run P4): 1,071 BUFx4 leaves of at most 24 pins, then BUFx12 levels.
+- The staging registers are held on the lane side in stripes of rows (run P5,
+  `runs/staging_region.rst`), as the plan places them. The staging-to-lane
+  and lane output paths gained 64 and 97 ps at placement, and with the gated
+  clock trees out of the SRAM channels the clock skew on global routes fell
+  from 186 to 73 ps at SS and hold on global routes from -126 to -14.6 ps
+  (runs R7 and R8).
 
 Weaknesses known from the runs and reviews:
 
+- Clock skew on global routes is 73 ps at SS (R8), above the plan's 50 ps,
+  set by port 1's ingress write gate, whose registers lie in two groups. The
+  global router keeps the clock layer range only for clock nets that drive
+  clock cells, and detours the rest where the channels are crowded (R7).
+  Hold repair on global routes does not progress (R1, R6), so hold is left to
+  the tree stage and the timing ECO. No detailed route has been made with the
+  new placement and tree.
+- Clock insertion is about 560 ps at SS on placement estimates (C7) against
+  about 300 ps in the plan: the free tree has nine BUFx12 levels and waits for
+  the ingress write gates. The project's clock budget check fails on S2's
+  routed database (mean 415.7 ps, skew 179.5 ps at SS).
 - The design is about twice the planned size: 106,917 cells at synthesis,
-  22,416 of them flip-flops, against the plan's estimate of 50,000 cells (the
-  flip-flop count is within the plan's 19,000 to 23,000). Logic around the
-  registers (FIFO and staging selects, free-map search, counters and the
-  arbiters) is larger than the estimate. `STAGE_DEPTH` is 2, because both
-  depths are far above 50,000 and 2 passes both throughput figures.
-- The placer puts the staging registers beside the SRAMs rather than beside
-  the lane registers that the plan describes. Placed timing is met, so this
-  was left to the tool.
+  22,418 of them flip-flops (22,416 scan flip-flops and the two of the reset
+  synchronizer), against the plan's estimate of 50,000 cells. The plan's table
+  of cells by unit (`doc/cells_by_unit.rst`, `make cells-table`) accounts for
+  it: ingress 27%, admission 19%, scheduler 16%, queue and free map 10% each.
 - The detailed route peaks at 47.6 GB on a 48 GB machine (run R5), so it
-  must run alone. The ECO's route goes over the whole die in its first pass
-  and needs the same (E1 to E3); a pin that loses its access point stops it
-  (DRT-1231), and the stage then strips that net and routes again, but each
-  attempt costs about 35 minutes and E3 met a second such pin.
-- Hold repair after the clock tree works on placement estimates, which put
-  the gated clock branches 90 to 130 ps early. Until the ECO has run, hold is
-  the largest miss. The clock gates hang from a tree of their own on `clk`,
-  apart from the `clk_regs` tree of the registers.
+  must run alone; its memory follows the route, not the thread count (M1). The
+  ECO's route goes over the whole die in its first pass and needs the same
+  (E1 to E3); a pin that loses its access point stops it (DRT-1231), and the
+  stage then strips that net and routes again, but each attempt costs about
+  35 minutes and E3 met a second such pin.
+- Sign-off's power adds the specification's SRAM figures (4.5 mW a data SRAM,
+  1.2 mW a link SRAM, 34.2 mW in all) to the 36.0 mW that the SRAMs' Liberty
+  views already carry (`runs/ir_peak_s2.rst`). If the figures were meant as
+  the whole SRAM power, S2's 131.5 mW overstates it by 36 mW.
 - The head of scan chain 0 is the first stage of the `bist_start`
   synchronizer. Sign-off's crossings check passed with it there.
 - The Murphi port model lets the MAC start a packet one edge later than the
   interface allows, so it checks a looser MAC than the interface's.
+- With Verilator's random start-up values, RTL assertions fire in the first
+  cycle, before reset takes effect. The sign-off bench runs are not affected.
 
 Targets against measured results
 --------------------------------
 
 Figures are from the RTL and constraints of commit 0a7e55b, the flow of
 commit 4751f75 and the bench of 320d84b, in the runs named (records in
-`runs/`); S2 ran at commit f7a7e4f on the database that the flow of 4751f75 built. Timing of R5, S1 and S2 is on extracted parasitics.
+`runs/`); S2 ran at commit f7a7e4f on the database that the flow of 4751f75
+built. P5, C7 and R8 ran the placement, clock tree and global route stages of
+the flow committed with their record (`runs/staging_region.rst`), and the
+mutants figure is from the bench of commit 28eab5b. Timing of R5, S1 and S2 is on extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +17.3 ps placed, ideal clock; -2.16 ps after the clock tree; -46.8 ps routed (105 endpoints), output setup -19.6 ps | P3, C3, S2 |
-| Hold at SS and FF, 8 ps | slack >= 0 | -16.0 ps after the clock tree; routed -100.7 ps at SS, -108.7 ps at FF (1,513 endpoints) | C3, S2 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | -46.8 ps routed (105 endpoints), output setup -19.6 ps (S2); with the new stages -1.58 ps placed, +0.38 ps after the tree, -5.67 ps on global routes | S2, P5, C7, R8 |
+| Hold at SS and FF, 8 ps | slack >= 0 | routed -100.7 ps at SS, -108.7 ps at FF (1,513 endpoints) (S2); with the new stages +2.25 ps after the tree, -14.58 ps on global routes | S2, C7, R8 |
 | Slew | Liberty's and the SDC's limits | 415 pins over at SS, worst 625 ps against 320 ps | S2 |
 | Clock slew at TT | at most 60 ps | 100.3 ps, 97 of 22,418 clock pins over (port 4 ingress) | S2 |
 | Port skew | at most 50 ps | 44.1 ps at SS | S2 |
+| Clock tree | insertion about 300 ps, skew under 50 ps at SS, routed | 415.7 ps and 179.5 ps routed (S2); skew 73 ps on global routes, 1st to 99th percentile 38 ps (R8) | S2, R8 |
 | Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` | CI |
 | Four ports backlogged | 2.0 cells a cycle | 2.000 (sets {0,2,4,1}, {1,3,5,0}, {0,1,2,3}) | bench `four_ports` |
 | One queue | 0.5 cells a cycle | 0.500 | bench `single_queue` |
@@ -104,12 +142,12 @@ commit 4751f75 and the bench of 320d84b, in the runs named (records in
 | Scan | 12 chains within 5% | 12 chains of 1,868 flip-flops each, ordered along the clock leaves | C3 |
 | Routing layers | signals M1 to M7 | M2 to M7, nothing above M7; 0 router violations | R5 |
 | DRC, LVS | no class beyond a stock block's | both pass (148 of 736 DRC windows) | S2 |
-| Power | on the peak fill window | 131.5 mW, SRAMs from their Liberty only (estimate) | S2 |
+| Power | on the peak fill window | 131.5 mW, of which SRAMs 70.2 mW (36.0 mW from their Liberty, 34.2 mW the specification's estimate) | S2 |
 | Static IR drop | 2.4% a rail at peak power | VDD 1.65%, VSS 1.80% | S2 |
 | BIST | passes on the final netlist | passes on the final netlist (2,566 cycles) | own check on S2's database |
 | Scan shift | every chain | 12 chains of 1,868 flip-flops reproduce their patterns | own check on S2's database |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30, 18 of 20 | S2 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff --only mutants`, bench of 28eab5b |
 | Power window | fill to first pause | 44.5 to 1078.5 ns (1,034 cycles) | bench `workload` |
 
 Building and testing
@@ -139,7 +177,9 @@ that matches nothing, an illegal macro or an unconnected supply), and
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saved in `build/iba/` |
 | `make flow-check`, `make early` | the placed design against the floorplan, scan and constraint targets |
 | `make model` | the two Murphi models and their broken variants (outside CI) |
-| `make own-checks` | scan shift, four-state reset, BIST on the netlist, SLVT share |
+| `make own-checks` | scan shift, four-state reset, BIST on the netlist, SLVT share, clock insertion and skew at SS, TT and FF (`make own-faults` runs each on a broken input) |
+| `make cells-table` | the plan's table of cells and flip-flops by unit, from a synthesis that keeps the units |
+| `make pin-order-check`, `make grid-description` | the pin order and grid description read from the final layout against the specification and the settings (`pin-order-fault`, `grid-fault` for broken inputs) |
 | `make cts`, `make route`, `make eco` | clock tree, global and detailed route, timing ECO on extracted parasitics |
 | `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off and the own checks (`ECO=0` leaves the ECO out, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, SPEF, netlists and SDCs in `build/handoff/` (built from S2's database with `ECO=0`) |
