@@ -105,16 +105,41 @@ and the worst instances.
 The block was solved with ideal supplies at its bumps. The top level's own
 drop from the package to the bumps adds to these figures.
 
+Clock
+-----
+
+``clk`` enters on the west edge on M4 at mid-height and is the only clock.
+A BUFx24 beside the pin drives one tree, and the 70 clock gates and the 12
+SRAMs hang on a branch of their own that is delayed to the registers' mean.
+The port budgets count from that mean arrival, not from the pin. A top level
+must therefore launch into the MAC and lane inputs, and capture the outputs,
+with its own clock delayed by the block's insertion delay. On the routed
+database of run S2 the mean insertion was 415.7 ps at SS, 322.9 ps at TT and
+270.4 ps at FF. The tree of the current flow is longer, about 560 ps at SS
+on global routes (run R8), and has not been routed yet, so a top level must
+take the figure from the hand-off views of the database it receives.
+
 Scan
 ----
 
-Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched
-after placement, each in a stripe of the core, and reordered after the clock
-tree so that flip-flops on one leaf of the tree follow each other. The chain
-description written with the netlist gives
-each chain's length and polarity (the ASAP7 scan flip-flops have inverting
-outputs). ``test_mode`` high bypasses the reset synchronizer, and ``scan_en``
-high shifts at up to 100 MHz.
+Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``, each of 1,868
+flip-flops, with their pins at the east end of the south edge. They are
+stitched after placement, each in a stripe of the core, and reordered after
+the clock tree so that flip-flops on one leaf of the tree follow each other.
+The chain description written with the netlist gives each chain's order and
+polarity (the ASAP7 scan flip-flops have inverting outputs). ``test_mode``
+high bypasses the reset synchronizer and holds the clock gates open with
+``scan_en``. ``scan_en`` high shifts at up to 100 MHz, and it must change
+only between shift clocks, since it reaches all 22,486 scan pins through a
+buffer tree of four levels.
+
+Memory self-test
+----------------
+
+Holding ``bist_start`` high during reset runs the self-test of all twelve
+SRAMs once reset ends. ``ready`` stays low until ``bist_done`` rises, about
+2,600 cycles later, and ``bist_fail`` then reports the result. The test
+passed in simulation of the final netlist of run S2 (2,566 cycles).
 
 Hand-off views
 --------------
@@ -149,3 +174,15 @@ from the mean clock arrival at the registers, so a top level reads the timing
 models rather than these files. The pin order (``build/iba/pin_order.txt``),
 the bump map (``build/iba/bumps.txt``) and the scan chain description
 (``build/iba/scan_chains.txt``) are written by the flow beside the database.
+
+Open items
+----------
+
+The block is not signed off. The hand-off views of run S2 carry its misses:
+hold by up to 108.7 ps at FF, setup by 46.8 ps at SS and output setup by
+19.6 ps on two lane ports, 415 pins over the slew limit at SS, and 97 clock
+pins over the clock slew limit at TT. The flow has since moved the staging
+to the lane side and rebuilt the clock tree through the gates, which met
+setup within 6 ps and hold within 15 ps on global routes, but no routed
+database of it exists yet. A top level should not close timing against the
+current views.
