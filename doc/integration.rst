@@ -128,10 +128,9 @@ stitched after placement, each in a stripe of the core, and reordered after
 the clock tree so that flip-flops on one leaf of the tree follow each other.
 The chain description written with the netlist gives each chain's order and
 polarity (the ASAP7 scan flip-flops have inverting outputs). ``test_mode``
-high bypasses the reset synchronizer and holds the clock gates open with
-``scan_en``. ``scan_en`` high shifts at up to 100 MHz, and it must change
-only between shift clocks, since it reaches all 22,486 scan pins through a
-buffer tree of four levels.
+high bypasses the reset synchronizer. ``scan_en`` high opens every clock gate
+and shifts at up to 100 MHz. It must change only between shift clocks, since
+it reaches all 22,486 scan pins through a buffer tree of four levels.
 
 Memory self-test
 ----------------

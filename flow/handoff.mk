@@ -14,7 +14,8 @@ FINAL_ODB ?= $(IBA_BUILD)/6_final.odb
 FINAL_GDS ?= $(IBA_BUILD)/6_final.gds
 FINAL_DEF ?= $(IBA_BUILD)/6_final.def
 IBA_HANDOFF ?= $(abspath $(IBA_BUILD)/../handoff)
-# Logs, the model's SDC and the checks' results; the views folder holds views only.
+# Logs, the SDC copies that sessions read, and the checks' results; the views folder
+# holds views only.
 HANDOFF_WORK ?= $(IBA_HANDOFF)_work
 # The sign-off run whose timing the hand-off SDCs must give again
 SIGNOFF_RUN ?= $(IBA_ROOT)/build/signoff/iba
@@ -197,12 +198,12 @@ handoff-faults: $(IBA_HANDOFF)/iba.lef $(FINAL_DEF) $(HANDOFF_LIBS) $(HANDOFF_CH
 	$(call break_view,lef-supply,$(IBA_HANDOFF)/iba.lef,supply.lef)
 	$(call expect_fault,lef-supply,python3 $(FLOW_DIR)/handoff_check_lef.py $(HANDOFF_FAULTS)/supply.lef $(FINAL_DEF),supply pin VSS: no M9 shape)
 	$(call expect_fault,lib-corner,python3 $(FLOW_DIR)/handoff_check_liberty.py $(IBA_HANDOFF)/iba_fast.lib \
-	  $(HANDOFF_CHECKS)/lib_slow.tsv --margin $(LIB_MARGIN),clock-to-output at 5.76 fF: model)
+	  $(HANDOFF_CHECKS)/lib_slow.tsv --margin $(LIB_MARGIN),MISMATCH lane0_credit rise hold: model)
 	$(call break_view,lib-value,$(IBA_HANDOFF)/iba_slow.lib,value.lib)
 	$(call expect_fault,lib-value,python3 $(FLOW_DIR)/handoff_check_liberty.py $(HANDOFF_FAULTS)/value.lib \
 	  $(HANDOFF_CHECKS)/lib_slow.tsv --margin $(LIB_MARGIN),mac0_bytes[0] rise setup: model)
-	$(call break_view,sdc-helper,$(FAULT_GOOD_SDC),helper.sdc)
-	$(call expect_fault,sdc-helper,python3 $(FLOW_DIR)/handoff_check_sdc.py $(HANDOFF_FAULTS)/helper.sdc \
+	$(call break_view,sdc-sourced,$(FAULT_GOOD_SDC),sourced.sdc)
+	$(call expect_fault,sdc-sourced,python3 $(FLOW_DIR)/handoff_check_sdc.py $(HANDOFF_FAULTS)/sourced.sdc \
 	  $(FAULT_GOOD_SDC_TSV) $(SDC_CHECK_ARGS),the SDC sources a file)
 	$(call expect_fault,sdc-corner,python3 $(FLOW_DIR)/handoff_check_sdc.py $(IBA_HANDOFF)/iba_func_fast.sdc \
 	  $(FAULT_GOOD_SDC_TSV) $(SDC_CHECK_ARGS),not func at the slow corner)
