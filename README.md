@@ -163,7 +163,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/iba.toml --only lock,design,bench,mutants`, then
+It runs `signoff run signoff/iba.toml --only lock,design,bench,mutants,coverage` beside
 the flow through synthesis, floorplan, grid, pins, global placement, scan
 stitching and detailed placement, the floorplan and scan check
 (`make flow-check`, which also fails on an unconstrained endpoint, an SDC name
