@@ -157,21 +157,59 @@ File                                Contents
 ``iba_nominal.spef``                parasitics from the platform's single
                                     extraction corner
 ``iba.v``, ``iba_pg.v``             final netlist, without and with supply pins
-``iba_func.sdc`` and the others     the constraints of the three modes
+``iba_<mode>_<corner>.sdc``         stand-alone constraints for each mode
+                                    (func, shift, capture) and model corner
 =================================== ==========================================
 
-The views were first built from the final database of run S2, which has
-no timing ECO, so they carry that database's hold and slew misses. In
-them, the clock-to-output of ``lane0_valid`` at the smallest load is 617 ps
-in the SS model and 370 ps in the FF model, so each model holds its own
-corner's delays.
+The views were built from the final database of run S2, which has no timing
+ECO, so they carry that database's hold and slew misses.
 
-The timing models are written from the functional SDC without its driving
-cells, because the model would otherwise count the clock port's driving cell
-into every arc. The SDCs source the sign-off helper that counts port budgets
-from the mean clock arrival at the registers, so a top level reads the timing
-models rather than these files. The pin order (``build/iba/pin_order.txt``),
-the bump map (``build/iba/bumps.txt``) and the scan chain description
+Timing models and constraints
+-----------------------------
+
+The models are written from the functional SDC without its driving cells and
+port loads, so that neither is counted twice, and ``write_timing_model`` leaves
+out the 5% derates and the clock uncertainty (30 ps setup, 8 ps hold). They are
+nominal, and the top level applies its own margins. At SS the model's setup
+constraints are 50 to 60 ps, its hold constraints 28 to 38 ps and its
+clock-to-output delays 27 to 43 ps smaller than the block's with derates and
+uncertainty. The clock-to-output of ``lane0_valid`` at 1.44 fF is 564 ps in the
+SS model and 345 ps in the FF model.
+
+The SDCs source nothing and give each port budget as a number from the clock
+edge at the port. It is the budget plus the arrival at the register nearest
+the mean arrival for an input, and minus it for an output, using the late
+arrival for ``-max`` and the early one for ``-min``. At SS that register is
+``u_port[3].u_ingress.entry[1115]`` (387.86 ps early, 443.55 ps late, mean of all
+registers 415.70 ps), and at FF ``u_port[1].u_ingress.wr_data[112]`` (251.83 and
+289.03 ps, mean 270.43 ps). The numbers hold for this database only.
+``flow/handoff_sdc.tcl`` writes them, and the shift files take the arrival from
+the functional mode, because OpenSTA passes no rising edge through the clock
+gates while ``scan_en`` holds them open.
+
+``make handoff-check`` compares each view with the block, and
+``make handoff-faults`` shows each check failing on a broken copy (12 cases).
+On S2's database:
+
+- The LEF matches the final DEF to the database unit for all 1,458 signal
+  ports, blocks M1 to M7 over the die, and has supply pins on all 22 M8 and 31
+  M9 straps of each net.
+- The models match OpenSTA on the hand-off netlist and SPEF at their own
+  corner within 5 ps, hold within 0.01 ps and clock-to-output within 3.4 ps,
+  except the setup arcs of ``rst_n`` and ``bist_start``, which fail the check.
+  The models give them a clocked setup arc, while the block bounds both by a
+  500 ps maximum delay that ignores clock latency (at SS ``rst_n`` must arrive
+  within 397 ps and ``bist_start`` within 310 ps). The top level must keep that
+  bound itself.
+- The func and capture SDCs, read alone with the netlist and SPEF, give S2's
+  sign-off slack within 0.01 ps at every endpoint at SS and FF. The shift SDCs
+  fail the check: port paths match, but the registers behind the clock gates
+  are untimed, so the worst hold reads 16.3 ps at SS and -14.2 ps at FF against
+  S2's -100.7 and -108.7 ps.
+- There is no TT model or SDC.
+
+The pin order (``build/iba/pin_order.txt``), the bump map
+(``build/iba/bumps.txt``) and the scan chain description
 (``build/iba/scan_chains.txt``) are written by the flow beside the database.
 
 Open items

@@ -182,7 +182,8 @@ that matches nothing, an illegal macro or an unconnected supply), and
 | `make pin-order-check`, `make grid-description` | the pin order and grid description read from the final layout against the specification and the settings (`pin-order-fault`, `grid-fault` for broken inputs) |
 | `make cts`, `make route`, `make eco` | clock tree, global and detailed route, timing ECO on extracted parasitics |
 | `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off and the own checks (`ECO=0` leaves the ECO out, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, SPEF, netlists and SDCs in `build/handoff/` (built from S2's database with `ECO=0`) |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, SPEF, netlists and stand-alone SDCs for each mode and corner in `build/handoff/` |
+| `make handoff-check`, `make handoff-faults` | each view against the block (LEF against the DEF, models against the block at their corner, SDCs against the sign-off slack), and each check on a broken copy |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 the committed files.
