@@ -61,3 +61,4 @@ Records:
 - ``detailed_route_memory.rst``: also M1, the router's memory at 12 threads.
 - ``staging_region.rst``: P5, C7 and R8, the staging registers on the lane
   side.
+- ``ir_peak_s2.rst``: the static drop of S2 at the peak window, with its map.

@@ -77,6 +77,17 @@ Closed since S2:
   from 186 to 73 ps at SS and hold on global routes from -126 to -14.6 ps
   (runs R7 and R8).
 
+- Hand-off for chip integration: stand-alone SDCs for each mode and model
+  corner with the port budgets as numbers, and checks of the LEF, the timing
+  models and the SDCs against the block (`make handoff-check`); the pin order
+  and grid description generated from the final layout and checked against
+  the specification (`doc/pin_order.rst`, `doc/grid.rst`); the drop at the
+  peak window with its map (`runs/ir_peak_s2.rst`: VDD 1.65%, VSS 1.80%, 2.07%
+  and 2.25% at 1.25 times peak power against 3%). On S2's database the setup
+  arcs of `rst_n` and `bist_start` in the models and the shift SDCs fail
+  their checks (the models give those inputs a clocked arc where the block
+  has a 500 ps bound, and OpenSTA leaves the gated registers untimed in shift).
+
 Weaknesses known from the runs and reviews:
 
 - Clock skew on global routes is 73 ps at SS (R8), above the plan's 50 ps,
