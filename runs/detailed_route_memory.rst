@@ -81,3 +81,26 @@ without raising the peak; R5 peaked at 47.6 GB with 8 threads. M1's time to
 30% (about 8.5 minutes) is not comparable with R3's 6:42, because other jobs
 shared the cores. The thread count of the flow's stages stays at 8 until a
 whole route at 12 or 14 threads has been timed on an otherwise idle machine.
+
+Whole first pass at 12 threads (run R9)
+---------------------------------------
+
+R9 routes R8's global route (P5's placement) with 12 threads. Its first pass
+ended beside the CI dry run, and can be set against R5's with 8 threads:
+
+=============================== ================= =================
+First pass                      R5, 8 threads     R9, 12 threads
+=============================== ================= =================
+Pin access                      6:59              5:05
+Elapsed                         37:54             24:44
+CPU time                        4:49:40           4:21:31
+Memory at the end               42.9 GB           42.1 GB
+Peak                            44.3 GB           44.7 GB
+Violations                      46,114            47,629
+=============================== ================= =================
+
+The first pass took two thirds of the time with the same memory. In the
+second pass R9 reached 46.4 GB of resident memory on the 48 GB machine and
+began to swap, so the peak of R5's second pass (47.6 GB) is the design's, not
+the thread count's, and about 40 GB cannot be kept by choosing threads. The
+stage therefore needs the machine to itself whatever its thread count.
