@@ -104,3 +104,8 @@ second pass R9 reached 46.4 GB of resident memory on the 48 GB machine and
 began to swap, so the peak of R5's second pass (47.6 GB) is the design's, not
 the thread count's, and about 40 GB cannot be kept by choosing threads. The
 stage therefore needs the machine to itself whatever its thread count.
+
+R9 was stopped at 90% of its second pass (5,446 violations), after 92
+minutes in all, so that the session could end between runs; swapping had
+slowed the second pass to about 50 minutes. No routed database of P5's
+placement exists yet.

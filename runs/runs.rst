@@ -38,6 +38,7 @@ M1    detailed route stopped   --         --        0          9,890 --         
 P5    placement      -1.58     -5.60      not run   not run    --    16,592     52%
 C7    clock tree     +0.38     0          +2.25     not run    --    17,914     54%
 R8    global route   -5.67     -14.91     -14.58    0          --    17,919     54%
+R9    detailed route stopped   --         --        0          5,446 --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
