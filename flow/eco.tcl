@@ -73,6 +73,52 @@ foreach inst $changed {
   }
 }
 puts "eco: $touched nets to route again"
+
+# NEIGHBOURS
+# A new or moved cell can take the access point of a pin on a cell beside it,
+# whose net the repair did not touch; the router then stops with DRT-1231 (runs
+# E1 to E3, each time on a scan enable pin of an ingress FIFO register). So the
+# nets of every pin of a cell that stands in the same row within 0.5 um of a
+# new or resized cell lose their wires before the first attempt, rather than
+# one per stop.
+set bin_um 2.0
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {int($bin_um * $dbu)}]
+set row_h [expr {int(0.27 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  set r [expr {[$box yMin] / $row_h}]
+  for {set b [expr {[$box xMin] / $bin}]} {$b <= [$box xMax] / $bin} {incr b} {
+    lappend grid($r,$b) $inst
+  }
+}
+set margin [expr {int(0.5 * $dbu)}]
+set neighbour_nets 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set r0 [expr {[$box yMin] / $row_h}]
+  for {set r $r0} {$r <= $r0} {incr r} {
+    for {set b [expr {$x0 / $bin}]} {$b <= $x1 / $bin} {incr b} {
+      if {![info exists grid($r,$b)]} continue
+      foreach other $grid($r,$b) {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [info exists done([$net getName])]} continue
+          set done([$net getName]) 1
+          set wire [$net getWire]
+          if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+          incr neighbour_nets
+        }
+      }
+    }
+  }
+}
+puts "eco: $neighbour_nets nets of neighbouring cells lose their wires too"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
@@ -80,6 +126,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # its wires too and the route starts again; a pin named twice, or a fifth
 # stop, ends the stage with the error.
 set reroutes {}
+if {[llength $changed] == 0} {
+  # Nothing was repaired: the routed database goes on unchanged.
+  puts "eco: no cell changed, no route"
+  write_db $::env(IBA_BUILD)/5_3_eco.odb
+  exit
+}
 for {set attempt 1} {1} {incr attempt} {
   set drt_log $reports/5_3_eco_drt_$attempt.log
   if {![catch {tee -file $drt_log {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1}} err]} break

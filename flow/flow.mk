@@ -6,6 +6,13 @@ IBA_BUILD ?= $(IBA_ROOT)/build/iba
 IBA_RTL ?= $(IBA_ROOT)/rtl
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS := 8
+# The detailed route and the ECO's route have the machine to themselves (runs R9
+# and M2): 12 threads, with jemalloc as the allocator, which hands the router's
+# freed worker memory back between batches (M2: 9.6 GB at 30% of the first pass
+# against 33.0 GB with the C library's allocator in R9, the same route).
+ROUTE_THREADS := 12
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ENV := LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true
 export FLOW_HOME FLOW_DIR IBA_ROOT IBA_BUILD IBA_RTL
 
 IBA_SDC := $(IBA_ROOT)/constraints/flow.sdc
@@ -53,15 +60,20 @@ $(STAMPS)/%.md5: FORCE
 	@md5sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# One OpenROAD stage: script name, log name
+# One OpenROAD stage: script name, log name, and for a routing stage the thread
+# count and the environment
 define openroad_stage
 	@mkdir -p $(IBA_BUILD)/logs
 	@echo "== $(2)"
 	@rm -f $(IBA_BUILD)/$(2).odb
 	@set -o pipefail; start=$$SECONDS; \
-	openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(IBA_BUILD)/logs/$(2).log && \
+	$(4) openroad -exit -no_init -threads $(or $(3),$(FLOW_THREADS)) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(IBA_BUILD)/logs/$(2).log && \
 	echo "$(2): $$((SECONDS - start)) s" | tee -a $(IBA_BUILD)/logs/runtime.txt
 endef
+
+# The allocator must be there: a missing preload is only a warning to the loader.
+$(JEMALLOC):
+	@echo "missing $(JEMALLOC): install Debian's libjemalloc2"; exit 1
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -116,18 +128,18 @@ route: $(IBA_BUILD)/5_2_route.odb
 $(IBA_BUILD)/5_1_grt.odb: $(IBA_BUILD)/4_1_cts.odb $(STAMPS)/grt.md5
 	$(call openroad_stage,route_global,5_1_grt)
 
-$(IBA_BUILD)/5_2_route.odb: $(IBA_BUILD)/5_1_grt.odb $(STAMPS)/drt.md5
-	$(call openroad_stage,route_detail,5_2_route)
+$(IBA_BUILD)/5_2_route.odb: $(IBA_BUILD)/5_1_grt.odb $(STAMPS)/drt.md5 | $(JEMALLOC)
+	$(call openroad_stage,route_detail,5_2_route,$(ROUTE_THREADS),$(ROUTE_ENV))
 
 # TIMING ECO
 # Setup and hold repaired on the routed database with extracted parasitics. The
 # extraction runs in its own session and writes the SPEF that the ECO reads.
 eco: $(IBA_BUILD)/5_3_eco.odb
 
-$(IBA_BUILD)/5_3_eco.odb: $(IBA_BUILD)/5_2_route.odb $(STAMPS)/eco.md5
+$(IBA_BUILD)/5_3_eco.odb: $(IBA_BUILD)/5_2_route.odb $(STAMPS)/eco.md5 | $(JEMALLOC)
 	@rm -f $(IBA_BUILD)/5_2_route.spef
 	$(call openroad_stage,eco_extract,5_2_extract)
-	$(call openroad_stage,eco,5_3_eco)
+	$(call openroad_stage,eco,5_3_eco,$(ROUTE_THREADS),$(ROUTE_ENV))
 
 # ECO=0 builds the final database from the detailed route alone.
 ECO ?= 1
