@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/names.tcl
+source $::env(FLOW_DIR)/eco_freeze.tcl
 set input_db $::env(IBA_BUILD)/5_2_route.odb
 set timing_corners {slow fast}
 set ::clock_tree_built 1
@@ -121,9 +122,10 @@ foreach inst $changed {
 puts "eco: $neighbour_nets nets of neighbouring cells lose their wires too"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch, whose old access point a new neighbour has taken. That net then loses
-# its wires too and the route starts again; a pin named twice, or a fifth
+# Every net that kept its wires is frozen (eco_freeze.tcl), so that the router
+# routes only the nets without wires. It can still stop with DRT-1231 on a pin
+# whose access point a new neighbour has taken: that pin's net is then released
+# or loses its wires, and the route starts again; a pin named twice, or a fifth
 # stop, ends the stage with the error.
 set reroutes {}
 if {[llength $changed] == 0} {
@@ -132,6 +134,7 @@ if {[llength $changed] == 0} {
   write_db $::env(IBA_BUILD)/5_3_eco.odb
   exit
 }
+freeze_routed_nets $block
 for {set attempt 1} {1} {incr attempt} {
   set drt_log $reports/5_3_eco_drt_$attempt.log
   if {![catch {tee -file $drt_log {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1}} err]} break
@@ -142,12 +145,15 @@ for {set attempt 1} {1} {incr attempt} {
     if {$iterm eq "NULL" || [lsearch $reroutes $pin] >= 0} { error "eco: no remedy for $line" }
     lappend reroutes $pin
     set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {![release_frozen_net $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
     puts "eco: attempt $attempt stopped on $pin, net [$net getName] loses its wires"
   }
 }
 puts "eco: detailed route passed at attempt $attempt"
+thaw_frozen_nets
 global_connect
 check_supply
 
