@@ -137,7 +137,12 @@ if {[llength $changed] == 0} {
 freeze_routed_nets $block
 for {set attempt 1} {1} {incr attempt} {
   set drt_log $reports/5_3_eco_drt_$attempt.log
-  if {![catch {tee -file $drt_log {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1}} err]} break
+  # tee evaluates its command later, so the command is built here as a list.
+  # From its 9th pass to its 64th the route of E4 only moved between 2 and 6
+  # markers, 25 minutes in all; 32 passes leave that margin, and the markers
+  # left are counted below and judged by sign-off's DRC.
+  set route [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 32 -verbose 1]
+  if {![catch {tee -file $drt_log $route} err]} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [open $drt_log]]]
   if {$pins eq "" || $attempt >= 5} { error "eco: detailed route stopped: $err" }
   foreach {line pin} $pins {
