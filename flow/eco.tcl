@@ -139,7 +139,7 @@ for {set attempt 1} {1} {incr attempt} {
   set drt_log $reports/5_3_eco_drt_$attempt.log
   # tee evaluates its command later, so the command is built here as a list.
   # From its 9th pass to its 64th the route of E4 only moved between 2 and 6
-  # markers, 25 minutes in all; 32 passes leave that margin, and the markers
+  # markers, about 17 minutes in all; 32 passes leave a margin, and the markers
   # left are counted below and judged by sign-off's DRC.
   set route [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 32 -verbose 1]
   if {![catch {tee -file $drt_log $route} err]} break

@@ -109,3 +109,67 @@ R9 was stopped at 90% of its second pass (5,446 violations), after 92
 minutes in all, so that the session could end between runs; swapping had
 slowed the second pass to about 50 minutes. No routed database of P5's
 placement exists yet.
+
+Allocator and a whole route at 12 threads (runs M2 and R10)
+-----------------------------------------------------------
+
+R9 showed the router's resident memory rising over each pass and never
+falling. M2 tested whether that memory is held by the C library's allocator
+after the router has freed it. It started ``flow/route_detail.tcl`` on R8's
+global route, the database that R9 routed, with 12 threads:
+
+- With ``MALLOC_ARENA_MAX=2`` pin access had done 10,000 of R9's 70,000
+  groups after 11 minutes, against 5:05 for the whole of R9's pin access. The
+  allocator's locks serialise the threads, so that try was stopped.
+- With jemalloc (Debian's libjemalloc2, preloaded, ``background_thread``),
+  the memory falls back between the router's batches of work:
+
+=============================== ================= =================
+First pass, same route          R9, C library     M2/R10, jemalloc
+=============================== ================= =================
+Pin access                      5:05              3:17
+Memory at 30%                   33.0 GB           9.6 GB
+Memory at 50%                   36.5 GB           6.0 GB
+Memory at 100%                  42.9 GB           3.7 GB
+Peak                            44.7 GB           42.2 GB
+Elapsed                         24:44             30:23
+CPU time                        4:21:31           5:45:19
+Violations after the pass       47,629            47,629
+=============================== ================= =================
+
+The route is the same (the same violation counts at every step), so the
+allocator changes the time and the memory only. Within each pass the
+memory now rises to about 42 GB and falls back to a few GB several times,
+which fits work held for a whole batch of the router's workers rather than
+for each thread, and would explain why M1 found the peak independent of the
+thread count; the router's source was not read to confirm it. What jemalloc
+removes is the growth from one batch to the next, which had taken R5 to
+47.6 GB and R9 into swap in their second passes. It costs about a fifth more
+CPU time.
+
+R10 is M2 run to its end. A test of the ECO's route (``timing_eco.rst``)
+ran beside it with 3 threads, twice, for about 40 minutes of its second and
+third passes; nothing
+else did:
+
+====================== ============ ============ ==============
+Pass                   R5, 8 thr.   R10, 12 thr. R10 violations
+                                                 after the pass
+====================== ============ ============ ==============
+Pin access             6:59         3:17         --
+First                  37:54        30:23        47,629
+Second                 44:54        36:48        7,823
+Third                  28:04        22:08        5,602
+Fourth                 12:29        10:04        245
+Later passes           2:07 (3)     7:50 (4)     14, 10, 10, 0
+Router after pin acc.  2:05:33      1:47:20      0
+Peak                   47.6 GB      42.5 GB      --
+====================== ============ ============ ==============
+
+(the count of passes in brackets).
+The routing stages now run with 12 threads and jemalloc
+(``ROUTE_THREADS`` and ``ROUTE_ENV`` in ``flow/flow.mk``); the make rule
+fails if the library is missing, since the loader only warns. A peak of
+42.5 GB on the 48 GB machine still needs the machine to itself, and is above
+the 40 GB aimed at: no thread count lowers it, since it is set by the
+router's batch, not by the threads.

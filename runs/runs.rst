@@ -39,6 +39,8 @@ P5    placement      -1.58     -5.60      not run   not run    --    16,592     
 C7    clock tree     +0.38     0          +2.25     not run    --    17,914     54%
 R8    global route   -5.67     -14.91     -14.58    0          --    17,919     54%
 R9    detailed route stopped   --         --        0          5,446 --         --
+R10   detailed route -35.89    -905.52    -27.31    0          0     see S3     see S3
+E4    ECO, crashed   +0.05 est 0 est      +5.0 est  --         2     --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -63,3 +65,7 @@ Records:
 - ``staging_region.rst``: P5, C7 and R8, the staging registers on the lane
   side.
 - ``ir_peak_s2.rst``: the static drop of S2 at the peak window, with its map.
+- ``detailed_route_memory.rst``: also M2 and R10, the allocator and a whole
+  route of R8 with 12 threads.
+- ``timing_eco.rst``: also T1, T2 and E4, the ECO's route with the nets it
+  did not change frozen (E4's DRC figure is the router's count of markers).

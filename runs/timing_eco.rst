@@ -101,3 +101,100 @@ Since the first pass covers the whole die, the ECO's route costs at least
 R5's first pass (38 minutes, 43 GB) and needs the whole machine, so it cannot
 run beside a sign-off run. The next run of the stage must have the
 machine to itself, followed by a sign-off run on its database.
+
+Routing only what the ECO changed (tests T1 and T2, run E4)
+-----------------------------------------------------------
+
+E1 to E3 showed that the router has no incremental mode: on a routed
+database its first pass covers the whole die at the cost of a full route.
+The stage now freezes, for its route, every net that keeps its wires
+(``flow/eco_freeze.tcl``): the wire is detached from its net and copied as
+special wiring, which the router takes as fixed shapes and does not route,
+and the net's guides are set aside. Only the nets without wires are routed:
+those on new or resized cells, and, from this version on, the nets of every
+cell in the same row within 0.5 um of one, whose pin access a new neighbour
+can take (the DRT-1231 stops of E1 to E3), rather than one net per stop.
+Afterwards the copies are deleted, and wires and guides go back unchanged.
+
+On R5's routed database, outside the flow: freezing 117,544 nets as
+2,474,753 fixed shapes took 43 s and giving them back 6 s; the total wire
+length and the guide count (1,214,300) were the same afterwards, less the
+one net that the test released.
+
+T1 stripped the nets of every 400th cell (1,059 nets) of R5's route, froze
+the rest and ran the router with 3 threads. It stopped at the start of its
+first pass::
+
+  [ERROR DRT-0218] Guide is not connected to design for net mac1_data[17]
+
+mac1_data[17] was a frozen net: the router reads the guides of special nets
+too, and finds no pin of its own joining them. Setting the guides aside,
+as above, is the fix. T2 ran the same test with it: pin access took 15:18
+with 3 threads (45:48 of CPU), and the first pass reached 10% in 2:20 with
+no violations, at 15.6 GB. T2 was stopped there so that R10, routing beside
+it, would not swap; the router's memory within a pass does not shrink with
+fewer nets to route.
+
+E4: the ECO on R10's route
+--------------------------
+
+E4 ran the stage on R10's routed database (P5's placement, C7's tree, R8's
+global route), with 12 threads and jemalloc. The stage's own extraction took
+58 s. On it, at SS and FF, before repair::
+
+  worst slack max -35.89
+  worst slack min -27.31
+  tns max -905.52
+
+The worst setup endpoints are lane 1's data registers (-35.9 ps) and port
+4's ingress write data (-33.4 ps); the worst hold endpoints are scan inputs
+of port 3's free map (-24.8 ps) and port 5's ingress data (-15.2 ps). The
+repair::
+
+  [INFO RSZ-0034] Found 45 slew violations.
+  [INFO RSZ-0038] Inserted 81 buffers in 45 nets.
+      final | ... |    0.049 |        0.0 |        0.0 |      0 | u_port\[4\].u_data.u_ram/addr_in[2]
+  [INFO RSZ-0051] Resized 33 instances: 10 up, 0 up match, 0 down, 23 VT
+  [INFO RSZ-0046] Found 253 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 251 hold buffers.
+  eco: 364 new or resized instances
+  eco: 729 nets to route again
+  eco: 1513 nets of neighbouring cells lose their wires too
+  eco: 115664 routed nets frozen as 2402003 fixed shapes
+
+The route with frozen nets found an access point for every pin, and no
+DRT-1231 stop came. Pin access took 2:55, the first pass 6:46 (5,941
+violations, peak 42.7 GB: the memory within a pass stays that of a full
+route), the second 7:21 (831), and the router was down to 2 markers after
+its ninth pass, about 17 minutes after pin access began. From there to its
+64th pass it moved between 2 and 6 markers, which took about 17 minutes
+more. The stage then
+stopped as the router wrote its marker file::
+
+  [INFO DRT-0200] Skipping iteration 64
+  [ERROR ODB-0269] Unable to open $reports/5_3_eco_drc.rpt to write markers
+
+``tee`` had been given the route command in braces, so ``$reports`` was never
+substituted; E1 to E3 had stopped before that point. No database was
+written. The command is now built as a list, and the ECO's route stops after
+32 passes, leaving its markers to sign-off's DRC.
+
+E4 was run again with the fix (commit 7185c31, from the stage's own
+script, since the extraction was already written). The repair and the
+route repeated the first attempt's figures, and the router ended its 32nd
+pass with 2 markers, 23:17 after it started (03:57:47 of CPU, peak
+43.1 GB). OpenROAD then crashed while writing the route back to the
+database::
+
+  [INFO DRT-0198] Complete detail routing.
+  Signal 11 received
+   2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+   3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+   4# drt::io::Writer::updateDb(odb::dbDatabase*, drt::RouterConfiguration*, bool, bool)
+
+The router writes an access point for each pin it has seen, and some of
+those pins now belong to special nets; the cause was not traced further.
+The notes on closing that come with the ``signoff`` command describe the same
+freezing working only in a scratch session read from a DEF ("from the .odb
+it crashes"), whose routed nets are then spliced into the database. That is the next change to the stage; E4 wrote no database, so
+the sign-off run S3 below is on R10's route without the timing ECO.

@@ -168,7 +168,9 @@ Required tools, all installed on the project's machines: the `signoff`
 command (the project's sign-off; only its SIGNOFF PASS signs the block off),
 OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
 platform, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
-`make model` also needs Debian's `rumur`.
+`make model` also needs Debian's `rumur`, and the routing stages need
+Debian's `libjemalloc2`, which they preload as the allocator (the make rule
+stops if it is missing).
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -191,7 +193,7 @@ that matches nothing, an illegal macro or an unconnected supply), and
 | `make own-checks` | scan shift, four-state reset, BIST on the netlist, SLVT share, clock insertion and skew at SS, TT and FF (`make own-faults` runs each on a broken input) |
 | `make cells-table` | the plan's table of cells and flip-flops by unit, from a synthesis that keeps the units |
 | `make pin-order-check`, `make grid-description` | the pin order and grid description read from the final layout against the specification and the settings (`pin-order-fault`, `grid-fault` for broken inputs) |
-| `make cts`, `make route`, `make eco` | clock tree, global and detailed route, timing ECO on extracted parasitics |
+| `make cts`, `make route`, `make eco` | clock tree, global and detailed route (12 threads, jemalloc), timing ECO on extracted parasitics, whose route covers only the nets it changed and their neighbours' |
 | `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off and the own checks (`ECO=0` leaves the ECO out, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, SPEF, netlists and stand-alone SDCs for each mode and corner in `build/handoff/` |
 | `make handoff-check`, `make handoff-faults` | each view against the block (LEF against the DEF, models against the block at their corner, SDCs against the sign-off slack), and each check on a broken copy |
