@@ -71,7 +71,7 @@ flow run that covers each finding.
      - Twelve macros in one row left 8 um channels.
      - serious
      - Link SRAM below its data SRAM, three channels of about 20 um.
-     - Floorplan check in CI; macros legal in sign-off run S2; no global route overflow in runs R2, R4 and R7
+     - Floorplan check in CI; macros legal in sign-off runs S2 and S3; no global route overflow in runs R2, R4, R7 and R8
    * - R12
      - The peak workload cannot last.
      - minor
@@ -81,7 +81,7 @@ flow run that covers each finding.
      - A strap-free pin band had no supply feed.
      - minor
      - M5 straps run into the pin band, pins between them.
-     - ``check_supply`` in every flow stage; sign-off grid and IR checks in run S2 (worst drop VDD 1.65%, VSS 1.80% over the whole core, pin band included)
+     - ``check_supply`` in every flow stage; sign-off grid and IR checks in run S2 (worst drop VDD 1.65%, VSS 1.80% over the whole core, pin band included); grid check in run S3
    * - C1
      - One 1518-byte frame on each priority in turn overflows 256 cells with per-priority pause alone.
      - serious

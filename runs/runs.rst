@@ -7,7 +7,8 @@ estimated parasitics before routing and extracted ones from R5 on. Cell area cou
 Utilization counts cells, taps and macros over the 68,433 um2 core (60,130 um2
 for P1 and P2). R3 was stopped at 30% of the router's first pass, and its DRC
 figure is the router's count of markers at that point. R5's DRC figure is the
-router's final count, and S1's and S2's are sign-off's drc check.
+router's final count, and S1's, S2's and S3's are sign-off's drc check. S3
+ran only some of sign-off's checks (``signoff_s3.rst``).
 
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 Run   Stage reached  WNS (ps)  TNS (ps)   Hold WNS  Overflow   DRC   Cell area  Utilization
@@ -39,8 +40,9 @@ P5    placement      -1.58     -5.60      not run   not run    --    16,592     
 C7    clock tree     +0.38     0          +2.25     not run    --    17,914     54%
 R8    global route   -5.67     -14.91     -14.58    0          --    17,919     54%
 R9    detailed route stopped   --         --        0          5,446 --         --
-R10   detailed route -35.89    -905.52    -27.31    0          0     see S3     see S3
+R10   detailed route -35.89    -905.52    -27.31    0          0     17,924     54%
 E4    ECO, crashed   +0.05 est 0 est      +5.0 est  --         2     --         --
+S3    sign-off, part -35.89    -905.5     -27.31    0          pass  17,924     54%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -69,3 +71,6 @@ Records:
   route of R8 with 12 threads.
 - ``timing_eco.rst``: also T1, T2 and E4, the ECO's route with the nets it
   did not change frozen (E4's DRC figure is the router's count of markers).
+- ``signoff_s3.rst``: S3, the timing, layout and deck checks of sign-off on
+  R10's final database without the ECO, and the own checks, with its layout
+  and clock pictures.

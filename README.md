@@ -35,9 +35,13 @@ in `runs/signoff.csv`). That database has no timing ECO (`ECO=0`): the ECO
 stage (`make eco`) meets setup and hold on estimates (run E1), but its
 detailed route has not yet finished (runs E1 to E3 in `runs/timing_eco.rst`).
 
-Since S2 the flow has changed at the placement and clock tree stages (runs
-P4, P5, C6, C7, R7 and R8 below), and no detailed route or sign-off run has been made
-with the new stages yet. Misses from S2 that stand in `signoff/pending`:
+Since S2 the flow has changed at the placement, clock tree and routing
+stages. Its first detailed route with the new stages (run R10) has 0 router
+violations, and a partial sign-off run on it without the timing ECO (S3,
+`runs/signoff_s3.rst`) passed structure, equivalence, placement, grid and
+LVS; the timing ECO crashed on the way out of its new route (E4), so R10's
+timing misses stand (setup -35.9 ps, hold -27.3 ps on the ECO stage's own
+extraction). Misses from S2 that stand in `signoff/pending`:
 
 - Slack: hold misses by up to 108.7 ps at FF (1,513 endpoints), 100.7 ps at
   SS, on port 4 ingress and port 1 staging registers behind clock gates whose
@@ -90,28 +94,32 @@ Closed since S2:
 
 Weaknesses known from the runs and reviews:
 
-- Clock skew on global routes is 73 ps at SS (R8), above the plan's 50 ps,
-  set by port 1's ingress write gate, whose registers lie in two groups. The
+- Clock skew is 66.9 ps at SS on R10's route (S3; 73 ps on global routes,
+  R8), above the plan's 50 ps, set by port 1's ingress write gate, whose
+  registers lie in two groups. The
   global router keeps the clock layer range only for clock nets that drive
   clock cells, and detours the rest where the channels are crowded (R7).
   Hold repair on global routes does not progress (R1, R6), so hold is left to
-  the tree stage and the timing ECO. No detailed route has been made with the
-  new placement and tree.
-- Clock insertion is about 560 ps at SS on placement estimates (C7) against
-  about 300 ps in the plan: the free tree has nine BUFx12 levels and waits for
-  the ingress write gates. The project's clock budget check fails on S2's
-  routed database (mean 415.7 ps, skew 179.5 ps at SS).
+  the tree stage and the timing ECO.
+- Clock insertion is 507.7 ps at SS on R10's route (S3), against about 300
+  ps in the plan: the free tree waits 150 ps in six root delays for the
+  gated branches, and has seven BUFx12 levels. The project's clock budget
+  check fails on it (window 250 to 350 ps; skew 66.9 ps against 50, port
+  registers within 17.1 ps), as it did on S2's (415.7 ps, skew 179.5 ps).
 - The design is about twice the planned size: 106,917 cells at synthesis,
   22,418 of them flip-flops (22,416 scan flip-flops and the two of the reset
   synchronizer), against the plan's estimate of 50,000 cells. The plan's table
   of cells by unit (`doc/cells_by_unit.rst`, `make cells-table`) accounts for
   it: ingress 27%, admission 19%, scheduler 16%, queue and free map 10% each.
-- The detailed route peaks at 47.6 GB on a 48 GB machine (run R5), so it
-  must run alone; its memory follows the route, not the thread count (M1). The
-  ECO's route goes over the whole die in its first pass and needs the same
-  (E1 to E3); a pin that loses its access point stops it (DRT-1231), and the
-  stage then strips that net and routes again, but each attempt costs about
-  35 minutes and E3 met a second such pin.
+- The detailed route takes 1 h 52 min with 12 threads and peaks at 42.5 GB
+  (R10, with jemalloc; R5 peaked at 47.6 GB with the C library's allocator),
+  so it must run alone; no thread count lowers the peak (M1, M2). The ECO now
+  freezes every net it did not change and routes the rest, with the nets of
+  new cells' neighbours stripped ahead (E4: 2,242 nets to 2 markers in 23
+  minutes, no DRT-1231 stop), but OpenROAD then crashed writing the pins'
+  access points back to the database, so no ECO has yet written a database.
+  The remedy is to freeze in a scratch session read from a DEF and splice the
+  routed nets back.
 - Sign-off's power adds the specification's SRAM figures (4.5 mW a data SRAM,
   1.2 mW a link SRAM, 34.2 mW in all) to the 36.0 mW that the SRAMs' Liberty
   views already carry (`runs/ir_peak_s2.rst`). If the figures were meant as
@@ -131,32 +139,35 @@ commit 4751f75 and the bench of 320d84b, in the runs named (records in
 `runs/`); S2 ran at commit f7a7e4f on the database that the flow of 4751f75
 built. P5, C7 and R8 ran the placement, clock tree and global route stages of
 the flow committed with their record (`runs/staging_region.rst`), and the
-mutants figure is from the bench of commit 28eab5b. Timing of R5, S1 and S2 is on extracted parasitics.
+mutants figure is from the bench of commit 28eab5b. R10 routed R8's global
+route with the routing stage of commit 7185c31, and S3 (a partial sign-off
+run and the own checks) ran at 7185c31 on R10's final database without the
+timing ECO. Timing of R5, S1, S2, R10 and S3 is on extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | -46.8 ps routed (105 endpoints), output setup -19.6 ps (S2); with the new stages -1.58 ps placed, +0.38 ps after the tree, -5.67 ps on global routes | S2, P5, C7, R8 |
-| Hold at SS and FF, 8 ps | slack >= 0 | routed -100.7 ps at SS, -108.7 ps at FF (1,513 endpoints) (S2); with the new stages +2.25 ps after the tree, -14.58 ps on global routes | S2, C7, R8 |
-| Slew | Liberty's and the SDC's limits | 415 pins over at SS, worst 625 ps against 320 ps | S2 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | -35.9 ps routed without the ECO (73 endpoints), output setup met (S3); S2: -46.8 ps, output setup -19.6 ps; with the new stages -1.58 ps placed, +0.38 ps after the tree, -5.67 ps on global routes | S3, S2, P5, C7, R8 |
+| Hold at SS and FF, 8 ps | slack >= 0 | routed without the ECO -24.8 ps at SS, -27.3 ps at FF (92 endpoints) (S3); S2: -100.7 ps at SS, -108.7 ps at FF (1,513 endpoints); with the new stages +2.25 ps after the tree, -14.58 ps on global routes | S3, S2, C7, R8 |
+| Slew | Liberty's and the SDC's limits | 64 pins over at SS, worst 386 ps against 320 ps, on scan inputs (S3); S2: 415 pins, worst 625 ps, on a scan enable net | S3, S2 |
 | Clock slew at TT | at most 60 ps | 100.3 ps, 97 of 22,418 clock pins over (port 4 ingress) | S2 |
 | Port skew | at most 50 ps | 44.1 ps at SS | S2 |
-| Clock tree | insertion about 300 ps, skew under 50 ps at SS, routed | 415.7 ps and 179.5 ps routed (S2); skew 73 ps on global routes, 1st to 99th percentile 38 ps (R8) | S2, R8 |
+| Clock tree | insertion about 300 ps, skew under 50 ps at SS, routed | 507.7 ps and 66.9 ps routed, 1st to 99th percentile 50 ps, port registers within 17.1 ps (own check, S3); S2: 415.7 ps and 179.5 ps | S3, S2 |
 | Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` | CI |
 | Four ports backlogged | 2.0 cells a cycle | 2.000 (sets {0,2,4,1}, {1,3,5,0}, {0,1,2,3}) | bench `four_ports` |
 | One queue | 0.5 cells a cycle | 0.500 | bench `single_queue` |
 | Pause latency | at most 5 cycles | 2 cycles (checked exactly) | bench `pause` |
 | Lossless with pause | no refusal | none refused; peak 242 of 243 cells with the slowest MAC | bench `pause` |
 | Cells | about 50,000 (ceiling 150,000 synthesized) | 106,917 | P2 synthesis |
-| SLVT share | at most 25% of instances | 7.6% of instances (flow check, P3); 8.26% of standard cells (own check, S2's database) | P3, S2 |
+| SLVT share | at most 25% of instances | 7.6% of instances (flow check, P3); 8.28% of standard cells (own check, S3's database) | P3, S3 |
 | Utilization at RTL freeze | 52% | 52.1% placed; 54.0% routed | P3, R5 |
 | Outline | about 1.4:1, long side south | 310.6 x 220.3 um core (1.41:1) | P3 |
 | Scan | 12 chains within 5% | 12 chains of 1,868 flip-flops each, ordered along the clock leaves | C3 |
-| Routing layers | signals M1 to M7 | M2 to M7, nothing above M7; 0 router violations | R5 |
-| DRC, LVS | no class beyond a stock block's | both pass (148 of 736 DRC windows) | S2 |
+| Routing layers | signals M1 to M7 | M2 to M7, nothing above M7; 0 router violations | R5, R10 |
+| DRC, LVS | no class beyond a stock block's | both pass (148 of 736 DRC windows) | S2, S3 |
 | Power | on the peak fill window | 131.5 mW, of which SRAMs 70.2 mW (36.0 mW from their Liberty, 34.2 mW the specification's estimate) | S2 |
 | Static IR drop | 2.4% a rail at peak power | VDD 1.65%, VSS 1.80% | S2 |
-| BIST | passes on the final netlist | passes on the final netlist (2,566 cycles) | own check on S2's database |
-| Scan shift | every chain | 12 chains of 1,868 flip-flops reproduce their patterns | own check on S2's database |
+| BIST | passes on the final netlist | passes on the final netlist (2,566 cycles) | own check on S2's and S3's databases |
+| Scan shift | every chain | 12 chains of 1,868 flip-flops reproduce their patterns | own check on S2's and S3's databases |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff --only mutants`, bench of 28eab5b |
 | Power window | fill to first pause | 44.5 to 1078.5 ns (1,034 cycles) | bench `workload` |
