@@ -86,6 +86,32 @@ Own checks on the final database::
   OWN PASS bist-netlist bist_fail 0, bist_done after 2566 cycles
   OWN FAIL clock-budget SS insertion mean 507.7 ps outside 250..350 ps; SS skew 66.9 ps not under 50 ps
 
+Stage times
+-----------
+
+None of these runs started from an empty build folder, and they did not
+all have the machine to themselves, so their sum is an estimate of a whole
+``make signoff``, not a measurement:
+
+============================ =========== ==================================
+Stage                        Time        Run, and what shared the machine
+============================ =========== ==================================
+Synthesis, floorplan to pins about 7 min earlier runs (4 and 3 minutes)
+Global placement             8:19        P5
+Stitching, detailed place.   4:30        P5
+Clock tree                   12:42       C7
+Global route                 7:55        R8
+Detailed route               1 h 52 min  R10, 3-thread tests for 40 min
+Extraction for the ECO       0:58        E4
+ECO repair and route         about 35    E4, crashed at its end
+Fill, final views, GDS       4:44        S3
+Sign-off, all checks         2 h 13 min  S2 (S3's subset: over 57 min)
+============================ =========== ==================================
+
+Without the ECO the stages add up to about 2 h 35 min before sign-off and
+4 h 50 min with S2's sign-off time; the ECO as in E4 adds about 36 minutes,
+so a whole run would take about 5 h 25 min, over the five hours aimed at. The router's 1 h 52 min is the largest part that the flow sets.
+
 Clock arrivals
 --------------
 

@@ -119,7 +119,10 @@ Weaknesses known from the runs and reviews:
   minutes, no DRT-1231 stop), but OpenROAD then crashed writing the pins'
   access points back to the database, so no ECO has yet written a database.
   The remedy is to freeze in a scratch session read from a DEF and splice the
-  routed nets back.
+  routed nets back. From the stage times of the runs so far, a whole `make
+  signoff` would take about 5 h 25 min (`runs/signoff_s3.rst`), over the five
+  hours aimed at; none of the new flow's runs started from an empty build
+  folder.
 - Sign-off's power adds the specification's SRAM figures (4.5 mW a data SRAM,
   1.2 mW a link SRAM, 34.2 mW in all) to the 36.0 mW that the SRAMs' Liberty
   views already carry (`runs/ir_peak_s2.rst`). If the figures were meant as
