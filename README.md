@@ -38,23 +38,23 @@ detailed route has not yet finished (runs E1 to E3 in `runs/timing_eco.rst`).
 Since S2 the flow has changed at the placement, clock tree and routing
 stages. Its first detailed route with the new stages (run R10) has 0 router
 violations, and a partial sign-off run on it without the timing ECO (S3,
-`runs/signoff_s3.rst`) passed structure, equivalence, placement, grid and
-LVS; the timing ECO crashed on the way out of its new route (E4), so R10's
-timing misses stand (setup -35.9 ps, hold -27.3 ps on the ECO stage's own
-extraction). Misses from S2 that stand in `signoff/pending`:
+`runs/signoff_s3.rst`) passed structure, equivalence, placement, grid,
+macros, parasitics, corners, DRC and LVS; the timing ECO crashed on the way
+out of its new route (E4), so R10's timing misses stand. Misses that stand in `signoff/pending`:
 
-- Slack: hold misses by up to 108.7 ps at FF (1,513 endpoints), 100.7 ps at
-  SS, on port 4 ingress and port 1 staging registers behind clock gates whose
-  routed branches are much later than the placement estimate used for hold
-  repair. Setup misses by 46.8 ps at SS (105 endpoints), output setup by
-  19.6 ps (2 ports).
-- Electrical: 415 pins over the 320 ps slew limit at SS, on a scan enable
-  net of the port 1 staging. Scan enable now has a designed buffer tree
-  (run P4), not yet routed.
-- Clocks: 97 clock pins of the port 4 ingress FIFO over the 60 ps clock slew
-  limit at TT (worst 100.3 ps), made on the last wire of their leaf nets,
-  which are routed to three or four times their span (mostly on M3) around
-  drivers that stand crowded together.
+- Slack (S3, without the ECO): setup misses by 35.9 ps at SS (73
+  endpoints, port 2 staging count to lane 1 data, and port 4 ingress write
+  data); hold by 24.8 ps at SS and 27.3 ps at FF (92 endpoints, scan inputs
+  of port 3's free map and ingress data inputs); output setup is met. S2
+  missed hold by 108.7 ps and setup by 46.8 ps.
+- Electrical (S3): 64 pins over the 320 ps slew limit at SS, worst 386 ps,
+  on scan inputs. S2's 415 misses were on a scan enable net, which now has a
+  buffer tree (run P4).
+- Clocks (S2; S3's clocks check had not ended when this was written): 97
+  clock pins of the port 4 ingress FIFO over the 60 ps clock slew limit at
+  TT (worst 100.3 ps), made on the last wire of their leaf nets, which were
+  routed to three or four times their span (mostly on M3) around drivers
+  that stood crowded together.
 
 Closed since S2:
 
