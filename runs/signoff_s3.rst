@@ -20,7 +20,12 @@ as made (``make -o``), and then::
 
   signoff run signoff/iba.toml -j 10 --only placement,macros,grid,routing,antenna,drc,lvs,equiv,structure,corners,parasitics,slack,clocks,electrical --out build/signoff/s3
 
-A run with ``--only`` is no sign-off (``SIGNOFF PARTIAL``). The checks left
+A run with ``--only`` is no sign-off (``SIGNOFF PARTIAL``). The run was
+stopped after 1 h 28 min, so that the session could end between runs, with
+``clocks`` and ``routing`` not finished: sign-off's timing audits run one at
+a time, and the one for capture at SS had taken 23 minutes and that for func
+at SS had run 7 when it was stopped. Clock slew at TT and port skew were
+therefore not judged in S3. The checks left
 out are those that the route does not change, and ``power``, ``ir``,
 ``gatesim``, ``rtl`` and ``crossings``, left out for time; ``exceptions``
 alone took 66 minutes in S2. The project's own checks ran on the same final

@@ -50,7 +50,7 @@ out of its new route (E4), so R10's timing misses stand. Misses that stand in `s
 - Electrical (S3): 64 pins over the 320 ps slew limit at SS, worst 386 ps,
   on scan inputs. S2's 415 misses were on a scan enable net, which now has a
   buffer tree (run P4).
-- Clocks (S2; S3's clocks check had not ended when this was written): 97
+- Clocks (S2; S3 was stopped before its clocks check ended): 97
   clock pins of the port 4 ingress FIFO over the 60 ps clock slew limit at
   TT (worst 100.3 ps), made on the last wire of their leaf nets, which were
   routed to three or four times their span (mostly on M3) around drivers
