@@ -1,7 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/names.tcl
-source $::env(FLOW_DIR)/eco_freeze.tcl
 set input_db $::env(IBA_BUILD)/5_2_route.odb
 set timing_corners {slow fast}
 set ::clock_tree_built 1
@@ -121,51 +120,37 @@ foreach inst $changed {
 }
 puts "eco: $neighbour_nets nets of neighbouring cells lose their wires too"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-# Every net that kept its wires is frozen (eco_freeze.tcl), so that the router
-# routes only the nets without wires. It can still stop with DRT-1231 on a pin
-# whose access point a new neighbour has taken: that pin's net is then released
-# or loses its wires, and the route starts again; a pin named twice, or a fifth
-# stop, ends the stage with the error.
-set reroutes {}
+
+# HAND-OVER TO THE ROUTE
+# The router crashed in this session's database, writing pin access points back
+# after it had routed the ECO's nets (run E4, in drt::io::Writer). So the route
+# runs in a session of its own read from DEF (eco_route.tcl), and its new wires
+# come back into this database (eco_join.tcl). DEF holds no guides: they go as a
+# list of their own, with via layer and congestion flag as the database has them.
+write_db $::env(IBA_BUILD)/5_3_eco_repair.odb
+set nets_file [open $::env(IBA_BUILD)/5_3_eco_nets.txt w]
+set to_route 0
 if {[llength $changed] == 0} {
-  # Nothing was repaired: the routed database goes on unchanged.
-  puts "eco: no cell changed, no route"
-  write_db $::env(IBA_BUILD)/5_3_eco.odb
-  exit
-}
-freeze_routed_nets $block
-for {set attempt 1} {1} {incr attempt} {
-  set drt_log $reports/5_3_eco_drt_$attempt.log
-  # tee evaluates its command later, so the command is built here as a list.
-  # From its 9th pass to its 64th the route of E4 only moved between 2 and 6
-  # markers, about 17 minutes in all; 32 passes leave a margin, and the markers
-  # left are counted below and judged by sign-off's DRC.
-  set route [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 32 -verbose 1]
-  if {![catch {tee -file $drt_log $route} err]} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [open $drt_log]]]
-  if {$pins eq "" || $attempt >= 5} { error "eco: detailed route stopped: $err" }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [lsearch $reroutes $pin] >= 0} { error "eco: no remedy for $line" }
-    lappend reroutes $pin
-    set net [$iterm getNet]
-    if {![release_frozen_net $net]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  puts "eco: no cell changed, nothing to route"
+} else {
+  write_def $::env(IBA_BUILD)/5_3_eco_repair.def
+  set guides_file [open $::env(IBA_BUILD)/5_3_eco_guides.txt w]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
     }
-    puts "eco: attempt $attempt stopped on $pin, net [$net getName] loses its wires"
+    if {$guides ne ""} { puts $guides_file [list [$net getName] $guides] }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      puts $nets_file [$net getName]
+      incr to_route
+    }
   }
+  close $guides_file
 }
-puts "eco: detailed route passed at attempt $attempt"
-thaw_frozen_nets
-global_connect
-check_supply
-
-set markers 0
-if {[file exists $reports/5_3_eco_drc.rpt]} {
-  set markers [regexp -all {violation type:} [read [open $reports/5_3_eco_drc.rpt]]]
-}
-puts "router violations: $markers"
-
-write_db $::env(IBA_BUILD)/5_3_eco.odb
+close $nets_file
+puts "eco: $to_route nets to route"

@@ -50,7 +50,8 @@ DETAIL_INPUTS := $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW
 CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 GRT_INPUTS := $(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 DRT_INPUTS := $(FLOW_DIR)/route_detail.tcl $(COMMON_TCL)
-ECO_INPUTS := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_freeze.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
+ECO_INPUTS := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl \
+  $(FLOW_DIR)/eco_join.tcl $(FLOW_DIR)/eco_splice.tcl $(FLOW_DIR)/eco_freeze.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 FINISH_INPUTS := $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/names.tcl $(COMMON_TCL)
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they
@@ -133,13 +134,17 @@ $(IBA_BUILD)/5_2_route.odb: $(IBA_BUILD)/5_1_grt.odb $(STAMPS)/drt.md5 | $(JEMAL
 
 # TIMING ECO
 # Setup and hold repaired on the routed database with extracted parasitics. The
-# extraction runs in its own session and writes the SPEF that the ECO reads.
+# extraction runs in its own session and writes the SPEF that the ECO reads. The
+# repair's nets are routed in a session read from DEF, and their wires are then
+# joined to the repaired database.
 eco: $(IBA_BUILD)/5_3_eco.odb
 
 $(IBA_BUILD)/5_3_eco.odb: $(IBA_BUILD)/5_2_route.odb $(STAMPS)/eco.md5 | $(JEMALLOC)
-	@rm -f $(IBA_BUILD)/5_2_route.spef
+	@rm -f $(IBA_BUILD)/5_2_route.spef $(IBA_BUILD)/5_3_eco_nets.txt $(IBA_BUILD)/5_3_eco_wires.txt
 	$(call openroad_stage,eco_extract,5_2_extract)
-	$(call openroad_stage,eco,5_3_eco,$(ROUTE_THREADS),$(ROUTE_ENV))
+	$(call openroad_stage,eco,5_3_eco_repair)
+	$(call openroad_stage,eco_route,5_3_eco_route,$(ROUTE_THREADS),$(ROUTE_ENV))
+	$(call openroad_stage,eco_join,5_3_eco)
 
 # ECO=0 builds the final database from the detailed route alone.
 ECO ?= 1
