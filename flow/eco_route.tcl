@@ -29,6 +29,8 @@ set tech [[ord::get_db] getTech]
 # GUIDES
 set f [open $::env(IBA_BUILD)/5_3_eco_guides.txt]
 set count 0
+# Tcl builds an odb::Rect empty and then sets it; the guide keeps a copy.
+set box [odb::Rect]
 while {[gets $f line] >= 0} {
   lassign $line name guides
   set net [$block findNet $name]
@@ -36,7 +38,8 @@ while {[gets $f line] >= 0} {
   foreach guide $guides {
     lassign $guide layer via x0 y0 x1 y1 congested
     set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
-    odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::Rect $x0 $y0 $x1 $y1] $congested
+    $box init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net [$tech findLayer $layer] $via_layer $box $congested
     incr count
   }
 }
