@@ -43,6 +43,7 @@ R9    detailed route stopped   --         --        0          5,446 --         
 R10   detailed route -35.89    -905.52    -27.31    0          0     17,924     54%
 E4    ECO, crashed   +0.05 est 0 est      +5.0 est  --         2     --         --
 S3    sign-off, part -35.89    -905.5     -27.31    0          pass  17,924     54%
+E5    ECO            +0.05 est 0 est      +5.0 est  --         2     --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -71,6 +72,8 @@ Records:
   route of R8 with 12 threads.
 - ``timing_eco.rst``: also T1, T2 and E4, the ECO's route with the nets it
   did not change frozen (E4's DRC figure is the router's count of markers).
+- ``timing_eco.rst``: also E5, the ECO's route in a session read from DEF
+  and its wires joined to the repaired database (DRC: the router's markers).
 - ``signoff_s3.rst``: S3, the timing, layout and deck checks of sign-off on
   R10's final database without the ECO, and the own checks, with its layout
   and clock pictures.

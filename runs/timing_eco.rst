@@ -198,3 +198,67 @@ The notes on closing that come with the ``signoff`` command describe the same
 freezing working only in a scratch session read from a DEF ("from the .odb
 it crashes"), whose routed nets are then spliced into the database. That is the next change to the stage; E4 wrote no database, so
 the sign-off run S3 below is on R10's route without the timing ECO.
+
+E5: the route in a session of its own
+-------------------------------------
+
+The stage is now three sessions (commits ba28dbf and eb672a8):
+
+- ``flow/eco.tcl`` repairs and legalizes as before, strips the same nets and
+  writes the repaired database, a DEF of it, every net's guides as a list
+  (layer, via layer, box and congestion flag, which a DEF does not hold) and
+  the names of the nets without wires.
+- ``flow/eco_route.tcl`` reads the LEFs and that DEF, puts the guides back,
+  freezes every routed net as before (``flow/eco_freeze.tcl``) and routes.
+  It writes each routed net's wire as a list of operations, with layers,
+  vias and pins by name (``flow/eco_splice.tcl``).
+- ``flow/eco_join.tcl`` reads the repaired database, builds each of those
+  wires again from its list with the wire encoder, checks that the new wire
+  reads back as the same list, and stops on any signal net left without a
+  wire.
+
+The replay was first tried on R10's final database outside the flow: every
+one of its 117,571 routed nets was written as a list, its wire destroyed and
+built again from the list, and read back as the same list with the same
+encoded length (71 s). The first E5 attempt stopped on reading the guides,
+since Tcl cannot call ``odb::Rect`` with four integers; the box is now made
+empty and then set, and the route and join sessions were run again by hand
+on the repair's outputs (the repair session is not affected by the fix).
+
+On R10's route, at 8 threads for the repair and 12 with jemalloc for the
+route, the repair gave E4's figures exactly: setup -35.89 ps (TNS -905.52)
+and hold -27.31 ps before; 81 slew buffers on 45 nets, 33 cells resized, 2
+split-load buffers and a clone for setup, 251 hold buffers; 364 new or
+resized cells, 729 of their nets and 1,513 nets of neighbouring cells
+stripped, 2,242 nets to route. The route session's lines::
+
+  eco route: 1208740 guides read
+  eco: 115664 routed nets frozen as 2402003 fixed shapes
+  #stdCellPinNoAp        = 0
+  [INFO DRT-0195] Start 0th optimization iteration.
+      Completing 100% with 4883 violations.
+  [INFO DRT-0267] cpu time = 01:38:10, elapsed time = 00:09:22, memory = 8568.89 (MB), peak = 38670.29 (MB)
+  [INFO DRT-0195] Start 1st optimization iteration.
+      Completing 100% with 773 violations.
+  ...
+  [INFO DRT-0267] cpu time = 04:25:27, elapsed time = 00:26:23, memory = 9266.62 (MB), peak = 39061.26 (MB)
+  eco route: detailed route passed at attempt 1
+  router violations: 2
+  eco route: 2242 nets written
+  eco join: 2242 nets get their new wires, 0 of them replace an old wire
+
+============================= ========== ================================
+Session                       Time       Note
+============================= ========== ================================
+Extraction                    75 s
+Repair, legalization, DEF     293 s
+Route (DEF, guides, freeze,   1,870 s    pin access 3:36, 32 passes;
+pin access, detailed route)              peak 39.1 GB
+Join and write                129 s
+============================= ========== ================================
+
+The stage took 39 minutes, and wrote ``5_3_eco.odb``. The router's first two
+passes still work over the whole die (9 minutes each), since it has no way
+to skip regions without unrouted nets; the later passes take seconds. No
+pin lost its access point, so the retry loop was not used. The two markers
+that remain are left to sign-off's DRC (run S4).
