@@ -8,33 +8,58 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(IBA_BUILD)/reports
 
 # SRAM CLOCK PINS
-# The tree builder gives macros a tree of their own, which clocks the SRAMs well
-# ahead of their registers. Their clock pins leave the net while the tree is built
-# and are hung on the register tree afterwards.
+# The SRAMs' clock pins leave the net while the register tree is built and are
+# hung on the hook tree afterwards, each behind a buffer of its own.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend srams $inst }
 }
 set root_net [[$block findBTerm clk] getNet]
 
-# PORT BUFFER
-# The port drives one BUFx24 beside its pin. Left to drive the long root wires
-# itself from the BUFx4 of the SDC, the port took 86 ps.
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clkbuf_port]
+# CELLS
+# SLVT buffers throughout the tree (runs C8 to C11): BUFx16f leaves, BUFx24
+# above them, at the pin, at the tree's centre and for the hooks, BUFx12 for
+# single pins and delays. SLVT took 14 to 20% off each level against LVT (run
+# C8), and the clock tree adds about 2% of the instances to the SLVT share.
+set leaf_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set trunk_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set tree_buffer BUFx12_ASAP7_75t_SL
+set buffer_master [[ord::get_db] findMaster $tree_buffer]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+proc row_y {y} {
+  upvar core core row_height row_height
+  return [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+}
+proc place_at {inst x y status} {
+  upvar core core row_height row_height
+  set master [$inst getMaster]
+  set x [expr {min(max(round($x), [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(round($y), [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x [row_y $y]
+  $inst setPlacementStatus $status
+}
+
+# PIN BUFFER
+# The port drives one BUFx24 beside its pin, which drives the long wires to the
+# centre of the free registers and to the hook tree. Left to drive them itself
+# from the BUFx4 of the SDC, the port took 86 ps.
+set port_net $root_net
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_buffer [odb::dbInst_create $block $trunk_buffer clkbuf_pin]
+set pin_net [odb::dbNet_create $block clk_pin]
+$pin_net setSigType CLOCK
 set clock_net [odb::dbNet_create $block clk_root]
 $clock_net setSigType CLOCK
-foreach iterm [$root_net getITerms] {
+foreach iterm [$port_net getITerms] {
   $iterm disconnect
   $iterm connect $clock_net
 }
-[$port_buffer findITerm A] connect $root_net
-[$port_buffer findITerm Y] connect $clock_net
-set core [$block getCoreArea]
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set row_height [[[lindex [$block getRows] 0] getBBox] dy]
-set port_y [expr {[$core yMin] + (([$pin_box yMin] - [$core yMin]) / $row_height) * $row_height}]
-$port_buffer setLocation [$core xMin] $port_y
-$port_buffer setPlacementStatus PLACED
+[$pin_buffer findITerm A] connect $port_net
+[$pin_buffer findITerm Y] connect $pin_net
+place_at $pin_buffer [$core xMin] [$pin_box yMin] PLACED
+set pin_x [$core xMin]
+set pin_y [row_y [$pin_box yMin]]
 set root_net $clock_net
 
 foreach sram $srams {
@@ -44,11 +69,10 @@ foreach sram $srams {
 }
 
 # GATED BRANCHES
-# Each clock gate's output gets a tree of its own first. The gates then leave the
-# root net, so that the tree builder makes one register tree below clk instead of
-# a separate tree for the gates, and each gate is hung on that tree afterwards at
-# the level that clocks its registers with the free ones.
-set tree_buffer BUFx12_ASAP7_75t_L
+# Each clock gate gets a tree of its own below its output, and leaves the root
+# net with the SRAM clock pins. The free registers then get one tree below the
+# root, and the gates and SRAMs are hung on a small tree of their own (HOOK
+# TREE below), balanced against the free registers.
 set gates {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
@@ -59,6 +83,9 @@ foreach iterm [$root_net getITerms] {
 if {![llength $gates]} { error "no clock gate on [$root_net getName]" }
 
 # Each gate stands at the centre of its registers, so that its tree starts there.
+# Synthesis maps every gate to ICGx1, whose output reached 109 ps of slew at SS
+# into its tree's first buffer (run C7); ICGx4 has the same pins and function.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gated_nets {}
 foreach gate $gates {
   set net [[$gate findITerm GCLK] getNet]
@@ -73,24 +100,89 @@ foreach gate $gates {
     incr count
   }
   if {!$count} { error "[$gate getName] clocks nothing" }
-  set master [$gate getMaster]
-  set core [$block getCoreArea]
-  set x [expr {min(max($sum_x / $count - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($sum_y / $count, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $gate setLocation $x $y
-  lappend gated_nets [$net getName]
+  $gate swapMaster $gate_master
+  place_at $gate [expr {$sum_x / $count - [$gate_master getWidth] / 2}] [expr {$sum_y / $count}] PLACED
+  lappend gated_nets $net
 }
 foreach gate $gates {
   [$gate findITerm CLK] disconnect
 }
 
 # TREES
-# LVT BUFx12 throughout, on wires estimated as M5.
-clock_tree_synthesis -clk_nets [join [concat [list [$root_net getName]] $gated_nets] " "] \
-  -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_enable -repair_clock_nets
+# The tree builder's binary H-tree put a buffer at every branching level: seven
+# levels below the root for the free registers and three below each gate, 225 ps
+# at SS in SLVT (run C8). Here the sinks are split at the median along the
+# longer side of their box, as for scan enable (flow/scan_enable.tcl), into
+# leaves of at most 24 pins within 30 um (half-perimeter), each with a BUFx16f at
+# its centre; the leaves are grouped by eight under BUFx24s until a gate drives at
+# most eight buffers or the root at most four. The free tree then has four
+# levels, and a gate one or two (run C11).
+source $::env(FLOW_DIR)/scan_enable.tcl
+set leaf_count 24
+set leaf_span 30.0
+set tree_fanout 8
 
-# HOOKS ON THE REGISTER TREE
-# The leaf nets are those below clk that reach registers through buffers alone.
+proc own_tree {block net prefix leaf_master trunk_master leaf_count leaf_span fanout top} {
+  set dbu [$block getDbUnitsPerMicron]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+  }
+  if {![llength $points]} { error "own_tree: [$net getName] has no sinks" }
+  set points [build_level $block [split_groups $points $leaf_count $leaf_span] $leaf_master $prefix 0]
+  set level 1
+  while {[llength $points] > $top} {
+    set points [build_level $block [split_groups $points $fanout 1000.0] $trunk_master $prefix $level]
+    incr level
+  }
+  foreach point $points { [lindex $point 2] connect $net }
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
+      }
+    }
+  }
+  return $level
+}
+
+set index 0
+foreach net $gated_nets {
+  own_tree $block $net clkbuf_gate$index $leaf_buffer $trunk_buffer $leaf_count $leaf_span $tree_fanout 8
+  incr index
+}
+
+# The free tree's root buffer stands at the centre of the free registers, fed
+# from the pin buffer through one repeater halfway.
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] - x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  incr count
+}
+set levels [own_tree $block $root_net clkbuf_free $leaf_buffer $trunk_buffer $leaf_count $leaf_span $tree_fanout 4]
+puts "free register tree: $count registers, $levels buffer levels"
+set centre_x [expr {$sum_x / $count}]
+set centre_y [expr {$sum_y / $count}]
+set port_buffer [odb::dbInst_create $block $trunk_buffer clkbuf_port]
+set repeater [odb::dbInst_create $block $trunk_buffer clkbuf_repeater]
+set repeated_net [odb::dbNet_create $block clk_repeated]
+$repeated_net setSigType CLOCK
+[$repeater findITerm A] connect $pin_net
+[$repeater findITerm Y] connect $repeated_net
+[$port_buffer findITerm A] connect $repeated_net
+[$port_buffer findITerm Y] connect $root_net
+place_at $port_buffer $centre_x $centre_y PLACED
+place_at $repeater [expr {($pin_x + $centre_x) / 2}] [expr {($pin_y + $centre_y) / 2}] PLACED
+
+# LEAVES OF THE REGISTER TREE
+# The leaf nets are those below the root that reach registers through buffers alone.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getNet] }
@@ -127,13 +219,10 @@ while {[llength $nets]} {
 }
 if {![llength $leaf_buffers]} { error "no leaf of the register tree found" }
 
-# Each gate and each SRAM gets a BUFx12 of its own beside its clock pin. The SRAMs'
-# pins are at the north edge, up to 110 um from any leaf of the register tree.
-set buffer_master [[ord::get_db] findMaster $tree_buffer]
+# Each SRAM gets a BUFx12 of its own beside its clock pin. The SRAMs' pins are at
+# the north edge, up to 110 um from any leaf of the register tree.
 set buffer_width [$buffer_master getWidth]
-set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 set halo [expr {round($macro_halo_x * $dbu)}]
-set core [$block getCoreArea]
 
 proc hook_pin {inst} {
   if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
@@ -192,23 +281,41 @@ foreach gate $gates {
 }
 
 # HOOK TREE
-# The hooks get a small tree of their own from the clock port, built like the
-# scan enable tree, and each is then delayed to the free registers' arrival.
-source $::env(FLOW_DIR)/scan_enable.tcl
+# The hooks get a small tree of their own, built the same way: groups of up to
+# twelve hooks within 60 um, then of six, each under a BUFx24. Its root buffer
+# stands at the hooks' centre and is fed from the pin buffer beside the free
+# tree's repeater rather than behind the free tree's root: fed from that root,
+# the latest gate was 73 to 81 ps behind the free registers (run C10).
+# Each hook is then delayed to the free registers' arrival. Groups of twelve at
+# every level, with up to sixteen leaves under a gate (run C14), took 19 ps off
+# the mean but spread the arrivals on global routes over 83 ps instead of 60
+# (runs R13, R12), and its repair took 4,529 hold buffers instead of 501.
 set points {}
+set sum_x 0.0
+set sum_y 0.0
 dict for {hook sinks} $hooks {
   set pin [hook_pin $hook]
   lassign [$pin getAvgXY] - x y
   lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $pin]
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
 }
+set hooks_x [expr {$sum_x / [llength $points]}]
+set hooks_y [expr {$sum_y / [llength $points]}]
 set level 0
 while {[llength $points] > 4} {
-  set groups [split_groups $points 6 [expr {$level == 0 ? 60.0 : 1000.0}]]
-  set points [build_level $block $groups $buffer_master clkbuf_hook $level]
+  set groups [split_groups $points [expr {$level == 0 ? 12 : 6}] [expr {$level == 0 ? 60.0 : 1000.0}]]
+  set points [build_level $block $groups $trunk_buffer clkbuf_hook $level]
   incr level
 }
+set hook_root [odb::dbInst_create $block $trunk_buffer clkbuf_hooks]
+set hook_net [odb::dbNet_create $block clk_hooks]
+$hook_net setSigType CLOCK
+[$hook_root findITerm A] connect $pin_net
+[$hook_root findITerm Y] connect $hook_net
+place_at $hook_root $hooks_x $hooks_y PLACED
 foreach point $points {
-  [lindex $point 2] connect $root_net
+  [lindex $point 2] connect $hook_net
 }
 foreach inst [$block getInsts] {
   if {[string match clkbuf_hook_* [$inst getName]]} {
@@ -263,7 +370,7 @@ detailed_placement
 # BALANCE
 # A hook that clocks its sinks early gets one more BUFx12 in front of it each
 # round, and one that is late loses one. If hooks are late before any delay, the
-# register tree itself is delayed at its root.
+# register tree itself is delayed in front of its root buffer.
 proc slow_arrival {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -303,11 +410,17 @@ foreach leaf $leaf_buffers {
   }
 }
 
+# The constraints are read again with the tree built, so that the clock is
+# propagated with real slews: in the session's first reading, before the tree
+# existed, the arrivals of run C12 came out 167 ps earlier than the same
+# database gave with the built tree's constraints, most of it on the long wires
+# of the pin buffer, the repeater and the upper levels.
 set ::clock_tree_built 1
+read_sdc_strict $::env(IBA_SDC)
 set delay_index 0
 set root_delays 0
 set tolerance 12.0
-set delay_step 22.0                             ;# one BUFx12 into one pin at SS
+set delay_step 20.0                             ;# one SLVT BUFx12 into one pin at SS (C10)
 for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -334,12 +447,7 @@ for {set round 0} {$round < 12} {incr round} {
 
   # Hooks late without any delay of their own: the register tree waits.
   if {$late > $tolerance && $root_delays < 6} {
-    set root_buffer ""
-    foreach iterm [$root_net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ![string match clkbuf_hook_* [$inst getName]]} { set root_buffer $inst }
-    }
-    insert_delay $block $buffer_master "clkbuf_root_delay_$root_delays" [$root_buffer findITerm A]
+    insert_delay $block $buffer_master "clkbuf_root_delay_$root_delays" [$port_buffer findITerm A]
     incr root_delays
     continue
   }
@@ -368,6 +476,31 @@ for {set round 0} {$round < 12} {incr round} {
   if {!$changed} break
 }
 puts "balance: $root_delays delay buffers at the register tree's root, [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_delay_*]] in front of hooks"
+
+# INSERTION
+# The plan's clock budget asks for an insertion of about 300 ps at SS. If the
+# tree above reaches the registers earlier, the rest is put in front of the pin
+# buffer, on the path that every register shares, where the timer's common path
+# pessimism removal takes its on-chip variation out of every register-to-register
+# check again; the port budgets count from the mean arrival. Two rounds, since
+# each buffer's delay depends on the one behind it.
+set insertion_target 290.0
+set pads 0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set mean [mean_arrival $free_pins]
+  set steps [expr {round(($insertion_target - $mean) / $delay_step)}]
+  puts [format "insertion round %d: free registers at %.1f ps, %d buffers to add" $round $mean $steps]
+  if {$steps <= 0} break
+  for {set step 0} {$step < $steps} {incr step} {
+    insert_delay $block $buffer_master "clkbuf_insertion_$pads" [$pin_buffer findITerm A]
+    incr pads
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+puts [format "insertion: %d buffers in front of the pin buffer, free registers at %.1f ps" $pads [mean_arrival $free_pins]]
 global_connect
 
 # SCAN ORDER

@@ -28,14 +28,19 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Slew and capacitance, then setup, then hold at both corners with the same 5 ps margin as after the
-# tree. New nets are timed without wire parasitics until they are routed.
+# Slew and capacitance, then setup, then hold at both corners. New nets are
+# timed without wire parasitics until they are routed: with 5 ps of margin, the
+# repair of E4 and E5 met both on these estimates, and sign-off then found setup
+# 22 ps short on 7 SRAM address inputs and hold 21 ps short on 5 SRAM write data
+# inputs once the new nets were routed (run S4). The margins are 20 ps.
 global_route -start_incremental
 # Slew and capacitance first: the extracted scan-enable tree breaks the slow
 # corner's transition limit, and a repaired net changes the paths behind it.
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+# With a 5% margin one scan input stayed 3.9 ps over the 320 ps limit once the
+# new nets were routed (run S4); the margin is 10%.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 20 -max_buffer_percent 5
 
 # LEGALIZE
 # Cells that the repair left alone are locked, so that only new and resized

@@ -1,10 +1,9 @@
 # ECO ROUTE IN A SESSION OF ITS OWN
-# Reads the repaired design from DEF (eco.tcl), routes only the nets without
-# wires, and writes their new wires as text for eco_join.tcl. From the routed
-# database the router crashed after its route, writing access points back
-# (run E4); a design read from DEF carries no access points.
+# Reads the repaired design from DEF (eco.tcl), routes it, and writes every
+# net's wires as text for eco_join.tcl. From the routed database the router
+# crashed after its route, writing access points back (run E4); a design read
+# from DEF carries no access points.
 source $::env(FLOW_DIR)/settings.tcl
-source $::env(FLOW_DIR)/eco_freeze.tcl
 source $::env(FLOW_DIR)/eco_splice.tcl
 set reports $::env(IBA_BUILD)/reports
 set wires_out $::env(IBA_BUILD)/5_3_eco_wires.txt
@@ -53,21 +52,22 @@ foreach name $to_route {
 }
 
 # ROUTE
-# Every net that kept its wires is frozen (eco_freeze.tcl), so that the router
-# routes only the nets without wires. It can still stop with DRT-1231 on a pin
-# whose access point a new neighbour has taken: that pin's net is then released
-# and joins the nets to route, and the route starts again; a pin named twice,
-# or a fifth stop, ends the stage with the error.
+# Every net takes part, as in a whole route: its wires from the DEF are the
+# router's starting point, and the repaired nets start from their guides alone.
+# The router may change any net, so every routed net is written out below.
+# Freezing the untouched nets as special wiring, so that only the repaired nets
+# were routed (run E5), let the router leave 266 corner and side spacing misses
+# against the frozen shapes in sign-off's DRC (run S4): it does not apply those
+# rules to special wiring.
+# The route can stop with DRT-1231 on a pin whose access point a new neighbour
+# has taken: that pin's net then loses its wires, and the route starts again; a
+# pin named twice, or a fifth stop, ends the stage with the error.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-freeze_routed_nets $block
 set reroutes {}
 for {set attempt 1} {1} {incr attempt} {
   set drt_log $reports/5_3_eco_drt_$attempt.log
   # tee evaluates its command later, so the command is built here as a list.
-  # From its 9th pass to its 64th the route of E4 only moved between 2 and 6
-  # markers, about 17 minutes in all; 32 passes leave a margin, and the markers
-  # left are counted below and judged by sign-off's DRC.
-  set route [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 32 -verbose 1]
+  set route [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1]
   if {![catch {tee -file $drt_log $route} err]} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [open $drt_log]]]
   if {$pins eq "" || $attempt >= 5} { error "eco route: detailed route stopped: $err" }
@@ -76,12 +76,9 @@ for {set attempt 1} {1} {incr attempt} {
     if {$iterm eq "NULL" || [lsearch $reroutes $pin] >= 0} { error "eco route: no remedy for $line" }
     lappend reroutes $pin
     set net [$iterm getNet]
-    if {![release_frozen_net $net]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    if {[lsearch -exact $to_route [$net getName]] < 0} { lappend to_route [$net getName] }
-    puts "eco route: attempt $attempt stopped on $pin, net [$net getName] is routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco route: attempt $attempt stopped on $pin, net [$net getName] loses its wires"
   }
 }
 puts "eco route: detailed route passed at attempt $attempt"
@@ -92,9 +89,15 @@ set out [open $wires_out.new w]
 set missing {}
 foreach name $to_route {
   set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} { lappend missing $name }
+}
+set written 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
-  if {$wire eq "NULL"} { lappend missing $name; continue }
-  puts $out [list $name [wire_ops $wire]]
+  if {$wire eq "NULL"} continue
+  puts $out [list [$net getName] [wire_ops $wire]]
+  incr written
 }
 close $out
 if {[llength $missing]} {
@@ -106,4 +109,4 @@ if {[file exists $reports/5_3_eco_drc.rpt]} {
 }
 puts "router violations: $markers"
 file rename -force $wires_out.new $wires_out
-puts "eco route: [llength $to_route] nets written"
+puts "eco route: $written nets written, [llength $to_route] of them repaired"

@@ -47,11 +47,11 @@ PINS_INPUTS := $(FLOW_DIR)/pins.tcl $(COMMON_TCL)
 GLOBAL_INPUTS := $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/place_regions.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 STITCH_INPUTS := $(FLOW_DIR)/scan_stitch.tcl $(COMMON_TCL)
 DETAIL_INPUTS := $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
-CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
+CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 GRT_INPUTS := $(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 DRT_INPUTS := $(FLOW_DIR)/route_detail.tcl $(COMMON_TCL)
 ECO_INPUTS := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl \
-  $(FLOW_DIR)/eco_join.tcl $(FLOW_DIR)/eco_splice.tcl $(FLOW_DIR)/eco_freeze.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
+  $(FLOW_DIR)/eco_join.tcl $(FLOW_DIR)/eco_splice.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 FINISH_INPUTS := $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/names.tcl $(COMMON_TCL)
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they
@@ -135,7 +135,7 @@ $(IBA_BUILD)/5_2_route.odb: $(IBA_BUILD)/5_1_grt.odb $(STAMPS)/drt.md5 | $(JEMAL
 # TIMING ECO
 # Setup and hold repaired on the routed database with extracted parasitics. The
 # extraction runs in its own session and writes the SPEF that the ECO reads. The
-# repair's nets are routed in a session read from DEF, and their wires are then
+# repaired design is routed in a session read from DEF, and its wires are then
 # joined to the repaired database.
 eco: $(IBA_BUILD)/5_3_eco.odb
 
@@ -203,12 +203,17 @@ flow-check: $(PLACED_ODB)
 
 # SIGN-OFF
 # The whole flow from synthesis to GDS, the bump sources for the drop analysis,
-# then every sign-off check and the project's own. The own checks run even when
-# sign-off fails, and the target fails if either does.
+# then every sign-off check and the project's own. The own checks (about 16
+# minutes on three threads) run beside sign-off rather than after it; their log
+# is printed when both have ended, and the target fails if either does.
 .PHONY: signoff
 signoff: $(FINAL_GDS)
 	tclsh $(FLOW_DIR)/bump_sources.tcl $(IBA_BUILD)/bumps.txt $(IBA_ROOT)/signoff/bumps.toml
-	@rm -f $(IBA_BUILD)/signoff.failed
-	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || touch $(IBA_BUILD)/signoff.failed
-	$(MAKE) --no-print-directory own-checks
+	@rm -f $(IBA_BUILD)/signoff.failed $(IBA_BUILD)/own.failed
+	@mkdir -p $(IBA_BUILD)/logs
+	@{ $(MAKE) --no-print-directory own-checks > $(IBA_BUILD)/logs/own_checks.log 2>&1 \
+	  || touch $(IBA_BUILD)/own.failed; } & \
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || touch $(IBA_BUILD)/signoff.failed; \
+	wait; cat $(IBA_BUILD)/logs/own_checks.log
 	@test ! -e $(IBA_BUILD)/signoff.failed || { echo "signoff failed"; exit 1; }
+	@test ! -e $(IBA_BUILD)/own.failed || { echo "own checks failed"; exit 1; }

@@ -19,14 +19,19 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
 }
 
 # REPAIR ON ROUTED WIRES
-# Setup and slew only. Hold repair on global-route parasitics made no step in
-# 12 minutes on 1,083 endpoints (run R6), as in R1, so hold is repaired after the
-# tree and by the ECO on the routed database.
+# Slew, setup, then hold. From this stage's estimate to the extraction of the
+# detailed route, setup lost 30 ps (R8 to R10: -5.7 to -35.9 ps), and the
+# ECO's repair on the routed database then costs a second route of the whole
+# die (run E6). Setup is therefore repaired with 20 ps of margin here, and hold
+# with 10 ps at both corners. Hold repair on these parasitics made no step in
+# 12 minutes on 1,083 endpoints with the old tree (runs R1 and R6); the tree of
+# run C13 leaves far fewer.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
 global_route -start_incremental
 detailed_placement

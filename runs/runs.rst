@@ -8,7 +8,8 @@ Utilization counts cells, taps and macros over the 68,433 um2 core (60,130 um2
 for P1 and P2). R3 was stopped at 30% of the router's first pass, and its DRC
 figure is the router's count of markers at that point. R5's DRC figure is the
 router's final count, and S1's, S2's and S3's are sign-off's drc check. S3
-ran only some of sign-off's checks (``signoff_s3.rst``).
+ran only some of sign-off's checks (``signoff_s3.rst``), and S5 only DRC, LVS and
+antenna. E6's figures are E5's repair, which it routed again.
 
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 Run   Stage reached  WNS (ps)  TNS (ps)   Hold WNS  Overflow   DRC   Cell area  Utilization
@@ -44,6 +45,15 @@ R10   detailed route -35.89    -905.52    -27.31    0          0     17,924     
 E4    ECO, crashed   +0.05 est 0 est      +5.0 est  --         2     --         --
 S3    sign-off, part -35.89    -905.5     -27.31    0          pass  17,924     54%
 E5    ECO            +0.05 est 0 est      +5.0 est  --         2     --         --
+S4    sign-off       -22.0     -86.9      -20.9     --         fail  --         --
+E6    ECO route      +0.05 est 0 est      +5.0 est  --         0     --         --
+S5    sign-off, part --        --         --        --         pass  --         --
+C12   clock tree     +0.23     0          +3.10     not run    --    17,582     53.3%
+R11   global route   -5.51     -11.27     -37.49    0          --    17,589     53.3%
+C13   clock tree     -1.06     --         +3.07     not run    --    17,691     53.4%
+R12   global route   +9.47     0          -2.55     0          --    17,752     53.5%
+C14   clock tree     +0.89     --         +1.88     not run    --    --         --
+R13   global route   +2.71     0          -10.49    0          --    17,797     53.6%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -74,6 +84,12 @@ Records:
   did not change frozen (E4's DRC figure is the router's count of markers).
 - ``timing_eco.rst``: also E5, the ECO's route in a session read from DEF
   and its wires joined to the repaired database (DRC: the router's markers).
+- ``timing_eco.rst``: also E6 and S5, the ECO's route of the whole design in
+  the DEF session, and DRC and LVS on it; ``signoff_s4.rst``: S4, the whole
+  sign-off run on E5's database.
+- ``clock_tree_own.rst``: C8 to C14 and R11 to R13, the project's own clock
+  tree and repair with margins on global routes (C8 to C11 are experiments
+  outside the flow, not in the table).
 - ``signoff_s3.rst``: S3, the timing, layout and deck checks of sign-off on
   R10's final database without the ECO, and the own checks, with its layout
   and clock pictures.

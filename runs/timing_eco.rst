@@ -262,3 +262,72 @@ passes still work over the whole die (9 minutes each), since it has no way
 to skip regions without unrouted nets; the later passes take seconds. No
 pin lost its access point, so the retry loop was not used. The two markers
 that remain are left to sign-off's DRC (run S4).
+
+S4 on E5's database
+~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run S4 (``runs/signoff_s4.rst``) on E5's final database
+found the ECO's timing nearly closed (setup -22 ps on 7 endpoints, hold
+-20.9 ps on 5, one pin 3.9 ps over the slew limit), but failed DRC and LVS::
+
+  FAIL  lvs          6 of 7 items passed
+        fail shorts: 1 shorts: _014712_ to _058152_
+  FAIL  drc          3 of 6 items passed
+        fail rule/M2.S.6: 95 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+        fail rule/M3.S.6: 165 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+        fail rule/M4.S.2: 6 of 'Min. horizontal spacing between M4 : 40nm' ...
+
+The short is one of the router's two markers, between a repaired net and a
+frozen one. Of the 266 spacing markers (in the 148 of 736 windows that the
+deck ran on), a script that read the final database found a repaired net's
+wire within 30 nm of 258; the other 8 sit by a repaired net's via, which the
+script did not test. The router's own report named none of them, so it
+does not seem to check these rules between its wires and special wiring
+(read from the markers, not traced in the router); freezing the untouched
+nets as special wires then cannot give a clean route. The stage now routes the whole repaired design
+in the DEF session (E6), and the ECO's margins were raised for S4's misses
+(setup and hold 20 ps, slew and capacitance 10%).
+
+E6: the whole design routed in the DEF session
+----------------------------------------------
+
+E6 ran the new route and join sessions on E5's repair outputs (5 ps
+margins), by hand, beside the end of S4 (about 10 GB of sign-off and 9 to
+11 GB of swap in use). Nothing is frozen: the router starts from every net's
+wires in the DEF and its guides. The first attempt stopped 10 minutes in::
+
+  [ERROR DRT-1231] Pin u_lanes.after_last\[1\]$_SDFFE_PP0P_/SE does not have access point
+  eco route: attempt 1 stopped on u_lanes.after_last\[1\]$_SDFFE_PP0P_/SE, net scan_enable_buf_net_0_581 loses its wires
+
+The second attempt routed clean::
+
+  #stdCellPinNoAp        = 0
+      Completing 100% with 9210 violations.     (pass 0, 25:12)
+      Completing 100% with 995 violations.      (pass 1, 26:01)
+      Completing 100% with 710 violations.      (pass 2, 7:54)
+      Completing 100% with 10 violations.       (pass 3, 6:29)
+      ...
+      Completing 100% with 0 violations.        (pass 6, 3:05)
+  [INFO DRT-0267] cpu time = 12:33:08, elapsed time = 01:09:17, memory = 7091.89 (MB), peak = 43091.11 (MB)
+  eco route: detailed route passed at attempt 2
+  router violations: 0
+  eco route: 117906 nets written, 2242 of them repaired
+  eco join: 117906 nets get their new wires, 115664 of them replace an old wire
+
+The route session took 5,048 s and the join 228 s. The first two passes
+work over the whole die as in a whole route (R10: 30 and 37 minutes from
+guides alone), so the ECO costs most of a second detailed route; the
+frozen route of E5 took 31 minutes. The sign-off checks of the layout on
+E6's final database are run S5 below.
+
+S5 ran sign-off's layout checks on E6's final database (fill, final views
+and GDS from ``flow/finish.tcl`` and the GDS rule of ``flow/flow.mk``, by
+hand; ``signoff run --only drc,lvs,antenna``)::
+
+  N/A   antenna      the kit has no antenna rules
+  PASS  lvs          7 of 7 items passed, 394 s
+  PASS  drc          3 of 3 items passed, 1185 s
+
+The shorts and spacing misses of E5 are gone. E6's timing was not signed
+off: its repair is E5's (5 ps margins), and the stage's margins have since
+been raised (see S4 above).
