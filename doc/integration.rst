@@ -109,14 +109,14 @@ Clock
 -----
 
 ``clk`` enters on the west edge on M4 at mid-height and is the only clock.
-A BUFx24 beside the pin drives one tree, and the 70 clock gates and the 12
-SRAMs hang on a branch of their own that is delayed to the registers' mean.
+A BUFx24 beside the pin drives the register tree and a branch of its own for
+the 70 clock gates and the 12 SRAMs, which is delayed to the registers' mean.
 The port budgets count from that mean arrival, not from the pin. A top level
 must therefore launch into the MAC and lane inputs, and capture the outputs,
 with its own clock delayed by the block's insertion delay. On the routed
 database of run S2 the mean insertion was 415.7 ps at SS, 322.9 ps at TT and
-270.4 ps at FF. The tree of the current flow is longer, about 560 ps at SS
-on global routes (run R8), and has not been routed yet, so a top level must
+270.4 ps at FF. The tree of the current flow gives about 411 ps at SS on
+global routes (run R12) and has not been routed yet, so a top level must
 take the figure from the hand-off views of the database it receives.
 
 Scan

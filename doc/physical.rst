@@ -80,17 +80,27 @@ grid at the bumps alone.
 Clock tree
 ----------
 
-``flow/cts.tcl`` builds the tree from LVT BUFx12 cells, with clock wires
-estimated as M5 (the platform's default clock wire is about 2.7 times as
-resistive). The 70 clock gates get subtrees of their own, and their registers
-come out at the same mean latency as the free ones.
+``flow/cts.tcl`` builds the tree itself rather than with OpenROAD's tree
+builder, whose binary tree had seven buffer levels below its root (run C8 in
+``runs/clock_tree_own.rst``). Clock wires are estimated as M5 (the
+platform's default clock wire is about 2.7 times as resistive).
 
-The SRAM clock pins are taken off ``clk`` while the tree is built, because the
-builder would give them a tree of their own. Afterwards each SRAM gets a BUFx12
-beside its clock pin. Its input is moved up the register tree until the SRAM
-is clocked no more than 15 ps after the mean of the registers at SS. The data
-SRAMs need two or three levels, because their clock pins are up to 110 um from
-the nearest leaf buffer.
+- A BUFx24 beside the ``clk`` pin drives two long wires: through one
+  repeater to the root buffer at the centre of the free registers, and to the
+  root of the hook tree at the centre of the hooks.
+- Each tree is built by splitting its sinks at the median along the longer
+  side of their box: leaves of at most 24 pins within 30 um, each driven by a
+  BUFx16f at its centre, then BUFx24s over groups of eight, until the root
+  drives at most four buffers (the free registers: four levels) or a clock
+  gate at most eight (one or two levels). All clock buffers are SLVT.
+- The 70 clock gates are moved to the centre of their registers and sized
+  to ICGx4; each SRAM clock pin gets a BUFx12 beside it. These 82 hooks hang
+  on a small tree of BUFx24s (groups of twelve within 60 um, then six).
+- The constraints are read again with the tree built, and each hook is
+  delayed with BUFx12s until its registers' mean arrival at SS is within 12
+  ps of the free registers'; hooks that are late with no delay of their own
+  delay the free tree at its root instead. If the mean is then below the
+  plan's 300 ps, delay buffers go in front of the pin buffer.
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so that
 the port budgets count from the mean arrival at the registers. Setup and hold
@@ -102,9 +112,14 @@ Routing
 Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the supply
 meshes only. Global routing keeps the platform's 25% reduction on each
 signal layer and stops on any overflow, keeping the congested database for
-inspection. Setup and slew are repaired once more on the global routes. Hold
-is not, because that repair made no progress in 25 minutes at this size. After
-detailed routing, ``flow/finish.tcl`` fills the rows with plain filler
+inspection. Slew, setup (with 20 ps of margin) and hold (with 10 ps, at SS
+and FF) are repaired once more on the global routes; with the tree of run
+C13 the hold repair took 658 buffers, where with the old trees it made no
+progress (runs R1, R6 and R12). The timing ECO (``flow/eco.tcl``) then
+repairs slew, setup and hold on the detailed route's extraction with 20 ps
+of margin, and routes the whole repaired design again in a session read from
+DEF (``flow/eco_route.tcl``), whose wires are replayed into the repaired
+database (``flow/eco_join.tcl``). After the ECO, ``flow/finish.tcl`` fills the rows with plain filler
 cells (decap cells can break spacing to routed wires) and writes the final
 database, DEF and netlist. The GDS is streamed by KLayout with the platform's
 layer map, with each cell kept as an instance of its library layout. The

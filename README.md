@@ -36,25 +36,32 @@ stage (`make eco`) meets setup and hold on estimates (run E1), but its
 detailed route has not yet finished (runs E1 to E3 in `runs/timing_eco.rst`).
 
 Since S2 the flow has changed at the placement, clock tree and routing
-stages. Its first detailed route with the new stages (run R10) has 0 router
-violations, and a partial sign-off run on it without the timing ECO (S3,
+stages. Its first detailed route with the new placement (run R10) has 0
+router violations. A partial sign-off run on it without the timing ECO (S3,
 `runs/signoff_s3.rst`) passed structure, equivalence, placement, grid,
-macros, parasitics, corners, DRC and LVS; the timing ECO crashed on the way
-out of its new route (E4), so R10's timing misses stand. Misses that stand in `signoff/pending`:
+macros, parasitics, corners, DRC and LVS. The timing ECO then wrote its first
+database (E5, `runs/timing_eco.rst`), and the whole sign-off run S4 on it
+(`runs/signoff_s4.rst`) found timing nearly closed but failed DRC and LVS:
+E5 routed only its repaired nets, with every other net frozen as special
+wiring, and the router does not keep its spacing rules against special
+wiring. The ECO now routes the whole repaired design (E6), whose database
+passed DRC and LVS (S5). After S4 the clock tree stage builds a tree of the
+project's own and the global route stage repairs with margins (runs C13 and
+R12, `runs/clock_tree_own.rst`); these have been judged on global routes
+only, and no detailed route or sign-off run of them exists yet. Misses that
+stand in `signoff/pending`:
 
-- Slack (S3, without the ECO): setup misses by 35.9 ps at SS (73
-  endpoints, port 2 staging count to lane 1 data, and port 4 ingress write
-  data); hold by 24.8 ps at SS and 27.3 ps at FF (92 endpoints, scan inputs
-  of port 3's free map and ingress data inputs); output setup is met. S2
-  missed hold by 108.7 ps and setup by 46.8 ps.
-- Electrical (S3): 64 pins over the 320 ps slew limit at SS, worst 386 ps,
-  on scan inputs. S2's 415 misses were on a scan enable net, which now has a
-  buffer tree (run P4).
-- Clocks (S2; S3 was stopped before its clocks check ended): 97
-  clock pins of the port 4 ingress FIFO over the 60 ps clock slew limit at
-  TT (worst 100.3 ps), made on the last wire of their leaf nets, which were
-  routed to three or four times their span (mostly on M3) around drivers
-  that stood crowded together.
+- Slack (S4, E5's ECO with 5 ps margins): setup misses by 22.0 ps at SS on 7
+  SRAM address inputs and hold by 20.9 ps at FF on 5 SRAM write data inputs
+  (S3 without the ECO: -35.9 ps and -27.3 ps). The ECO's margins are now 20
+  ps, and the global route stage repairs setup and hold with margins
+  (R12: +9.5 ps and -2.6 ps on global routes); not yet signed off.
+- Electrical (S4): 1 pin at 323.9 ps against the 320 ps slew limit at SS, on
+  a scan input (S3: 64 pins). The ECO's slew margin is now 10%.
+- Clocks (S4, on the tree builder's tree of C7): 18 clock pins over the 60
+  ps clock slew limit at TT, worst 92.1 ps (S2: 97 pins). The flow's own
+  tree (C13) reaches 39.3 ps at worst on its global routes, not yet judged
+  by sign-off.
 
 Closed since S2:
 
@@ -94,18 +101,14 @@ Closed since S2:
 
 Weaknesses known from the runs and reviews:
 
-- Clock skew is 66.9 ps at SS on R10's route (S3; 73 ps on global routes,
-  R8), above the plan's 50 ps, set by port 1's ingress write gate, whose
-  registers lie in two groups. The
-  global router keeps the clock layer range only for clock nets that drive
-  clock cells, and detours the rest where the channels are crowded (R7).
-  Hold repair on global routes does not progress (R1, R6), so hold is left to
-  the tree stage and the timing ECO.
-- Clock insertion is 507.7 ps at SS on R10's route (S3), against about 300
-  ps in the plan: the free tree waits 150 ps in six root delays for the
-  gated branches, and has seven BUFx12 levels. The project's clock budget
-  check fails on it (window 250 to 350 ps; skew 66.9 ps against 50, port
-  registers within 17.1 ps), as it did on S2's (415.7 ps, skew 179.5 ps).
+- Clock insertion and skew miss the plan's budget (about 300 ps and under
+  50 ps at SS). S3's routed tree (the tree builder's, C7) gave 507.7 ps and
+  66.9 ps in the project's clock check. The flow's own tree (C13) gives 411.3
+  ps and a spread of 59.6 ps on global routes (R12; C7's tree there: 553.4
+  ps and 68.3 ps), measured by a scratch script, not yet by the check on a
+  routed database. Its gated branches arrive up to 90 ps after the free
+  registers, so the free tree waits in five root delays; three different
+  trees (C6 and C7, C8 to C10, C11 to C14) have not closed it.
 - The design is about twice the planned size: 106,917 cells at synthesis,
   22,418 of them flip-flops (22,416 scan flip-flops and the two of the reset
   synchronizer), against the plan's estimate of 50,000 cells. The plan's table
@@ -113,15 +116,15 @@ Weaknesses known from the runs and reviews:
   it: ingress 27%, admission 19%, scheduler 16%, queue and free map 10% each.
 - The detailed route takes 1 h 52 min with 12 threads and peaks at 42.5 GB
   (R10, with jemalloc; R5 peaked at 47.6 GB with the C library's allocator),
-  so it must run alone; no thread count lowers the peak (M1, M2). The ECO now
-  freezes every net it did not change and routes the rest, with the nets of
-  new cells' neighbours stripped ahead (E4: 2,242 nets to 2 markers in 23
-  minutes, no DRT-1231 stop), but OpenROAD then crashed writing the pins'
-  access points back to the database, so no ECO has yet written a database.
-  The remedy is to freeze in a scratch session read from a DEF and splice the
-  routed nets back. From the stage times of the runs so far, a whole `make
-  signoff` would take about 5 h 25 min (`runs/signoff_s3.rst`), over the five
-  hours aimed at; none of the new flow's runs started from an empty build
+  so it must run alone; no thread count lowers the peak (M1, M2). The
+  timing ECO's route of the whole repaired design took 1 h 09 min after a
+  first attempt that stopped on a pin without access point (E6, beside a
+  sign-off run), against 31 minutes for E5's route of its own nets only,
+  which left spacing misses. A whole `make signoff` with an ECO that changes
+  cells would take about 6 h on this machine from the stage times so far
+  (`runs/signoff_s3.rst` and E6), over the five hours aimed at; with the
+  margins now taken at global route the ECO may change nothing, and then
+  routes nothing. None of the new flow's runs started from an empty build
   folder.
 - Sign-off's power adds the specification's SRAM figures (4.5 mW a data SRAM,
   1.2 mW a link SRAM, 34.2 mW in all) to the 36.0 mW that the SRAMs' Liberty
@@ -145,16 +148,20 @@ the flow committed with their record (`runs/staging_region.rst`), and the
 mutants figure is from the bench of commit 28eab5b. R10 routed R8's global
 route with the routing stage of commit 7185c31, and S3 (a partial sign-off
 run and the own checks) ran at 7185c31 on R10's final database without the
-timing ECO. Timing of R5, S1, S2, R10 and S3 is on extracted parasitics.
+timing ECO. S4 (a whole sign-off run) ran at eb672a8 on the final database
+of E5, the ECO of that commit on R10; E6 and C13 to R13 ran the ECO route,
+clock tree and global route stages of commit 32ccfa2, and S5 (DRC, LVS and
+antenna) ran on E6's final database. Timing of R5, S1 to S4 and R10 is on
+extracted parasitics; R12's clock figures are on the global router's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | -35.9 ps routed without the ECO (73 endpoints), output setup met (S3); S2: -46.8 ps, output setup -19.6 ps; with the new stages -1.58 ps placed, +0.38 ps after the tree, -5.67 ps on global routes | S3, S2, P5, C7, R8 |
-| Hold at SS and FF, 8 ps | slack >= 0 | routed without the ECO -24.8 ps at SS, -27.3 ps at FF (92 endpoints) (S3); S2: -100.7 ps at SS, -108.7 ps at FF (1,513 endpoints); with the new stages +2.25 ps after the tree, -14.58 ps on global routes | S3, S2, C7, R8 |
-| Slew | Liberty's and the SDC's limits | 64 pins over at SS, worst 386 ps against 320 ps, on scan inputs (S3); S2: 415 pins, worst 625 ps, on a scan enable net | S3, S2 |
-| Clock slew at TT | at most 60 ps | 100.3 ps, 97 of 22,418 clock pins over (port 4 ingress) | S2 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | -22.0 ps after E5's ECO (7 SRAM address inputs), output setup met (S4); -35.9 ps routed without the ECO (S3); S2: -46.8 ps; the flow's new tree and margins: +9.47 ps on global routes (R12) | S4, S3, S2, R12 |
+| Hold at SS and FF, 8 ps | slack >= 0 | -20.9 ps at FF and -6.2 ps at TT after E5's ECO (5 SRAM write data inputs) (S4); without the ECO -27.3 ps at FF, 92 endpoints (S3); S2: -108.7 ps; on the new tree's global routes -2.55 ps (R12) | S4, S3, S2, R12 |
+| Slew | Liberty's and the SDC's limits | 1 pin at 323.9 ps against 320 ps at SS, a scan input (S4); S3: 64 pins, worst 386 ps; S2: 415 pins, worst 625 ps | S4, S3, S2 |
+| Clock slew at TT | at most 60 ps | 92.1 ps, 18 of 22,418 clock pins over on C7's tree (S4); S2: 100.3 ps, 97 pins; the flow's own tree: 39.3 ps at worst on global routes (R12) | S4, S2, R12 |
 | Port skew | at most 50 ps | 44.1 ps at SS | S2 |
-| Clock tree | insertion about 300 ps, skew under 50 ps at SS, routed | 507.7 ps and 66.9 ps routed, 1st to 99th percentile 50 ps, port registers within 17.1 ps (own check, S3); S2: 415.7 ps and 179.5 ps | S3, S2 |
+| Clock tree | insertion about 300 ps, skew under 50 ps at SS, routed | 507.7 ps and 66.9 ps routed on C7's tree, port registers within 17.1 ps (own check, S3); the flow's own tree: 411.3 ps and a 59.6 ps spread on global routes (R12, scratch script) | S3, R12 |
 | Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` | CI |
 | Four ports backlogged | 2.0 cells a cycle | 2.000 (sets {0,2,4,1}, {1,3,5,0}, {0,1,2,3}) | bench `four_ports` |
 | One queue | 0.5 cells a cycle | 0.500 | bench `single_queue` |
@@ -166,7 +173,7 @@ timing ECO. Timing of R5, S1, S2, R10 and S3 is on extracted parasitics.
 | Outline | about 1.4:1, long side south | 310.6 x 220.3 um core (1.41:1) | P3 |
 | Scan | 12 chains within 5% | 12 chains of 1,868 flip-flops each, ordered along the clock leaves | C3 |
 | Routing layers | signals M1 to M7 | M2 to M7, nothing above M7; 0 router violations | R5, R10 |
-| DRC, LVS | no class beyond a stock block's | both pass (148 of 736 DRC windows) | S2, S3 |
+| DRC, LVS | no class beyond a stock block's | pass on the ECO that routes the whole design (S5) and without the ECO (S3); E5's frozen route failed both (S4) | S5, S3, S4 |
 | Power | on the peak fill window | 131.5 mW, of which SRAMs 70.2 mW (36.0 mW from their Liberty, 34.2 mW the specification's estimate) | S2 |
 | Static IR drop | 2.4% a rail at peak power | VDD 1.65%, VSS 1.80% | S2 |
 | BIST | passes on the final netlist | passes on the final netlist (2,566 cycles) | own check on S2's and S3's databases |
@@ -207,7 +214,7 @@ that matches nothing, an illegal macro or an unconnected supply), and
 | `make own-checks` | scan shift, four-state reset, BIST on the netlist, SLVT share, clock insertion and skew at SS, TT and FF (`make own-faults` runs each on a broken input) |
 | `make cells-table` | the plan's table of cells and flip-flops by unit, from a synthesis that keeps the units |
 | `make pin-order-check`, `make grid-description` | the pin order and grid description read from the final layout against the specification and the settings (`pin-order-fault`, `grid-fault` for broken inputs) |
-| `make cts`, `make route`, `make eco` | clock tree, global and detailed route (12 threads, jemalloc), timing ECO on extracted parasitics, whose route covers only the nets it changed and their neighbours' |
+| `make cts`, `make route`, `make eco` | clock tree (the project's own, SLVT), global route with setup and hold repair, detailed route (12 threads, jemalloc), timing ECO on extracted parasitics, whose route of the whole repaired design runs in a session read from DEF and is joined back to the database |
 | `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off and the own checks (`ECO=0` leaves the ECO out, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, SPEF, netlists and stand-alone SDCs for each mode and corner in `build/handoff/` |
 | `make handoff-check`, `make handoff-faults` | each view against the block (LEF against the DEF, models against the block at their corner, SDCs against the sign-off slack), and each check on a broken copy |
