@@ -8,8 +8,8 @@ database of E5: R10's detailed route, the timing ECO repaired on its
 extraction with 5 ps margins, and the ECO's nets routed with every other net
 frozen (``runs/timing_eco.rst``). The pins and bump map stage's
 ``bumps.txt`` was copied from the older build of the same outline, since
-the R8 chain's early stages were links. The own checks had not run when
-this record was written: ``make signoff`` starts them after sign-off ends.
+the R8 chain's early stages were links. ``make signoff`` of that
+commit ran the own checks after sign-off (below).
 
 Verdicts (seconds are from the start of the run)::
 
@@ -39,9 +39,25 @@ Verdicts (seconds are from the start of the run)::
   PASS  sdc          29 of 29 items passed, 8695 s
   PASS  ir           2 of 2 items passed, 9268 s
 
-The routing check was still running its tiles after 10,500 s when this
-record was written (its own global routes at several tile sizes, one after
-another on four threads).
+  FAIL  routing      3 of 18 items passed, 10436 s
+  FAIL  record       18 of 20 items passed, 0 s
+  SIGNOFF FAIL iba (not signed off): 21 passed; failed: routing, drc, lvs, record; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The routing check, which reads every wire of the die, found what DRC's
+sample found and more::
+
+  fail rules/Corner_Spacing/M2: 267 ...
+  fail rules/Corner_Spacing/M3: 381 ...
+  fail rules/Corner_Spacing/M4: 15 ...
+  fail rules/Corner_Spacing/M5: 2 ...
+  fail rules/Lef58EolKeepOut/M2 to M5: 12, 21, 36 and 9 ...
+  fail rules/Lef58SpacingEndOfLine/M3 and M4: 6 and 10 ...
+  fail rules/Metal_Spacing/M2 and M3: 1 and 1 (_098314_ and net16896, the router's second marker)
+  note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+It took 10,436 s, the longest check of the run (S2: 7,982 s), so a whole
+sign-off run now takes about 2 h 54 min. The record check compares the run
+with ``runs/signoff.csv``, which holds S2's figures; S4 was not recorded.
 
 Timing after the ECO
 --------------------
@@ -86,3 +102,19 @@ and a frozen net, and 266 corner and side spacing markers against frozen
 wires, in the 148 of 736 windows that the deck ran on); the analysis is in
 ``runs/timing_eco.rst``. E6 routed the same repair with nothing frozen, and
 its database passed DRC and LVS (S5).
+
+Own checks
+----------
+
+::
+
+  OWN PASS trace-case 2 chains traced through an inverter and a buffer, as expected
+  OWN PASS xprop 75 control bits known for 32 cycles after an 8-cycle reset, with and without BIST
+  OWN PASS slvt-share SLVT 8.27% (9680 of 117088 standard cells)
+  OWN PASS scan-shift 12 chains, 22416 flops, 1868 to 1868 flops, spread 0.00%, every chain reproduced its pattern
+  OWN PASS bist-netlist bist_fail 0, bist_done after 2566 cycles
+  OWN FAIL clock-budget SS insertion mean 509.9 ps outside 250..350 ps; SS skew 67.7 ps not under 50 ps, latest u_port[1].u_ingress.wr_length[4]$_SDFF_PP0_/CLK
+
+The clock budget is that of C7's tree, as in S3 on R10 without the ECO
+(507.7 ps, 66.9 ps). The flow's tree is now C13's
+(``runs/clock_tree_own.rst``).

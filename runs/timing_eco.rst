@@ -277,6 +277,9 @@ found the ECO's timing nearly closed (setup -22 ps on 7 endpoints, hold
         fail rule/M3.S.6: 165 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
         fail rule/M4.S.2: 6 of 'Min. horizontal spacing between M4 : 40nm' ...
 
+Sign-off's routing check, which reads every wire, failed the same way over
+the whole die: 665 corner spacing, 78 end-of-line keep-out, 16 end-of-line
+spacing and 2 metal spacing markers, among others (``runs/signoff_s4.rst``).
 The short is one of the router's two markers, between a repaired net and a
 frozen one. Of the 266 spacing markers (in the 148 of 736 windows that the
 deck ran on), a script that read the final database found a repaired net's
@@ -328,6 +331,7 @@ hand; ``signoff run --only drc,lvs,antenna``)::
   PASS  lvs          7 of 7 items passed, 394 s
   PASS  drc          3 of 3 items passed, 1185 s
 
-The shorts and spacing misses of E5 are gone. E6's timing was not signed
-off: its repair is E5's (5 ps margins), and the stage's margins have since
+The shorts and spacing misses of E5 are gone from the DRC sample; sign-off's
+routing check, which took 2 h 54 min in S4, was not run on E6. E6's timing
+was not signed off: its repair is E5's (5 ps margins), and the stage's margins have since
 been raised (see S4 above).

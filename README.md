@@ -120,12 +120,14 @@ Weaknesses known from the runs and reviews:
   timing ECO's route of the whole repaired design took 1 h 09 min after a
   first attempt that stopped on a pin without access point (E6, beside a
   sign-off run), against 31 minutes for E5's route of its own nets only,
-  which left spacing misses. A whole `make signoff` with an ECO that changes
-  cells would take about 6 h on this machine from the stage times so far
-  (`runs/signoff_s3.rst` and E6), over the five hours aimed at; with the
-  margins now taken at global route the ECO may change nothing, and then
-  routes nothing. None of the new flow's runs started from an empty build
-  folder.
+  which left spacing misses. Sign-off's routing check took 2 h 54 min on
+  S4's database with its spacing misses, and 2 h 13 min on S2's clean one,
+  and sets the length of a sign-off run. From the stage times so far
+  (`runs/signoff_s3.rst`, `runs/signoff_s4.rst`, E6, C13 and R12), a whole
+  `make signoff` would take about 5 h 20 min with an ECO that changes no cell
+  and a clean route, and about 6 h 45 min with one that does, over the five
+  hours aimed at. The own checks now run beside sign-off. None of the new flow's
+  runs started from an empty build folder.
 - Sign-off's power adds the specification's SRAM figures (4.5 mW a data SRAM,
   1.2 mW a link SRAM, 34.2 mW in all) to the 36.0 mW that the SRAMs' Liberty
   views already carry (`runs/ir_peak_s2.rst`). If the figures were meant as
