@@ -32,7 +32,9 @@ foreach inst [$block getInsts] {
 # timed without wire parasitics until they are routed: with 5 ps of margin, the
 # repair of E4 and E5 met both on these estimates, and sign-off then found setup
 # 22 ps short on 7 SRAM address inputs and hold 21 ps short on 5 SRAM write data
-# inputs once the new nets were routed (run S4). The margins are 20 ps.
+# inputs once the new nets were routed (run S4). Setup takes 20 ps of margin.
+# Hold keeps 5 ps: with 20 ps on R14's route, 13,581 endpoints fell within the
+# margin, and the repair stopped at its buffer limit (RSZ-0060) after 6,114.
 global_route -start_incremental
 # Slew and capacitance first: the extracted scan-enable tree breaks the slow
 # corner's transition limit, and a repaired net changes the paths behind it.
@@ -40,7 +42,7 @@ global_route -start_incremental
 # new nets were routed (run S4); the margin is 10%.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 20 -max_buffer_percent 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
 # LEGALIZE
 # Cells that the repair left alone are locked, so that only new and resized

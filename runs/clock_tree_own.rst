@@ -160,18 +160,62 @@ its worst clock pin slew at TT is 39 ps against the limit of 60 ps (S4 found
 is among port 5's free registers (447 ps) and the earliest are port 0's
 staging registers (388 ps).
 
+R14: detailed route of R12
+--------------------------
+
+R14 routed R12 with the flow's detailed route stage (12 threads, jemalloc),
+by hand in the scratch build folder, beside the CI dry run and the end of
+S4::
+
+  #stdCellPinNoAp        = 0
+      Completing 100% with 32602 violations.   (pass 0, 12:45)
+      Completing 100% with 5899 violations.    (pass 1, 11:33)
+      Completing 100% with 4474 violations.    (pass 2, 6:09)
+      Completing 100% with 150 violations.     (pass 3, 2:25)
+      ...
+      Completing 100% with 0 violations.
+  [INFO DRT-0267] cpu time = 05:50:21, elapsed time = 00:33:26, memory = 3865.68 (MB), peak = 20333.92 (MB)
+  router violations: 0
+
+The stage took 2,340 s with pin access (4:41), against 1 h 52 min and a
+42.5 GB peak for R10 on C7's tree. Why the router needs half the memory and
+under a third of the time was not traced: the design has about 4,000 fewer
+instances (1,897 clock buffers against 3,109, 501 hold buffers against
+4,144), and the new tree's nets carry no non-default rule, where the tree
+builder's root nets had double spacing.
+
+On R14's extraction (the ECO stage's own extraction session), before any
+ECO, the ECO's repair session read setup -1.78 ps (TNS -1.90 ps) and hold
+-6.07 ps at SS and FF together (R10 before its ECO: -35.89 and -27.31 ps).
+The project's clock budget check on R14 with that extraction::
+
+  OWN FAIL clock-budget SS insertion mean 407.5 ps outside 250..350 ps; SS skew 64.0 ps not under 50 ps,
+    latest u_port[5].u_queue.tail[7]$_DFFE_PP_/CLK on net clkbuf_free_net_0_514
+    (SS mean 407.5 skew 64.0 ports ±+30.0; TT mean 332.4 skew 60.2 ports ±+29.0; FF mean 292.7 skew 60.2 ports ±+28.3 ps)
+
+The latest pins all hang on one leaf of the free tree (port 5's queue, link
+and data registers, 38 ps after the mean), and the earliest is an ingress
+FIFO entry of port 2. The ECO's repair with 20 ps of hold margin on R14
+stopped at its buffer limit (13,581 endpoints within the margin, 6,114
+buffers, RSZ-0060); its hold margin is back at 5 ps. Run again so (commit
+of this record), the repair found 60 slew misses (103 buffers, with the 10%
+margin), 25 setup endpoints within the 20 ps margin (15 cells resized) and 29
+hold endpoints (29 buffers): 146 new or resized cells, 263 of their nets and
+597 nets of neighbouring cells to route again. That route was not run.
+
 Open
 ----
 
-- The mean insertion is about 410 ps at SS on global routes, against about
-  300 ps in the plan (the project's check takes 250 to 350 ps), and the
-  spread 59.6 ps against 50 ps. The gated branches still arrive up to 90 ps
+- The mean insertion is 407.5 ps at SS on R14's route (411.3 ps on global
+  routes), against about 300 ps in the plan (the project's check takes 250 to 350 ps), and the
+  skew 64.0 ps against 50 ps. The gated branches still arrive up to 90 ps
   after the free registers, so the free tree waits in five root delays; the
   hook path's long wires (89 ps from the pin buffer to the hook tree's root,
   three hook levels) and the gate's own two levels make the difference.
-- None of C12 to C14 has been routed in detail, and the project's clock
-  budget check has not been run on them; the figures above are the global
-  router's.
+- Only C13's tree has been routed in detail (R14), and no sign-off run has
+  judged it yet. One late leaf of the free tree (+38 ps) sets most of the
+  skew; the balance only moves hooks and the root, not the free tree's
+  leaves.
 - C8 to C11 ran a parameterised copy of the stage script outside the
   repository; only the choices that the stage now makes are in
   ``flow/cts.tcl``.

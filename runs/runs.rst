@@ -54,6 +54,7 @@ C13   clock tree     -1.06     --         +3.07     not run    --    17,691     
 R12   global route   +9.47     0          -2.55     0          --    17,752     53.5%
 C14   clock tree     +0.89     --         +1.88     not run    --    --         --
 R13   global route   +2.71     0          -10.49    0          --    17,797     53.6%
+R14   detailed route -1.78     -1.90      -6.07     0          0     17,752     53.5%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -87,7 +88,8 @@ Records:
 - ``timing_eco.rst``: also E6 and S5, the ECO's route of the whole design in
   the DEF session, and DRC and LVS on it; ``signoff_s4.rst``: S4, the whole
   sign-off run on E5's database.
-- ``clock_tree_own.rst``: C8 to C14 and R11 to R13, the project's own clock
+- ``clock_tree_own.rst``: C8 to C14 and R11 to R14 (R14's timing is the ECO
+  repair session's reading of its extraction before repair), the project's own clock
   tree and repair with margins on global routes (C8 to C11 are experiments
   outside the flow, not in the table).
 - ``signoff_s3.rst``: S3, the timing, layout and deck checks of sign-off on

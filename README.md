@@ -47,8 +47,10 @@ wiring, and the router does not keep its spacing rules against special
 wiring. The ECO now routes the whole repaired design (E6), whose database
 passed DRC and LVS (S5). After S4 the clock tree stage builds a tree of the
 project's own and the global route stage repairs with margins (runs C13 and
-R12, `runs/clock_tree_own.rst`); these have been judged on global routes
-only, and no detailed route or sign-off run of them exists yet. Misses that
+R12, `runs/clock_tree_own.rst`). Their detailed route (R14) took 39 minutes
+with 0 router violations and a 20.3 GB peak (R10: 1 h 52 min, 42.5 GB), and
+read setup -1.78 ps and hold -6.07 ps on its extraction before any ECO; no
+sign-off run of it exists yet. Misses that
 stand in `signoff/pending`:
 
 - Slack (S4, E5's ECO with 5 ps margins): setup misses by 22.0 ps at SS on 7
@@ -103,10 +105,10 @@ Weaknesses known from the runs and reviews:
 
 - Clock insertion and skew miss the plan's budget (about 300 ps and under
   50 ps at SS). S3's routed tree (the tree builder's, C7) gave 507.7 ps and
-  66.9 ps in the project's clock check. The flow's own tree (C13) gives 411.3
-  ps and a spread of 59.6 ps on global routes (R12; C7's tree there: 553.4
-  ps and 68.3 ps), measured by a scratch script, not yet by the check on a
-  routed database. Its gated branches arrive up to 90 ps after the free
+  66.9 ps in the project's clock check. The flow's own tree (C13) gives 407.5
+  ps and 64.0 ps in the same check on its detailed route (R14; 411.3 ps and a
+  59.6 ps spread on global routes, R12), with port registers within 30.0 ps
+  of the mean; one late leaf of the free tree sets most of the skew. Its gated branches arrive up to 90 ps after the free
   registers, so the free tree waits in five root delays; three different
   trees (C6 and C7, C8 to C10, C11 to C14) have not closed it.
 - The design is about twice the planned size: 106,917 cells at synthesis,
@@ -114,19 +116,20 @@ Weaknesses known from the runs and reviews:
   synchronizer), against the plan's estimate of 50,000 cells. The plan's table
   of cells by unit (`doc/cells_by_unit.rst`, `make cells-table`) accounts for
   it: ingress 27%, admission 19%, scheduler 16%, queue and free map 10% each.
-- The detailed route takes 1 h 52 min with 12 threads and peaks at 42.5 GB
-  (R10, with jemalloc; R5 peaked at 47.6 GB with the C library's allocator),
-  so it must run alone; no thread count lowers the peak (M1, M2). The
+- The detailed route of the tree builder's tree took 1 h 52 min with 12
+  threads and peaked at 42.5 GB (R10, with jemalloc; R5 peaked at 47.6 GB
+  with the C library's allocator); that of the flow's own tree took 39
+  minutes and peaked at 20.3 GB (R14), for reasons not traced. The
   timing ECO's route of the whole repaired design took 1 h 09 min after a
   first attempt that stopped on a pin without access point (E6, beside a
   sign-off run), against 31 minutes for E5's route of its own nets only,
   which left spacing misses. Sign-off's routing check took 2 h 54 min on
   S4's database with its spacing misses, and 2 h 13 min on S2's clean one,
   and sets the length of a sign-off run. From the stage times so far
-  (`runs/signoff_s3.rst`, `runs/signoff_s4.rst`, E6, C13 and R12), a whole
-  `make signoff` would take about 5 h 20 min with an ECO that changes no cell
-  and a clean route, and about 6 h 45 min with one that does, over the five
-  hours aimed at. The own checks now run beside sign-off. None of the new flow's
+  (`runs/signoff_s3.rst`, `runs/signoff_s4.rst`, E6, C13, R12 and R14), a
+  whole `make signoff` would take about 4 h 05 min with an ECO that changes
+  no cell and a clean route, and about 5 h 30 min with one that does (if its
+  route is as slow as E6's), against the five hours aimed at. The own checks now run beside sign-off. None of the new flow's
   runs started from an empty build folder.
 - Sign-off's power adds the specification's SRAM figures (4.5 mW a data SRAM,
   1.2 mW a link SRAM, 34.2 mW in all) to the 36.0 mW that the SRAMs' Liberty
@@ -151,19 +154,19 @@ mutants figure is from the bench of commit 28eab5b. R10 routed R8's global
 route with the routing stage of commit 7185c31, and S3 (a partial sign-off
 run and the own checks) ran at 7185c31 on R10's final database without the
 timing ECO. S4 (a whole sign-off run) ran at eb672a8 on the final database
-of E5, the ECO of that commit on R10; E6 and C13 to R13 ran the ECO route,
-clock tree and global route stages of commit 32ccfa2, and S5 (DRC, LVS and
+of E5, the ECO of that commit on R10; E6 and C13 to R14 ran the ECO route,
+clock tree, global and detailed route stages of commit 32ccfa2, and S5 (DRC, LVS and
 antenna) ran on E6's final database. Timing of R5, S1 to S4 and R10 is on
 extracted parasitics; R12's clock figures are on the global router's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | -22.0 ps after E5's ECO (7 SRAM address inputs), output setup met (S4); -35.9 ps routed without the ECO (S3); S2: -46.8 ps; the flow's new tree and margins: +9.47 ps on global routes (R12) | S4, S3, S2, R12 |
-| Hold at SS and FF, 8 ps | slack >= 0 | -20.9 ps at FF and -6.2 ps at TT after E5's ECO (5 SRAM write data inputs) (S4); without the ECO -27.3 ps at FF, 92 endpoints (S3); S2: -108.7 ps; on the new tree's global routes -2.55 ps (R12) | S4, S3, S2, R12 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | -22.0 ps after E5's ECO (7 SRAM address inputs), output setup met (S4); -35.9 ps routed without the ECO (S3); S2: -46.8 ps; the flow's new tree and margins: -1.78 ps routed before any ECO (R14, the ECO's reading) | S4, S3, S2, R14 |
+| Hold at SS and FF, 8 ps | slack >= 0 | -20.9 ps at FF and -6.2 ps at TT after E5's ECO (5 SRAM write data inputs) (S4); without the ECO -27.3 ps at FF, 92 endpoints (S3); S2: -108.7 ps; the new tree routed, before any ECO: -6.07 ps (R14, the ECO's reading) | S4, S3, S2, R14 |
 | Slew | Liberty's and the SDC's limits | 1 pin at 323.9 ps against 320 ps at SS, a scan input (S4); S3: 64 pins, worst 386 ps; S2: 415 pins, worst 625 ps | S4, S3, S2 |
 | Clock slew at TT | at most 60 ps | 92.1 ps, 18 of 22,418 clock pins over on C7's tree (S4); S2: 100.3 ps, 97 pins; the flow's own tree: 39.3 ps at worst on global routes (R12) | S4, S2, R12 |
 | Port skew | at most 50 ps | 44.1 ps at SS | S2 |
-| Clock tree | insertion about 300 ps, skew under 50 ps at SS, routed | 507.7 ps and 66.9 ps routed on C7's tree, port registers within 17.1 ps (own check, S3); the flow's own tree: 411.3 ps and a 59.6 ps spread on global routes (R12, scratch script) | S3, R12 |
+| Clock tree | insertion about 300 ps, skew under 50 ps at SS, routed | the flow's own tree: 407.5 ps and 64.0 ps routed, port registers within 30.0 ps (own check, R14); C7's tree: 507.7 ps and 66.9 ps (S3) | R14, S3 |
 | Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` | CI |
 | Four ports backlogged | 2.0 cells a cycle | 2.000 (sets {0,2,4,1}, {1,3,5,0}, {0,1,2,3}) | bench `four_ports` |
 | One queue | 0.5 cells a cycle | 0.500 | bench `single_queue` |
