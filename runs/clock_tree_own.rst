@@ -193,6 +193,11 @@ The project's clock budget check on R14 with that extraction::
     latest u_port[5].u_queue.tail[7]$_DFFE_PP_/CLK on net clkbuf_free_net_0_514
     (SS mean 407.5 skew 64.0 ports ±+30.0; TT mean 332.4 skew 60.2 ports ±+29.0; FF mean 292.7 skew 60.2 ports ±+28.3 ps)
 
+The layout pictures ``layout_r14_routed.png`` (units by colour, made by
+``scripts/picture``) and ``clock_r14_routed.png`` (tree buffers blue, hook tree red, hook
+delays orange, SRAM hook buffers purple, gates green, port buffer and root
+delays black) are of R14's database.
+
 The latest pins all hang on one leaf of the free tree (port 5's queue, link
 and data registers, 38 ps after the mean), and the earliest is an ingress
 FIFO entry of port 2. The ECO's repair with 20 ps of hold margin on R14
