@@ -55,6 +55,7 @@ R12   global route   +9.47     0          -2.55     0          --    17,752     
 C14   clock tree     +0.89     --         +1.88     not run    --    --         --
 R13   global route   +2.71     0          -10.49    0          --    17,797     53.6%
 R14   detailed route -1.78     -1.90      -6.07     0          0     17,752     53.5%
+E7    ECO            +20.1 est 0 est      +5.0 est  --         0     --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -85,6 +86,7 @@ Records:
   did not change frozen (E4's DRC figure is the router's count of markers).
 - ``timing_eco.rst``: also E5, the ECO's route in a session read from DEF
   and its wires joined to the repaired database (DRC: the router's markers).
+- ``timing_eco.rst``: also E7, the ECO on R14.
 - ``timing_eco.rst``: also E6 and S5, the ECO's route of the whole design in
   the DEF session, and DRC and LVS on it; ``signoff_s4.rst``: S4, the whole
   sign-off run on E5's database.

@@ -335,3 +335,28 @@ The shorts and spacing misses of E5 are gone from the DRC sample; sign-off's
 routing check, which took 2 h 54 min in S4, was not run on E6. E6's timing
 was not signed off: its repair is E5's (5 ps margins), and the stage's margins have since
 been raised (see S4 above).
+
+E7: the ECO on the new tree's route
+-----------------------------------
+
+E7 ran the stage's sessions at commit 5cc007e (hold margin 5 ps, setup 20
+ps, slew and capacitance 10%) on R14's route of C13's tree
+(``runs/clock_tree_own.rst``), by hand in the scratch build folder, with the
+machine to itself. The repair read setup -1.78 ps and hold -6.07 ps and
+changed 146 cells (103 slew buffers on 60 nets, 15 resized, 29 hold
+buffers); 860 nets were routed again::
+
+  #stdCellPinNoAp        = 0
+      Completing 100% with 3521 violations.    (pass 0, 4:19)
+      Completing 100% with 175 violations.     (pass 1, 4:03)
+      ...
+      Completing 100% with 0 violations.
+  [INFO DRT-0267] cpu time = 01:34:53, elapsed time = 00:08:58, memory = 3796.65 (MB), peak = 21129.82 (MB)
+  eco route: detailed route passed at attempt 1
+  router violations: 0
+  eco route: 117101 nets written, 860 of them repaired
+  eco join: 117101 nets get their new wires, 116241 of them replace an old wire
+
+The route session took 795 s and the join 184 s; no pin lost its access
+point. On this design the ECO's whole-design route costs 13 minutes, against
+1 h 24 min on R10's (E6). Its database has not been finished or signed off.

@@ -120,16 +120,16 @@ Weaknesses known from the runs and reviews:
   threads and peaked at 42.5 GB (R10, with jemalloc; R5 peaked at 47.6 GB
   with the C library's allocator); that of the flow's own tree took 39
   minutes and peaked at 20.3 GB (R14), for reasons not traced. The
-  timing ECO's route of the whole repaired design took 1 h 09 min after a
-  first attempt that stopped on a pin without access point (E6, beside a
-  sign-off run), against 31 minutes for E5's route of its own nets only,
-  which left spacing misses. Sign-off's routing check took 2 h 54 min on
+  timing ECO's route of the whole repaired design took 1 h 09 min on R10
+  after a first attempt that stopped on a pin without access point (E6,
+  beside a sign-off run), against 31 minutes for E5's route of its own nets
+  only, which left spacing misses; on R14 it took 13 minutes (E7). Sign-off's routing check took 2 h 54 min on
   S4's database with its spacing misses, and 2 h 13 min on S2's clean one,
   and sets the length of a sign-off run. From the stage times so far
   (`runs/signoff_s3.rst`, `runs/signoff_s4.rst`, E6, C13, R12 and R14), a
-  whole `make signoff` would take about 4 h 05 min with an ECO that changes
-  no cell and a clean route, and about 5 h 30 min with one that does (if its
-  route is as slow as E6's), against the five hours aimed at. The own checks now run beside sign-off. None of the new flow's
+  whole `make signoff` would take about 4 h 25 min with an ECO like E7's on
+  R14 (146 cells, 13 minutes of route), and about 5 h 30 min if the ECO's
+  route were as slow as E6's on R10, against the five hours aimed at. The own checks now run beside sign-off. None of the new flow's
   runs started from an empty build folder.
 - Sign-off's power adds the specification's SRAM figures (4.5 mW a data SRAM,
   1.2 mW a link SRAM, 34.2 mW in all) to the 36.0 mW that the SRAMs' Liberty
