@@ -41,9 +41,9 @@ proc place_at {inst x y status} {
 }
 
 # PIN BUFFER
-# The port drives one BUFx24 beside its pin, which drives the long wires to the
-# centre of the free registers and to the hook tree. Left to drive them itself
-# from the BUFx4 of the SDC, the port took 86 ps.
+# The port drives one BUFx24 beside its pin, which drives the trunk (TRUNK
+# below). Left to drive the tree itself from the BUFx4 of the SDC, the port
+# took 86 ps.
 set port_net $root_net
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_buffer [odb::dbInst_create $block $trunk_buffer clkbuf_pin]
@@ -58,8 +58,8 @@ foreach iterm [$port_net getITerms] {
 [$pin_buffer findITerm A] connect $port_net
 [$pin_buffer findITerm Y] connect $pin_net
 place_at $pin_buffer [$core xMin] [$pin_box yMin] PLACED
-set pin_x [$core xMin]
-set pin_y [row_y [$pin_box yMin]]
+set clock_pin_x [$core xMin]
+set clock_pin_y [row_y [$pin_box yMin]]
 set root_net $clock_net
 
 foreach sram $srams {
@@ -85,7 +85,9 @@ if {![llength $gates]} { error "no clock gate on [$root_net getName]" }
 # Each gate stands at the centre of its registers, so that its tree starts there.
 # Synthesis maps every gate to ICGx1, whose output reached 109 ps of slew at SS
 # into its tree's first buffer (run C7); ICGx4 has the same pins and function.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# The SLVT one, as for the buffers: the gate is a stage of the clock path that
+# the free registers do not have (run C15).
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set gated_nets {}
 foreach gate $gates {
   set net [[$gate findITerm GCLK] getNet]
@@ -122,7 +124,7 @@ set leaf_count 24
 set leaf_span 30.0
 set tree_fanout 8
 
-proc own_tree {block net prefix leaf_master trunk_master leaf_count leaf_span fanout top} {
+proc own_tree {block net prefix leaf_master trunk_master leaf_count leaf_span fanout top {upper_fanout 0}} {
   set dbu [$block getDbUnitsPerMicron]
   set points {}
   foreach iterm [$net getITerms] {
@@ -134,7 +136,8 @@ proc own_tree {block net prefix leaf_master trunk_master leaf_count leaf_span fa
   set points [build_level $block [split_groups $points $leaf_count $leaf_span] $leaf_master $prefix 0]
   set level 1
   while {[llength $points] > $top} {
-    set points [build_level $block [split_groups $points $fanout 1000.0] $trunk_master $prefix $level]
+    set groups_of [expr {$upper_fanout && $level >= 3 ? $upper_fanout : $fanout}]
+    set points [build_level $block [split_groups $points $groups_of 1000.0] $trunk_master $prefix $level]
     incr level
   }
   foreach point $points { [lindex $point 2] connect $net }
@@ -149,13 +152,18 @@ proc own_tree {block net prefix leaf_master trunk_master leaf_count leaf_span fa
 }
 
 set index 0
-foreach net $gated_nets {
-  own_tree $block $net clkbuf_gate$index $leaf_buffer $trunk_buffer $leaf_count $leaf_span $tree_fanout 8
+set gate_levels [dict create]
+foreach net $gated_nets gate $gates {
+  dict set gate_levels $gate \
+    [own_tree $block $net clkbuf_gate$index $leaf_buffer $trunk_buffer $leaf_count $leaf_span $tree_fanout 8]
   incr index
 }
 
 # The free tree's root buffer stands at the centre of the free registers, fed
-# from the pin buffer through one repeater halfway.
+# by the trunk. Its fourth level groups by four rather than eight: in R12 the
+# root drove two buffers, each of which drove eight third-level buffers up to
+# 135 um away, and the subtrees at the far ends clocked their registers up to
+# 46 ps after those near the root (run C15).
 set sum_x 0.0
 set sum_y 0.0
 set count 0
@@ -166,20 +174,13 @@ foreach iterm [$root_net getITerms] {
   set sum_y [expr {$sum_y + $y}]
   incr count
 }
-set levels [own_tree $block $root_net clkbuf_free $leaf_buffer $trunk_buffer $leaf_count $leaf_span $tree_fanout 4]
+set levels [own_tree $block $root_net clkbuf_free $leaf_buffer $trunk_buffer $leaf_count $leaf_span $tree_fanout 4 4]
 puts "free register tree: $count registers, $levels buffer levels"
 set centre_x [expr {$sum_x / $count}]
 set centre_y [expr {$sum_y / $count}]
 set port_buffer [odb::dbInst_create $block $trunk_buffer clkbuf_port]
-set repeater [odb::dbInst_create $block $trunk_buffer clkbuf_repeater]
-set repeated_net [odb::dbNet_create $block clk_repeated]
-$repeated_net setSigType CLOCK
-[$repeater findITerm A] connect $pin_net
-[$repeater findITerm Y] connect $repeated_net
-[$port_buffer findITerm A] connect $repeated_net
 [$port_buffer findITerm Y] connect $root_net
 place_at $port_buffer $centre_x $centre_y PLACED
-place_at $repeater [expr {($pin_x + $centre_x) / 2}] [expr {($pin_y + $centre_y) / 2}] PLACED
 
 # LEAVES OF THE REGISTER TREE
 # The leaf nets are those below the root that reach registers through buffers alone.
@@ -290,28 +291,50 @@ foreach gate $gates {
 # every level, with up to sixteen leaves under a gate (run C14), took 19 ps off
 # the mean but spread the arrivals on global routes over 83 ps instead of 60
 # (runs R13, R12), and its repair took 4,529 hold buffers instead of 501.
-set points {}
+#
+# A gate with two levels of its own below it joins the hook tree one level up,
+# beside the first level's buffers, which saves it one stage of the two that it
+# passed beyond a free register's (its gate, and one hook level more than the
+# free tree's levels above its leaves' parents). With every hook on the first
+# level, the gates of 62 such trees were 80 to 90 ps late at the first balance
+# round, the register tree was delayed by five buffers to meet them and the
+# registers' mean reached 408 ps at SS (R12); the SRAMs and the gates of one
+# level took chains of delay buffers (run C15).
+set shallow {}
+set deep {}
+set hook_count 0
 set sum_x 0.0
 set sum_y 0.0
 dict for {hook sinks} $hooks {
   set pin [hook_pin $hook]
   lassign [$pin getAvgXY] - x y
-  lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $pin]
+  set point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $pin]
+  if {[dict exists $gate_levels $hook] && [dict get $gate_levels $hook] >= 2} {
+    lappend deep $point
+  } else {
+    lappend shallow $point
+  }
   set sum_x [expr {$sum_x + $x}]
   set sum_y [expr {$sum_y + $y}]
+  incr hook_count
 }
-set hooks_x [expr {$sum_x / [llength $points]}]
-set hooks_y [expr {$sum_y / [llength $points]}]
-set level 0
+set hooks_x [expr {$sum_x / $hook_count}]
+set hooks_y [expr {$sum_y / $hook_count}]
+set points {}
+if {[llength $shallow]} {
+  set points [build_level $block [split_groups $shallow 12 60.0] $trunk_buffer clkbuf_hook 0]
+}
+set points [concat $points $deep]
+puts "hook tree: [llength $shallow] hooks on the first level, [llength $deep] gates one level up"
+set level 1
 while {[llength $points] > 4} {
-  set groups [split_groups $points [expr {$level == 0 ? 12 : 6}] [expr {$level == 0 ? 60.0 : 1000.0}]]
+  set groups [split_groups $points 6 1000.0]
   set points [build_level $block $groups $trunk_buffer clkbuf_hook $level]
   incr level
 }
 set hook_root [odb::dbInst_create $block $trunk_buffer clkbuf_hooks]
 set hook_net [odb::dbNet_create $block clk_hooks]
 $hook_net setSigType CLOCK
-[$hook_root findITerm A] connect $pin_net
 [$hook_root findITerm Y] connect $hook_net
 place_at $hook_root $hooks_x $hooks_y PLACED
 foreach point $points {
@@ -322,6 +345,66 @@ foreach inst [$block getInsts] {
     [output_net $inst] setSigType CLOCK
   }
 }
+
+# TRUNK
+# One trunk of BUFx24s, at most 60 um apart, runs from the pin buffer to the
+# point halfway between the free tree's root and the hook tree's root, and
+# feeds both. In C15 the pin buffer drove both roots over unbuffered wires of
+# about 90 and 180 um; the long hook wire took 71.5 ps at FF on global routes
+# with 215 ps of slew at its end, against cell delays of 15 to 30 ps, so the
+# hook branches slowed less from FF to SS than the free ones, and hold at FF
+# missed by 22.8 ps after the global route's repair. A trunk of buffers keeps
+# each branch's delay in its cells, and the timer's common path pessimism
+# removal then takes the trunk's on-chip variation out of every check between
+# gated and free registers.
+set trunk_span 60.0
+set split_x [expr {($centre_x + $hooks_x) / 2}]
+set split_y [expr {($centre_y + $hooks_y) / 2}]
+set trunk_length [expr {(abs($split_x - $clock_pin_x) + abs($split_y - $clock_pin_y)) / $dbu}]
+set trunk_count [expr {max(1, int(ceil($trunk_length / $trunk_span)))}]
+set feed $pin_net
+for {set index 1} {$index <= $trunk_count} {incr index} {
+  set buffer [odb::dbInst_create $block $trunk_buffer "clkbuf_trunk_$index"]
+  set net [odb::dbNet_create $block "clk_trunk_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  place_at $buffer [expr {$clock_pin_x + ($split_x - $clock_pin_x) * $index / $trunk_count}] \
+    [expr {$clock_pin_y + ($split_y - $clock_pin_y) * $index / $trunk_count}] PLACED
+  set feed $net
+}
+[$port_buffer findITerm A] connect $feed
+[$hook_root findITerm A] connect $feed
+puts [format "trunk: %d buffers over %.1f um" $trunk_count $trunk_length]
+
+# LONG WIRES
+# Any other wire of the tree longer than 70 um from its driver to a sink gets a
+# BUFx24 halfway, for the same reason: in C15 the hook root drove its second
+# level over up to 110 um (52.8 ps of wire at FF), and the free root its third
+# level over up to 90 um.
+set repeat_span [expr {round(70.0 * $dbu)}]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [output_net $inst]
+  if {$net eq "NULL"} continue
+  lassign [[$inst findITerm Y] getAvgXY] - driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $repeat_span} continue
+    set buffer [odb::dbInst_create $block $trunk_buffer "clkbuf_long_$repeaters"]
+    set long_net [odb::dbNet_create $block "clkbuf_long_net_$repeaters"]
+    $long_net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $long_net
+    $iterm connect $long_net
+    place_at $buffer [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}] PLACED
+    incr repeaters
+  }
+}
+puts "long wires: $repeaters repeaters"
 global_connect
 
 # SPREAD
@@ -369,8 +452,9 @@ detailed_placement
 
 # BALANCE
 # A hook that clocks its sinks early gets one more BUFx12 in front of it each
-# round, and one that is late loses one. If hooks are late before any delay, the
-# register tree itself is delayed in front of its root buffer.
+# round, and one that is late loses one. A hook that is late before any delay
+# first moves up the hook tree; if hooks are still late, the register tree
+# itself is delayed in front of its root buffer.
 proc slow_arrival {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -417,6 +501,55 @@ foreach leaf $leaf_buffers {
 # of the pin buffer, the repeater and the upper levels.
 set ::clock_tree_built 1
 read_sdc_strict $::env(IBA_SDC)
+
+# FREE SUBTREES
+# The subtrees two levels below the free tree's root are balanced against the
+# latest of them before the hooks are: a subtree that clocks its registers early
+# gets BUFx12s in front of its buffer, one for each 20 ps. The grouping above
+# evens the wires, not the loads or the distances below them.
+set subtree_level [expr {$levels - 2}]
+set subtrees [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_free_${subtree_level}_* [$inst getName]]} continue
+  set pins {}
+  set nets [list [output_net $inst]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      set master [$sink getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [output_net $sink]
+      } elseif {[$master isSequential]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  if {[llength $pins]} { dict set subtrees $inst $pins }
+}
+set subtree_delays 0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set means [dict create]
+  dict for {buffer pins} $subtrees { dict set means $buffer [mean_arrival $pins] }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set earliest [tcl::mathfunc::min {*}[dict values $means]]
+  puts [format "subtree round %d: %d subtrees from %.1f to %.1f ps" $round [dict size $means] $earliest $latest]
+  set added 0
+  dict for {buffer mean} $means {
+    set steps [expr {round(($latest - $mean) / 20.0)}]
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_delay $block $buffer_master "clkbuf_subtree_$subtree_delays" [$buffer findITerm A]
+      incr subtree_delays
+      incr added
+    }
+  }
+  if {!$added} break
+}
+puts "subtrees: $subtree_delays delay buffers"
+
 set delay_index 0
 set root_delays 0
 set tolerance 12.0
@@ -445,7 +578,35 @@ for {set round 0} {$round < 12} {incr round} {
     puts [format "  %s %+.1f ps" {*}$entry]
   }
 
-  # Hooks late without any delay of their own: the register tree waits.
+  # Hooks late without any delay of their own move one level up the hook
+  # tree, onto the net that feeds their buffer; a buffer left with no load
+  # goes. In C15, with every gate at its first place, the registers of the
+  # latest gates came 20 to 24 ps after the free registers, and the register
+  # tree waited in a delay buffer of 19 ps for them; in C16 nine gates moved
+  # and the register tree waited in none.
+  set moved 0
+  dict for {hook offset} $offsets {
+    if {$offset <= $tolerance} continue
+    set pin [hook_pin $hook]
+    set driver [driver_of [$pin getNet]]
+    if {![string match clkbuf_hook_* [$driver getName]]} continue
+    set own_net [$pin getNet]
+    $pin disconnect
+    $pin connect [[$driver findITerm A] getNet]
+    incr moved
+    set loads 0
+    foreach iterm [$own_net getITerms] { incr loads [$iterm isInputSignal] }
+    if {!$loads} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $own_net
+    }
+  }
+  if {$moved} {
+    puts "balance: $moved late hooks moved one level up"
+    continue
+  }
+
+  # Hooks late at the top of the hook tree: the register tree waits.
   if {$late > $tolerance && $root_delays < 6} {
     insert_delay $block $buffer_master "clkbuf_root_delay_$root_delays" [$port_buffer findITerm A]
     incr root_delays
@@ -501,6 +662,45 @@ for {set round 0} {$round < 2} {incr round} {
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 puts [format "insertion: %d buffers in front of the pin buffer, free registers at %.1f ps" $pads [mean_arrival $free_pins]]
+
+# EARLY LEAVES
+# The balance above works on subtrees and hooks; within them, a leaf with few
+# registers, or near its buffer, clocks them early. On C17's detailed route
+# (R15) the earliest 3,300 clock pins, 352 to 370 ps against a mean of 386 ps,
+# were on such leaves below the gates, and with the latest at 416 ps they made
+# a skew of 63 ps. A leaf whose registers arrive more than 15 ps before the
+# mean of all registers gets BUFx12s in front of its buffer, one for each 20 ps
+# (run C19).
+set leaf_drivers [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+  set pin [$inst findITerm [expr {[$master isBlock] ? "clk" : "CLK"}]]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  set driver [driver_of [$pin getNet]]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  dict lappend leaf_drivers $driver $pin
+}
+set leaf_delays 0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set all_pins [concat {*}[dict values $leaf_drivers]]
+  set mean_all [mean_arrival $all_pins]
+  set added 0
+  dict for {driver pins} $leaf_drivers {
+    set offset [expr {$mean_all - [mean_arrival $pins]}]
+    if {$offset <= 15.0} continue
+    set steps [expr {max(1, round($offset / 20.0))}]
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_delay $block $buffer_master "clkbuf_leaf_$leaf_delays" [$driver findITerm A]
+      incr leaf_delays
+      incr added
+    }
+  }
+  puts [format "early leaves round %d: mean of all registers %.1f ps, %d delay buffers" $round $mean_all $added]
+  if {!$added} break
+}
 global_connect
 
 # SCAN ORDER

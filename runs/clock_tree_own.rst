@@ -1,7 +1,7 @@
 Clock tree: insertion delay and a tree of the project's own
 ===========================================================
 
-Runs C8 to C13 and R11 to R12 rebuild the clock tree so that the insertion
+Runs C8 to C19 and R11 to R15 rebuild the clock tree so that the insertion
 delay meets the plan's budget (about 300 ps at SS with skew under 50 ps,
 gated branches included; Timing budgets in the architecture). They start
 from P5's placement (``3_3_place.odb`` of the R8 chain). Figures are at SS,
@@ -207,6 +207,166 @@ of this record), the repair found 60 slew misses (103 buffers, with the 10%
 margin), 25 setup endpoints within the 20 ps margin (15 cells resized) and 29
 hold endpoints (29 buffers): 146 new or resized cells, 263 of their nets and
 597 nets of neighbouring cells to route again. That route was not run.
+
+C15 to C18: subtrees, gates one level up, trunk and spine
+--------------------------------------------------------
+
+R12 and R14 gave three causes for the mean and the skew, each read from the
+stage's log and from scratch scripts that measured the arrival at every clock
+pin (the stage's placement estimate, and the global router's parasitics at
+SS and at FF):
+
+- The free tree's subtrees two levels below its root differed by up to 46 ps
+  before any delay (R12: 395 to 441 ps): the root drove two buffers, and one
+  of them drove eight third-level buffers up to 135 um away. The late ones
+  set the skew (the leaf behind R14's latest pins is one of them). The stage's
+  placement estimate of each free leaf agreed with R14's extraction to 2.6 ps
+  (standard deviation, 542 leaves), so the subtrees can be balanced in the
+  stage.
+- 62 of the 70 gates drive two levels of their own. Below the pin such a gate
+  passed the hook root, three hook levels, the gate and its two levels, one
+  stage more than a free register, and its registers were 80 to 90 ps late at
+  the first balance round; the free tree then waited in five root delays.
+- The wires from the pin buffer to the hook root (178 um) and from the hook
+  root to its next level (up to 110 um) were not buffered.
+
+Each run below started from the same placed database (C13's) and ran the tree
+and global route stages with 4 threads, beside other runs:
+
+- C15: the gates with two levels join the hook tree one level up; SLVT ICGx4;
+  the free tree's fourth level groups by four; the subtrees two levels below
+  the free root are delayed to the latest of them (BUFx12s, one for each
+  20 ps).
+- C16: as C15, and a hook that is still late moves one level up the hook tree
+  before the free tree is delayed at its root.
+- C17: as C16, and a trunk of three BUFx24s, at most 60 um apart, from the pin
+  buffer to the point halfway between the two roots, which it feeds; any
+  other tree wire longer than 70 um gets a BUFx24 halfway (13 of them).
+- C18: as C17, but with no root: a spine of six BUFx24s, 50 um apart, runs
+  east from the pin buffer along the pin's row, and the 16 top buffers of the
+  free tree and the 16 of the hook tree hang on the spine buffer nearest each
+  in x.
+
+================================ ============ ============ ============ ============ ============
+Run                              R12 (C13)    C15          C16          C17          C18
+================================ ============ ============ ============ ============ ============
+Subtrees before delays (stage)   395-441 ps   283-335 ps   283-335 ps   284-363 ps   126-367 ps
+Subtree delay buffers            none         35           35           44           101
+Latest hook, first round         +89.6 ps     +24.4 ps     +24.4 ps     +60.6 ps     +41.9 ps
+Hooks moved up                   --           --           9            29           24
+Root delays                      5            1            0            1            stopped
+Free registers after balance     408.4 ps     360.8 ps     342.2 ps     383.3 ps     391 ps
+Hold buffers at the tree stage   501          3,307        3,266        3,394        --
+Global route: mean at SS         411.3 ps     386.9 ps     368.0 ps     397.3 ps     --
+Spread at SS                     59.6 ps      66.4 ps      80.2 ps      55.5 ps      --
+Mean and spread at FF            295.2, 59.6  286.4, 52.7  274.3, 66.7  279.8, 53.8  --
+Setup after the stage            +9.47 ps     -3.18 ps     +15.46 ps    +5.76 ps     --
+Hold after the stage             -2.55 ps     -22.76 ps    -36.08 ps    -1.78 ps     --
+Hold buffers at global route     658          1,184        895          690          --
+Cell area (cells and taps)       17,752 um2   17,705 um2   17,660 um2   17,675 um2   --
+================================ ============ ============ ============ ============ ============
+
+C15 and C16 took 40 to 66 ps off the stage's mean, but on global routes the
+gated branches came 20 to 35 ps later than the stage had estimated (C16:
+gated registers at 377.3 ps against free ones at 356.4 ps), and hold at FF
+missed by 22.8 and 36.1 ps after the global route's repair. The worst hold
+path of C16 at FF on global routes::
+
+     14.3   16.7 ^ clkbuf_pin/Y                   launch: free register
+     57.8   74.5 ^ clkbuf_repeater/Y
+     ...
+     12.4  234.3 ^ clkbuf_free_0_411/Y
+     16.0   19.2 ^ clkbuf_pin/Y                   capture: gated register
+     89.7  108.9 ^ clkbuf_hooks/Y                 (178 um from the pin buffer)
+    101.8  210.7 ^ clkbuf_hook_2_2/Y              (about 110 um from the hook root)
+     ...
+     14.5  321.8 ^ clkbuf_gate25_0_8/Y
+    -35.9         slack (VIOLATED)
+
+About 70 ps of each of the two long stages is wire, which is as slow at FF as
+at SS, where a cell is about 1.6 times faster at FF; branches balanced at SS
+therefore part at FF. In C16 the stage's hold repair ended at +10.0 ps by
+its own reading, and hold read -36.1 ps after the incremental route that
+follows it; that route had put 70 um of the hook root's net on M2, where its
+guides after the first global route had none (read in a scratch session that
+repeated the stage's first global route). C17's trunk and repeaters
+keep every stage's delay mostly in its cell: hold after the global route
+-1.78 ps, and the spread 55.5 ps at SS and 53.8 ps at FF (R12: 59.6 ps at
+both). Each repeater adds a cell of about 25 ps at SS, though, and the
+subtrees behind two of them set the latest arrival, so its mean rose to
+397.3 ps.
+
+C18 tried to reach every tap along its Manhattan distance from the pin. Its
+latest subtree came at 366.7 ps in the stage: each spine buffer drove the
+next one and up to six taps over long wires, and the balance did not settle
+(the free tree waited in one delay per subtree for the hooks, and then the
+hooks oscillated round the tolerance). It was stopped in the balance.
+
+At SS a BUFx24 stage with 50 um of wire takes about 30 ps (C17's trunk: the
+pin to the trunk's end, 154 um, in 114 ps with the pin buffer). The farthest
+free registers are about 405 um from the pin, so a tree whose latest path
+runs straight there in such stages and then through its two leaf levels
+would reach them at about 300 ps, and a balanced tree's mean sits near its
+latest path. The trees above reach their latest registers in 12 to 13 cells
+where about 10 would do, and the delays that balance them add the rest.
+
+R15: detailed route of C17
+--------------------------
+
+R15 routed C17's global route with the flow's detailed route stage, but with
+6 threads, beside the sign-off run S6: 3,156 s, a peak of 19.9 GB and 0
+router violations. The ECO stage's extraction and repair session read setup
+-13.02 ps (TNS -15.37 ps) and hold -5.70 ps before any repair (R14: -1.78
+and -6.07 ps); its repair found 57 nets over the slew limit with its margin
+(98 buffers), resized 53 cells for setup and added 33 hold buffers, 1,146
+nets to route again (E7 on R14: 146 cells, 872 nets). That route was not
+run. The project's clock check on R15's extraction::
+
+  OWN FAIL clock-budget SS insertion mean 385.7 ps outside 250..350 ps; SS skew 63.1 ps not under 50 ps,
+    latest u_port[5].u_queue.dep_queue[0]$_DFFE_PP_/CLK on net clkbuf_free_net_0_443
+    (SS mean 385.7 skew 63.1 ports ±+29.7; TT mean 309.8 skew 60.6 ports ±+28.7; FF mean 270.4 skew 59.9 ports ±+28.1 ps)
+
+Against R14 the mean fell by 21.8 ps at SS and the skew by 0.9 ps. The
+latest pins are again on the free subtrees of ports 4 and 5 at the east end
+(405 to 416 ps, about 680 pins), and the earliest on a few leaves below the
+gates of port 2's ingress FIFO (352 to 370 ps, about 3,300 pins), leaves with
+one to nineteen registers that the stage's estimate put within 15 ps of the
+mean: the gated branches moved by up to 20 ps from the stage's estimate to
+the extraction, the free ones by a few ps.
+
+C19 delays every leaf whose registers the stage estimates more than 15 ps
+before the mean of all registers; on C17's tree the estimate found 7 such
+leaves (7 BUFx12s). On its global route (4 threads, beside S6):
+
+================================ ============ ============
+Global route of                  C17          C19
+================================ ============ ============
+Mean at SS                       397.3 ps     405.2 ps
+Earliest to latest at SS         366.7-422.2  386.5-429.4
+Spread at SS                     55.5 ps      42.9 ps
+Mean and spread at FF            279.8, 53.8  286.9, 42.8
+Setup after the stage            +5.76 ps     -0.94 ps
+Hold after the stage             -1.78 ps     -2.42 ps
+Hold buffers, tree stage         3,394        3,392
+Hold buffers, global route       690          1,013
+Tree and global route stages     850, 918 s   808, 873 s
+================================ ============ ============
+
+The seven leaves were the whole early tail: the spread fell by 12.6 ps at SS
+and 11.0 ps at FF. The mean rose by 7.9 ps, more than seven leaves can move
+it; the two global routes differ in their repair (1,013 hold buffers against
+690), and the run-to-run difference of the global-route figures was not
+measured otherwise. R15 read 11.6 ps less for the mean and 7.6 ps more for
+the skew than C17's global route.
+
+The flow takes C19's tree. Against C13's, on global routes at SS, the mean
+is 6 ps lower and the spread 17 ps smaller, and at FF the spread 17 ps
+smaller; the trunk is common to every register, and no clock wire is longer
+than 70 um from its driver. Against the plan it still misses the mean by
+about 55 ps, and its routed skew is not yet measured (R15 on C17: 63.1 ps).
+Its tree stage adds about 2,900 hold buffers that C13's did not need, at
+about the same cell area (tree stage: 17,615 um2 for C19, 17,691 um2 for C13).
+
 
 Open
 ----

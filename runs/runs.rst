@@ -56,6 +56,12 @@ C14   clock tree     +0.89     --         +1.88     not run    --    --         
 R13   global route   +2.71     0          -10.49    0          --    17,797     53.6%
 R14   detailed route -1.78     -1.90      -6.07     0          0     17,752     53.5%
 E7    ECO            +20.1 est 0 est      +5.0 est  --         0     --         --
+C15   global route   -3.18     -3.18      -22.76    0          --    17,705     53.4%
+C16   global route   +15.46    0          -36.08    0          --    17,660     53.4%
+C17   global route   +5.76     0          -1.78     0          --    17,675     53.4%
+C18   clock tree     stopped   --         --        not run    --    --         --
+R15   detailed route -13.02    -15.37     -5.70     0          0     17,675     53.4%
+C19   global route   -0.94     -0.94      -2.42     0          --    17,698     53.4%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -86,6 +92,9 @@ Records:
   did not change frozen (E4's DRC figure is the router's count of markers).
 - ``timing_eco.rst``: also E5, the ECO's route in a session read from DEF
   and its wires joined to the repaired database (DRC: the router's markers).
+- ``clock_tree_own.rst``: also C15 to C19 and R15 (the tree and global route
+  stages of each C run together; R15 is C17's detailed route, its timing the
+  ECO repair session's reading of its extraction).
 - ``timing_eco.rst``: also E7, the ECO on R14.
 - ``timing_eco.rst``: also E6 and S5, the ECO's route of the whole design in
   the DEF session, and DRC and LVS on it; ``signoff_s4.rst``: S4, the whole
