@@ -10,7 +10,16 @@ set reports $::env(IBA_BUILD)/reports
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # EXTRACTED PARASITICS
+# Placement estimates are made first and the extraction is then read over
+# them, so that the repair estimates again every net that it changes and keeps
+# the extraction on the others. Read alone, the extraction stays on a net after
+# the repair has moved loads off it: in S6, slew repair put a buffer behind
+# u_port[4].u_ingress.wr_data[190], whose output net kept its 21.8 fF of
+# extracted load in this session (3.8 fF once routed), so hold repair read
+# +5.8 ps at its SRAM write data input and sign-off -27.5 ps at FF. With the
+# estimates underneath, the same session reads -25.7 ps after slew repair.
 rename_clashing_nets $block
+estimate_parasitics -placement
 foreach corner $timing_corners {
   read_spef -corner $corner $::env(IBA_BUILD)/5_2_route.spef
 }
@@ -28,11 +37,13 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Slew and capacitance, then setup, then hold at both corners. New nets are
-# timed without wire parasitics until they are routed: with 5 ps of margin, the
-# repair of E4 and E5 met both on these estimates, and sign-off then found setup
-# 22 ps short on 7 SRAM address inputs and hold 21 ps short on 5 SRAM write data
-# inputs once the new nets were routed (run S4). Setup takes 20 ps of margin.
+# Slew and capacitance, then setup, then hold at both corners. New and changed
+# nets are timed on placement estimates until they are routed: with 5 ps of
+# margin, the repair of E4 and E5 met both on the old reading (extraction
+# alone, changed nets keeping their old loads), and sign-off then found setup
+# 22 ps short on 7 SRAM address inputs and hold 21 ps short on 5 SRAM write
+# data inputs once the new nets were routed (run S4); S6 found hold 27.5 ps
+# short on 8 (see EXTRACTED PARASITICS). Setup takes 20 ps of margin.
 # Hold keeps 5 ps: with 20 ps on R14's route, 13,581 endpoints fell within the
 # margin, and the repair stopped at its buffer limit (RSZ-0060) after 6,114.
 global_route -start_incremental
