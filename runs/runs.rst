@@ -62,6 +62,7 @@ C17   global route   +5.76     0          -1.78     0          --    17,675     
 C18   clock tree     stopped   --         --        not run    --    --         --
 R15   detailed route -13.02    -15.37     -5.70     0          0     17,675     53.4%
 C19   global route   -0.94     -0.94      -2.42     0          --    17,698     53.4%
+S6    sign-off       +14.9     0          -27.5     --         pass  17,541     53.5%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -92,6 +93,9 @@ Records:
   did not change frozen (E4's DRC figure is the router's count of markers).
 - ``timing_eco.rst``: also E5, the ECO's route in a session read from DEF
   and its wires joined to the repaired database (DRC: the router's markers).
+- ``signoff_s6.rst``: S6, the first ``make signoff`` from an empty build
+  folder (commit 68ee8e7), with its stage times, and the layout and clock
+  pictures of its final database.
 - ``clock_tree_own.rst``: also C15 to C19 and R15 (the tree and global route
   stages of each C run together; R15 is C17's detailed route, its timing the
   ECO repair session's reading of its extraction).
