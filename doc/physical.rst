@@ -85,22 +85,32 @@ builder, whose binary tree had seven buffer levels below its root (run C8 in
 ``runs/clock_tree_own.rst``). Clock wires are estimated as M5 (the
 platform's default clock wire is about 2.7 times as resistive).
 
-- A BUFx24 beside the ``clk`` pin drives two long wires: through one
-  repeater to the root buffer at the centre of the free registers, and to the
-  root of the hook tree at the centre of the hooks.
+- A BUFx24 beside the ``clk`` pin drives a trunk of BUFx24s at most 60 um
+  apart, which ends halfway between the root buffer at the centre of the
+  free registers and the root of the hook tree at the centre of the hooks,
+  and feeds both. The trunk is common to every register (run C17).
 - Each tree is built by splitting its sinks at the median along the longer
   side of their box: leaves of at most 24 pins within 30 um, each driven by a
   BUFx16f at its centre, then BUFx24s over groups of eight, until the root
-  drives at most four buffers (the free registers: four levels) or a clock
-  gate at most eight (one or two levels). All clock buffers are SLVT.
+  drives at most four buffers (the free registers: four levels, the last
+  grouped by four) or a clock gate at most eight (one or two levels). All
+  clock buffers and the clock gates are SLVT.
 - The 70 clock gates are moved to the centre of their registers and sized
   to ICGx4; each SRAM clock pin gets a BUFx12 beside it. These 82 hooks hang
-  on a small tree of BUFx24s (groups of twelve within 60 um, then six).
-- The constraints are read again with the tree built, and each hook is
-  delayed with BUFx12s until its registers' mean arrival at SS is within 12
-  ps of the free registers'; hooks that are late with no delay of their own
-  delay the free tree at its root instead. If the mean is then below the
-  plan's 300 ps, delay buffers go in front of the pin buffer.
+  on a small tree of BUFx24s: the SRAMs and the gates with one level of their
+  own in groups of twelve within 60 um, then all in groups of six; a gate
+  with two levels of its own joins at the second level.
+- Any tree wire longer than 70 um from its driver to a sink gets a BUFx24
+  halfway.
+- The constraints are read again with the tree built. The free tree's
+  subtrees two levels below its root are delayed with BUFx12s to within about
+  10 ps of the latest. Each hook is then delayed until its registers' mean
+  arrival at SS is within 12 ps of the free registers'; a hook that is late
+  with no delay of its own moves one level up the hook tree, and if hooks are
+  still late the free tree is delayed at its root. If the mean is then below
+  the plan's 300 ps, delay buffers go in front of the pin buffer. Last, every
+  leaf whose registers arrive more than 15 ps before the mean of all
+  registers gets a BUFx12 for each 20 ps (runs C15 to C19).
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so that
 the port budgets count from the mean arrival at the registers. Setup and hold
@@ -116,8 +126,9 @@ inspection. Slew, setup (with 20 ps of margin) and hold (with 10 ps, at SS
 and FF) are repaired once more on the global routes; with the tree of run
 C13 the hold repair took 658 buffers, where with the old trees it made no
 progress (runs R1, R6 and R12). The timing ECO (``flow/eco.tcl``) then
-repairs slew, setup and hold on the detailed route's extraction with 20 ps
-of margin, and routes the whole repaired design again in a session read from
+repairs slew, setup and hold on the detailed route's extraction, read over
+placement estimates so that every net it changes is estimated again, with 20
+ps of setup margin and 5 ps of hold margin, and routes the whole repaired design again in a session read from
 DEF (``flow/eco_route.tcl``), whose wires are replayed into the repaired
 database (``flow/eco_join.tcl``). After the ECO, ``flow/finish.tcl`` fills the rows with plain filler
 cells (decap cells can break spacing to routed wires) and writes the final
