@@ -87,18 +87,18 @@ else.
 Power and IR
 ------------
 
-The figures below are from sign-off run S2, on the final database without
-the timing ECO; the run record IR drop at peak load, run S2 has the drop map
-and the worst instances.
+The figures below are from sign-off run S6, the first ``make signoff`` from
+an empty build folder; the run record IR drop at peak load, run S6 has the
+drop map and the worst instances.
 
-- Power is 131.5 mW at TT on the peak workload's fill window (all six ports
+- Power is 134.7 mW at TT on the peak workload's fill window (all six ports
   writing back-to-back while both lanes drain). The twelve SRAMs draw
-  70.2 mW of it: their Liberty views give 36.0 mW, and 34.2 mW is the plan's
+  71.5 mW of it: their Liberty views give 37.3 mW, and 34.2 mW is the plan's
   estimate of 4.5 mW a data SRAM and 1.2 mW a link SRAM, which sign-off adds
   on top. The power figure and the drop are therefore estimates.
-- The static drop inside the block is 1.65% on VDD (11.6 mV at 0.7 V) and
-  1.80% on VSS (12.6 mV), against 2.4% of the supply at peak power.
-- At 1.25 times peak power the drop is 2.07% on VDD and 2.25% on VSS,
+- The static drop inside the block is 1.83% on VDD (12.8 mV at 0.7 V) and
+  1.56% on VSS (10.9 mV), against 2.4% of the supply at peak power.
+- At 1.25 times peak power the drop is 2.29% on VDD and 1.95% on VSS,
   against 3%. Static drop is linear in the currents, so these are the
   figures at peak power scaled by 1.25.
 
@@ -109,15 +109,17 @@ Clock
 -----
 
 ``clk`` enters on the west edge on M4 at mid-height and is the only clock.
-A BUFx24 beside the pin drives the register tree and a branch of its own for
-the 70 clock gates and the 12 SRAMs, which is delayed to the registers' mean.
-The port budgets count from that mean arrival, not from the pin. A top level
-must therefore launch into the MAC and lane inputs, and capture the outputs,
+A BUFx24 beside the pin drives a trunk of buffers common to every register,
+which feeds the register tree and a branch of its own for the 70 clock gates
+and the 12 SRAMs; the branch is delayed to the registers' mean. The port
+budgets count from that mean arrival, not from the pin. A top level must
+therefore launch into the MAC and lane inputs, and capture the outputs,
 with its own clock delayed by the block's insertion delay. On the routed
-database of run S2 the mean insertion was 415.7 ps at SS, 322.9 ps at TT and
-270.4 ps at FF. The tree of the current flow gives about 411 ps at SS on
-global routes (run R12) and has not been routed yet, so a top level must
-take the figure from the hand-off views of the database it receives.
+database of run S6 (the tree of run C13) the mean insertion was 407.5 ps at
+SS, 332.4 ps at TT and 292.7 ps at FF, with a skew of 64.3 ps at SS. The
+flow's tree has since changed (run C19: 405.2 ps at SS on global routes),
+so a top level must take the figure from the hand-off views of the database
+it receives.
 
 Scan
 ----
@@ -138,7 +140,7 @@ Memory self-test
 Holding ``bist_start`` high during reset runs the self-test of all twelve
 SRAMs once reset ends. ``ready`` stays low until ``bist_done`` rises, about
 2,600 cycles later, and ``bist_fail`` then reports the result. The test
-passed in simulation of the final netlist of run S2 (2,566 cycles).
+passed in simulation of the final netlist of run S6 (2,566 cycles).
 
 Hand-off views
 --------------
@@ -161,8 +163,10 @@ File                                Contents
                                     (func, shift, capture) and model corner
 =================================== ==========================================
 
-The views were built from the final database of run S2, which has no timing
-ECO, so they carry that database's hold and slew misses.
+The views were built from the final database of run S6 (``make handoff`` in
+the same clone, 23 minutes with the checks), so they carry that database's
+misses: hold at FF by 27.5 ps on 8 SRAM write data inputs and 8 pins over the
+slew limit at SS.
 
 Timing models and constraints
 -----------------------------
@@ -179,33 +183,35 @@ SS model and 345 ps in the FF model.
 The SDCs source nothing and give each port budget as a number from the clock
 edge at the port. It is the budget plus the arrival at the register nearest
 the mean arrival for an input, and minus it for an output, using the late
-arrival for ``-max`` and the early one for ``-min``. At SS that register is
-``u_port[3].u_ingress.entry[1115]`` (387.86 ps early, 443.55 ps late, mean of all
-registers 415.70 ps), and at FF ``u_port[1].u_ingress.wr_data[112]`` (251.83 and
-289.03 ps, mean 270.43 ps). The numbers hold for this database only.
-``flow/handoff_sdc.tcl`` writes them, and the shift files take the arrival from
-the functional mode, because OpenSTA passes no rising edge through the clock
-gates while ``scan_en`` holds them open.
+arrival for ``-max`` and the early one for ``-min``. The numbers hold for the
+database they were written from only. ``flow/handoff_sdc.tcl`` writes them,
+and the shift files take the arrival from the functional mode, because
+OpenSTA passes no rising edge through the clock gates while ``scan_en`` holds
+them open.
 
 ``make handoff-check`` compares each view with the block, and
-``make handoff-faults`` shows each check failing on a broken copy (12 cases).
-On S2's database:
+``make handoff-faults`` shows each check failing on a broken copy (12 cases,
+run on S2's views). On S6's database:
 
-- The LEF matches the final DEF to the database unit for all 1,458 signal
-  ports, blocks M1 to M7 over the die, and has supply pins on all 22 M8 and 31
-  M9 straps of each net.
+- The LEF matches the final DEF in layer and rectangle for all 1,458 signal
+  ports, blocks M1 to M7 over the die, and has supply pins on all 22 M8 and
+  31 M9 straps of each net.
 - The models match OpenSTA on the hand-off netlist and SPEF at their own
-  corner within 5 ps, hold within 0.01 ps and clock-to-output within 3.4 ps,
-  except the setup arcs of ``rst_n`` and ``bist_start``, which fail the check.
-  The models give them a clocked setup arc, while the block bounds both by a
-  500 ps maximum delay that ignores clock latency (at SS ``rst_n`` must arrive
-  within 397 ps and ``bist_start`` within 310 ps). The top level must keep that
-  bound itself.
-- The func and capture SDCs, read alone with the netlist and SPEF, give S2's
-  sign-off slack within 0.01 ps at every endpoint at SS and FF. The shift SDCs
-  fail the check: port paths match, but the registers behind the clock gates
-  are untimed, so the worst hold reads 16.3 ps at SS and -14.2 ps at FF against
-  S2's -100.7 and -108.7 ps.
+  corner: 1,688 setup, 1,684 hold and 2,396 clock-to-output arcs, hold within
+  0.01 ps and clock-to-output within 3.7 ps, except the setup arcs of
+  ``rst_n`` and ``bist_start``, which fail the check (4 findings at each
+  corner). The models give them a clocked setup arc, while the block bounds
+  both by a 500 ps maximum delay that ignores clock latency. The top level
+  must keep that bound itself. Against the block with the SDC's derates and
+  clock uncertainty, the SS model's setup constraints are 53 to 66 ps, its
+  hold constraints 32 to 44 ps and its clock-to-output delays 30 to 42 ps
+  smaller.
+- The func and capture SDCs, read alone with the netlist and SPEF, give S6's
+  sign-off slack to 0.1 ps at SS and FF (setup +14.9 ps, hold +5.2 ps at SS
+  and -27.5 ps at FF). The shift SDCs fail the check: port paths match, but
+  the registers behind the clock gates are untimed in shift, so endpoint
+  slacks differ and the worst hold reads -1.6 ps at FF against sign-off's
+  -27.5 ps.
 - There is no TT model or SDC.
 
 The pin order (``build/iba/pin_order.txt``), the bump map
@@ -215,11 +221,12 @@ The pin order (``build/iba/pin_order.txt``), the bump map
 Open items
 ----------
 
-The block is not signed off. The hand-off views of run S2 carry its misses:
-hold by up to 108.7 ps at FF, setup by 46.8 ps at SS and output setup by
-19.6 ps on two lane ports, 415 pins over the slew limit at SS, and 97 clock
-pins over the clock slew limit at TT. The flow has since moved the staging
-to the lane side and rebuilt the clock tree through the gates, which met
-setup within 6 ps and hold within 15 ps on global routes, but no routed
-database of it exists yet. A top level should not close timing against the
-current views.
+The block is not signed off. The hand-off views of run S6 carry its misses:
+hold by up to 27.5 ps at FF on 8 SRAM write data inputs (9.1 ps at TT), 8
+pins over the slew limit at SS (worst 434 ps, on four buffers of the timing
+ECO), and a clock insertion of 407.5 ps and skew of 64.3 ps at SS against
+the plan's about 300 ps and under 50 ps. Setup, clock slew, port skew, DRC,
+LVS, routing and IR drop pass. The flow has since changed its timing ECO
+(the cause of the hold and slew misses, run E8) and its clock tree (run C19);
+neither has been through a whole sign-off run yet. A top level should not
+close timing against the current views.
