@@ -1,7 +1,7 @@
 Clock tree: insertion delay and a tree of the project's own
 ===========================================================
 
-Runs C8 to C19 and R11 to R15 rebuild the clock tree so that the insertion
+Runs C8 to C19 and R11 to R16 rebuild the clock tree so that the insertion
 delay meets the plan's budget (about 300 ps at SS with skew under 50 ps,
 gated branches included; Timing budgets in the architecture). They start
 from P5's placement (``3_3_place.odb`` of the R8 chain). Figures are at SS,
@@ -209,7 +209,7 @@ hold endpoints (29 buffers): 146 new or resized cells, 263 of their nets and
 597 nets of neighbouring cells to route again. That route was not run.
 
 C15 to C18: subtrees, gates one level up, trunk and spine
---------------------------------------------------------
+---------------------------------------------------------
 
 R12 and R14 gave three causes for the mean and the skew, each read from the
 stage's log and from scratch scripts that measured the arrival at every clock
@@ -359,13 +359,45 @@ it; the two global routes differ in their repair (1,013 hold buffers against
 measured otherwise. R15 read 11.6 ps less for the mean and 7.6 ps more for
 the skew than C17's global route.
 
-The flow takes C19's tree. Against C13's, on global routes at SS, the mean
-is 6 ps lower and the spread 17 ps smaller, and at FF the spread 17 ps
-smaller; the trunk is common to every register, and no clock wire is longer
-than 70 um from its driver. Against the plan it still misses the mean by
-about 55 ps, and its routed skew is not yet measured (R15 on C17: 63.1 ps).
-Its tree stage adds about 2,900 hold buffers that C13's did not need, at
-about the same cell area (tree stage: 17,615 um2 for C19, 17,691 um2 for C13).
+The flow takes C19's tree (commit 2392fbc). Against C13's, on global routes
+at SS, the mean is 6 ps lower and the spread 17 ps smaller, and at FF the
+spread 17 ps smaller; the trunk is common to every register, and no clock
+wire is longer than 70 um from its driver. Its tree stage adds about 2,900
+hold buffers that C13's did not need, at about the same cell area (tree
+stage: 17,615 um2 for C19, 17,691 um2 for C13).
+
+R16: detailed route of C19
+--------------------------
+
+R16 routed C19's global route like R15 (6 threads, at the lowest priority
+beside E8 and the hand-off run): 3,288 s, a 19.9 GB peak, 0 router
+violations. The ECO stage's extraction and repair session, now with the
+extraction read over placement estimates (commit 5e78348), read setup
+-18.59 ps (TNS -121.48 ps) and hold -1.85 ps before repair, and its repair
+added 75 slew buffers on 43 nets, 18 setup buffers and 25 hold buffers and
+resized 64 cells; that route was not run. The project's clock check on
+R16's extraction::
+
+  OWN FAIL clock-budget SS insertion mean 393.1 ps outside 250..350 ps; SS skew 54.4 ps not under 50 ps,
+    latest u_port[1].u_ingress.entry[742]$_DFF_P_/CLK on net clkbuf_gate17_net_0_5
+    (SS mean 393.1 skew 54.4 ports ±+22.9; TT mean 317.0 skew 46.9 ports ±+22.0; FF mean 277.3 skew 46.3 ports ±+21.8 ps)
+
+================================ ============== ============== ==============
+Detailed route, own clock check  R14 (C13)      R15 (C17)      R16 (C19)
+================================ ============== ============== ==============
+Mean at SS                       407.5 ps       385.7 ps       393.1 ps
+Skew at SS                       64.0 ps        63.1 ps        54.4 ps
+Port registers from the mean     30.0 ps        29.7 ps        22.9 ps
+Skew at TT and FF                60.2, 60.2     60.6, 59.9     46.9, 46.3
+Setup, hold before the ECO       -1.78, -6.07   -13.02, -5.70  -18.59, -1.85
+================================ ============== ============== ==============
+
+The skew at SS fell by 9.6 ps against C13's tree and is 4.4 ps over the
+plan's 50 ps; at TT and FF it is under 50 ps. The earliest pin is now an
+SRAM's (port 3's data SRAM, 367.2 ps) and the latest a leaf of one register
+below a gate of port 1's ingress FIFO (421.6 ps): the leaf delays of C19 act
+only on early leaves, and the extraction moved a few gated leaves by up to
+20 ps from the stage's estimate. The mean is 43 ps over the plan's range.
 
 
 Open

@@ -62,6 +62,7 @@ C17   global route   +5.76     0          -1.78     0          --    17,675     
 C18   clock tree     stopped   --         --        not run    --    --         --
 R15   detailed route -13.02    -15.37     -5.70     0          0     17,675     53.4%
 C19   global route   -0.94     -0.94      -2.42     0          --    17,698     53.4%
+R16   detailed route -18.59    -121.48    -1.85     0          0     17,698     53.4%
 S6    sign-off       +14.9     0          -27.5     --         pass  17,541     53.5%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
@@ -96,9 +97,10 @@ Records:
 - ``signoff_s6.rst``: S6, the first ``make signoff`` from an empty build
   folder (commit 68ee8e7), with its stage times, and the layout and clock
   pictures of its final database.
-- ``clock_tree_own.rst``: also C15 to C19 and R15 (the tree and global route
-  stages of each C run together; R15 is C17's detailed route, its timing the
-  ECO repair session's reading of its extraction).
+- ``clock_tree_own.rst``: also C15 to C19, R15 and R16 (the tree and global
+  route stages of each C run together; R15 and R16 are the detailed routes of
+  C17 and C19, their timing the ECO repair session's reading of the
+  extraction).
 - ``timing_eco.rst``: also E7, the ECO on R14.
 - ``timing_eco.rst``: also E6 and S5, the ECO's route of the whole design in
   the DEF session, and DRC and LVS on it; ``signoff_s4.rst``: S4, the whole
