@@ -63,6 +63,7 @@ C18   clock tree     stopped   --         --        not run    --    --         
 R15   detailed route -13.02    -15.37     -5.70     0          0     17,675     53.4%
 C19   global route   -0.94     -0.94      -2.42     0          --    17,698     53.4%
 R16   detailed route -18.59    -121.48    -1.85     0          0     17,698     53.4%
+E8    ECO, sign-off  +12.5     0          -1.4      --         0     --         --
 S6    sign-off       +14.9     0          -27.5     --         pass  17,541     53.5%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
@@ -101,7 +102,9 @@ Records:
   route stages of each C run together; R15 and R16 are the detailed routes of
   C17 and C19, their timing the ECO repair session's reading of the
   extraction).
-- ``timing_eco.rst``: also E7, the ECO on R14.
+- ``timing_eco.rst``: also E7, the ECO on R14, and E8, the ECO of commit
+  5e78348 on S6's route with sign-off's slack and electrical checks (its DRC
+  figure is the router's).
 - ``timing_eco.rst``: also E6 and S5, the ECO's route of the whole design in
   the DEF session, and DRC and LVS on it; ``signoff_s4.rst``: S4, the whole
   sign-off run on E5's database.

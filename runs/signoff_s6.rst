@@ -114,8 +114,10 @@ therefore read the path at +5.8 ps with a flip-flop delay of 65 ps, where the
 routed one is 37 ps. Read the same way with placement estimates underneath the
 extraction, the session re-estimates the changed net and reads -25.7 ps right
 after slew repair (a scratch session on S6's extraction). The ECO now reads
-its extraction over placement estimates (commit 5e78348); E8 runs that ECO on
-S6's route.
+its extraction over placement estimates (commit 5e78348). Run E8
+(``timing_eco.rst``), that ECO on S6's route, leaves hold 1.4 ps short at FF
+on 2 scan inputs and no pin over the slew limit, in sign-off's slack and
+electrical checks.
 
 Electrical
 ~~~~~~~~~~

@@ -360,3 +360,65 @@ buffers); 860 nets were routed again::
 The route session took 795 s and the join 184 s; no pin lost its access
 point. On this design the ECO's whole-design route costs 13 minutes, against
 1 h 24 min on R10's (E6). Its database has not been finished or signed off.
+
+E8: the ECO with placement estimates under the extraction
+---------------------------------------------------------
+
+S6 (``runs/signoff_s6.rst``) found hold 27.5 ps short at FF on SRAM write
+data and 8 pins over the slew limit, after an ECO whose repair had met hold
+with 5 ps of margin on its own reading. A scratch session on S6's extraction
+showed why: read alone, the extraction stays on every net that the repair
+changes. Slew repair put a buffer behind ``u_port[4].u_ingress.wr_data[190]``,
+whose output net kept 21.8 fF of extracted load (3.8 fF once routed), so the
+path to the SRAM read +5.8 ps; and new nets had no wire at all. With
+``estimate_parasitics -placement`` before ``read_spef``, unchanged nets keep
+the extraction (the same -6.07 ps worst hold before repair) and every net
+the repair touches is estimated again: the same session read -25.7 ps at
+that SRAM input right after slew repair. ``flow/eco.tcl`` now does this
+(commit 5e78348).
+
+E8 ran that ECO on S6's route: a clone of commit 68ee8e7 with only
+``flow/eco.tcl`` of 5e78348, its build folder made of S6's files up to the
+detailed route (the stages' stamps carried over, so that ``make gds`` ran the
+ECO, fill and GDS only), then ``signoff run --only slack,electrical``, beside
+the hand-off run and R16. The repair read setup -4.92 ps and hold -6.07 ps,
+found 60 nets over the slew limit with its margin (105 buffers), resized 11
+cells and added 7 for setup, and found 36 hold endpoints, from -27.0 ps at
+``u_port[4].u_data.u_ram/wd_in[190]``, which 7 hold buffers brought to
++5.0 ps (S6's ECO: 103, 16 and 30 cells). 924 nets were routed again::
+
+  eco: 159 new or resized instances
+  eco: 924 nets to route
+      Completing 100% with 3962 violations.    (pass 0)
+      ...
+      Completing 100% with 0 violations.
+  [INFO DRT-0267] cpu time = 01:29:03, elapsed time = 00:10:06, memory = 3460.28 (MB), peak = 21149.48 (MB)
+  eco route: detailed route passed at attempt 1
+  eco join: 117117 nets get their new wires, 116193 of them replace an old wire
+
+Stage times: repair 225 s, route 893 s, join 176 s, fill and final views
+243 s, GDS 24 s. Sign-off's slack and electrical checks on the result::
+
+  FAIL  electrical   19 of 20 items passed, 1899 s
+        fail pending/*: nothing fails under the pending row iba:electrical: remove the row
+  OPEN  slack        51 of 54 items passed, 1901 s
+        fail hold/func/FF: -0.001389 ns (at least 0), scan_in[7] to u_port[5].u_admission.occ[57]$_SDFFE_PP0P_/SI;
+          2 of 46750 endpoints miss, by 0.001934 ns in all
+
+================================ ============== ==============
+Sign-off figure                  S6             E8
+================================ ============== ==============
+Setup, worst at SS               +14.9 ps       +12.5 ps
+Hold, worst at SS                +5.2 ps        +4.8 ps
+Hold, worst at TT                -9.1 ps        +3.0 ps
+Hold, worst at FF                -27.5 ps (8)   -1.4 ps (2)
+Pins over the slew limit         8, worst 434.0 0, worst 319.1 ps
+================================ ============== ==============
+
+The two hold misses left are scan inputs: ``scan_in[7]`` to
+``u_port[5].u_admission.occ[57]`` (-1.4 ps) and ``scan_in[5]`` to
+``u_port[3].u_ingress.in_data[58]`` (-0.5 ps), through the input buffer and
+a wire buffer, at least 6.4 ps below what the repair read (it met +5.0 ps
+at every endpoint); the cause was not traced. The worst slew at SS is 0.9 ps
+under the limit. E8's database was not run through the other checks, so it
+is not a sign-off of its own.

@@ -10,7 +10,7 @@ them on two 256-bit cell lanes. The block is lossless for MACs that obey
 pause. It is one flat level, `iba`, in ASAP7 at 1.0 GHz with twelve SRAM
 macros.
 
-![Final layout, runs S1 and S2: SRAMs dark grey, each port in its own colour (darker: ingress, admission and free map; lighter: queue and scheduler), staging olive, lane unit pink, unnamed logic light grey](runs/layout_s1_final.png)
+![Final layout of run S6: SRAMs dark grey, each port in its own colour (darker: ingress, admission and free map; lighter: queue and scheduler), staging olive, lane unit pink, unnamed logic light grey](runs/layout_s6_final.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`, sizes, floorplan
 and clocking), the interface (`doc/interface.rst`, ports, protocols and
@@ -25,116 +25,98 @@ eleven runs, and the outline was set at RTL freeze so that cells, taps and
 macros fill 52% of a 310.6 x 220.3 um core (run P3 in `runs/`). After freeze
 an RTL change needs a reason from a report, a review or a failing test.
 
-The block is **not signed off**. The first full pass has reached GDS, and
-the whole sign-off run S2 (`make signoff ECO=0 SIGNOFF_FLAGS=--record`,
-all checks in all three modes at SS, TT and FF) ended on the final database
-with `SIGNOFF FAIL`: 24 checks passed, among them DRC, LVS, routing, power,
-IR, crossings, constraints and the netlist checks; clocks failed; slack,
-electrical and mutants were open (records in `runs/signoff_s2.rst`, figures
-in `runs/signoff.csv`). That database has no timing ECO (`ECO=0`): the ECO
-stage (`make eco`) meets setup and hold on estimates (run E1), but its
-detailed route has not yet finished (runs E1 to E3 in `runs/timing_eco.rst`).
+The block is **not signed off**. Run S6 (`runs/signoff_s6.rst`) is the first
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder, in a fresh
+clone of commit 68ee8e7: synthesis to GDS with the timing ECO, then the whole
+sign-off run and the own checks, in 3 h 33 min on this machine. Its verdict:
 
-Since S2 the flow has changed at the placement, clock tree and routing
-stages. Its first detailed route with the new placement (run R10) has 0
-router violations. A partial sign-off run on it without the timing ECO (S3,
-`runs/signoff_s3.rst`) passed structure, equivalence, placement, grid,
-macros, parasitics, corners, DRC and LVS. The timing ECO then wrote its first
-database (E5, `runs/timing_eco.rst`), and the whole sign-off run S4 on it
-(`runs/signoff_s4.rst`) found timing nearly closed but failed DRC and LVS:
-E5 routed only its repaired nets, with every other net frozen as special
-wiring, and the router does not keep its spacing rules against special
-wiring. The ECO now routes the whole repaired design (E6), whose database
-passed DRC and LVS (S5). After S4 the clock tree stage builds a tree of the
-project's own and the global route stage repairs with margins (runs C13 and
-R12, `runs/clock_tree_own.rst`). Their detailed route (R14) took 39 minutes
-with 0 router violations and a 20.3 GB peak (R10: 1 h 52 min, 42.5 GB), and
-read setup -1.78 ps and hold -6.07 ps on its extraction before any ECO; no
-sign-off run of it exists yet. Misses that
-stand in `signoff/pending`:
+    SIGNOFF FAIL iba (not signed off): 24 passed; failed: clocks; open: slack, electrical;
+      not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-- Slack (S4, E5's ECO with 5 ps margins): setup misses by 22.0 ps at SS on 7
-  SRAM address inputs and hold by 20.9 ps at FF on 5 SRAM write data inputs
-  (S3 without the ECO: -35.9 ps and -27.3 ps). The ECO's margins are now 20
-  ps, and the global route stage repairs setup and hold with margins
-  (R12: +9.5 ps and -2.6 ps on global routes); not yet signed off.
-- Electrical (S4): 1 pin at 323.9 ps against the 320 ps slew limit at SS, on
-  a scan input (S3: 64 pins). The ECO's slew margin is now 10%.
-- Clocks (S4, on the tree builder's tree of C7): 18 clock pins over the 60
-  ps clock slew limit at TT, worst 92.1 ps (S2: 97 pins). The flow's own
-  tree (C13) reaches 39.3 ps at worst on its global routes, not yet judged
-  by sign-off.
+The clocks check failed on its pending row alone: every clock item passed
+(clock pin slew 39.5 ps at TT against 60 ps), and the row, written for an
+older tree, is now removed. `runs/signoff.csv` holds S6's figures. DRC, LVS,
+routing, IR, power, equivalence, crossings, gate-level simulation and the
+netlist checks passed, and setup is met. By class (`signoff/pending` holds
+the sign-off misses that remain):
 
-Closed since S2:
+- Hold: open. S6 misses by 27.5 ps at FF on 8 endpoints and by 9.1 ps at TT
+  on 1 (SRAM write data of port 4); S2: -108.7 ps. Cause: the ECO's repair
+  read its extraction alone, and a net whose loads slew repair moved behind a
+  new buffer kept its old extracted load, so hold repair read the worst path
+  at +5.8 ps. The ECO now reads the extraction over placement estimates
+  (commit 5e78348), and its repair on S6's route then saw -27.0 ps and met
+  +5.0 ps with 7 hold buffers (run E8, `runs/timing_eco.rst`). Sign-off's
+  slack and electrical checks on E8's database leave hold 1.4 ps short at FF
+  on 2 scan inputs (TT +3.0 ps, SS +4.8 ps, setup +12.5 ps); E8 was not
+  through the other checks.
+- Electrical: fixed after S6, not yet in a whole sign-off run. S6 has 8 pins
+  over the 320 ps slew limit at SS, worst 434.0 ps, on four wire buffers of
+  the ECO's slew repair and their loads (S2: 415 pins); same cause as hold,
+  new nets had no wire estimate. With the ECO of 5e78348 (E8) no pin is over
+  (worst 319.1 ps), so its pending row is removed.
+- Clock structure: open. The project's clock check on S6 (C13's tree) gives
+  a mean insertion of 407.5 ps and a skew of 64.3 ps at SS against about 300
+  and under 50 ps, port registers within 30.0 ps (S3, C7's tree: 507.7 and
+  66.9 ps). After S6 the clock tree stage takes C19's tree (commit 2392fbc,
+  `runs/clock_tree_own.rst`): routed in R16, the same check gives 393.1 ps
+  and 54.4 ps at SS (46.9 ps at TT, 46.3 ps at FF), port registers within
+  22.9 ps; it has not been through sign-off. Three designs of tree (C6 and
+  C7; C8 to C14; C15 to C19) have not met the mean.
+- Setup: closed in S6, +14.9 ps at SS (S2: -46.8 ps; S4: -22.0 ps).
+- Routing time and memory: closed. The whole `make signoff` took 3 h 33 min
+  from an empty build folder (aim: about five hours); the detailed route 28.6
+  min at a 20.4 GB peak with 12 threads (R5: 2 h 05 min at 47.6 GB); the ECO
+  routes the whole repaired design in a DEF session (S6: 872 nets routed
+  again, 21.1 GB peak) and the database joins its wires; sign-off's routing check takes 1
+  h 52 min of the run.
+- Mutants (27 of 30 drawn, 18 of 20 control, bar 26 and 14) and the table of
+  cells by unit (`doc/cells_by_unit.rst`): closed earlier.
 
-- Mutants: 27 of 30 drawn mutants caught (bar 26) and 18 of 20 control
-  mutants, in `signoff run --only mutants` on the bench of commit 28eab5b.
-  The bench now checks every byte of every lane beat, including the bytes past
-  a cell's valid length that the interface now defines, and the queue quanta
-  at the clamp bound. The three survivors cannot be shown by any input that
-  the interface allows (a request register cleared by the bus master's own
-  reset within the 8-cycle minimum, a clamp at 33 that stores the same value
-  as one at 32, and a FIFO full test at a fill that credits never allow).
-- One clock tree through the clock gates (run C6, `runs/clock_tree_gates.rst`):
-  the gates and the SRAMs hang on a small tree of their own from a BUFx24
-  root, each delayed to the free registers' mean. On placement estimates all
-  70 gates and 12 SRAMs are within 12 ps of that mean and 98% of the register
-  clock pins lie within 37 ps (S2's tree: 245 to 561 ps at SS), with 3,171
-  hold buffers against 4,701.
-- Scan enable reaches its 22,486 pins through a buffer tree built by location
-  (run P4): 1,071 BUFx4 leaves of at most 24 pins, then BUFx12 levels.
-- The staging registers are held on the lane side in stripes of rows (run P5,
-  `runs/staging_region.rst`), as the plan places them. The staging-to-lane
-  and lane output paths gained 64 and 97 ps at placement, and with the gated
-  clock trees out of the SRAM channels the clock skew on global routes fell
-  from 186 to 73 ps at SS and hold on global routes from -126 to -14.6 ps
-  (runs R7 and R8).
-
-- Hand-off for chip integration: stand-alone SDCs for each mode and model
-  corner with the port budgets as numbers, and checks of the LEF, the timing
-  models and the SDCs against the block (`make handoff-check`); the pin order
-  and grid description generated from the final layout and checked against
-  the specification (`doc/pin_order.rst`, `doc/grid.rst`); the drop at the
-  peak window with its map (`runs/ir_peak_s2.rst`: VDD 1.65%, VSS 1.80%, 2.07%
-  and 2.25% at 1.25 times peak power against 3%). On S2's database the setup
-  arcs of `rst_n` and `bist_start` in the models and the shift SDCs fail
-  their checks (the models give those inputs a clocked arc where the block
-  has a 500 ps bound, and OpenSTA leaves the gated registers untimed in shift).
+Hand-off for chip integration (`doc/integration.rst`), built from S6's final
+database in the same clone: `make handoff` writes the GDS, LEF, Liberty at SS
+and FF, SPEF, netlists and a stand-alone SDC for each mode and corner, and
+`make handoff-check` compares each with the block. The LEF and the func and
+capture SDCs pass (the SDCs give S6's sign-off slack to 0.1 ps); the models
+fail only on the setup arcs of `rst_n` and `bist_start`, which the block
+bounds by a 500 ps maximum delay rather than a clocked check; the shift SDCs
+fail because the registers behind the clock gates are untimed in shift. The
+pin order and grid description (`doc/pin_order.rst`, `doc/grid.rst`) were
+generated from S6's DEF and pass their cross-checks, and the drop map at peak
+load is in `runs/ir_peak_s6.rst`. Release 1.0 has not been cut: the block
+is not signed off.
 
 Weaknesses known from the runs and reviews:
 
-- Clock insertion and skew miss the plan's budget (about 300 ps and under
-  50 ps at SS). S3's routed tree (the tree builder's, C7) gave 507.7 ps and
-  66.9 ps in the project's clock check. The flow's own tree (C13) gives 407.5
-  ps and 64.0 ps in the same check on its detailed route (R14; 411.3 ps and a
-  59.6 ps spread on global routes, R12), with port registers within 30.0 ps
-  of the mean; one late leaf of the free tree sets most of the skew. Its gated branches arrive up to 90 ps after the free
-  registers, so the free tree waits in five root delays; three different
-  trees (C6 and C7, C8 to C10, C11 to C14) have not closed it.
-- The design is about twice the planned size: 106,917 cells at synthesis,
-  22,418 of them flip-flops (22,416 scan flip-flops and the two of the reset
-  synchronizer), against the plan's estimate of 50,000 cells. The plan's table
-  of cells by unit (`doc/cells_by_unit.rst`, `make cells-table`) accounts for
-  it: ingress 27%, admission 19%, scheduler 16%, queue and free map 10% each.
-- The detailed route of the tree builder's tree took 1 h 52 min with 12
-  threads and peaked at 42.5 GB (R10, with jemalloc; R5 peaked at 47.6 GB
-  with the C library's allocator); that of the flow's own tree took 39
-  minutes and peaked at 20.3 GB (R14), for reasons not traced. The
-  timing ECO's route of the whole repaired design took 1 h 09 min on R10
-  after a first attempt that stopped on a pin without access point (E6,
-  beside a sign-off run), against 31 minutes for E5's route of its own nets
-  only, which left spacing misses; on R14 it took 13 minutes (E7). Sign-off's routing check took 2 h 54 min on
-  S4's database with its spacing misses, and 2 h 13 min on S2's clean one,
-  and sets the length of a sign-off run. From the stage times so far
-  (`runs/signoff_s3.rst`, `runs/signoff_s4.rst`, E6, C13, R12 and R14), a
-  whole `make signoff` would take about 4 h 25 min with an ECO like E7's on
-  R14 (146 cells, 13 minutes of route), and about 5 h 30 min if the ECO's
-  route were as slow as E6's on R10, against the five hours aimed at. The own checks now run beside sign-off. None of the new flow's
-  runs started from an empty build folder.
+- Clock insertion and skew miss the plan's budget (above). At SS a BUFx24
+  stage with 50 um of wire takes about 30 ps, and the farthest registers are
+  about 405 um from the clock pin on the west edge, so a tree that reached
+  them along a straight path in such stages would arrive at about 300 ps; the
+  trees built so far take 12 to 13 cells where about 10 would do, and their
+  balance delays the rest to the latest. C19's tree also needs about 2,900
+  more hold buffers at the clock tree stage than C13's, at about the same
+  cell area, and before its ECO its route read setup -18.6 ps (R16; C13's
+  R14: -1.8 ps).
+- The design is about twice the planned size: 106,905 cells at synthesis in
+  S6, 22,418 of them flip-flops (22,416 scan flip-flops and the two of the
+  reset synchronizer), against the plan's estimate of 50,000 cells. The
+  plan's table of cells by unit (`doc/cells_by_unit.rst`, `make
+  cells-table`) accounts for it: ingress 27%, admission 19%, scheduler 16%,
+  queue and free map 10% each.
+- A stage's stamp holds the checksums of its inputs with their absolute
+  paths, so a checkout in another folder builds every stage again, even with
+  a copy of the build folder. The project's checkout is always at the same
+  place, so a later session reuses its stages.
+- S6 ran beside scratch runs of the clock tree and detailed route stages,
+  which took some of its cores: its stage times are those of a shared
+  machine. In the clone, which has no copy of the locked limits beside it,
+  sign-off's lock check found nothing to compare; `signoff lock` passes in
+  the project's checkout.
 - Sign-off's power adds the specification's SRAM figures (4.5 mW a data SRAM,
-  1.2 mW a link SRAM, 34.2 mW in all) to the 36.0 mW that the SRAMs' Liberty
+  1.2 mW a link SRAM, 34.2 mW in all) to the power that the SRAMs' Liberty
   views already carry (`runs/ir_peak_s2.rst`). If the figures were meant as
-  the whole SRAM power, S2's 131.5 mW overstates it by 36 mW.
+  the whole SRAM power, S6's 134.7 mW (71.5 mW of it in the SRAMs) overstates
+  it by about 36 mW.
 - The head of scan chain 0 is the first stage of the `bist_start`
   synchronizer. Sign-off's crossings check passed with it there.
 - The Murphi port model lets the MAC start a packet one edge later than the
@@ -145,47 +127,40 @@ Weaknesses known from the runs and reviews:
 Targets against measured results
 --------------------------------
 
-Figures are from the RTL and constraints of commit 0a7e55b, the flow of
-commit 4751f75 and the bench of 320d84b, in the runs named (records in
-`runs/`); S2 ran at commit f7a7e4f on the database that the flow of 4751f75
-built. P5, C7 and R8 ran the placement, clock tree and global route stages of
-the flow committed with their record (`runs/staging_region.rst`), and the
-mutants figure is from the bench of commit 28eab5b. R10 routed R8's global
-route with the routing stage of commit 7185c31, and S3 (a partial sign-off
-run and the own checks) ran at 7185c31 on R10's final database without the
-timing ECO. S4 (a whole sign-off run) ran at eb672a8 on the final database
-of E5, the ECO of that commit on R10; E6 and C13 to R14 ran the ECO route,
-clock tree, global and detailed route stages of commit 32ccfa2, and S5 (DRC, LVS and
-antenna) ran on E6's final database. Timing of R5, S1 to S4 and R10 is on
-extracted parasitics; R12's clock figures are on the global router's.
+Figures are from run S6 (`runs/signoff_s6.rst`): `make signoff` from an
+empty build folder at commit 68ee8e7, whose flow, RTL, constraints and bench
+they measure. Runs named otherwise are in `runs/`: R16 is the detailed
+route of C19, the clock tree stage of commit 2392fbc, measured by the same
+own check, and E8 the ECO of commit 5e78348 on S6's route.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | -22.0 ps after E5's ECO (7 SRAM address inputs), output setup met (S4); -35.9 ps routed without the ECO (S3); S2: -46.8 ps; the flow's new tree and margins: -1.78 ps routed before any ECO (R14, the ECO's reading) | S4, S3, S2, R14 |
-| Hold at SS and FF, 8 ps | slack >= 0 | -20.9 ps at FF and -6.2 ps at TT after E5's ECO (5 SRAM write data inputs) (S4); without the ECO -27.3 ps at FF, 92 endpoints (S3); S2: -108.7 ps; the new tree routed, before any ECO: -6.07 ps (R14, the ECO's reading) | S4, S3, S2, R14 |
-| Slew | Liberty's and the SDC's limits | 1 pin at 323.9 ps against 320 ps at SS, a scan input (S4); S3: 64 pins, worst 386 ps; S2: 415 pins, worst 625 ps | S4, S3, S2 |
-| Clock slew at TT | at most 60 ps | 92.1 ps, 18 of 22,418 clock pins over on C7's tree (S4); S2: 100.3 ps, 97 pins; the flow's own tree: 39.3 ps at worst on global routes (R12) | S4, S2, R12 |
-| Port skew | at most 50 ps | 44.1 ps at SS | S2 |
-| Clock tree | insertion about 300 ps, skew under 50 ps at SS, routed | the flow's own tree: 407.5 ps and 64.0 ps routed, port registers within 30.0 ps (own check, R14); C7's tree: 507.7 ps and 66.9 ps (S3) | R14, S3 |
-| Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` | CI |
-| Four ports backlogged | 2.0 cells a cycle | 2.000 (sets {0,2,4,1}, {1,3,5,0}, {0,1,2,3}) | bench `four_ports` |
-| One queue | 0.5 cells a cycle | 0.500 | bench `single_queue` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +14.9 ps (S2: -46.8 ps) | S6 |
+| Hold at SS and FF, 8 ps | slack >= 0 | -27.5 ps at FF on 8 endpoints, -9.1 ps at TT, +5.2 ps at SS (SRAM write data of port 4); S2: -108.7 ps; the ECO of 5e78348 on S6's route: -1.4 ps at FF on 2 scan inputs | S6, E8 |
+| Slew | Liberty's and the SDC's limits | 8 pins over 320 ps at SS, worst 434.0 ps (S2: 415 pins, worst 625 ps); the ECO of 5e78348: 0 pins, worst 319.1 ps | S6, E8 |
+| Clock slew at TT | at most 60 ps | 39.5 ps, 0 of 22,418 clock pins over (S2: 100.3 ps, 97 pins) | S6 |
+| Port skew | at most 50 ps | 30.0 ps at SS in func, 37.3 ps in capture | S6 |
+| Clock tree | insertion about 300 ps, skew under 50 ps at SS, routed | 407.5 ps and 64.3 ps, port registers within 30.0 ps (own check); C19's tree routed: 393.1 ps and 54.4 ps, within 22.9 ps | S6, R16 |
+| Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` and by the constraints checks | S6, CI |
+| Four ports backlogged | 2.0 cells a cycle | 2.000 (sets {0,2,4,1}, {1,3,5,0}, {0,1,2,3}) | S6 bench |
+| One queue | 0.5 cells a cycle | 0.500 | S6 bench |
 | Pause latency | at most 5 cycles | 2 cycles (checked exactly) | bench `pause` |
 | Lossless with pause | no refusal | none refused; peak 242 of 243 cells with the slowest MAC | bench `pause` |
-| Cells | about 50,000 (ceiling 150,000 synthesized) | 106,917 | P2 synthesis |
-| SLVT share | at most 25% of instances | 7.6% of instances (flow check, P3); 8.28% of standard cells (own check, S3's database) | P3, S3 |
-| Utilization at RTL freeze | 52% | 52.1% placed; 54.0% routed | P3, R5 |
-| Outline | about 1.4:1, long side south | 310.6 x 220.3 um core (1.41:1) | P3 |
-| Scan | 12 chains within 5% | 12 chains of 1,868 flip-flops each, ordered along the clock leaves | C3 |
-| Routing layers | signals M1 to M7 | M2 to M7, nothing above M7; 0 router violations | R5, R10 |
-| DRC, LVS | no class beyond a stock block's | pass on the ECO that routes the whole design (S5) and without the ECO (S3); E5's frozen route failed both (S4) | S5, S3, S4 |
-| Power | on the peak fill window | 131.5 mW, of which SRAMs 70.2 mW (36.0 mW from their Liberty, 34.2 mW the specification's estimate) | S2 |
-| Static IR drop | 2.4% a rail at peak power | VDD 1.65%, VSS 1.80% | S2 |
-| BIST | passes on the final netlist | passes on the final netlist (2,566 cycles) | own check on S2's and S3's databases |
-| Scan shift | every chain | 12 chains of 1,868 flip-flops reproduce their patterns | own check on S2's and S3's databases |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff --only mutants`, bench of 28eab5b |
-| Power window | fill to first pause | 44.5 to 1078.5 ns (1,034 cycles) | bench `workload` |
+| Cells | about 50,000 (ceiling 150,000 synthesized) | 106,905 at synthesis, 114,527 placed | S6 |
+| SLVT share | at most 25% of instances | 9.56% of standard cells (own check) | S6 |
+| Utilization at RTL freeze | 52% | 52.1% placed (P3); 53.5% routed | P3, S6 |
+| Outline | about 1.4:1, long side south | 310.6 x 220.3 um core (1.41:1) | S6 |
+| Scan | 12 chains within 5% | 12 chains of 1,868 flip-flops each, ordered along the clock leaves | S6 own check |
+| Routing layers | signals M1 to M7 | M2 to M7, nothing above M7; 0 violations, shorts or opens | S6 |
+| DRC, LVS | no class beyond a stock block's | pass | S6 |
+| Power | on the peak fill window | 134.7 mW, of which SRAMs 71.5 mW | S6 |
+| Static IR drop | 2.4% a rail at peak power | VDD 1.83% (12.8 mV), VSS 1.56% (10.9 mV) | S6 |
+| BIST | passes on the final netlist | passes (2,566 cycles) | S6 own check |
+| Scan shift | every chain | 12 chains of 1,868 flip-flops reproduce their patterns | S6 own check |
+| Reset | no control output unknown after reset | 75 control bits known for 32 cycles after an 8-cycle reset, with and without BIST (Icarus, four-state) | S6 own check |
+| Coverage | 90% of lines and branches | 100% and 100% | S6 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | S6 |
+| Power window | fill to first pause | 44.5 to 1078.5 ns (1,034 cycles) | S6 bench |
 
 Building and testing
 --------------------
