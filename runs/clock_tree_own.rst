@@ -399,6 +399,11 @@ below a gate of port 1's ingress FIFO (421.6 ps): the leaf delays of C19 act
 only on early leaves, and the extraction moved a few gated leaves by up to
 20 ps from the stage's estimate. The mean is 43 ps over the plan's range.
 
+``clock_r16_routed.png`` (made by ``scripts/picture``) shows R16's clock
+cells: hook tree red, hook delays orange, SRAM hook buffers purple, gates
+green, the root buffer black, and every other tree buffer blue (the trunk,
+long-wire repeaters and subtree and leaf delays among them).
+
 
 Open
 ----
