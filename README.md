@@ -114,7 +114,7 @@ Weaknesses known from the runs and reviews:
   the project's checkout.
 - Sign-off's power adds the specification's SRAM figures (4.5 mW a data SRAM,
   1.2 mW a link SRAM, 34.2 mW in all) to the power that the SRAMs' Liberty
-  views already carry (`runs/ir_peak_s2.rst`). If the figures were meant as
+  views already carry (`runs/ir_peak_s6.rst`). If the figures were meant as
   the whole SRAM power, S6's 134.7 mW (71.5 mW of it in the SRAMs) overstates
   it by about 36 mW.
 - The head of scan chain 0 is the first stage of the `bist_start`
@@ -194,6 +194,7 @@ that matches nothing, an illegal macro or an unconnected supply), and
 | `make own-checks` | scan shift, four-state reset, BIST on the netlist, SLVT share, clock insertion and skew at SS, TT and FF (`make own-faults` runs each on a broken input) |
 | `make cells-table` | the plan's table of cells and flip-flops by unit, from a synthesis that keeps the units |
 | `make pin-order-check`, `make grid-description` | the pin order and grid description read from the final layout against the specification and the settings (`pin-order-fault`, `grid-fault` for broken inputs) |
+| `make ir-picture` | the drop map and IR figures of the last sign-off run (`runs/ir_peak_s6.png`) |
 | `make cts`, `make route`, `make eco` | clock tree (the project's own, SLVT), global route with setup and hold repair, detailed route (12 threads, jemalloc), timing ECO on extracted parasitics, whose route of the whole repaired design runs in a session read from DEF and is joined back to the database |
 | `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off and the own checks (`ECO=0` leaves the ECO out, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, SPEF, netlists and stand-alone SDCs for each mode and corner in `build/handoff/` |
