@@ -23,6 +23,15 @@ estimate_parasitics -placement
 foreach corner $timing_corners {
   read_spef -corner $corner $::env(IBA_BUILD)/5_2_route.spef
 }
+# The constraints are read again on the extraction. The port budgets count from
+# the register nearest the mean clock arrival, which the constraints pick when
+# they are read; read before the extraction, they picked one whose arrival at
+# FF on the extraction is 6.4 ps after that of the register nearest the mean,
+# and every port path moved by that much. On E8's repaired database the path
+# from scan_in[7] then read +5.3 ps, and -1.0 ps with the constraints read
+# again here (sign-off: -1.4 ps). A second reading replaces the first one's
+# port delays.
+read_sdc_strict $::env(IBA_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_tns

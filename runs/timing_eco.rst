@@ -419,6 +419,18 @@ The two hold misses left are scan inputs: ``scan_in[7]`` to
 ``u_port[5].u_admission.occ[57]`` (-1.4 ps) and ``scan_in[5]`` to
 ``u_port[3].u_ingress.in_data[58]`` (-0.5 ps), through the input buffer and
 a wire buffer, at least 6.4 ps below what the repair read (it met +5.0 ps
-at every endpoint); the cause was not traced. The worst slew at SS is 0.9 ps
-under the limit. E8's database was not run through the other checks, so it
-is not a sign-off of its own.
+at every endpoint). The worst slew at SS is 0.9 ps under the limit. E8's
+database was not run through the other checks, so it is not a sign-off of
+its own.
+
+Cause of the last misses, read in a scratch session on E8's repaired
+database and S6's extraction: the port budgets count from the register
+nearest the mean clock arrival, which the constraints pick when they are
+read, and the ECO session read them before its extraction. They picked
+``u_port[2].u_ingress.entry[228]``, whose arrival at FF on the extraction is
+280.7 ps; read again on the extraction, they pick
+``u_port[4].u_admission.hr[4]`` at 274.3 ps (sign-off's reference in S6:
+274.0 ps). The path from ``scan_in[7]`` read +5.3 ps the first way and -1.0
+ps the second (sign-off: -1.4 ps); the second reading replaced the first one's
+port delays, for setup too. ``flow/eco.tcl`` now reads the constraints again
+after the extraction; no ECO has run with it yet.

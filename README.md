@@ -49,7 +49,10 @@ the sign-off misses that remain):
   +5.0 ps with 7 hold buffers (run E8, `runs/timing_eco.rst`). Sign-off's
   slack and electrical checks on E8's database leave hold 1.4 ps short at FF
   on 2 scan inputs (TT +3.0 ps, SS +4.8 ps, setup +12.5 ps); E8 was not
-  through the other checks.
+  through the other checks. Those two came from the ECO reading its
+  constraints before its extraction, which moved the register that the port
+  budgets count from by 6.4 ps at FF; it now reads them again after the
+  extraction (not yet run).
 - Electrical: fixed after S6, not yet in a whole sign-off run. S6 has 8 pins
   over the 320 ps slew limit at SS, worst 434.0 ps, on four wire buffers of
   the ECO's slew repair and their loads (S2: 415 pins); same cause as hold,
