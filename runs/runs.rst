@@ -64,6 +64,7 @@ R15   detailed route -13.02    -15.37     -5.70     0          0     17,675     
 C19   global route   -0.94     -0.94      -2.42     0          --    17,698     53.4%
 R16   detailed route -18.59    -121.48    -1.85     0          0     17,698     53.4%
 E8    ECO, sign-off  +12.5     0          -1.4      --         0     --         --
+E9    ECO repair     +21.2 est 0 est      +5.0 est  --         --    --         --
 S6    sign-off       +14.9     0          -27.5     --         pass  17,541     53.5%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
@@ -104,7 +105,7 @@ Records:
   extraction).
 - ``timing_eco.rst``: also E7, the ECO on R14, and E8, the ECO of commit
   5e78348 on S6's route with sign-off's slack and electrical checks (its DRC
-  figure is the router's).
+  figure is the router's), and E9, the repair session of 6eec9d7 alone.
 - ``timing_eco.rst``: also E6 and S5, the ECO's route of the whole design in
   the DEF session, and DRC and LVS on it; ``signoff_s4.rst``: S4, the whole
   sign-off run on E5's database.

@@ -433,4 +433,9 @@ read, and the ECO session read them before its extraction. They picked
 274.0 ps). The path from ``scan_in[7]`` read +5.3 ps the first way and -1.0
 ps the second (sign-off: -1.4 ps); the second reading replaced the first one's
 port delays, for setup too. ``flow/eco.tcl`` now reads the constraints again
-after the extraction; no ECO has run with it yet.
+after the extraction. E9 ran only the repair session of that commit
+(6eec9d7) on S6's route, in a scratch build folder: it found 41 hold
+endpoints against E8's 36 (TNS -100.4 ps against -94.8 ps) and met +5.0 ps
+with 6 hold buffers, with the same slew and setup repair as E8 (105 buffers,
+11 resized, 7 inserted); 949 nets to route. Its route and a sign-off of it
+were not run.
