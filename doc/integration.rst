@@ -87,18 +87,18 @@ else.
 Power and IR
 ------------
 
-The figures below are from sign-off run S6, the first ``make signoff`` from
-an empty build folder; the run record IR drop at peak load, run S6 has the
-drop map and the worst instances.
+The figures below are from sign-off run S7, ``make signoff`` from an empty
+build folder and the database of release 1.0; the run record IR drop at peak
+load, run S7 has the drop map and the worst instances.
 
-- Power is 134.7 mW at TT on the peak workload's fill window (all six ports
+- Power is 133.8 mW at TT on the peak workload's fill window (all six ports
   writing back-to-back while both lanes drain). The twelve SRAMs draw
   71.5 mW of it: their Liberty views give 37.3 mW, and 34.2 mW is the plan's
   estimate of 4.5 mW a data SRAM and 1.2 mW a link SRAM, which sign-off adds
   on top. The power figure and the drop are therefore estimates.
-- The static drop inside the block is 1.83% on VDD (12.8 mV at 0.7 V) and
-  1.56% on VSS (10.9 mV), against 2.4% of the supply at peak power.
-- At 1.25 times peak power the drop is 2.29% on VDD and 1.95% on VSS,
+- The static drop inside the block is 1.60% on VDD (11.2 mV at 0.7 V) and
+  1.35% on VSS (9.4 mV), against 2.4% of the supply at peak power.
+- At 1.25 times peak power the drop is 2.00% on VDD and 1.68% on VSS,
   against 3%. Static drop is linear in the currents, so these are the
   figures at peak power scaled by 1.25.
 
@@ -115,11 +115,10 @@ and the 12 SRAMs; the branch is delayed to the registers' mean. The port
 budgets count from that mean arrival, not from the pin. A top level must
 therefore launch into the MAC and lane inputs, and capture the outputs,
 with its own clock delayed by the block's insertion delay. On the routed
-database of run S6 (the tree of run C13) the mean insertion was 407.5 ps at
-SS, 332.4 ps at TT and 292.7 ps at FF, with a skew of 64.3 ps at SS. The
-flow's tree has since changed (run C19: 405.2 ps at SS on global routes),
-so a top level must take the figure from the hand-off views of the database
-it receives.
+database of run S7 (release 1.0, the tree of run C19) the mean insertion is
+393.2 ps at SS, 317.0 ps at TT and 277.3 ps at FF, with a skew of 54.5 ps at
+SS, and the port registers lie within 22.9 ps of the mean. A top level must
+take the figure from the hand-off views of the database it receives.
 
 Scan
 ----
@@ -140,7 +139,7 @@ Memory self-test
 Holding ``bist_start`` high during reset runs the self-test of all twelve
 SRAMs once reset ends. ``ready`` stays low until ``bist_done`` rises, about
 2,600 cycles later, and ``bist_fail`` then reports the result. The test
-passed in simulation of the final netlist of run S6 (2,566 cycles).
+passed in simulation of the final netlist of run S7 (2,566 cycles).
 
 Hand-off views
 --------------
@@ -163,10 +162,10 @@ File                                Contents
                                     (func, shift, capture) and model corner
 =================================== ==========================================
 
-The views were built from the final database of run S6 (``make handoff`` in
-the same clone, 23 minutes with the checks), so they carry that database's
-misses: hold at FF by 27.5 ps on 8 SRAM write data inputs and 8 pins over the
-slew limit at SS.
+The views were built from the final database of run S7, the database of
+release 1.0 (``make handoff`` in the same clone, then ``make handoff-check``
+once S7's sign-off run had ended), so they carry that database's miss: setup
+at SS by 6.7 ps on 4 address inputs of port 4's data SRAM, inside the block.
 
 Timing models and constraints
 -----------------------------
@@ -174,11 +173,7 @@ Timing models and constraints
 The models are written from the functional SDC without its driving cells and
 port loads, so that neither is counted twice, and ``write_timing_model`` leaves
 out the 5% derates and the clock uncertainty (30 ps setup, 8 ps hold). They are
-nominal, and the top level applies its own margins. At SS the model's setup
-constraints are 50 to 60 ps, its hold constraints 28 to 38 ps and its
-clock-to-output delays 27 to 43 ps smaller than the block's with derates and
-uncertainty. The clock-to-output of ``lane0_valid`` at 1.44 fF is 564 ps in the
-SS model and 345 ps in the FF model.
+nominal, and the top level applies its own margins (figures below).
 
 The SDCs source nothing and give each port budget as a number from the clock
 edge at the port. It is the budget plus the arrival at the register nearest
@@ -191,27 +186,27 @@ them open.
 
 ``make handoff-check`` compares each view with the block, and
 ``make handoff-faults`` shows each check failing on a broken copy (12 cases,
-run on S2's views). On S6's database:
+run on S2's views). On S7's database:
 
 - The LEF matches the final DEF in layer and rectangle for all 1,458 signal
   ports, blocks M1 to M7 over the die, and has supply pins on all 22 M8 and
   31 M9 straps of each net.
 - The models match OpenSTA on the hand-off netlist and SPEF at their own
   corner: 1,688 setup, 1,684 hold and 2,396 clock-to-output arcs, hold within
-  0.01 ps and clock-to-output within 3.7 ps, except the setup arcs of
+  0.01 ps and clock-to-output within 3.6 ps, except the setup arcs of
   ``rst_n`` and ``bist_start``, which fail the check (4 findings at each
   corner). The models give them a clocked setup arc, while the block bounds
   both by a 500 ps maximum delay that ignores clock latency. The top level
   must keep that bound itself. Against the block with the SDC's derates and
-  clock uncertainty, the SS model's setup constraints are 53 to 66 ps, its
-  hold constraints 32 to 44 ps and its clock-to-output delays 30 to 42 ps
-  smaller.
-- The func and capture SDCs, read alone with the netlist and SPEF, give S6's
-  sign-off slack to 0.1 ps at SS and FF (setup +14.9 ps, hold +5.2 ps at SS
-  and -27.5 ps at FF). The shift SDCs fail the check: port paths match, but
-  the registers behind the clock gates are untimed in shift, so endpoint
-  slacks differ and the worst hold reads -1.6 ps at FF against sign-off's
-  -27.5 ps.
+  clock uncertainty, the SS model's setup constraints are 52 to 62 ps, its
+  hold constraints 31 to 40 ps and its clock-to-output delays 29 to 41 ps
+  smaller (FF: 45 to 52, 24 to 31 and 19 to 25 ps).
+- The func and capture SDCs, read alone with the netlist and SPEF, give S7's
+  sign-off slack to 0.1 ps at SS and FF (setup -6.7 ps and hold +18.2 ps at
+  SS, hold +4.9 ps at FF). The shift SDCs fail the check: port paths match,
+  but the registers behind the clock gates are untimed in shift, so endpoint
+  slacks differ and the worst hold reads +5.4 ps at FF against sign-off's
+  +4.9 ps.
 - There is no TT model or SDC.
 
 The pin order (``build/iba/pin_order.txt``), the bump map
@@ -221,12 +216,13 @@ The pin order (``build/iba/pin_order.txt``), the bump map
 Open items
 ----------
 
-The block is not signed off. The hand-off views of run S6 carry its misses:
-hold by up to 27.5 ps at FF on 8 SRAM write data inputs (9.1 ps at TT), 8
-pins over the slew limit at SS (worst 434 ps, on four buffers of the timing
-ECO), and a clock insertion of 407.5 ps and skew of 64.3 ps at SS against
-the plan's about 300 ps and under 50 ps. Setup, clock slew, port skew, DRC,
-LVS, routing and IR drop pass. The flow has since changed its timing ECO
-(the cause of the hold and slew misses, run E8) and its clock tree (run C19);
-neither has been through a whole sign-off run yet. A top level should not
-close timing against the current views.
+Release 1.0 is not signed off. Its views (run S7) carry one sign-off miss:
+setup at SS by 6.7 ps on 4 address inputs of port 4's data SRAM, a path
+inside the block; every port path meets its budget, hold is met at every
+corner (+4.9 ps at FF) and no pin is over a limit. The clock insertion is
+393.2 ps and the skew 54.5 ps at SS against the plan's about 300 ps and under
+50 ps. Clock slew, port skew, DRC, LVS, routing and IR drop pass. A second
+ECO round on the extraction of the first round's route met setup on S7's
+files (run E10: setup +6.6 ps, hold +5.3 ps in sign-off's slack check);
+release 1.0's flow runs one round. The models' setup arcs on ``rst_n`` and
+``bist_start`` and the shift SDCs fail their checks (above).

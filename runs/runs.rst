@@ -66,6 +66,9 @@ R16   detailed route -18.59    -121.48    -1.85     0          0     17,698     
 E8    ECO, sign-off  +12.5     0          -1.4      --         0     --         --
 E9    ECO repair     +21.2 est 0 est      +5.0 est  --         --    --         --
 S6    sign-off       +14.9     0          -27.5     --         pass  17,541     53.5%
+S7    sign-off       -6.71     -13.79     +4.94     0          pass  17,491     53.5%
+REL1  release        -6.71     -13.79     +4.94     0          pass  17,491     53.5%
+E10   ECO, sign-off  +6.57     0          +5.30     --         0     --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -96,6 +99,13 @@ Records:
   did not change frozen (E4's DRC figure is the router's count of markers).
 - ``timing_eco.rst``: also E5, the ECO's route in a session read from DEF
   and its wires joined to the repaired database (DRC: the router's markers).
+- ``timing_eco.rst``: also E10, a second round of the ECO on S7's ECO
+  database, with sign-off's slack and electrical checks (its DRC figure is
+  the router's).
+- ``signoff_s7.rst``: S7, ``make signoff`` from an empty build folder at
+  commit 9cb40a3, with its stage times and the layout and clock pictures of
+  its final database; ``release_1_0.rst``: REL1, the release run of release
+  1.0 on S7's database; ``ir_peak_s7.rst``: S7's drop at peak load.
 - ``signoff_s6.rst``: S6, the first ``make signoff`` from an empty build
   folder (commit 68ee8e7), with its stage times, and the layout and clock
   pictures of its final database.

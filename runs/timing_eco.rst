@@ -439,3 +439,75 @@ endpoints against E8's 36 (TNS -100.4 ps against -94.8 ps) and met +5.0 ps
 with 6 hold buffers, with the same slew and setup repair as E8 (105 buffers,
 11 resized, 7 inserted); 949 nets to route. Its route and a sign-off of it
 were not run.
+
+S7 (``signoff_s7.rst``), the first whole run of this ECO (commits 5e78348 and
+6eec9d7), met hold at every corner (+4.9 ps at FF) and left no pin over a
+limit; setup missed by 6.7 ps at SS on 4 endpoints.
+
+E10: a second ECO round on S7's files
+-------------------------------------
+
+S7's ECO read setup +20.4 ps after its repair, and sign-off read -6.7 ps on
+the same database. A scratch session that repeated the ECO's repair on S7's
+route (the committed ``flow/eco.tcl`` with reports added after repair) read
+the worst failing path, ``u_port[4].u_scheduler.positive[1]`` to
+``u_port[4].u_data.u_ram/addr_in[2]``, at +21.95 ps; S7's extraction of the
+final database read it at -6.71 ps. Stage by stage, 18 ps of the 28.6 ps
+difference lie on one net: the repair sized ``place13375`` from BUFx10 to
+BUFx12 (SLVT) and put a new buffer in front of 29 of its 58 loads, and the
+session estimated the remaining net ``net13375`` (30 pins) from placement,
+at 10.2 ps of wire delay to ``_129916_/B``, where the routed wire takes 22.3
+ps and its slower slew adds 6 ps in the AND gate. The rest, 1 to 4 ps a
+stage, lies on nets ahead of it that the ECO routed again (``_072668_`` and
+``_072686_`` are among its 1,109 nets). Placement estimates are optimistic
+on this block's routed paths as a whole: S7's final database reads +19.8 ps
+of worst setup slack on estimates and -6.7 ps extracted. The repair estimates
+only the nets it changes, but those are on the paths it repairs, and its
+20 ps of margin did not cover them here.
+
+E10 ran the committed ECO scripts, unchanged, a second time, with S7's ECO
+database (``5_3_eco.odb``) as their input: extraction, repair, route in the
+DEF session and join, then fill and final views, in a scratch build folder
+(8 threads for the route rather than the flow's 12, beside S7's sign-off
+run), and ``signoff run --only slack,electrical`` in a clone of 9cb40a3 on
+its final database. The second round read exactly sign-off's figures on the
+first round's route::
+
+  worst slack max -6.71
+  worst slack min 4.94
+  [INFO RSZ-0038] Inserted 3 buffers in 2 nets.
+  [INFO RSZ-0040] Inserted 5 buffers.
+  [INFO RSZ-0051] Resized 7 instances: 2 up, 0 up match, 0 down, 5 VT
+  [INFO RSZ-0032] Inserted 1 hold buffers.
+  eco: 16 new or resized instances
+  eco: 105 nets to route
+  eco route: detailed route passed at attempt 1
+  router violations: 0
+
+Stage times: extraction 52 s, repair 210 s, route 926 s (router 10 min 22 s,
+20.7 GB peak with 8 threads), join 163 s, fill and final views 204 s.
+Sign-off's slack and electrical checks on the result::
+
+  PASS  electrical   19 of 19 items passed, 1750 s
+  FAIL  slack        54 of 55 items passed, 1752 s
+        fail pending/*: nothing fails under the pending row iba:slack: remove the row
+  figures: period_ns=1 setup_slack_ns=0.006568 hold_slack_ns=0.005295
+
+================================ ============== ==============
+Sign-off figure                  S7             E10
+================================ ============== ==============
+Setup, worst at SS               -6.7 ps (4)    +6.6 ps
+Hold, worst at SS                +18.2 ps       +18.0 ps
+Hold, worst at TT                +12.0 ps       +12.0 ps
+Hold, worst at FF                +4.9 ps        +5.3 ps
+Pins over the slew limit         0, worst 314.3 0, worst 286.5 ps
+================================ ============== ==============
+
+Every slack item passes; the check fails only because the pending row
+describes S7's miss. The worst setup path is now
+``u_lanes.positive[2]`` to ``u_lanes.lane1_data[216]``. E10's database was
+not run through the other checks (routing, DRC, LVS, IR and the rest), so it
+is not a sign-off of its own, and its route ran at another thread count than
+the flow's. The second round's own repair again read its changed nets on
+estimates: its setup repair ended at +20.7 ps in its session (hold +5.3 ps,
+which sign-off also reads), and sign-off read +6.6 ps.

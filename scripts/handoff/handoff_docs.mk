@@ -7,13 +7,16 @@
 #   grid-description   doc/grid.rst, straps, meshes and bump map, checked
 #                      against the settings, the bump map and the sign-off sources
 #   grid-fault         the grid cross-check on broken copies, each must fail
-#   ir-picture         runs/ir_peak_s6.png and the IR figures of the sign-off run
-# HANDOFF_DOCS_RUN names the run whose database the tables describe; change it
-# with the database. The variables are HANDOFF_DOCS_*, apart from flow/handoff.mk.
+#   ir-picture         the drop map (HANDOFF_DOCS_PICTURE) and the IR figures of
+#                      the sign-off run
+# HANDOFF_DOCS_RUN names the run whose database the tables describe, and
+# HANDOFF_DOCS_PICTURE the drop map's file; change both with the database. The
+# variables are HANDOFF_DOCS_*, apart from flow/handoff.mk.
 SHELL := /bin/bash
 HANDOFF_DOCS_DEF ?= build/iba/6_final.def
 HANDOFF_DOCS_SIGNOFF ?= build/signoff/iba
-HANDOFF_DOCS_RUN ?= the final database of run S6
+HANDOFF_DOCS_RUN ?= the final database of run S7
+HANDOFF_DOCS_PICTURE ?= runs/ir_peak_s7.png
 HANDOFF_DOCS_OUT ?= build/handoff_docs
 HANDOFF_DOCS_PYTHON ?= python3
 HANDOFF_DOCS_LEF_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
@@ -81,4 +84,4 @@ grid-fault:
 ir-picture:
 	@mkdir -p $(HANDOFF_DOCS_OUT)
 	set -o pipefail; $(HANDOFF_DOCS_PYTHON) $(HANDOFF_DOCS_SCRIPTS)/ir_map.py $(HANDOFF_DOCS_SIGNOFF) signoff/iba.limits.toml \
-	  $(HANDOFF_DOCS_DEF) build/iba/bumps.txt $(HANDOFF_DOCS_LEF_DIR) runs/ir_peak_s6.png | tee $(HANDOFF_DOCS_OUT)/ir_summary.txt
+	  $(HANDOFF_DOCS_DEF) build/iba/bumps.txt $(HANDOFF_DOCS_LEF_DIR) $(HANDOFF_DOCS_PICTURE) | tee $(HANDOFF_DOCS_OUT)/ir_summary.txt

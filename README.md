@@ -10,12 +10,55 @@ them on two 256-bit cell lanes. The block is lossless for MACs that obey
 pause. It is one flat level, `iba`, in ASAP7 at 1.0 GHz with twelve SRAM
 macros.
 
-![Final layout of run S6: SRAMs dark grey, each port in its own colour (darker: ingress, admission and free map; lighter: queue and scheduler), staging olive, lane unit pink, unnamed logic light grey](runs/layout_s6_final.png)
+![Final layout of run S7, release 1.0: SRAMs dark grey, each port in its own colour (darker: ingress, admission and free map; lighter: queue and scheduler), staging olive, lane unit pink, unnamed logic light grey](runs/layout_s7_final.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`, sizes, floorplan
 and clocking), the interface (`doc/interface.rst`, ports, protocols and
 registers), the design review table, the protocol models and the integration
 notes.
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit tagged `v1.0`, whose message begins "Release
+1.0". Its database is that of run S7 (`runs/signoff_s7.rst`): `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 9cb40a3 with an empty
+build folder, synthesis to GDS with the timing ECO, then the whole sign-off run and the own checks, in 3 h 29 min on
+this machine. The release commit adds S7's record (`runs/signoff.csv`) and
+documents to 9cb40a3; the flow, RTL, constraints and bench are 9cb40a3's.
+The release run (`runs/release_1_0.rst`) is `signoff run signoff/iba.toml
+--release` in the same clone on S7's database, started 23 minutes into S7's
+sign-off run and ended after it, so that it compared its figures with the
+record S7 wrote.
+
+**Release 1.0 is not signed off.** Its verdicts:
+
+    S7:      SIGNOFF OPEN iba (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    release: SIGNOFF FAIL iba (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Open at release 1.0, each with its best figure and cause:
+
+- Setup: -6.7 ps at SS on 4 address inputs of port 4's data SRAM (func and
+  capture modes; `signoff/pending`). The ECO's repair reads the nets that it
+  changes on placement estimates, which are optimistic on this block's routed
+  wires: it split the loads of one buffer and read the remaining 30-pin net
+  at 10.2 ps of wire delay, where the routed net takes 22.3 ps, so it read the
+  path at +22.0 ps after repair. A second ECO round on the extraction of the first round's route met
+  setup on S7's files (run E10, `runs/timing_eco.rst`: setup +6.6 ps, hold
+  +5.3 ps at FF, no pin over a limit, in sign-off's slack and electrical
+  checks only); release 1.0's flow runs one round.
+- Clock insertion and skew (the project's clock check, not a sign-off
+  check): mean insertion 393.2 ps and skew 54.5 ps at SS against about 300
+  ps and under 50 ps (46.9 ps at TT, 46.3 ps at FF); port registers within
+  22.9 ps of the mean against 30 ps. Three designs of tree (C6 and C7; C8 to
+  C14; C15 to C19) have not met the mean: the latest path takes 12 to 13
+  cells where about 10 would reach the farthest registers, 405 um from the
+  clock pin, and balance delays the rest to it. Sign-off's clock items all
+  pass (clock slew 35.9 ps at TT, port skew 25.1 ps at SS).
+- Hand-off models: the Liberty check fails on the setup arcs of `rst_n` and
+  `bist_start`, which the block bounds by a 500 ps maximum delay rather than
+  a clocked check, and the shift SDCs fail their check because the registers
+  behind the clock gates are untimed in shift (`doc/integration.rst`).
 
 Status
 ------
@@ -25,83 +68,59 @@ eleven runs, and the outline was set at RTL freeze so that cells, taps and
 macros fill 52% of a 310.6 x 220.3 um core (run P3 in `runs/`). After freeze
 an RTL change needs a reason from a report, a review or a failing test.
 
-The block is **not signed off**. Run S6 (`runs/signoff_s6.rst`) is the first
-`make signoff SIGNOFF_FLAGS=--record` from an empty build folder, in a fresh
-clone of commit 68ee8e7: synthesis to GDS with the timing ECO, then the whole
-sign-off run and the own checks, in 3 h 33 min on this machine. Its verdict:
+In S7 every sign-off check passes but slack: lock, DRC, LVS, routing, IR,
+power, electrical, clocks, equivalence, crossings, gate-level simulation,
+mutants, coverage and the netlist checks, and hold is met at every corner.
+`runs/signoff.csv` holds S7's figures. By class:
 
-    SIGNOFF FAIL iba (not signed off): 24 passed; failed: clocks; open: slack, electrical;
-      not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-The clocks check failed on its pending row alone: every clock item passed
-(clock pin slew 39.5 ps at TT against 60 ps), and the row, written for an
-older tree, is now removed. `runs/signoff.csv` holds S6's figures. DRC, LVS,
-routing, IR, power, equivalence, crossings, gate-level simulation and the
-netlist checks passed, and setup is met. By class (`signoff/pending` holds
-the sign-off misses that remain):
-
-- Hold: open. S6 misses by 27.5 ps at FF on 8 endpoints and by 9.1 ps at TT
-  on 1 (SRAM write data of port 4); S2: -108.7 ps. Cause: the ECO's repair
-  read its extraction alone, and a net whose loads slew repair moved behind a
-  new buffer kept its old extracted load, so hold repair read the worst path
-  at +5.8 ps. The ECO now reads the extraction over placement estimates
-  (commit 5e78348), and its repair on S6's route then saw -27.0 ps and met
-  +5.0 ps with 7 hold buffers (run E8, `runs/timing_eco.rst`). Sign-off's
-  slack and electrical checks on E8's database leave hold 1.4 ps short at FF
-  on 2 scan inputs (TT +3.0 ps, SS +4.8 ps, setup +12.5 ps); E8 was not
-  through the other checks. Those two came from the ECO reading its
-  constraints before its extraction, which moved the register that the port
-  budgets count from by 6.4 ps at FF; it now reads them again after the
-  extraction (not yet run).
-- Electrical: fixed after S6, not yet in a whole sign-off run. S6 has 8 pins
-  over the 320 ps slew limit at SS, worst 434.0 ps, on four wire buffers of
-  the ECO's slew repair and their loads (S2: 415 pins); same cause as hold,
-  new nets had no wire estimate. With the ECO of 5e78348 (E8) no pin is over
-  (worst 319.1 ps), so its pending row is removed.
-- Clock structure: open. The project's clock check on S6 (C13's tree) gives
-  a mean insertion of 407.5 ps and a skew of 64.3 ps at SS against about 300
-  and under 50 ps, port registers within 30.0 ps (S3, C7's tree: 507.7 and
-  66.9 ps). After S6 the clock tree stage takes C19's tree (commit 2392fbc,
-  `runs/clock_tree_own.rst`): routed in R16, the same check gives 393.1 ps
-  and 54.4 ps at SS (46.9 ps at TT, 46.3 ps at FF), port registers within
-  22.9 ps; it has not been through sign-off. Three designs of tree (C6 and
-  C7; C8 to C14; C15 to C19) have not met the mean.
-- Setup: closed in S6, +14.9 ps at SS (S2: -46.8 ps; S4: -22.0 ps).
-- Routing time and memory: closed. The whole `make signoff` took 3 h 33 min
-  from an empty build folder (aim: about five hours); the detailed route 28.6
+- Setup: open. S7 -6.7 ps at SS on 4 endpoints (above). Before: S2 -46.8 ps,
+  S4 -22.0 ps, S6 +14.9 ps on C13's clock tree; C19's tree, which S7 is the
+  first whole run of, left the detailed route at -18.5 ps before the ECO
+  (C13's R14: -1.8 ps).
+- Hold: closed in S7, +4.9 ps at FF, +12.0 ps at TT (S6: -27.5 ps at FF; S2:
+  -108.7 ps). The ECO reads its extraction over placement estimates (commit
+  5e78348) and its constraints again after it (6eec9d7).
+- Electrical: closed in S7, no pin over a limit (worst slew 314.3 ps against
+  320 ps at SS; S6: 8 pins, worst 434.0 ps; S2: 415 pins).
+- Clock structure: open (above). S7 is C19's tree; S6 on C13's tree read
+  407.5 ps and 64.3 ps; S3 on the tree builder's 507.7 and 66.9 ps.
+- Routing time and memory: closed. The whole `make signoff` took 3 h 29 min
+  from an empty build folder (aim: about five hours); the detailed route 27
   min at a 20.4 GB peak with 12 threads (R5: 2 h 05 min at 47.6 GB); the ECO
-  routes the whole repaired design in a DEF session (S6: 872 nets routed
-  again, 21.1 GB peak) and the database joins its wires; sign-off's routing check takes 1
-  h 52 min of the run.
+  routes the repaired design in a DEF session (S7: 1,109 nets, 21.2 GB peak)
+  and the database joins its wires; sign-off's routing check takes 1 h 49 min
+  of the run.
 - Mutants (27 of 30 drawn, 18 of 20 control, bar 26 and 14) and the table of
   cells by unit (`doc/cells_by_unit.rst`): closed earlier.
 
-Hand-off for chip integration (`doc/integration.rst`), built from S6's final
+Hand-off for chip integration (`doc/integration.rst`), built from S7's final
 database in the same clone: `make handoff` writes the GDS, LEF, Liberty at SS
 and FF, SPEF, netlists and a stand-alone SDC for each mode and corner, and
 `make handoff-check` compares each with the block. The LEF and the func and
-capture SDCs pass (the SDCs give S6's sign-off slack to 0.1 ps); the models
-fail only on the setup arcs of `rst_n` and `bist_start`, which the block
-bounds by a 500 ps maximum delay rather than a clocked check; the shift SDCs
-fail because the registers behind the clock gates are untimed in shift. The
-pin order and grid description (`doc/pin_order.rst`, `doc/grid.rst`) were
-generated from S6's DEF and pass their cross-checks, and the drop map at peak
-load is in `runs/ir_peak_s6.rst`. Release 1.0 has not been cut: the block
-is not signed off.
+capture SDCs pass (the SDCs give S7's sign-off slack to 0.1 ps); the models
+fail only on the setup arcs of `rst_n` and `bist_start`, and the shift SDCs
+fail because the registers behind the clock gates are untimed in shift. The pin
+order and grid description (`doc/pin_order.rst`, `doc/grid.rst`) were
+generated from S7's DEF and pass their cross-checks, and the drop map at peak
+load is in `runs/ir_peak_s7.rst` (VDD 1.60%, VSS 1.35%; 2.00% and 1.68% at
+1.25 times the power, against 3%).
 
 Weaknesses known from the runs and reviews:
 
+- The ECO stage routes again the nets of every cell beside a repaired one
+  (692 of S7's 1,109 nets), so that pins keep their access points; those
+  nets come back with other wires than the repair read. Its route in the DEF
+  session ended with 134 router markers that the joined database does not
+  have (sign-off's routing check: 0); why was not traced, and the stage does
+  not stop on the count.
 - Clock insertion and skew miss the plan's budget (above). At SS a BUFx24
   stage with 50 um of wire takes about 30 ps, and the farthest registers are
   about 405 um from the clock pin on the west edge, so a tree that reached
-  them along a straight path in such stages would arrive at about 300 ps; the
-  trees built so far take 12 to 13 cells where about 10 would do, and their
-  balance delays the rest to the latest. C19's tree also needs about 2,900
-  more hold buffers at the clock tree stage than C13's, at about the same
-  cell area, and before its ECO its route read setup -18.6 ps (R16; C13's
-  R14: -1.8 ps).
+  them along a straight path in such stages would arrive at about 300 ps.
+  C19's tree also needs about 2,900 more hold buffers at the clock tree
+  stage than C13's (S7: 3,392 there and 1,013 at global route).
 - The design is about twice the planned size: 106,905 cells at synthesis in
-  S6, 22,418 of them flip-flops (22,416 scan flip-flops and the two of the
+  S7, 22,418 of them flip-flops (22,416 scan flip-flops and the two of the
   reset synchronizer), against the plan's estimate of 50,000 cells. The
   plan's table of cells by unit (`doc/cells_by_unit.rst`, `make
   cells-table`) accounts for it: ingress 27%, admission 19%, scheduler 16%,
@@ -110,15 +129,13 @@ Weaknesses known from the runs and reviews:
   paths, so a checkout in another folder builds every stage again, even with
   a copy of the build folder. The project's checkout is always at the same
   place, so a later session reuses its stages.
-- S6 ran beside scratch runs of the clock tree and detailed route stages,
-  which took some of its cores: its stage times are those of a shared
-  machine. In the clone, which has no copy of the locked limits beside it,
-  sign-off's lock check found nothing to compare; `signoff lock` passes in
-  the project's checkout.
+- S7's stages up to the GDS ran alone on the machine; its sign-off run shared
+  the machine with the hand-off views, the release run and a scratch ECO
+  run (E10), so its sign-off time is that of a shared machine.
 - Sign-off's power adds the specification's SRAM figures (4.5 mW a data SRAM,
   1.2 mW a link SRAM, 34.2 mW in all) to the power that the SRAMs' Liberty
-  views already carry (`runs/ir_peak_s6.rst`). If the figures were meant as
-  the whole SRAM power, S6's 134.7 mW (71.5 mW of it in the SRAMs) overstates
+  views already carry (`runs/ir_peak_s7.rst`). If the figures were meant as
+  the whole SRAM power, S7's 133.8 mW (71.5 mW of it in the SRAMs) overstates
   it by about 36 mW.
 - The head of scan chain 0 is the first stage of the `bist_start`
   synchronizer. Sign-off's crossings check passed with it there.
@@ -130,40 +147,39 @@ Weaknesses known from the runs and reviews:
 Targets against measured results
 --------------------------------
 
-Figures are from run S6 (`runs/signoff_s6.rst`): `make signoff` from an
-empty build folder at commit 68ee8e7, whose flow, RTL, constraints and bench
-they measure. Runs named otherwise are in `runs/`: R16 is the detailed
-route of C19, the clock tree stage of commit 2392fbc, measured by the same
-own check, and E8 the ECO of commit 5e78348 on S6's route.
+Figures are from run S7 (`runs/signoff_s7.rst`), the database of release
+1.0: `make signoff` from an empty build folder at commit 9cb40a3, whose flow,
+RTL, constraints and bench they measure. Runs named otherwise are in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +14.9 ps (S2: -46.8 ps) | S6 |
-| Hold at SS and FF, 8 ps | slack >= 0 | -27.5 ps at FF on 8 endpoints, -9.1 ps at TT, +5.2 ps at SS (SRAM write data of port 4); S2: -108.7 ps; the ECO of 5e78348 on S6's route: -1.4 ps at FF on 2 scan inputs | S6, E8 |
-| Slew | Liberty's and the SDC's limits | 8 pins over 320 ps at SS, worst 434.0 ps (S2: 415 pins, worst 625 ps); the ECO of 5e78348: 0 pins, worst 319.1 ps | S6, E8 |
-| Clock slew at TT | at most 60 ps | 39.5 ps, 0 of 22,418 clock pins over (S2: 100.3 ps, 97 pins) | S6 |
-| Port skew | at most 50 ps | 30.0 ps at SS in func, 37.3 ps in capture | S6 |
-| Clock tree | insertion about 300 ps, skew under 50 ps at SS, routed | 407.5 ps and 64.3 ps, port registers within 30.0 ps (own check); C19's tree routed: 393.1 ps and 54.4 ps, within 22.9 ps | S6, R16 |
-| Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` and by the constraints checks | S6, CI |
-| Four ports backlogged | 2.0 cells a cycle | 2.000 (sets {0,2,4,1}, {1,3,5,0}, {0,1,2,3}) | S6 bench |
-| One queue | 0.5 cells a cycle | 0.500 | S6 bench |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | -6.7 ps on 4 endpoints (SRAM address of port 4); S6: +14.9 ps; S2: -46.8 ps; a second ECO round on S7's files: +6.6 ps (E10) | S7 |
+| Hold at SS and FF, 8 ps | slack >= 0 | +4.9 ps at FF, +12.0 ps at TT, +18.2 ps at SS (S6: -27.5 ps at FF; S2: -108.7 ps) | S7 |
+| Slew | Liberty's and the SDC's limits | 0 pins over, worst 314.3 ps against 320 ps at SS (S6: 8 pins; S2: 415 pins) | S7 |
+| Clock slew at TT | at most 60 ps | 35.9 ps, 0 of 22,418 clock pins over (S2: 100.3 ps, 97 pins) | S7 |
+| Port skew | at most 50 ps | 25.1 ps at SS in every mode | S7 |
+| Clock tree | insertion about 300 ps, skew under 50 ps at SS, routed | 393.2 ps and 54.5 ps at SS (46.9 ps at TT, 46.3 ps at FF), port registers within 22.9 ps (own check); S6: 407.5 and 64.3 ps | S7 |
+| Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` and by the constraints checks | S7, CI |
+| Four ports backlogged | 2.0 cells a cycle | 2.000 (sets {0,2,4,1}, {1,3,5,0}, {0,1,2,3}) | S7 bench |
+| One queue | 0.5 cells a cycle | 0.500 | S7 bench |
 | Pause latency | at most 5 cycles | 2 cycles (checked exactly) | bench `pause` |
 | Lossless with pause | no refusal | none refused; peak 242 of 243 cells with the slowest MAC | bench `pause` |
-| Cells | about 50,000 (ceiling 150,000 synthesized) | 106,905 at synthesis, 114,527 placed | S6 |
-| SLVT share | at most 25% of instances | 9.56% of standard cells (own check) | S6 |
-| Utilization at RTL freeze | 52% | 52.1% placed (P3); 53.5% routed | P3, S6 |
-| Outline | about 1.4:1, long side south | 310.6 x 220.3 um core (1.41:1) | S6 |
-| Scan | 12 chains within 5% | 12 chains of 1,868 flip-flops each, ordered along the clock leaves | S6 own check |
-| Routing layers | signals M1 to M7 | M2 to M7, nothing above M7; 0 violations, shorts or opens | S6 |
-| DRC, LVS | no class beyond a stock block's | pass | S6 |
-| Power | on the peak fill window | 134.7 mW, of which SRAMs 71.5 mW | S6 |
-| Static IR drop | 2.4% a rail at peak power | VDD 1.83% (12.8 mV), VSS 1.56% (10.9 mV) | S6 |
-| BIST | passes on the final netlist | passes (2,566 cycles) | S6 own check |
-| Scan shift | every chain | 12 chains of 1,868 flip-flops reproduce their patterns | S6 own check |
-| Reset | no control output unknown after reset | 75 control bits known for 32 cycles after an 8-cycle reset, with and without BIST (Icarus, four-state) | S6 own check |
-| Coverage | 90% of lines and branches | 100% and 100% | S6 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | S6 |
-| Power window | fill to first pause | 44.5 to 1078.5 ns (1,034 cycles) | S6 bench |
+| Cells | about 50,000 (ceiling 150,000 synthesized) | 106,905 at synthesis, 114,192 placed | S7 |
+| SLVT share | at most 25% of instances | 9.55% of standard cells (own check) | S7 |
+| Utilization at RTL freeze | 52% | 52.1% placed (P3); 53.5% routed | P3, S7 |
+| Outline | about 1.4:1, long side south | 310.6 x 220.3 um core (1.41:1) | S7 |
+| Scan | 12 chains within 5% | 12 chains of 1,868 flip-flops each, ordered along the clock leaves | S7 own check |
+| Routing layers | signals M1 to M7 | M2 to M7, nothing above M7; 0 violations, shorts or opens | S7 |
+| DRC, LVS | no class beyond a stock block's | pass | S7 |
+| Power | on the peak fill window | 133.8 mW, of which SRAMs 71.5 mW | S7 |
+| Static IR drop | 2.4% a rail at peak power | VDD 1.60% (11.2 mV), VSS 1.35% (9.4 mV) | S7 |
+| BIST | passes on the final netlist | passes (2,566 cycles) | S7 own check |
+| Scan shift | every chain | 12 chains of 1,868 flip-flops reproduce their patterns | S7 own check |
+| Reset | no control output unknown after reset | 75 control bits known for 32 cycles after an 8-cycle reset, with and without BIST (Icarus, four-state) | S7 own check |
+| Coverage | 90% of lines and branches | 100% and 100% | S7 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | S7 |
+| Power window | fill to first pause | 44.5 to 1078.5 ns (1,034 cycles) | S7 bench |
 
 Building and testing
 --------------------
@@ -197,7 +213,7 @@ that matches nothing, an illegal macro or an unconnected supply), and
 | `make own-checks` | scan shift, four-state reset, BIST on the netlist, SLVT share, clock insertion and skew at SS, TT and FF (`make own-faults` runs each on a broken input) |
 | `make cells-table` | the plan's table of cells and flip-flops by unit, from a synthesis that keeps the units |
 | `make pin-order-check`, `make grid-description` | the pin order and grid description read from the final layout against the specification and the settings (`pin-order-fault`, `grid-fault` for broken inputs) |
-| `make ir-picture` | the drop map and IR figures of the last sign-off run (`runs/ir_peak_s6.png`) |
+| `make ir-picture` | the drop map and IR figures of the last sign-off run (`runs/ir_peak_s7.png`) |
 | `make cts`, `make route`, `make eco` | clock tree (the project's own, SLVT), global route with setup and hold repair, detailed route (12 threads, jemalloc), timing ECO on extracted parasitics, whose route of the whole repaired design runs in a session read from DEF and is joined back to the database |
 | `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off and the own checks (`ECO=0` leaves the ECO out, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, SPEF, netlists and stand-alone SDCs for each mode and corner in `build/handoff/` |
