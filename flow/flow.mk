@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-.PHONY: synth floorplan place cts route eco final gds picture flow-check FORCE
+.PHONY: synth floorplan place cts route eco eco2 final gds picture flow-check FORCE
 
 # STAGE INPUTS
 # Each stage reruns when the content of its own inputs changes, or when the stage
@@ -146,9 +146,33 @@ $(IBA_BUILD)/5_3_eco.odb: $(IBA_BUILD)/5_2_route.odb $(STAMPS)/eco.md5 | $(JEMAL
 	$(call openroad_stage,eco_route,5_3_eco_route,$(ROUTE_THREADS),$(ROUTE_ENV))
 	$(call openroad_stage,eco_join,5_3_eco)
 
-# ECO=0 builds the final database from the detailed route alone.
-ECO ?= 1
-ROUTED_ODB := $(if $(filter 1,$(ECO)),$(IBA_BUILD)/5_3_eco.odb,$(IBA_BUILD)/5_2_route.odb)
+# SECOND ECO ROUND
+# The repair reads the nets that it changes on placement estimates, and those
+# lie on the paths it repairs. On this block the estimates are optimistic
+# against routed wires: in run S7 the repair split a buffer's loads and read
+# the remaining 30-pin net at 10.2 ps of wire delay, where the routed net took
+# 22.3 ps, so a path it read at +22.0 ps ended at -6.7 ps in sign-off. The same
+# scripts therefore run a second time, in a folder of their own whose
+# 5_2_route.odb is the first round's result: extraction of the first round's
+# route, repair, route of the nets it touched, join. Run E10 did this by hand
+# on S7's files: the second round read -6.71 ps (sign-off's figure), changed 16
+# cells, routed 105 nets again, and sign-off then read setup +6.6 ps.
+ECO2_BUILD := $(IBA_BUILD)/eco2
+eco2: $(ECO2_BUILD)/5_3_eco.odb
+
+$(ECO2_BUILD)/5_3_eco.odb: $(IBA_BUILD)/5_3_eco.odb $(STAMPS)/eco.md5 | $(JEMALLOC)
+	@mkdir -p $(ECO2_BUILD)/reports
+	@rm -f $@ $(ECO2_BUILD)/5_2_route.spef $(ECO2_BUILD)/5_3_eco_nets.txt $(ECO2_BUILD)/5_3_eco_wires.txt
+	ln -sfn ../5_3_eco.odb $(ECO2_BUILD)/5_2_route.odb
+	$(call openroad_stage,eco_extract,5_4_extract,,IBA_BUILD=$(ECO2_BUILD))
+	$(call openroad_stage,eco,5_4_eco_repair,,IBA_BUILD=$(ECO2_BUILD))
+	$(call openroad_stage,eco_route,5_4_eco_route,$(ROUTE_THREADS),$(ROUTE_ENV) IBA_BUILD=$(ECO2_BUILD))
+	$(call openroad_stage,eco_join,5_4_eco,,IBA_BUILD=$(ECO2_BUILD))
+
+# ECO is the number of ECO rounds: 2 by default, 1 for the first round alone,
+# 0 for the final database from the detailed route alone.
+ECO ?= 2
+ROUTED_ODB := $(if $(filter 2,$(ECO)),$(ECO2_BUILD)/5_3_eco.odb,$(if $(filter 1,$(ECO)),$(IBA_BUILD)/5_3_eco.odb,$(IBA_BUILD)/5_2_route.odb))
 export ROUTED_ODB
 
 # FILL, FINAL VIEWS AND GDS

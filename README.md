@@ -214,8 +214,8 @@ that matches nothing, an illegal macro or an unconnected supply), and
 | `make cells-table` | the plan's table of cells and flip-flops by unit, from a synthesis that keeps the units |
 | `make pin-order-check`, `make grid-description` | the pin order and grid description read from the final layout against the specification and the settings (`pin-order-fault`, `grid-fault` for broken inputs) |
 | `make ir-picture` | the drop map and IR figures of the last sign-off run (`runs/ir_peak_s7.png`) |
-| `make cts`, `make route`, `make eco` | clock tree (the project's own, SLVT), global route with setup and hold repair, detailed route (12 threads, jemalloc), timing ECO on extracted parasitics, whose route of the whole repaired design runs in a session read from DEF and is joined back to the database |
-| `make signoff` | everything from a clean checkout to GDS, ECO included, then the whole sign-off and the own checks (`ECO=0` leaves the ECO out, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make cts`, `make route`, `make eco`, `make eco2` | clock tree (the project's own, SLVT), global route with setup and hold repair, detailed route (12 threads, jemalloc), timing ECO on extracted parasitics, whose route of the repaired design runs in a session read from DEF and is joined back to the database, and its second round on the extraction of the first round's route (`build/iba/eco2/`) |
+| `make signoff` | everything from a clean checkout to GDS, both ECO rounds included, then the whole sign-off and the own checks (`ECO=1` runs the first ECO round alone, as release 1.0 did, `ECO=0` leaves the ECO out, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, SPEF, netlists and stand-alone SDCs for each mode and corner in `build/handoff/` |
 | `make handoff-check`, `make handoff-faults` | each view against the block (LEF against the DEF, models against the block at their corner, SDCs against the sign-off slack), and each check on a broken copy |
 
