@@ -224,5 +224,6 @@ corner (+4.9 ps at FF) and no pin is over a limit. The clock insertion is
 50 ps. Clock slew, port skew, DRC, LVS, routing and IR drop pass. A second
 ECO round on the extraction of the first round's route met setup on S7's
 files (run E10: setup +6.6 ps, hold +5.3 ps in sign-off's slack check);
-release 1.0's flow runs one round. The models' setup arcs on ``rst_n`` and
+release 1.0's flow runs one round, and the flow after it two (run E11
+gave the same figures). The models' setup arcs on ``rst_n`` and
 ``bist_start`` and the shift SDCs fail their checks (above).

@@ -69,6 +69,7 @@ S6    sign-off       +14.9     0          -27.5     --         pass  17,541     
 S7    sign-off       -6.71     -13.79     +4.94     0          pass  17,491     53.5%
 REL1  release        -6.71     -13.79     +4.94     0          pass  17,491     53.5%
 E10   ECO, sign-off  +6.57     0          +5.30     --         0     --         --
+E11   ECO, sign-off  +6.57     0          +5.30     --         0     --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -99,9 +100,9 @@ Records:
   did not change frozen (E4's DRC figure is the router's count of markers).
 - ``timing_eco.rst``: also E5, the ECO's route in a session read from DEF
   and its wires joined to the repaired database (DRC: the router's markers).
-- ``timing_eco.rst``: also E10, a second round of the ECO on S7's ECO
-  database, with sign-off's slack and electrical checks (its DRC figure is
-  the router's).
+- ``timing_eco.rst``: also E10 and E11, a second round of the ECO on S7's
+  ECO database, by hand and then by the flow of commit 6470d9b, with
+  sign-off's slack and electrical checks (their DRC figure is the router's).
 - ``signoff_s7.rst``: S7, ``make signoff`` from an empty build folder at
   commit 9cb40a3, with its stage times and the layout and clock pictures of
   its final database; ``release_1_0.rst``: REL1, the release run of release

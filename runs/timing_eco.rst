@@ -511,3 +511,29 @@ is not a sign-off of its own, and its route ran at another thread count than
 the flow's. The second round's own repair again read its changed nets on
 estimates: its setup repair ended at +20.7 ps in its session (hold +5.3 ps,
 which sign-off also reads), and sign-off read +6.6 ps.
+
+E11: the flow's second round on S7's files
+------------------------------------------
+
+Commit 6470d9b puts the second round into the flow (``make eco2``, the
+default ``ECO=2``): the same scripts in ``build/iba/eco2/``, whose
+``5_2_route.odb`` links to the first round's result, with the route at the
+flow's 12 threads. E11 ran ``make gds`` with that ``flow/flow.mk`` in S7's
+clone, after S7's final files had been copied aside: the stamps of every
+earlier stage matched, so only the second round, fill, final views and GDS
+ran. Its repair did exactly what E10's did (16 cells, 105 nets); the route
+took 699 s (router 7 min 38 s, 21.1 GB peak, 0 router violations), fill and
+final views 210 s, GDS 22 s. ``signoff run --only slack,electrical`` on the
+result gave E10's figures (setup +6.568 ps, hold +5.295 ps)::
+
+  PASS  electrical   19 of 19 items passed, 1765 s
+  FAIL  slack        54 of 55 items passed, 1768 s
+        fail pending/*: nothing fails under the pending row iba:slack: remove the row
+  figures: period_ns=1 setup_slack_ns=0.006568 hold_slack_ns=0.005295
+
+Every slack item passes. The stages before the ECO repeat exactly at their
+thread counts (S7's clock figures equal R16's), so ``make signoff`` from an
+empty build folder at 6470d9b is expected to reach this database; the
+pending row for slack is removed so that such a run judges setup without
+it. E11's database has not been through the routing, deck, IR and other
+checks.

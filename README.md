@@ -20,8 +20,7 @@ notes.
 Release 1.0
 -----------
 
-Release 1.0 is the commit tagged `v1.0`, whose message begins "Release
-1.0". Its database is that of run S7 (`runs/signoff_s7.rst`): `make signoff
+Release 1.0 is commit a18f709, tagged `v1.0`. Its database is that of run S7 (`runs/signoff_s7.rst`): `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone of commit 9cb40a3 with an empty
 build folder, synthesis to GDS with the timing ECO, then the whole sign-off run and the own checks, in 3 h 29 min on
 this machine. The release commit adds S7's record (`runs/signoff.csv`) and
@@ -43,10 +42,14 @@ Open at release 1.0, each with its best figure and cause:
   changes on placement estimates, which are optimistic on this block's routed
   wires: it split the loads of one buffer and read the remaining 30-pin net
   at 10.2 ps of wire delay, where the routed net takes 22.3 ps, so it read the
-  path at +22.0 ps after repair. A second ECO round on the extraction of the first round's route met
-  setup on S7's files (run E10, `runs/timing_eco.rst`: setup +6.6 ps, hold
-  +5.3 ps at FF, no pin over a limit, in sign-off's slack and electrical
-  checks only); release 1.0's flow runs one round.
+  path at +22.0 ps after repair. A second ECO round on the extraction of the
+  first round's route met setup on S7's files (run E10, `runs/timing_eco.rst`:
+  setup +6.6 ps, hold +5.3 ps at FF, no pin over a limit, in sign-off's
+  slack and electrical checks only). Release 1.0's flow runs one round; the
+  flow after it runs two (commit 6470d9b), and its second round on S7's
+  files (run E11) gave E10's figures. The release commit's `signoff/pending`
+  holds the setup row; after it the row is removed, so that the next whole
+  run judges setup without it.
 - Clock insertion and skew (the project's clock check, not a sign-off
   check): mean insertion 393.2 ps and skew 54.5 ps at SS against about 300
   ps and under 50 ps (46.9 ps at TT, 46.3 ps at FF); port registers within
@@ -73,7 +76,9 @@ power, electrical, clocks, equivalence, crossings, gate-level simulation,
 mutants, coverage and the netlist checks, and hold is met at every corner.
 `runs/signoff.csv` holds S7's figures. By class:
 
-- Setup: open. S7 -6.7 ps at SS on 4 endpoints (above). Before: S2 -46.8 ps,
+- Setup: open in release 1.0, S7 -6.7 ps at SS on 4 endpoints (above); met
+  by the flow's second ECO round on S7's files (E11: +6.6 ps), which has not
+  been through a whole `make signoff` yet. Before: S2 -46.8 ps,
   S4 -22.0 ps, S6 +14.9 ps on C13's clock tree; C19's tree, which S7 is the
   first whole run of, left the detailed route at -18.5 ps before the ECO
   (C13's R14: -1.8 ps).
@@ -131,7 +136,12 @@ Weaknesses known from the runs and reviews:
   place, so a later session reuses its stages.
 - S7's stages up to the GDS ran alone on the machine; its sign-off run shared
   the machine with the hand-off views, the release run and a scratch ECO
-  run (E10), so its sign-off time is that of a shared machine.
+  run (E10), so its sign-off time is that of a shared machine. The release
+  run ran beside S7's sign-off run rather than after it; it read the record
+  that S7 wrote (its record check passed against S7's figures), and both
+  read the pending list of 9cb40a3, whose slack row still described S6.
+- E10 and E11 were judged by sign-off's slack and electrical checks only;
+  the second ECO round adds about 19 minutes to `make signoff` (E11).
 - Sign-off's power adds the specification's SRAM figures (4.5 mW a data SRAM,
   1.2 mW a link SRAM, 34.2 mW in all) to the power that the SRAMs' Liberty
   views already carry (`runs/ir_peak_s7.rst`). If the figures were meant as
