@@ -75,7 +75,9 @@ $(HANDOFF_SPEF): $(FINAL_ODB) $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(
 	$(call handoff_session,handoff_spef.tcl,7_spef,$@)
 
 # TIMING MODELS
-# From the functional SDC without its driving cells and port loads (handoff_liberty.tcl)
+# From the functional SDC without its driving cells and port loads (handoff_liberty.tcl).
+# The inputs that the SDC bounds by a maximum delay (rst_n, bist_start) feed
+# synchronizers and get no setup or hold arc.
 $(HANDOFF_LIBS): $(IBA_HANDOFF)/iba_%.lib: $(FINAL_ODB) $(HANDOFF_SPEF) $(IBA_ROOT)/constraints/func.sdc \
   $(FLOW_DIR)/handoff_liberty.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/checks.tcl
 	$(call handoff_session,handoff_liberty.tcl,7_lib_$*,$@,IBA_CORNER=$*)
@@ -89,6 +91,8 @@ $(HANDOFF_NETLISTS) &: $(FINAL_ODB) $(FLOW_DIR)/handoff_verilog.tcl
 # numbers measured on the final database (flow/handoff_sdc.tcl). Shift measures
 # the clock's arrival with the func SDC: with scan_en held, OpenSTA passes no rising
 # edge through the kit's clock gates, and the registers behind them lose their clock.
+# For the same reason the written shift SDC holds the pins that scan_en reaches
+# rather than the port, and leaves the gates' SE pins free.
 HANDOFF_REFERENCE_shift := func
 define handoff_sdc_rule
 $(IBA_HANDOFF)/iba_$(1)_$(2).sdc: $(IBA_ROOT)/constraints/$(1).sdc \
@@ -138,6 +142,7 @@ $(HANDOFF_CHECKS)/lef.txt: $(IBA_HANDOFF)/iba.lef $(FINAL_DEF) $(FLOW_DIR)/hando
 
 # TIMING MODELS
 $(HANDOFF_CHECKS)/lib_%.tsv: $(IBA_HANDOFF)/iba_func_%.sdc $(STA_CHECK_INPUTS) $(FLOW_DIR)/handoff_check_liberty.tcl
+	@mkdir -p $(@D)
 	$(call handoff_session,handoff_check_liberty.tcl,8_check_lib_$*,$@,IBA_CORNER=$* IBA_CHECK_OUT=$@ \
 	  IBA_CHECK_LOADS="$(CHECK_LOADS)",sta -threads $(FLOW_THREADS) -no_splash)
 
@@ -182,7 +187,8 @@ define break_view
 endef
 
 handoff-faults: $(IBA_HANDOFF)/iba.lef $(FINAL_DEF) $(HANDOFF_LIBS) $(HANDOFF_CHECKS)/lib_slow.tsv $(FINAL_ODB) \
-  $(FAULT_GOOD_SDC) $(FAULT_GOOD_SDC_TSV) $(IBA_HANDOFF)/iba_func_fast.sdc $(SIGNOFF_RUN)/report.json \
+  $(FAULT_GOOD_SDC) $(FAULT_GOOD_SDC_TSV) $(IBA_HANDOFF)/iba_func_fast.sdc $(IBA_HANDOFF)/iba_shift_slow.sdc \
+  $(SIGNOFF_RUN)/report.json \
   $(STA_CHECK_INPUTS) $(FLOW_DIR)/handoff_faults.py $(FLOW_DIR)/handoff_check_lef.py \
   $(FLOW_DIR)/handoff_check_liberty.py $(FLOW_DIR)/handoff_check_sdc.py $(FLOW_DIR)/handoff_check_sdc.tcl \
   $(FLOW_DIR)/handoff_sdc.tcl
@@ -202,6 +208,12 @@ handoff-faults: $(IBA_HANDOFF)/iba.lef $(FINAL_DEF) $(HANDOFF_LIBS) $(HANDOFF_CH
 	$(call break_view,lib-value,$(IBA_HANDOFF)/iba_slow.lib,value.lib)
 	$(call expect_fault,lib-value,python3 $(FLOW_DIR)/handoff_check_liberty.py $(HANDOFF_FAULTS)/value.lib \
 	  $(HANDOFF_CHECKS)/lib_slow.tsv --margin $(LIB_MARGIN),mac0_bytes[0] rise setup: model)
+	$(call break_view,lib-bounded,$(IBA_HANDOFF)/iba_slow.lib,bounded.lib)
+	$(call expect_fault,lib-bounded,python3 $(FLOW_DIR)/handoff_check_liberty.py $(HANDOFF_FAULTS)/bounded.lib \
+	  $(HANDOFF_CHECKS)/lib_slow.tsv --margin $(LIB_MARGIN),rst_n rise setup: the model has)
+	$(call break_view,lib-bound,$(HANDOFF_CHECKS)/lib_slow.tsv,bound.tsv)
+	$(call expect_fault,lib-bound,python3 $(FLOW_DIR)/handoff_check_liberty.py $(IBA_HANDOFF)/iba_slow.lib \
+	  $(HANDOFF_FAULTS)/bound.tsv --margin $(LIB_MARGIN),rst_n rise bound: the block takes)
 	$(call break_view,sdc-sourced,$(FAULT_GOOD_SDC),sourced.sdc)
 	$(call expect_fault,sdc-sourced,python3 $(FLOW_DIR)/handoff_check_sdc.py $(HANDOFF_FAULTS)/sourced.sdc \
 	  $(FAULT_GOOD_SDC_TSV) $(SDC_CHECK_ARGS),the SDC sources a file)
@@ -222,4 +234,9 @@ handoff-faults: $(IBA_HANDOFF)/iba.lef $(FINAL_DEF) $(HANDOFF_LIBS) $(HANDOFF_CH
 	  IBA_SDC_OUT=$(HANDOFF_FAULTS)/shift_own_reference.sdc openroad -threads $(FLOW_THREADS) -exit -no_init \
 	  $(FLOW_DIR)/handoff_sdc.tcl,leaves registers without a clock)
 	@test ! -e $(HANDOFF_FAULTS)/shift_own_reference.sdc || { echo "fault sdc-unclocked: an SDC was written"; exit 1; }
+	$(call break_view,sdc-gate-held,$(IBA_HANDOFF)/iba_shift_slow.sdc,gate_held.sdc)
+	$(call expect_fault,sdc-gate-held,FLOW_DIR=$(FLOW_DIR) IBA_HANDOFF=$(IBA_HANDOFF) IBA_CORNER=slow \
+	  IBA_CHECK_SDC=$(HANDOFF_FAULTS)/gate_held.sdc IBA_CHECK_OUT=$(HANDOFF_FAULTS)/gate_held.tsv sta \
+	  -threads $(FLOW_THREADS) -no_splash -no_init -exit $(FLOW_DIR)/handoff_check_sdc.tcl,without both clock edges)
+	@test ! -e $(HANDOFF_FAULTS)/gate_held.tsv || { echo "fault sdc-gate-held: a measurement was written"; exit 1; }
 	@echo "handoff-faults: every broken input was caught"

@@ -9,8 +9,11 @@ cell and no port load from the SDC. Every setup and hold constraint of an input
 port (rise and fall, against clk) and every clock-to-output delay of an output
 port (cell_rise and cell_fall at the measured loads) must be within the margin
 (default 5 ps) of the block's value; an arc on one side without its match on the
-other is a finding too. The same comparison against the block with the SDC's
-derates and clock uncertainty is printed for information only.
+other is a finding too. An input that the SDC bounds by a maximum delay ignoring
+clock latency (a synchronizer input) must be a pin of the model without any
+setup or hold arc, and the block must meet the bound at both edges. The same
+comparison against the block with the SDC's derates and clock uncertainty is
+printed for information only.
 
 Prints the findings, a summary per kind and 'LIBERTY CHECK PASS' or 'FAIL'. Exit 0
 on pass, 1 on findings, 2 when a file can't be read (never a pass).
@@ -128,7 +131,7 @@ def read_model(path):
     if len(cells) != 1:
         raise Unreadable(f"{path}: {len(cells)} cells")
     arcs = {}
-    pins = 0
+    pins = set()
     members = []
     for item in cells[0][3]:
         if item[0] == "group" and item[1] == "pin":
@@ -140,8 +143,8 @@ def read_model(path):
                 elif inner[0] == "group":
                     raise Unreadable(f"{path}: bus {item[2]} holds a {inner[1]} group, which this check does not read")
     for pin in members:
-        pins += 1
         name = pin[2][0]
+        pins.add(name)
         for timing in pin[3]:
             if timing[0] != "group" or timing[1] != "timing":
                 continue
@@ -170,7 +173,7 @@ def read_model(path):
 
 
 def read_measured(path):
-    inputs, outputs, constants = {}, {}, {}
+    inputs, outputs, constants, bounded = {}, {}, {}, {}
     corner = None
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
@@ -181,13 +184,15 @@ def read_measured(path):
                 inputs[("input", fields[1], fields[2], fields[3])] = float(fields[4])
             elif fields[0] == "constant" and len(fields) == 3:
                 constants[fields[1]] = fields[2]
+            elif fields[0] == "bounded" and len(fields) == 5:
+                bounded[(fields[1], fields[2])] = (float(fields[3]), float(fields[4]))
             elif fields[0] == "output" and len(fields) == 5:
                 outputs.setdefault(("output", fields[1], fields[2]), {})[float(fields[3])] = float(fields[4])
             else:
                 raise Unreadable(f"{path}:{number}: not read: {line.strip()}")
     if corner is None or not inputs or not outputs:
         raise Unreadable(f"{path}: no corner line, or no input or output measured")
-    return corner, inputs, outputs, constants
+    return corner, inputs, outputs, constants, bounded
 
 
 def exceptions(findings):
@@ -205,7 +210,7 @@ def main():
     options = parser.parse_args()
     try:
         pins, arcs = read_model(options.lib)
-        corner, inputs, outputs, constants = read_measured(options.measured)
+        corner, inputs, outputs, constants, bounded = read_measured(options.measured)
         derated = read_measured(options.signoff_conditions) if options.signoff_conditions else None
     except (OSError, Unreadable, ValueError, IndexError) as error:
         print(f"LIBERTY CHECK ERROR: {error}")
@@ -231,12 +236,27 @@ def main():
             continue
         counts[kind] = counts.get(kind, 0) + 1
         compare(kind, label, arcs[key], block)
+    bounded_ports = {port for port, _ in bounded}
     for key in sorted(k for k in arcs if k[0] == "input" and k not in inputs):
-        if key[1] in constants:
+        if key[1] in bounded_ports:
+            bound = max(b for (port, _), (b, _) in bounded.items() if port == key[1])
+            findings.append(f"{key[1]} {key[2]} {key[3]}: the model has {arcs[key]:.1f} ps, the SDC bounds "
+                            f"the port by {bound:g} ps ignoring clock latency and the model must have no arc")
+        elif key[1] in constants:
             findings.append(f"{key[1]} {key[2]} {key[3]}: the model has {arcs[key]:.1f} ps, "
                             f"the SDC holds the port at {constants[key[1]]}")
         else:
             findings.append(f"{key[1]} {key[2]} {key[3]}: the model has {arcs[key]:.1f} ps, the block no path")
+
+    for port in sorted(bounded_ports - pins):
+        findings.append(f"{port}: the model has no pin")
+    worst_bound = None
+    for (port, edge), (bound, delay) in sorted(bounded.items()):
+        if delay > bound:
+            findings.append(f"{port} {edge} bound: the block takes {delay:.1f} ps to its first stage, "
+                            f"over its {bound:g} ps bound")
+        if worst_bound is None or bound - delay < worst_bound[0]:
+            worst_bound = (bound - delay, f"{port} {edge}", delay, bound)
 
     for key, by_load in sorted(outputs.items()):
         label = f"{key[1]} {key[2]} clock-to-output"
@@ -262,7 +282,7 @@ def main():
         print("MISMATCH " + line)
     if len(findings) > 40:
         print(f"MISMATCH ... {len(findings) - 40} more")
-    print(f"{options.lib} against the block at {corner}: {pins} pins; margin {options.margin:g} ps")
+    print(f"{options.lib} against the block at {corner}: {len(pins)} pins; margin {options.margin:g} ps")
     if constants:
         print(f"  held constant by the SDC, no arc expected: {', '.join(sorted(constants))}")
     for kind in ("setup", "hold", "clock-to-output"):
@@ -270,9 +290,13 @@ def main():
             difference, label, model, block = worst[kind]
             print(f"  {kind}: {counts.get(kind, 0)} arcs compared, largest difference {difference:+.2f} ps "
                   f"({label}: model {model:.1f}, block {block:.1f})")
+    if worst_bound:
+        slack, label, delay, bound = worst_bound
+        print(f"  bounded by the SDC, no arc expected: {', '.join(sorted(bounded_ports))}; {len(bounded)} bounds "
+              f"compared, least margin {slack:+.1f} ps ({label}: block {delay:.1f} ps, bound {bound:g} ps)")
     if derated:
         print("  for information, the model against the block with the SDC's derates and clock uncertainty:")
-        _, derated_inputs, derated_outputs, _ = derated
+        _, derated_inputs, derated_outputs, _, derated_bounded = derated
         for kind in ("setup", "hold"):
             spread = sorted(arcs[k] - v for k, v in derated_inputs.items() if k[3] == kind and k in arcs
                             and k[1] not in exceptions(findings))
@@ -291,6 +315,10 @@ def main():
         if spread:
             print(f"    clock-to-output: model minus block from {spread[0]:+.1f} to {spread[-1]:+.1f} ps, "
                   f"median {spread[len(spread) // 2]:+.1f} ps")
+        if derated_bounded:
+            slack, label = min((bound - delay, f"{port} {edge}") for (port, edge), (bound, delay)
+                               in derated_bounded.items())
+            print(f"    bounds: least margin {slack:+.1f} ps ({label})")
     print(f"{len(findings)} findings")
     print("LIBERTY CHECK " + ("FAIL" if findings else "PASS"))
     return 1 if findings else 0

@@ -10,8 +10,11 @@
 #   setup constraint = period - worst setup slack, hold constraint = - worst hold slack
 # For each output port and edge, at each load of IBA_CHECK_LOADS (fF) on all outputs:
 #   clock-to-output = the latest arrival at the port from the clock's edge at its port.
+# An input that the SDC bounds by a maximum delay ignoring clock latency feeds a
+# synchronizer and has no setup arc in the model. For it the delay from the port to
+# its first stage, with that stage's setup time, is written against the bound.
 # Writes IBA_CHECK_OUT ('input PORT EDGE setup|hold PS', 'output PORT EDGE LOAD PS',
-# 'constant PORT VALUE'),
+# 'constant PORT VALUE', 'bounded PORT EDGE BOUND PS'),
 # and the same at the last load with the SDC's derates and uncertainty put back to
 # IBA_CHECK_OUT.signoff, which the comparison prints for information.
 if {[catch {
@@ -32,8 +35,16 @@ if {[catch {
   set model [open $model_sdc w]
   set margins [open $margins_sdc w]
   set kept 0
+  set bounds [dict create]
   foreach line [split $text \n] {
     set command [lindex [regexp -inline {^\s*(\w+)} $line] 1]
+    if {$command eq "set_max_delay"} {
+      if {![regexp {^\s*set_max_delay\s+([0-9.]+)\s+-ignore_clock_latency\s+-from\s+\[get_ports\s+(\w+)\]\s*$} \
+        $line -> bound port]} {
+        error "iba_func_$corner.sdc: not read: $line"
+      }
+      dict set bounds $port $bound
+    }
     if {$command in $left_out} {
       if {$command in {set_timing_derate set_clock_uncertainty}} { puts $margins $line; incr kept }
     } else {
@@ -59,7 +70,8 @@ if {[catch {
   # MEASURES
   # A port's slack is that of its worst path; an output pin's arrival its latest.
   proc finite {value} { expr {[string is double -strict $value] && abs($value) < 1e20} }
-  # A port that the SDC holds constant (set_case_analysis) has no arc.
+  # A port that the SDC holds constant (set_case_analysis) has no arc. Every path
+  # from a bounded port must end under its bound, not at a clocked check.
   proc write_inputs {out} {
     foreach port $::inputs {
       set name [get_full_name $port]
@@ -70,7 +82,18 @@ if {[catch {
       }
       foreach edge {rise fall} {
         set slack [get_property $port slack_max_$edge]
-        if {[finite $slack]} { puts $out [format "input\t%s\t%s\tsetup\t%.3f" $name $edge [expr {$::period - $slack}]] }
+        if {[dict exists $::bounds $name]} {
+          set ends [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 1000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint]
+          if {![llength $ends] || ![finite $slack]} { error "$name $edge: no path under its bound" }
+          foreach end $ends {
+            if {![$end is_path_delay]} { error "$name $edge: a path to [get_full_name [$end pin]] is not under its bound" }
+          }
+          set bound [dict get $::bounds $name]
+          puts $out [format "bounded\t%s\t%s\t%s\t%.3f" $name $edge $bound [expr {$bound - $slack}]]
+        } elseif {[finite $slack]} {
+          puts $out [format "input\t%s\t%s\tsetup\t%.3f" $name $edge [expr {$::period - $slack}]]
+        }
         set slack [get_property $port slack_min_$edge]
         if {[finite $slack]} { puts $out [format "input\t%s\t%s\thold\t%.3f" $name $edge [expr {- $slack}]] }
       }

@@ -154,8 +154,15 @@ def main():
         inputs = report.get("inputs", {})
         database, database_sum = header.groups()
         source = os.path.relpath(os.path.abspath(options.source_sdc), options.root)
-        if inputs.get(database) != database_sum:
-            findings.append(f"the sign-off run is of another {database} ({str(inputs.get(database))[:12]}, "
+        recorded = inputs.get(database)
+        # A build folder outside the repository is named by its absolute path. The
+        # run's one input of that file name must then have the same content.
+        if recorded is None and os.path.isabs(database):
+            names = [name for name in inputs if os.path.basename(name) == os.path.basename(database)]
+            if len(names) == 1:
+                recorded = inputs[names[0]]
+        if recorded != database_sum:
+            findings.append(f"the sign-off run is of another {database} ({str(recorded)[:12]}, "
                             f"the SDC's {database_sum[:12]}): nothing compared")
         if inputs.get(source) != sha256(options.source_sdc):
             findings.append(f"the sign-off run read another {source}: nothing compared")

@@ -28,6 +28,28 @@ if {[catch {
     if {![get_property $clock is_propagated]} { error "$sdc leaves clock [get_full_name $clock] ideal" }
   }
 
+  # Both edges of the clock must reach every register. A case analysis that holds
+  # a clock gate's SE pin lets only the falling edge through the gate.
+  set registers 0
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    incr registers
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_max_$edge]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+        lappend unclocked [get_full_name $pin]
+        break
+      }
+    }
+  }
+  if {!$registers} { error "no register clock pin found" }
+  if {[llength $unclocked]} {
+    error "$sdc leaves [llength $unclocked] of $registers register clock pins without both clock edges,\
+      e.g. [lrange $unclocked 0 2]"
+  }
+  puts "$sdc: both clock edges at all $registers register clock pins"
+
+  file mkdir [file dirname $out_path]
   set out [open $out_path w]
   puts $out "# sdc $sdc corner $corner"
   puts $out [format "worst\tmax\t%.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]

@@ -10,8 +10,11 @@ Cases:
   lef-obs         the M6 obstruction left out
   lef-supply      VSS without its M9 shapes
   lib-value       the rise setup constraint of mac0_bytes[0] 15 ps larger
+  lib-bounded     rst_n given the setup arc of mac0_bytes[0]
+  lib-bound       rst_n's measured rise delay to its first stage 10 ps over its bound
   sdc-sourced     the sign-off SDC procedures sourced again at the top
   sdc-budget      every -max output delay 20 ps larger
+  sdc-gate-held   the pins held for a port's case analysis replaced by the port
   report-database report.json (GOOD) naming another final database
 """
 import json
@@ -75,6 +78,19 @@ def main():
         if start < 0 or not match or match.start() > end:
             sys.exit("mac0_bytes[0] has no scalar rise setup constraint")
         text = replace_span(text, match, 1, f"{float(match.group(1)) + 15:.5f}")
+    elif case == "lib-bounded":
+        arc = re.compile(r"\n\s*timing\(\) \{\s*related_pin : \"clk\";\s*timing_type : setup_rising;[^}]*\}[^}]*\}\s*\}")
+        source = arc.search(text, text.find('pin("mac0_bytes[0]")'))
+        pin = re.search(r"pin\(\"rst_n\"\) \{[^{}]*?(?=\n\s*\})", text)
+        if not source or not pin:
+            sys.exit("no setup arc on mac0_bytes[0], or no pin rst_n without arcs")
+        text = text[:pin.end()] + source.group(0) + text[pin.end():]
+    elif case == "lib-bound":
+        def over(match):
+            return f"{match.group(1)}{float(match.group(2)) + 10:.3f}"
+        text, count = re.subn(r"^(bounded\trst_n\trise\t([0-9.]+)\t)[0-9.]+$", over, text, flags=re.M)
+        if count != 1:
+            sys.exit("no measured bound of rst_n")
     elif case == "sdc-sourced":
         text = "source /opt/signoff/sdc.tcl\n" + text
     elif case == "sdc-budget":
@@ -83,6 +99,14 @@ def main():
         text, count = re.subn(r"^(set_output_delay -clock \w+ -max )(-?[0-9.]+)", later, text, flags=re.M)
         if not count:
             sys.exit("no -max output delay")
+    elif case == "sdc-gate-held":
+        held = re.search(r"^# (\w+) is held at the \d+ pins", text, re.M)
+        pins = list(re.finditer(r"^set_case_analysis ([01]) \[get_pins \{[^}]*\}\]\n", text, re.M))
+        if not held or not pins:
+            sys.exit("no port held at its pins")
+        text = (text[:pins[0].start()] + f"set_case_analysis {pins[0].group(1)} [get_ports {held.group(1)}]\n"
+                + "".join(line for line in text[pins[0].start():].splitlines(True)
+                          if not line.startswith("set_case_analysis ") or "get_pins" not in line))
     elif case == "report-database":
         report = json.loads(text)
         key = "build/iba/6_final.odb"

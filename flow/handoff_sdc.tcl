@@ -126,6 +126,66 @@ set mean [mean_clock_arrival $clock_name]
 puts [format "%s: reference %s, early %.2f ps, late %.2f ps, mean over the registers %.2f ps" \
   $clock_name $reference_name $early $late $mean]
 
+# CASE ANALYSIS
+# A port held by case analysis that sets the SE pin of a clock gate to 1 (shift
+# holds scan_en) is written as a hold on the pins it reaches instead. With SE
+# constant at 1, OpenSTA takes the gate's conditional CLK to GCLK fall arc in
+# place of its unconditional one, which is the only arc with a rising edge, and
+# the registers behind the gate lose their clock. The gates' SE pins are left
+# free, and scan_en has no input delay in that mode, so they are not timed.
+# Returns {pin value} pairs for the loads of net, and how many gate SE pins it
+# would set to 1. A branch through buffers and inverters that sets none is held
+# at its first pin.
+proc held_pins {net value} {
+  set held {}
+  set gates 0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set lib_cell [get_lib_cells -of_objects $cell]
+    if {$value && [string match ICG* [get_property $cell ref_name]] && [get_property $load lib_pin_name] eq "SE"} {
+      incr gates
+      continue
+    }
+    set inverter [get_property $lib_cell is_inverter]
+    if {[get_property $lib_cell is_buffer] || $inverter} {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set output_net [get_nets -quiet -of_objects $output]
+      if {$output_net ne ""} {
+        if {[llength [get_ports -quiet -of_objects $output_net]]} {
+          error "[get_full_name $output_net] reaches a port of the block"
+        }
+        lassign [held_pins $output_net [expr {$inverter ? !$value : $value}]] branch branch_gates
+        if {$branch_gates} {
+          set held [concat $held $branch]
+          incr gates $branch_gates
+          continue
+        }
+      }
+    }
+    lappend held [list [get_full_name $load] $value]
+  }
+  return [list $held $gates]
+}
+
+set case_lines {}
+foreach line $lines {
+  if {![regexp {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]\s*$} $line -> value port]} continue
+  set net [get_nets -quiet $port]
+  if {$net eq "" || [get_full_name [get_ports -quiet -of_objects $net]] ne $port} {
+    error "no net of port $port"
+  }
+  lassign [held_pins $net $value] held gates
+  if {!$gates} continue
+  set text {}
+  foreach pair $held {
+    lassign $pair name pin_value
+    if {[string match {*[\{\}\\ ]*} $name]} { error "$name cannot be written between braces" }
+    lappend text "set_case_analysis $pin_value \[get_pins {$name}\]"
+  }
+  dict set case_lines $line $text
+  puts "$port: held on [llength $held] pins instead of the port, $gates clock gate SE pins left free"
+}
+
 # OUTPUT
 set odb_sum [lindex [exec sha256sum $odb] 0]
 # Paths as the project names them (not through the build folder's link)
@@ -161,6 +221,13 @@ foreach line $lines {
       "# it for an output, the late arrival for -max and the early one for -min."
   } elseif {$index == [lindex $sourced_lines 1]} {
     # replaced by the comment above
+  } elseif {[dict exists $case_lines $line]} {
+    regexp {get_ports\s+\{?(\w+)} $line -> port
+    lappend out \
+      "# $port is held at the [llength [dict get $case_lines $line]] pins that it reaches rather than at its port," \
+      "# and the clock gates' SE pins are left free: with SE held at 1, OpenSTA passes" \
+      "# no rising edge through a gate and the registers behind it lose their clock." \
+      {*}[dict get $case_lines $line]
   } elseif {[regexp "^(\\s*)(set_input_delay|set_output_delay)\\s+\\{\\*\\}\\\$${reference_var}\\s+(-max|-min)\\s+(-?\[0-9.\]+)\\s+(.+)\$" \
                $line -> indent command side budget objects]} {
     set arrival [expr {$side eq "-max" ? $late : $early}]
