@@ -66,22 +66,22 @@ flow run that covers each finding.
      - Clock gates held open in shift left registers untimed in the flow.
      - minor
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free; sign-off modes fix them.
-     - Sign-off timing in ``shift`` at SS, TT and FF, runs S2, S4, S6 and S7 (shift paths are timed; in S7 hold in shift is met, +4.9 ps at FF)
+     - Sign-off timing in ``shift`` at SS, TT and FF, runs S2, S4, S6, S7 and S8 (shift paths are timed; in S8 hold in shift is met, +5.1 ps at FF); the hand-off shift SDCs clock the registers behind the gates in OpenSTA (S8's views)
    * - R11
      - Twelve macros in one row left 8 um channels.
      - serious
      - Link SRAM below its data SRAM, three channels of about 20 um.
-     - Floorplan check in CI; macros legal in sign-off runs S2, S3, S4, S6 and S7; no global route overflow in runs R2, R4, R7, R8, R11 to R13, S6, S7 and the global routes of C15 to C19
+     - Floorplan check in CI; macros legal in sign-off runs S2, S3, S4, S6, S7 and S8; no global route overflow in runs R2, R4, R7, R8, R11 to R13, S6 to S8 and the global routes of C15 to C19
    * - R12
      - The peak workload cannot last.
      - minor
      - Power window is the fill to the first pause (about 1,150 cycles).
-     - ``workload`` prints the window (44.5 to 1,078.5 ns); sign-off power over it, 131.5 mW in run S2, 134.7 mW in run S6 and 133.8 mW in run S7
+     - ``workload`` prints the window (44.5 to 1,078.5 ns); sign-off power over it, 131.5 mW in run S2, 134.7 mW in run S6 and 133.8 mW in runs S7 and S8
    * - R13
      - A strap-free pin band had no supply feed.
      - minor
      - M5 straps run into the pin band, pins between them.
-     - ``check_supply`` in every flow stage; sign-off grid and IR checks in runs S2 (worst drop VDD 1.65%, VSS 1.80% over the whole core, pin band included), S4, S6 (VDD 1.83%, VSS 1.56%) and S7 (VDD 1.60%, VSS 1.35%); grid check in run S3
+     - ``check_supply`` in every flow stage; sign-off grid and IR checks in runs S2 (worst drop VDD 1.65%, VSS 1.80% over the whole core, pin band included), S4, S6 (VDD 1.83%, VSS 1.56%), S7 and S8 (VDD 1.60%, VSS 1.35%); grid check in run S3
    * - C1
      - One 1518-byte frame on each priority in turn overflows 256 cells with per-priority pause alone.
      - serious
@@ -101,7 +101,7 @@ flow run that covers each finding.
      - Asynchronous reset assertion reached synchronous-reset flip-flops.
      - serious
      - Two plain flip-flops synchronize both edges of ``rst_n``; minimum length 8 cycles.
-     - ``reset`` (outputs stable between edges); sign-off crossings check in runs S0, S2, S4, S6 and S7
+     - ``reset`` (outputs stable between edges); sign-off crossings check in runs S0, S2, S4, S6, S7 and S8
    * - C5
      - Beat credits allowed more one-beat cells than a cell FIFO held.
      - serious

@@ -24,6 +24,14 @@ A copy can be reset alone while its MACs and the pipeline run on.
   at its next packet.
 - Drive ``bist_start`` high during reset to run the memory self-test after
   it. ``ready`` then rises about 2,600 cycles later, after ``bist_done``.
+  The block reads ``bist_start`` through the same depth of registers as
+  ``rst_n``, so it must be steady for the last few cycles before ``rst_n``
+  rises.
+- Time both pins as asynchronous inputs, for example with a false path to
+  each. The timing models give them a pin and its capacitance but no setup
+  or hold arc, because each feeds a synchronizer stage and the block keeps
+  its own wire from the pin to that stage within 500 ps, ignoring clock
+  latency.
 
 Pin order
 ---------
@@ -87,9 +95,9 @@ else.
 Power and IR
 ------------
 
-The figures below are from sign-off run S7, ``make signoff`` from an empty
-build folder and the database of release 1.0; the run record IR drop at peak
-load, run S7 has the drop map and the worst instances.
+The figures below are from sign-off run S8, ``make signoff`` from an empty
+build folder and the database of release 1.1; the run record IR drop at peak
+load, run S8 has the drop map and the worst instances.
 
 - Power is 133.8 mW at TT on the peak workload's fill window (all six ports
   writing back-to-back while both lanes drain). The twelve SRAMs draw
@@ -115,9 +123,10 @@ and the 12 SRAMs; the branch is delayed to the registers' mean. The port
 budgets count from that mean arrival, not from the pin. A top level must
 therefore launch into the MAC and lane inputs, and capture the outputs,
 with its own clock delayed by the block's insertion delay. On the routed
-database of run S7 (release 1.0, the tree of run C19) the mean insertion is
-393.2 ps at SS, 317.0 ps at TT and 277.3 ps at FF, with a skew of 54.5 ps at
-SS, and the port registers lie within 22.9 ps of the mean. A top level must
+database of run S8 (release 1.1, the tree of run C19) the mean insertion is
+393.1 ps at SS, 317.0 ps at TT and 277.3 ps at FF, with a skew of 54.5 ps at
+SS, and the port registers lie within 23.2 ps of the mean (the project's
+clock check). A top level must
 take the figure from the hand-off views of the database it receives.
 
 Scan
@@ -139,7 +148,7 @@ Memory self-test
 Holding ``bist_start`` high during reset runs the self-test of all twelve
 SRAMs once reset ends. ``ready`` stays low until ``bist_done`` rises, about
 2,600 cycles later, and ``bist_fail`` then reports the result. The test
-passed in simulation of the final netlist of run S7 (2,566 cycles).
+passed in simulation of the final netlist of run S8 (2,566 cycles).
 
 Hand-off views
 --------------
@@ -162,10 +171,9 @@ File                                Contents
                                     (func, shift, capture) and model corner
 =================================== ==========================================
 
-The views were built from the final database of run S7, the database of
-release 1.0 (``make handoff`` in the same clone, then ``make handoff-check``
-once S7's sign-off run had ended), so they carry that database's miss: setup
-at SS by 6.7 ps on 4 address inputs of port 4's data SRAM, inside the block.
+The views of release 1.1 were built from the final database of run S8
+(``make handoff``, then ``make handoff-check`` once S8's sign-off run had
+ended), with the hand-off scripts of the release commit.
 
 Timing models and constraints
 -----------------------------
@@ -175,38 +183,47 @@ port loads, so that neither is counted twice, and ``write_timing_model`` leaves
 out the 5% derates and the clock uncertainty (30 ps setup, 8 ps hold). They are
 nominal, and the top level applies its own margins (figures below).
 
+The models give ``rst_n`` and ``bist_start`` a pin and its capacitance but
+no setup or hold arc. Both feed synchronizer stages, and the only
+requirement on them is the block's own bound of 500 ps from the pin to that
+stage, ignoring clock latency (Reset and ready). ``write_timing_model``
+would turn that bound into a single-cycle setup against ``clk`` at the
+capturing register (-234.6 ps on ``rst_n`` at SS on S7's database), a
+requirement the block does not have.
+
 The SDCs source nothing and give each port budget as a number from the clock
 edge at the port. It is the budget plus the arrival at the register nearest
 the mean arrival for an input, and minus it for an output, using the late
 arrival for ``-max`` and the early one for ``-min``. The numbers hold for the
-database they were written from only. ``flow/handoff_sdc.tcl`` writes them,
-and the shift files take the arrival from the functional mode, because
-OpenSTA passes no rising edge through the clock gates while ``scan_en`` holds
-them open.
+database they were written from only. ``flow/handoff_sdc.tcl`` writes them.
+With ``scan_en`` held at 1 on a clock gate's SE pin, OpenSTA passes no rising
+edge through the gate, and the 12,446 registers behind the gates lose their
+clock. The shift files therefore take the arrival from the functional mode,
+and hold the 536 pins that ``scan_en`` reaches (scan flip-flops and the
+first buffers of branches without a gate) rather than the port, leaving the
+gates' SE pins free. A tool that passes the clock through a gate held open
+may hold the port instead.
 
 ``make handoff-check`` compares each view with the block, and
-``make handoff-faults`` shows each check failing on a broken copy (12 cases,
-run on S2's views). On S7's database:
+``make handoff-faults`` shows each check failing on a broken copy (15 cases,
+run on S8's views). On S8's database every check passes:
 
 - The LEF matches the final DEF in layer and rectangle for all 1,458 signal
   ports, blocks M1 to M7 over the die, and has supply pins on all 22 M8 and
   31 M9 straps of each net.
 - The models match OpenSTA on the hand-off netlist and SPEF at their own
-  corner: 1,688 setup, 1,684 hold and 2,396 clock-to-output arcs, hold within
-  0.01 ps and clock-to-output within 3.6 ps, except the setup arcs of
-  ``rst_n`` and ``bist_start``, which fail the check (4 findings at each
-  corner). The models give them a clocked setup arc, while the block bounds
-  both by a 500 ps maximum delay that ignores clock latency. The top level
-  must keep that bound itself. Against the block with the SDC's derates and
-  clock uncertainty, the SS model's setup constraints are 52 to 62 ps, its
-  hold constraints 31 to 40 ps and its clock-to-output delays 29 to 41 ps
-  smaller (FF: 45 to 52, 24 to 31 and 19 to 25 ps).
-- The func and capture SDCs, read alone with the netlist and SPEF, give S7's
-  sign-off slack to 0.1 ps at SS and FF (setup -6.7 ps and hold +18.2 ps at
-  SS, hold +4.9 ps at FF). The shift SDCs fail the check: port paths match,
-  but the registers behind the clock gates are untimed in shift, so endpoint
-  slacks differ and the worst hold reads +5.4 ps at FF against sign-off's
-  +4.9 ps.
+  corner: 1,684 setup, 1,684 hold and 2,396 clock-to-output arcs, setup and
+  hold within 0.01 ps and clock-to-output within 3.6 ps. ``rst_n`` and
+  ``bist_start`` have no arc, and reach their first stage at least 310.6 ps
+  inside the 500 ps bound at SS (302.2 ps with the SDC's derates) and
+  405.7 ps at FF. Against the block with the SDC's derates and clock
+  uncertainty, the SS model's setup constraints are 52 to 62 ps, its hold
+  constraints 31 to 40 ps and its clock-to-output delays 29 to 41 ps smaller
+  (FF: 45 to 52, 24 to 31 and 19 to 25 ps).
+- Each of the six SDCs, read alone with the netlist and SPEF, gives S8's
+  sign-off slack at every endpoint to 0.01 ps (setup +13.3 ps and hold
+  +18.2 ps at SS, hold +5.1 ps at FF; shift clocks both edges at all 22,430
+  register and SRAM clock pins).
 - There is no TT model or SDC.
 
 The pin order (``build/iba/pin_order.txt``), the bump map
@@ -216,14 +233,9 @@ The pin order (``build/iba/pin_order.txt``), the bump map
 Open items
 ----------
 
-Release 1.0 is not signed off. Its views (run S7) carry one sign-off miss:
-setup at SS by 6.7 ps on 4 address inputs of port 4's data SRAM, a path
-inside the block; every port path meets its budget, hold is met at every
-corner (+4.9 ps at FF) and no pin is over a limit. The clock insertion is
-393.2 ps and the skew 54.5 ps at SS against the plan's about 300 ps and under
-50 ps. Clock slew, port skew, DRC, LVS, routing and IR drop pass. A second
-ECO round on the extraction of the first round's route met setup on S7's
-files (run E10: setup +6.6 ps, hold +5.3 ps in sign-off's slack check);
-release 1.0's flow runs one round, and the flow after it two (run E11
-gave the same figures). The models' setup arcs on ``rst_n`` and
-``bist_start`` and the shift SDCs fail their checks (above).
+Release 1.1 is signed off: sign-off passes every check on run S8's
+database, with setup +13.3 ps at SS, hold +5.1 ps at FF and no pin over a
+limit. The clock insertion is 393.1 ps and the skew 54.5 ps at SS against the
+plan's about 300 ps and under 50 ps (the project's clock check); clock slew
+and port skew pass sign-off. The top level takes the insertion from the
+hand-off views.

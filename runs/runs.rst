@@ -70,6 +70,8 @@ S7    sign-off       -6.71     -13.79     +4.94     0          pass  17,491     
 REL1  release        -6.71     -13.79     +4.94     0          pass  17,491     53.5%
 E10   ECO, sign-off  +6.57     0          +5.30     --         0     --         --
 E11   ECO, sign-off  +6.57     0          +5.30     --         0     --         --
+S8    sign-off       +13.32    0          +5.09     0          pass  17,492     53.5%
+REL11 release        +13.32    0          +5.09     0          pass  17,492     53.5%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -107,6 +109,11 @@ Records:
   commit 9cb40a3, with its stage times and the layout and clock pictures of
   its final database; ``release_1_0.rst``: REL1, the release run of release
   1.0 on S7's database; ``ir_peak_s7.rst``: S7's drop at peak load.
+- ``signoff_s8.rst``: S8, ``make signoff`` from an empty build folder at
+  commit 4ffb4a3 with both ECO rounds, SIGNOFF PASS, with its stage times and
+  the layout and clock pictures of its final database; ``release_1_1.rst``:
+  REL11, the release run of release 1.1 on S8's database, and the hand-off
+  views of S8 with their checks; ``ir_peak_s8.rst``: S8's drop at peak load.
 - ``signoff_s6.rst``: S6, the first ``make signoff`` from an empty build
   folder (commit 68ee8e7), with its stage times, and the layout and clock
   pictures of its final database.

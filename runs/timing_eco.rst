@@ -537,3 +537,11 @@ empty build folder at 6470d9b is expected to reach this database; the
 pending row for slack is removed so that such a run judges setup without
 it. E11's database has not been through the routing, deck, IR and other
 checks.
+
+S8 (``signoff_s8.rst``), ``make signoff`` from an empty build folder at
+4ffb4a3, is the first whole run with both rounds. Its detailed route differed
+slightly from S7's, and its first round left setup at -10.91 ps on the
+extraction of its route (the same path to port 4's data SRAM); the second
+round repaired it with 12 cells resized and 7 buffers, and sign-off read
++13.3 ps for setup and +5.1 ps for hold at FF (SIGNOFF PASS). The second
+round took 1,093 s.
