@@ -14,6 +14,7 @@ include model/model.mk
 include scripts/own.mk
 include flow/handoff.mk
 include scripts/handoff/handoff_docs.mk
+include scripts/power/power.mk
 
 # FUNCTION
 bench:
