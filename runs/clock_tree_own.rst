@@ -408,16 +408,19 @@ long-wire repeaters and subtree and leaf delays among them).
 Open
 ----
 
-- The mean insertion is 407.5 ps at SS on R14's route (411.3 ps on global
-  routes), against about 300 ps in the plan (the project's check takes 250 to 350 ps), and the
-  skew 64.0 ps against 50 ps. The gated branches still arrive up to 90 ps
-  after the free registers, so the free tree waits in five root delays; the
-  hook path's long wires (89 ps from the pin buffer to the hook tree's root,
-  three hook levels) and the gate's own two levels make the difference.
-- Only C13's tree has been routed in detail (R14), and no sign-off run has
-  judged it yet. One late leaf of the free tree (+38 ps) sets most of the
-  skew; the balance only moves hooks and the root, not the free tree's
-  leaves.
+- S7 and S8 are built on C19's tree, the tree of the project's own with
+  leaf delays that the flow now uses. The project's clock check on S8 reads
+  a mean insertion of 393.1 ps and a skew of 54.5 ps at SS (46.9 ps at TT,
+  46.3 ps at FF), with the port registers within 23.2 ps of the mean. The
+  plan asks for about 300 ps (the check takes 250 to 350 ps) and under
+  50 ps. S6 on C13's tree read 407.5 ps and 64.3 ps.
+- Sign-off's clock items pass on S8 (clock slew 35.8 ps at TT, port skew
+  25.1 ps at SS). Of the clock checks, only the project's own fails.
+- The cause is the depth of the latest path. It takes 12 to 13 cells where
+  about 10 would reach the farthest registers, 405 um from the clock pin,
+  and the balance delays the rest of the tree to it.
+- C19's tree needs about 2,900 more hold buffers at the clock tree stage
+  than C13's (S8: 3,392 there and 1,013 at global route; C13: 501).
 - C8 to C11 ran a parameterised copy of the stage script outside the
   repository; only the choices that the stage now makes are in
   ``flow/cts.tcl``.

@@ -1,7 +1,8 @@
 Release run REL1: release 1.0 on S7's database
 ==============================================
 
-Release 1.0 is cut from the database of run S7 (``signoff_s7.rst``):
+Release 1.0 is commit a18f709. It is cut from the database of run S7
+(``signoff_s7.rst``):
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 9cb40a3
 with an empty build folder. The release run is::
 
@@ -16,9 +17,9 @@ compared 20 figures with ``runs/signoff.csv`` as S7 had written it (setup
 runs read the pending list of 9cb40a3, whose slack row still described S6;
 the release commit replaces it with S7's.
 
-The release commit adds S7's record (``runs/signoff.csv``), this record and
-the documents to 9cb40a3; the flow, RTL, constraints, bench and limits are
-9cb40a3's. The README names the commit.
+The release commit a18f709 adds S7's record (``runs/signoff.csv``), this
+record and the documents to 9cb40a3; the flow, RTL, constraints, bench and
+limits are 9cb40a3's.
 
 Verdicts
 --------
@@ -69,11 +70,12 @@ as open fails here::
   fail setup/capture/SS: the same path, 4 of 46752 endpoints
 
 Every other check passes as in S7, and the record check found the
-figures within 2% of S7's. Release 1.0 is therefore not signed off; its
-misses (this setup path, the clock budget of the project's own check, and
-the hand-off models' checks on ``rst_n``, ``bist_start`` and the shift SDCs)
-are listed in the README, with the cause of the setup miss and the second
-ECO round that met it on S7's files (run E10, ``timing_eco.rst``).
+figures within 2% of S7's. Release 1.0 is therefore not signed off. Its
+misses were this setup path, the clock budget of the project's own check,
+and the hand-off models' checks on ``rst_n``, ``bist_start`` and the shift
+SDCs. The setup miss was traced to the ECO's placement estimate of a net it
+split, and the second ECO round met it on S7's files (run E10,
+``timing_eco.rst``).
 
 Release views
 -------------

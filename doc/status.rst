@@ -1,0 +1,114 @@
+Srirangam-IBA status
+====================
+
+The block is at release 1.1, commit c0c7f3b, whose database is that of run
+S8 (``make signoff`` from an empty build folder at commit 4ffb4a3, both ECO
+rounds). Every figure below is from S8 unless it names another run, and
+``runs/signoff.csv`` holds S8's sign-off figures.
+
+The RTL is frozen. Every unit is written at full size, the bench passes all
+eleven runs, and the outline was set at RTL freeze so that cells, taps and
+macros fill 52% of a 310.6 x 220.3 um core (run P3). After freeze an RTL
+change needs a reason from a report, a review or a failing test.
+
+Status by class
+---------------
+
+In S8 every sign-off check passes: lock, DRC, LVS, routing, IR, power,
+electrical, slack, clocks, equivalence, crossings, gate-level simulation,
+mutants, coverage and the netlist checks.
+
+- Setup: closed in S8, +13.3 ps at SS (S7: -6.7 ps; S6: +14.9 ps; S2:
+  -46.8 ps). The ECO's first round reads the nets it changes on placement
+  estimates, and these read this block's routed wires optimistic. S7 missed
+  because of a split net estimated at 10.2 ps of wire delay that took
+  22.3 ps routed. The second round repairs on the extraction of the first
+  round's route (commit 6470d9b). In S8 it read -10.9 ps there and repaired
+  to +13.3 ps.
+- Hold: closed, +5.1 ps at FF, +12.0 ps at TT, +18.2 ps at SS (S7: +4.9 ps;
+  S6: -27.5 ps; S2: -108.7 ps).
+- Electrical: closed, no pin over a limit. The worst slew is 293.5 ps
+  against 320 ps at SS (S7: 314.3 ps; S6: 8 pins over; S2: 415 pins over).
+- Clock slew at TT: closed, 35.8 ps with 0 of 22,418 clock pins over
+  (S2: 100.3 ps, 97 pins over).
+- Clock structure: open (below). S8 and S7 are C19's tree. S6 on C13's tree
+  read 407.5 ps and 64.3 ps, and S3 on the tree builder's tree 507.7 ps and
+  66.9 ps.
+- Routing time and memory: closed. The whole ``make signoff`` took 3 h
+  37 min from an empty build folder (aim: about five hours), of which the
+  flow to GDS took 1 h 53 min. The detailed route took 26 min at a 20.3 GB
+  peak with 12 threads (R5: 2 h 05 min at 47.6 GB). The ECO routes the
+  repaired design in a DEF session (S8: 1,092 nets, then 171 in the second
+  round, 21.1 GB peak) and the database joins its wires. Sign-off's routing
+  check takes 1 h 44 min of the run.
+- Mutants (27 of 30 drawn, 18 of 20 control, bar 26 and 14) and the table of
+  cells by unit (plan, section Cells by unit): closed earlier.
+
+Open items
+----------
+
+- Clock insertion and skew. The project's own clock check fails on S8 with
+  a mean insertion of 393.1 ps and a skew of 54.5 ps at SS, against the
+  plan's about 300 ps and under 50 ps (46.9 ps at TT, 46.3 ps at FF). The
+  port registers are within 23.2 ps of the mean, against 30 ps. ``make
+  signoff`` ends with exit status 2 on it, after sign-off's PASS. Three
+  designs of tree (C6 and C7, C8 to C14, C15 to C19) have not met the mean.
+  Their latest path takes 12 to 13 cells where about 10 would reach the
+  farthest registers, 405 um from the clock pin, and the balance delays the
+  rest to it (runs C8 to C19 and R11 to R16). Sign-off's clock items pass
+  (clock slew 35.8 ps at TT, port skew 25.1 ps at SS), and a top level takes
+  the insertion from the hand-off views.
+- Release 1.2 is in progress. It recovers power in the clock network with
+  clock gates on the control registers (note *Clock gating of the control
+  registers*), and its figures are not yet measured. S8's power by group is
+  in its power table (``make power-table``).
+
+Known weaknesses
+----------------
+
+These are known from the runs and reviews.
+
+- The ECO stage routes again the nets of every cell beside a repaired one
+  (683 of S8's 1,092 nets in the first round), so that pins keep their
+  access points. Those nets come back with other wires than the repair
+  read. The first round's route in the DEF session ended with router
+  markers (S8: 142, S7: 134) that the final database does not have. The
+  second round's route ended with 0, and sign-off's routing, DRC and LVS
+  checks found nothing. Why the first session keeps them was not traced,
+  and the stage does not stop on the count.
+- The detailed route at 12 threads does not repeat exactly. From the same
+  global route S8 gave 17 um less wire than S7, and its ECO then repaired
+  slightly different paths.
+- Clock insertion and skew miss the plan's budget (above). At SS a BUFx24
+  stage with 50 um of wire takes about 30 ps, and the farthest registers are
+  about 405 um from the clock pin on the west edge, so a tree that reached
+  them along a straight path in such stages would arrive at about 300 ps.
+  C19's tree also needs about 2,900 more hold buffers at the clock tree
+  stage than C13's (S8: 3,392 there and 1,013 at global route).
+- The design is about twice the planned size: 106,905 cells at synthesis in
+  S8, 22,418 of them flip-flops (22,416 scan flip-flops and the two of the
+  reset synchronizer), against the plan's estimate of 50,000 cells. The
+  plan's table of cells by unit (``make cells-table``) accounts for it:
+  ingress 27%, admission 19%, scheduler 16%, queue and free map 10% each.
+- A stage's stamp holds the checksums of its inputs with their absolute
+  paths, so a checkout in another folder builds every stage again, even with
+  a copy of the build folder. The project's checkout is always at the same
+  place, so a later session reuses its stages.
+- S8 shared the machine with hand-off sessions from placement on, and its
+  sign-off run with S8's hand-off views and the release run, so its stage
+  times are those of a shared machine. The release run ran beside S8's
+  sign-off run rather than after it, and read the record that S8 wrote at
+  its end.
+- Sign-off's power adds the specification's SRAM figures (4.5 mW a data
+  SRAM, 1.2 mW a link SRAM, 34.2 mW in all) to the power that the SRAMs'
+  Liberty views already carry (S8's IR record). If the figures were meant as
+  the whole SRAM power, S8's 133.8 mW (71.5 mW of it in the SRAMs) overstates
+  it by about 36 mW.
+- The head of scan chain 0 is the first stage of the ``bist_start``
+  synchronizer. Sign-off's crossings check passed with it there.
+- The Murphi port model lets the MAC start a packet one edge later than the
+  interface allows, so it checks a looser MAC than the interface's.
+- With Verilator's random start-up values, RTL assertions fire in the first
+  cycle, before reset takes effect. The sign-off bench runs are not affected.
+- The new shift SDCs name 536 pins by case analysis, and only OpenSTA has
+  read them.
