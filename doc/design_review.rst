@@ -136,3 +136,62 @@ Findings from writing the specification
   that obeyed pause. A ``POOL`` write now lowers ``PORT_THRESH`` under the new
   pool. The ``config`` and ``admission`` runs write ``POOL`` on every port and
   check the stored thresholds.
+
+Clock gating of the control registers
+-------------------------------------
+
+The plan for gating the control registers (note *Clock gating of the
+control registers*) was reviewed before the RTL change against the
+requirements and the RTL of release 1.1, by a reading that took no part in
+writing it. The findings below changed the plan; the table of groups in the
+note is the plan after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 30 30
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The free map's enables read ``found_cell``, the output of the 256-cell search, and ``free_cell``, which is ``head[read_queue]`` behind the scheduler's decision, the path of the block's worst setup (+13.3 ps in S8). The gate takes its clock ahead of its registers, so these enables would have less time than the paths they replace.
+     - serious
+     - The taken word is the lowest word with a free cell (eight ORs of 32 and a priority of 8), while no cell is prefetched or ``adm_request`` is high. The returned word is any word that holds a ready queue's head, given by the queue unit from its registers, while ``free_valid`` is high.
+     - Assertion in the free map (a word that changes with its gate closed) in every bench test; setup slack in the sign-off run of the gated design
+   * - G2
+     - ``positive[q]`` and ``head[q]`` launch the scheduler's path to the SRAM address. Gated branches of earlier trees arrived up to tens of ps apart from the free registers, and S8 has 13.3 ps of setup margin.
+     - serious
+     - ``positive[q]`` and ``pointer`` stay on the free clock. The heads are gated, and the paths that start at them are read after the clock tree stage and global route.
+     - Setup slack at the clock tree stage, global route and sign-off
+   * - G3
+     - The plan counted 37 gates a port where its table gave 38.
+     - minor
+     - Counted again after G1, G2 and G5: 26 a port and 2 in the lane unit, 158 in all.
+     - The gate count of synthesis in the run record
+   * - G4
+     - The area cap is S8's 17,492 um2, and the gates, their leaf buffers and hold buffers add area that only the removed hold multiplexers offset. The plan gave no expected power.
+     - serious
+     - Area and power by group are measured at synthesis, after the clock tree stage and at sign-off, and the power table of each run is recorded.
+     - Power table and cell area of each run of release 1.2
+   * - G5
+     - The deficit gates a queue opened on ``read_go`` with queue q ready, about half the cycles with all queues ready, and saved little more than their own cost. ``total``, ``shared_used`` and ``hr_used`` would clock in about 73% of cycles.
+     - moderate
+     - One gate a port for all deficits on ``read_go``, exact. ``total``, ``shared_used`` and ``hr_used`` stay on the free clock.
+     - Power table of each run
+   * - G6
+     - Many small gates add hooks to the tree, a hook level, and leaf-to-leaf scan links that need hold buffers.
+     - moderate
+     - Fewer, larger groups: the queue counters by pairs, one deficit gate a port, one gate for all thresholds. 158 gates instead of 230.
+     - Clock tree stage log, hold buffer counts, sign-off clocks and slack
+   * - G7
+     - Equivalence compares the RTL with its netlist, so a wrong enable in the RTL passes it. An enable for ``drop_packets`` that missed refusals would pass every bench test, since no test reads the drop counter after refusals.
+     - moderate
+     - Each wide enable has an assertion that the load condition of the ungated RTL never holds with the gate closed (admission queue pairs, packet counters, response data; free map words; lane unit response data; queue head cases).
+     - Every bench test, through the assertions
+   * - G8 to G11
+     - No failing case found for the admission thresholds, counters and response, the queue tails and heads, the scheduler and lane unit quanta and responses, and reset, BIST, scan and test mode.
+     - none
+     - None.
+     - ``config``, ``admission``, ``pause``, ``single_queue``, ``four_ports``, ``short_packets``, ``reset``, ``bist``
