@@ -38,6 +38,7 @@ ci:
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) --no-print-directory own-gate-assertions
 
 ci-flow:
 	$(MAKE) --no-print-directory place

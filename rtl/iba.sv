@@ -281,6 +281,7 @@ module iba #(
     ) u_admission (
       .clk           (clk),
       .rst           (rst),
+      .scan_en       (scan_en),
       .adm_request   (adm_request),
       .adm_first     (adm_first),
       .adm_queue     (adm_queue),
@@ -301,14 +302,18 @@ module iba #(
     // Free map
     logic       free_valid;
     logic [7:0] free_cell;
+    logic [7:0] free_words;
 
     iba_freemap u_freemap (
-      .clk         (clk),
-      .rst         (rst),
-      .alloc_take  (alloc_take),
-      .alloc_cell  (alloc_cell),
-      .free_valid  (free_valid),
-      .free_cell   (free_cell)
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .take_request (adm_request),
+      .alloc_take   (alloc_take),
+      .alloc_cell   (alloc_cell),
+      .free_valid   (free_valid),
+      .free_cell    (free_cell),
+      .free_words   (free_words)
     );
 
     // Queues
@@ -335,6 +340,7 @@ module iba #(
     iba_queue u_queue (
       .clk         (clk),
       .rst         (rst),
+      .scan_en     (scan_en),
       .wr_valid    (wr_valid),
       .wr_cell     (wr_cell),
       .wr_queue    (wr_queue),
@@ -356,6 +362,7 @@ module iba #(
       .link_rdata  (link_rdata),
       .free_valid  (free_valid),
       .free_cell   (free_cell),
+      .free_words  (free_words),
       .dep_valid   (dep_valid),
       .dep_queue   (dep_queue),
       .land_valid  (land_valid),
@@ -375,6 +382,7 @@ module iba #(
     ) u_scheduler (
       .clk           (clk),
       .rst           (rst),
+      .scan_en       (scan_en),
       .phase         (phase),
       .queue_ready   (queue_ready),
       .head_length   (head_length),
@@ -455,6 +463,7 @@ module iba #(
   iba_lanes u_lanes (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .ready         (ready),
     .head_valid    (head_valid),
     .head_data     (head_data),

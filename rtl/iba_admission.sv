@@ -4,6 +4,7 @@ module iba_admission #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // ADMISSION
   input  logic        adm_request,
@@ -100,23 +101,84 @@ module iba_admission #(
     return value;
   endfunction
 
+  // Queue counters, two queues a gate. A charge needs adm_request, so the
+  // late admission result stays out of the enables.
+  logic [3:0] pair_clk;
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    logic pair_enable;
+
+    assign pair_enable = reset_q
+                      || (adm_request && adm_queue[2:1] == 2'(pair))
+                      || (dep_valid && dep_queue[2:1] == 2'(pair));
+
+    iba_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pair_enable),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk[pair])
+    );
+
+    for (genvar half = 0; half < 2; half++) begin : g_queue
+      localparam int Q = 2 * pair + half;
+
+      logic [8:0] queue_occ;
+      logic [7:0] queue_hr;
+
+      always_ff @(posedge pair_clk[pair]) begin
+        if (reset_q) begin
+          queue_occ <= '0;
+          queue_hr <= '0;
+        end else begin
+          queue_occ <= step9(queue_occ, alloc_take && adm_queue == 3'(Q), dep_valid && dep_queue == 3'(Q));
+          queue_hr <= step8(queue_hr, charge_headroom && adm_queue == 3'(Q), dep_headroom && dep_queue == 3'(Q));
+        end
+      end
+
+      assign occ[Q] = queue_occ;
+      assign hr[Q] = queue_hr;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_q) begin
+        assert (pair_enable || !((alloc_take || charge_headroom) && adm_queue[2:1] == 2'(pair)))
+          else $error("admission %0d: queue pair %0d charged with its gate closed", PORT, pair);
+        assert (pair_enable || !(dep_valid && dep_queue[2:1] == 2'(pair)))
+          else $error("admission %0d: queue pair %0d left with its gate closed", PORT, pair);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      occ <= '0;
-      hr <= '0;
       total <= '0;
       shared_used <= '0;
       hr_used <= '0;
-      rx_packets <= '0;
-      drop_packets <= '0;
     end else begin
-      for (int q = 0; q < 8; q++) begin
-        occ[q] <= step9(occ[q], alloc_take && adm_queue == 3'(q), dep_valid && dep_queue == 3'(q));
-        hr[q] <= step8(hr[q], charge_headroom && adm_queue == 3'(q), dep_headroom && dep_queue == 3'(q));
-      end
       total <= step9(total, alloc_take, dep_valid);
       shared_used <= step9(shared_used, charge_shared, dep_valid && !dep_headroom);
       hr_used <= step8(hr_used, charge_headroom, dep_headroom);
+    end
+  end
+
+  // Packet counters
+  logic packets_enable;
+  logic packets_clk;
+
+  assign packets_enable = reset_q || adm_request;
+
+  iba_clock_gate u_packets_gate (
+    .clk         (clk),
+    .enable      (packets_enable),
+    .test_enable (scan_en),
+    .gated_clk   (packets_clk)
+  );
+
+  always_ff @(posedge packets_clk) begin
+    if (reset_q) begin
+      rx_packets <= '0;
+      drop_packets <= '0;
+    end else begin
       rx_packets <= rx_packets + 32'(adm_admit && adm_first);
       drop_packets <= drop_packets + 32'(adm_request && !adm_admit);
     end
@@ -248,7 +310,19 @@ module iba_admission #(
   assign fitted_xoff = port_xoff > new_shared ? new_shared : port_xoff;
   assign fitted_xon = port_xon < fitted_xoff ? port_xon : fitted_xoff - 8'd1;
 
-  always_ff @(posedge clk) begin
+  logic config_enable;
+  logic config_clk;
+
+  assign config_enable = reset_q || write_pool || write_port_thresh || write_queue_thresh != '0;
+
+  iba_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (reset_q) begin
       pool_shared <= 8'd191;
       pool_headroom <= 8'd64;
@@ -289,12 +363,32 @@ module iba_admission #(
   end
 
   // Response
+  // The data is non-zero only in the cycle after a read that hits, when
+  // bus_rsp_hit is high, so the gate is open for its return to zero.
+  logic response_enable;
+  logic response_clk;
+
+  assign response_enable = reset_q || selected || bus_rsp_hit;
+
+  iba_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_enable),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       bus_rsp_hit <= 1'b0;
-      bus_rsp_rdata <= '0;
     end else begin
       bus_rsp_hit <= selected && (req_write_q ? write_pool || write_port_thresh || write_queue_thresh != '0 : read_hit);
+    end
+  end
+
+  always_ff @(posedge response_clk) begin
+    if (reset_q) begin
+      bus_rsp_rdata <= '0;
+    end else begin
       bus_rsp_rdata <= (selected && !req_write_q && read_hit) ? read_value : 32'h0;
     end
   end
@@ -304,6 +398,10 @@ module iba_admission #(
     if (!reset_q) begin
       assert (!(alloc_take && total == 9'd256))
         else $error("admission: cell charged with all 256 cells held");
+      assert (response_enable || bus_rsp_rdata == '0)
+        else $error("admission %0d: response data held with its gate closed", PORT);
+      assert (packets_enable || !((adm_admit && adm_first) || (adm_request && !adm_admit)))
+        else $error("admission %0d: packet counted with its gate closed", PORT);
     end
   end
 

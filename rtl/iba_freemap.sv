@@ -2,14 +2,17 @@
 module iba_freemap (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
 
   // ALLOCATION
+  input  logic       take_request,   // admission request, ahead of alloc_take
   input  logic       alloc_take,
   output logic [7:0] alloc_cell,
 
   // RETURN
   input  logic       free_valid,
-  input  logic [7:0] free_cell
+  input  logic [7:0] free_cell,
+  input  logic [7:0] free_words      // words that the returned cell may lie in
 );
 
   logic         reset_q;
@@ -78,12 +81,64 @@ module iba_freemap (
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      free_map <= '1;
       alloc_valid <= 1'b0;
-    end else begin
-      free_map <= (free_map & ~taken_mask) | returned_mask;
-      if (refill) begin
-        alloc_valid <= found;
+    end else if (refill) begin
+      alloc_valid <= found;
+    end
+  end
+
+  // MAP WORDS
+  // Each word of 32 cells has a gate. A cell is taken only from the lowest
+  // word with a free cell, and returned only into a word that holds the head
+  // of a ready queue, so both enables come from registers through short logic
+  // rather than from the search or the scheduler's decision.
+  logic [7:0] word_any;
+  logic [7:0] lowest_word;
+  logic       take_possible;
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      word_any[w] = |free_map[32*w +: 32];
+      lowest_word[w] = word_any[w];
+      for (int lower = 0; lower < w; lower++) begin
+        lowest_word[w] = lowest_word[w] && !word_any[lower];
+      end
+    end
+  end
+
+  assign take_possible = !alloc_valid || take_request;
+
+  for (genvar w = 0; w < 8; w++) begin : g_word
+    logic word_enable;
+    logic word_clk;
+
+    assign word_enable = reset_q
+                      || (take_possible && lowest_word[w])
+                      || (free_valid && free_words[w]);
+
+    iba_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_enable),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    logic [31:0] word;
+
+    always_ff @(posedge word_clk) begin
+      if (reset_q) begin
+        word <= '1;
+      end else begin
+        word <= (word & ~taken_mask[32*w +: 32]) | returned_mask[32*w +: 32];
+      end
+    end
+
+    assign free_map[32*w +: 32] = word;
+
+    always_ff @(posedge clk) begin
+      if (!reset_q) begin
+        assert (word_enable || (taken_mask[32*w +: 32] == '0 && returned_mask[32*w +: 32] == '0))
+          else $error("free map: word %0d changed with its gate closed", w);
       end
     end
   end
@@ -99,6 +154,8 @@ module iba_freemap (
     if (!reset_q) begin
       assert (!(alloc_take && !alloc_valid))
         else $error("free map: cell taken with none prefetched");
+      assert (take_request || !alloc_take)
+        else $error("free map: cell taken without a request");
     end
   end
 

@@ -2,6 +2,7 @@
 module iba_lanes (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              ready,
 
   // STAGING HEADS
@@ -308,7 +309,16 @@ module iba_lanes (
 
   assign quantum_written = request_quantum < QUANTUM_MIN ? QUANTUM_MIN : request_quantum;
 
-  always_ff @(posedge clk) begin
+  logic quantum_clk;
+
+  iba_clock_gate u_quantum_gate (
+    .clk         (clk),
+    .enable      (reset_q || (request_valid && request_write)),
+    .test_enable (scan_en),
+    .gated_clk   (quantum_clk)
+  );
+
+  always_ff @(posedge quantum_clk) begin
     if (reset_q)
       quantum <= {6{QUANTUM_RESET}};
     else
@@ -322,7 +332,33 @@ module iba_lanes (
       bus_rsp_hit <= 1'b0;
     else
       bus_rsp_hit <= request_valid && (quantum_hit != 6'd0 || (!request_write && lane_hit));
+  end
+
+  // The read value is zero for an address that does not hit, so the data is
+  // non-zero only while bus_rsp_hit is high and the gate is open for its
+  // return to zero.
+  logic response_enable;
+  logic response_clk;
+
+  assign response_enable = reset_q || request_valid || bus_rsp_hit;
+
+  iba_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_enable),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     bus_rsp_rdata <= request_valid && !request_write ? read_value : 32'd0;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      assert (response_enable || bus_rsp_rdata == '0)
+        else $error("lanes: response data held with its gate closed");
+    end
   end
 
 endmodule

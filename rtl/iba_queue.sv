@@ -2,6 +2,7 @@
 module iba_queue (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
 
   // WRITE SLOT
   input  logic            wr_valid,
@@ -33,6 +34,7 @@ module iba_queue (
   // FREE MAP AND ADMISSION
   output logic            free_valid,
   output logic [7:0]      free_cell,
+  output logic [7:0]      free_words,      // words of 32 cells holding a ready queue's head
   output logic            dep_valid,
   output logic [2:0]      dep_queue,
 
@@ -144,24 +146,74 @@ module iba_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Tails load in write slots alone.
+  logic tail_clk;
+
+  iba_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
     for (int q = 0; q < 8; q++) begin
-      if (wr_valid && wr_queue == 3'(q)) begin
+      if (wr_queue == 3'(q)) begin
         tail[q] <= wr_cell;
       end
+    end
+  end
 
-      if (wr_valid && wr_queue == 3'(q) && !queue_ready[q]) begin
-        head[q] <= wr_cell;
-        head_length[q] <= wr_length;
-        head_start[q] <= wr_start;
-        head_end[q] <= wr_end;
-        head_error[q] <= wr_error;
-      end else if (read_pending && relink && read_pending_queue == 3'(q)) begin
-        head[q] <= link_rdata[7:0];
-        head_length[q] <= link_rdata[12:8];
-        head_start[q] <= link_rdata[13];
-        head_end[q] <= link_rdata[14];
-        head_error[q] <= link_rdata[15];
+  // Each head has a gate whose enable is exactly its two load cases: an
+  // enqueue to an empty queue, and the relink after a read.
+  for (genvar q = 0; q < 8; q++) begin : g_head
+    logic first_cell;
+    logic relinked;
+    logic head_clk;
+
+    assign first_cell = wr_valid && wr_queue == 3'(q) && !queue_ready[q];
+    assign relinked = read_pending && relink && read_pending_queue == 3'(q);
+
+    iba_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (first_cell || relinked),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    logic [7:0] stored_cell;
+    logic [4:0] stored_length;
+    logic       stored_start;
+    logic       stored_end;
+    logic       stored_error;
+
+    always_ff @(posedge head_clk) begin
+      if (first_cell) begin
+        {stored_error, stored_end, stored_start, stored_length, stored_cell} <= {wr_error, wr_end, wr_start, wr_length, wr_cell};
+      end else begin
+        {stored_error, stored_end, stored_start, stored_length, stored_cell} <= link_rdata[15:0];
+      end
+    end
+
+    assign head[q] = stored_cell;
+    assign head_length[q] = stored_length;
+    assign head_start[q] = stored_start;
+    assign head_end[q] = stored_end;
+    assign head_error[q] = stored_error;
+
+    // CHECKS
+    always_ff @(posedge clk) begin
+      assert (!(first_cell && relinked))
+        else $error("queue %0d: enqueue to an empty queue during its relink", q);
+    end
+  end
+
+  // FREE WORDS
+  always_comb begin
+    free_words = '0;
+    for (int q = 0; q < 8; q++) begin
+      if (queue_ready[q]) begin
+        free_words[head[q][7:5]] = 1'b1;
       end
     end
   end

@@ -5,6 +5,7 @@ module iba_scheduler #(
 ) (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
   input  logic            phase,
 
   // QUEUES AND STAGING
@@ -90,22 +91,46 @@ module iba_scheduler #(
     return !value[11] && value != '0;
   endfunction
 
-  always_ff @(posedge clk) begin
+  // The deficits load only in a read slot with a read, so they sit behind a
+  // gate. positive and pointer launch the decision's path to the SRAM address
+  // and stay on the free clock.
+  logic deficit_clk;
+
+  iba_clock_gate u_deficit_gate (
+    .clk         (clk),
+    .enable      (reset_q || read_go),
+    .test_enable (scan_en),
+    .gated_clk   (deficit_clk)
+  );
+
+  always_ff @(posedge deficit_clk) begin
     if (reset_q) begin
       deficit <= '0;
+    end else begin
+      for (int q = 0; q < 8; q++) begin
+        if (read_queue == 3'(q) && refill) begin
+          deficit[q] <= refilled_spent[q];
+        end else if (read_queue == 3'(q)) begin
+          deficit[q] <= spent[q];
+        end else if (refill && queue_ready[q]) begin
+          deficit[q] <= refilled[q];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
       positive <= '0;
       pointer <= '0;
     end else if (read_go) begin
       pointer <= read_queue + 3'd1;
       for (int q = 0; q < 8; q++) begin
         if (read_queue == 3'(q) && refill) begin
-          deficit[q] <= refilled_spent[q];
           positive[q] <= above_zero(refilled_spent[q]);
         end else if (read_queue == 3'(q)) begin
-          deficit[q] <= spent[q];
           positive[q] <= above_zero(spent[q]);
         end else if (refill && queue_ready[q]) begin
-          deficit[q] <= refilled[q];
           positive[q] <= above_zero(refilled[q]);
         end
       end
@@ -155,7 +180,16 @@ module iba_scheduler #(
   assign owned_queue = quantum_offset[4:2];
   assign write_quantum = req_wdata_q[10:0] < 11'd32 ? 11'd32 : req_wdata_q[10:0];
 
-  always_ff @(posedge clk) begin
+  logic quantum_clk;
+
+  iba_clock_gate u_quantum_gate (
+    .clk         (clk),
+    .enable      (reset_q || (owned && req_write_q)),
+    .test_enable (scan_en),
+    .gated_clk   (quantum_clk)
+  );
+
+  always_ff @(posedge quantum_clk) begin
     if (reset_q) begin
       quantum <= {8{11'd256}};
     end else if (owned && req_write_q) begin

@@ -62,6 +62,21 @@ def lost_reset(rtl_dir, out_dir):
     print(f"{bist}: done_q no longer reset")
 
 
+def narrow_enable(rtl_dir, out_dir):
+    out = Path(out_dir)
+    out.mkdir(parents=True, exist_ok=True)
+    for source in Path(rtl_dir).glob("*.sv"):
+        shutil.copy(source, out / source.name)
+    admission = out / "iba_admission.sv"
+    text, count = re.subn(r"assign packets_enable = reset_q \|\| adm_request;",
+                          "assign packets_enable = reset_q || (adm_request && adm_first);",
+                          admission.read_text())
+    if count != 1:
+        sys.exit(f"make_fault: packet counter enable not found in {admission}")
+    admission.write_text(text)
+    print(f"{admission}: packet counter gate opens on first cells only")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -75,13 +90,16 @@ def main():
     sub.add_argument("model_dir")
     sub.add_argument("out_dir")
     sub.add_argument("--bit", type=int, default=37)
-    sub = commands.add_parser("lost-reset")
-    sub.add_argument("rtl_dir")
-    sub.add_argument("out_dir")
+    for command in ("lost-reset", "narrow-enable"):
+        sub = commands.add_parser(command)
+        sub.add_argument("rtl_dir")
+        sub.add_argument("out_dir")
     arguments = parser.parse_args()
 
     if arguments.command == "lost-reset":
         lost_reset(arguments.rtl_dir, arguments.out_dir)
+    elif arguments.command == "narrow-enable":
+        narrow_enable(arguments.rtl_dir, arguments.out_dir)
     elif arguments.command == "stuck-bit":
         stuck_bit(arguments.model_dir, arguments.out_dir, arguments.bit)
     else:
