@@ -17,14 +17,21 @@ foreach inst [$block getInsts] {
 set root_net [[$block findBTerm clk] getNet]
 
 # CELLS
-# SLVT buffers throughout the tree (runs C8 to C11): BUFx16f leaves, BUFx24
-# above them, at the pin, at the tree's centre and for the hooks, BUFx12 for
-# single pins and delays. SLVT took 14 to 20% off each level against LVT (run
-# C8), and the clock tree adds about 2% of the instances to the SLVT share.
-set leaf_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-set trunk_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+# SLVT buffers throughout the tree (runs C8 to C11), and the clock tree adds
+# about 2% of the instances to the SLVT share. The sizes are chosen for power
+# at the loads they see (run C25): BUFx12f leaves, which at 8 to 40 fF are
+# faster than BUFx16f and draw 30% less internal power, BUFx16f for the upper
+# levels of the register and gate trees, where BUFx24 was slower up to 40 fF
+# for twice the internal power, and BUFx24 only at the pin, the roots, the
+# hook tree, the trunk and the repeaters of long wires. Delays are BUFx2: into
+# one pin it takes the same 20 ps at SS as BUFx12 for a sixth of its internal
+# power. BUFx12 stays beside the SRAMs' clock pins.
+set leaf_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set trunk_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set pin_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set tree_buffer BUFx12_ASAP7_75t_SL
 set buffer_master [[ord::get_db] findMaster $tree_buffer]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 proc row_y {y} {
@@ -46,7 +53,7 @@ proc place_at {inst x y status} {
 # took 86 ps.
 set port_net $root_net
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set pin_buffer [odb::dbInst_create $block $trunk_buffer clkbuf_pin]
+set pin_buffer [odb::dbInst_create $block $pin_master clkbuf_pin]
 set pin_net [odb::dbNet_create $block clk_pin]
 $pin_net setSigType CLOCK
 set clock_net [odb::dbNet_create $block clk_root]
@@ -124,7 +131,9 @@ set leaf_count 24
 set leaf_span 30.0
 set tree_fanout 8
 
-proc own_tree {block net prefix leaf_master trunk_master leaf_count leaf_span fanout top {upper_fanout 0}} {
+# Points in extra, keyed by level, join the tree as sinks of that level's
+# buffers, or of the net itself where the tree ends below their level.
+proc own_tree {block net prefix leaf_master trunk_master leaf_count leaf_span fanout top {upper_fanout 0} {extra {}}} {
   set dbu [$block getDbUnitsPerMicron]
   set points {}
   foreach iterm [$net getITerms] {
@@ -135,10 +144,17 @@ proc own_tree {block net prefix leaf_master trunk_master leaf_count leaf_span fa
   if {![llength $points]} { error "own_tree: [$net getName] has no sinks" }
   set points [build_level $block [split_groups $points $leaf_count $leaf_span] $leaf_master $prefix 0]
   set level 1
-  while {[llength $points] > $top} {
+  while 1 {
+    if {[dict exists $extra [expr {$level - 1}]]} {
+      set points [concat $points [dict get $extra [expr {$level - 1}]]]
+    }
+    if {[llength $points] <= $top} break
     set groups_of [expr {$upper_fanout && $level >= 3 ? $upper_fanout : $fanout}]
     set points [build_level $block [split_groups $points $groups_of 1000.0] $trunk_master $prefix $level]
     incr level
+  }
+  dict for {depth more} $extra {
+    if {$depth >= $level} { set points [concat $points $more] }
   }
   foreach point $points { [lindex $point 2] connect $net }
   foreach inst [$block getInsts] {
@@ -160,10 +176,10 @@ foreach net $gated_nets gate $gates {
 }
 
 # The free tree's root buffer stands at the centre of the free registers, fed
-# by the trunk. Its fourth level groups by four rather than eight: in R12 the
-# root drove two buffers, each of which drove eight third-level buffers up to
-# 135 um away, and the subtrees at the far ends clocked their registers up to
-# 46 ps after those near the root (run C15).
+# by the trunk. In R12 the root drove two buffers, each of which drove eight
+# third-level buffers up to 135 um away, and the subtrees at the far ends
+# clocked their registers up to 46 ps after those near the root (run C15); the
+# subtree balance below now evens them out.
 set sum_x 0.0
 set sum_y 0.0
 set count 0
@@ -174,11 +190,28 @@ foreach iterm [$root_net getITerms] {
   set sum_y [expr {$sum_y + $y}]
   incr count
 }
-set levels [own_tree $block $root_net clkbuf_free $leaf_buffer $trunk_buffer $leaf_count $leaf_span $tree_fanout 4 4]
+# Gates with one level of their own (the control registers' gates, which
+# drive 16 to 160 registers) hang in the register tree one level above its
+# leaves, where their gate and leaf take the place of two register tree
+# levels. On the hook tree with the deeper gates, 181 hooks on its first level
+# made the latest gates 95 ps late, and moving them up the hook tree overloaded
+# its upper buffers until they were 148 ps late (run C20). The register tree
+# groups by eight at every level, which keeps it at four levels with the gates
+# (five and 391 ps with fours at the top, run C24).
+set gate_points [dict create]
+set free_gates {}
+foreach gate $gates {
+  if {[dict get $gate_levels $gate] != 1} continue
+  lappend free_gates $gate
+  set pin [$gate findITerm CLK]
+  lassign [$pin getAvgXY] - x y
+  dict lappend gate_points [dict get $gate_levels $gate] [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $pin]
+}
+set levels [own_tree $block $root_net clkbuf_free $leaf_buffer $trunk_buffer $leaf_count $leaf_span $tree_fanout 4 0 $gate_points]
 puts "free register tree: $count registers, $levels buffer levels"
 set centre_x [expr {$sum_x / $count}]
 set centre_y [expr {$sum_y / $count}]
-set port_buffer [odb::dbInst_create $block $trunk_buffer clkbuf_port]
+set port_buffer [odb::dbInst_create $block $pin_master clkbuf_port]
 [$port_buffer findITerm Y] connect $root_net
 place_at $port_buffer $centre_x $centre_y PLACED
 
@@ -306,6 +339,7 @@ set hook_count 0
 set sum_x 0.0
 set sum_y 0.0
 dict for {hook sinks} $hooks {
+  if {$hook in $free_gates} continue
   set pin [hook_pin $hook]
   lassign [$pin getAvgXY] - x y
   set point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $pin]
@@ -322,17 +356,17 @@ set hooks_x [expr {$sum_x / $hook_count}]
 set hooks_y [expr {$sum_y / $hook_count}]
 set points {}
 if {[llength $shallow]} {
-  set points [build_level $block [split_groups $shallow 12 60.0] $trunk_buffer clkbuf_hook 0]
+  set points [build_level $block [split_groups $shallow 12 60.0] $pin_master clkbuf_hook 0]
 }
 set points [concat $points $deep]
 puts "hook tree: [llength $shallow] hooks on the first level, [llength $deep] gates one level up"
 set level 1
 while {[llength $points] > 4} {
   set groups [split_groups $points 6 1000.0]
-  set points [build_level $block $groups $trunk_buffer clkbuf_hook $level]
+  set points [build_level $block $groups $pin_master clkbuf_hook $level]
   incr level
 }
-set hook_root [odb::dbInst_create $block $trunk_buffer clkbuf_hooks]
+set hook_root [odb::dbInst_create $block $pin_master clkbuf_hooks]
 set hook_net [odb::dbNet_create $block clk_hooks]
 $hook_net setSigType CLOCK
 [$hook_root findITerm Y] connect $hook_net
@@ -364,7 +398,7 @@ set trunk_length [expr {(abs($split_x - $clock_pin_x) + abs($split_y - $clock_pi
 set trunk_count [expr {max(1, int(ceil($trunk_length / $trunk_span)))}]
 set feed $pin_net
 for {set index 1} {$index <= $trunk_count} {incr index} {
-  set buffer [odb::dbInst_create $block $trunk_buffer "clkbuf_trunk_$index"]
+  set buffer [odb::dbInst_create $block $pin_master "clkbuf_trunk_$index"]
   set net [odb::dbNet_create $block "clk_trunk_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
@@ -393,7 +427,7 @@ foreach inst [$block getInsts] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] - x y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $repeat_span} continue
-    set buffer [odb::dbInst_create $block $trunk_buffer "clkbuf_long_$repeaters"]
+    set buffer [odb::dbInst_create $block $pin_master "clkbuf_long_$repeaters"]
     set long_net [odb::dbNet_create $block "clkbuf_long_net_$repeaters"]
     $long_net setSigType CLOCK
     $iterm disconnect
@@ -521,6 +555,9 @@ foreach inst [$block getInsts] {
       set master [$sink getMaster]
       if {[string match BUF* [$master getName]]} {
         lappend nets [output_net $sink]
+      } elseif {[string match ICG* [$master getName]]} {
+        # A gate in the register tree is weighed by its registers
+        lappend nets [output_net $sink]
       } elseif {[$master isSequential]} {
         lappend pins $iterm
       }
@@ -541,7 +578,7 @@ for {set round 0} {$round < 2} {incr round} {
   dict for {buffer mean} $means {
     set steps [expr {round(($latest - $mean) / 20.0)}]
     for {set step 0} {$step < $steps} {incr step} {
-      insert_delay $block $buffer_master "clkbuf_subtree_$subtree_delays" [$buffer findITerm A]
+      insert_delay $block $delay_master "clkbuf_subtree_$subtree_delays" [$buffer findITerm A]
       incr subtree_delays
       incr added
     }
@@ -568,7 +605,7 @@ for {set round 0} {$round < 12} {incr round} {
     lappend report [list [$hook getName] $offset]
     set worst [expr {max($worst, abs($offset))}]
     set pin [hook_pin $hook]
-    if {![string match clkbuf_delay_* [[driver_of [$pin getNet]] getName]]} {
+    if {$hook ni $free_gates && ![string match clkbuf_delay_* [[driver_of [$pin getNet]] getName]]} {
       set late [expr {max($late, $offset)}]
     }
   }
@@ -606,9 +643,10 @@ for {set round 0} {$round < 12} {incr round} {
     continue
   }
 
-  # Hooks late at the top of the hook tree: the register tree waits.
+  # Hooks late at the top of the hook tree: the register tree waits. The
+  # gates inside the register tree wait with it, so they are left out.
   if {$late > $tolerance && $root_delays < 6} {
-    insert_delay $block $buffer_master "clkbuf_root_delay_$root_delays" [$port_buffer findITerm A]
+    insert_delay $block $delay_master "clkbuf_root_delay_$root_delays" [$port_buffer findITerm A]
     incr root_delays
     continue
   }
@@ -620,7 +658,7 @@ for {set round 0} {$round < 12} {incr round} {
     if {$offset < -$tolerance} {
       set steps [expr {max(1, round(-$offset / $delay_step))}]
       for {set step 0} {$step < $steps} {incr step} {
-        insert_delay $block $buffer_master "clkbuf_delay_$delay_index" $pin
+        insert_delay $block $delay_master "clkbuf_delay_$delay_index" $pin
         incr delay_index
       }
       incr changed
@@ -655,7 +693,7 @@ for {set round 0} {$round < 2} {incr round} {
   puts [format "insertion round %d: free registers at %.1f ps, %d buffers to add" $round $mean $steps]
   if {$steps <= 0} break
   for {set step 0} {$step < $steps} {incr step} {
-    insert_delay $block $buffer_master "clkbuf_insertion_$pads" [$pin_buffer findITerm A]
+    insert_delay $block $delay_master "clkbuf_insertion_$pads" [$pin_buffer findITerm A]
     incr pads
   }
 }
@@ -693,7 +731,7 @@ for {set round 0} {$round < 2} {incr round} {
     if {$offset <= 15.0} continue
     set steps [expr {max(1, round($offset / 20.0))}]
     for {set step 0} {$step < $steps} {incr step} {
-      insert_delay $block $buffer_master "clkbuf_leaf_$leaf_delays" [$driver findITerm A]
+      insert_delay $block $delay_master "clkbuf_leaf_$leaf_delays" [$driver findITerm A]
       incr leaf_delays
       incr added
     }
