@@ -1,0 +1,98 @@
+Clock tree for the gated control registers
+==========================================
+
+The control registers of release 1.2 load through 158 more clock gates
+(note *Clock gating of the control registers*), so the tree has 228 gates
+and 3,730 registers on the free clock instead of 70 and 9,972. Every run
+below is the clock tree stage alone (`flow/cts.tcl`, 6 to 8 threads) on one
+placement of the gated RTL at commit aa52868 (synthesis 107,229 cells, 228
+gates, placed in `make cts` of that commit). Figures are the stage's own
+estimate at SS on placement parasitics, which read S8's tree 30 ps early
+against its routed sign-off figure (383.3 ps here, 393.1 ps routed).
+
+Runs
+----
+
+.. csv-table::
+   :header: "Run", "Tree", "Registers' mean (ps)", "Latest gate (ps)", "Hold buffers at the stage", "Setup before global route (ps)"
+
+   "S8", "C19's tree, release 1.1 RTL (for reference)", "383.3", "+28.0", "3,392", "+2.7"
+   "C20", "C19's tree on the gated RTL", "364.6", "+95 to +148", "stopped", "stopped"
+   "C21", "C20 with the cell sizes below", "321.1", "+102 to +199", "stopped", "stopped"
+   "C22", "C21, hook tree by twelve with eight at the top", "321.1", "+88 to +136", "stopped", "stopped"
+   "C23", "every gate in the register tree at its depth", "403.8", "+45.4", "not run", "not run"
+   "C24", "one-level gates in the register tree, deeper gates on the hook tree, fours above the third level", "391.1", "+34.9", "3,101", "-2.3"
+   "C25", "C24 with eights at every level (in the flow)", "391.1", "+26.4", "2,440", "-1.6"
+
+C20 to C22 were stopped in their balance loop. With the 158 new gates on its
+first level, the hook tree had a level more and heavier buffers, the ingress
+FIFO gates of port 3 came 95 ps after the registers, and each round moved
+about a hundred late hooks up the tree onto buffers that then slowed further.
+C23 hung every gate in the register tree at the level that matched its own
+depth; the tree grew to six levels and its registers to 404 ps. A variant
+of C23 with eights at every level, whose late gates moved up the register
+tree, was stopped after four rounds at 437 ps. C24 keeps the
+deep FIFO gates on the hook tree as in S8 and hangs only the one-level gates
+one level above the register tree's leaves, where a gate and its leaf take
+the place of two tree levels. C25 groups the register tree by eight at every
+level, so it stays at four levels with the gates among its points.
+
+In C25 the subtrees spread from 293 to 386 ps before their balance (113 BUFx2
+delays), port 2's write gate on the hook tree was 27 ps late and the register
+tree took one delay of 17 ps at its root for it. The gates of the control
+registers that remain late (+25 ps: the deficit gate of port 5, the
+threshold gate of port 0) drive five to seven leaves and pass a gate where
+the register tree has a buffer.
+
+Cell sizes
+----------
+
+An OpenSTA comparison of single SLVT buffers into 3 to 40 fF at TT and SS
+chose the sizes of C21 onward:
+
+=========== ============ ============== ======================= ===================
+Cell        Delay 25 fF  Internal power Use in C19              Use from C21
+            SS (ps)      25 fF TT (uW)
+=========== ============ ============== ======================= ===================
+BUFx24      34.9         14.6           upper levels, hooks     pin, roots, hooks,
+                                                                trunk, long wires
+BUFx16f     29.5         8.6            leaves                  upper levels
+BUFx12f     28.0         6.3            none                    leaves
+BUFx12      27.6 (3 fF)  7.4 (3 fF)     delays                  SRAM clock pins
+BUFx2       26.6 (3 fF)  1.2 (3 fF)     none                    delays
+=========== ============ ============== ======================= ===================
+
+In S8 the 542 free-clock leaves (BUFx16f) took 8.8 mW and the 94 BUFx24 of
+the next level 2.4 mW of the tree's 18.2 mW (power table of S8).
+
+Hold buffers
+------------
+
+`scripts/clock/hold_endpoints.tcl` follows each hold buffer chain to the
+pins it reaches. On S8's clock tree database and on C25's:
+
+========================== ======= =======
+Endpoint                   S8      C25
+========================== ======= =======
+register D                 1,482   1,579
+data SRAM write data       1,497   1,228
+register scan input        321     372
+link SRAM address          53      54
+other SRAM pins            22      82
+========================== ======= =======
+
+About half of the chains end at the data SRAMs' write data. The macro's model
+asks for 50 ps of hold on ``wd_in``, and the write register that drives it is
+clocked at the registers' mean like the SRAM, so each of its 256 bits a port
+needs a delay. C13's repair needed 501 buffers at this stage; how its SRAM
+clocks stood against its write registers was not traced. Moving the SRAM
+clocks earlier would spread the arrivals at the clock pins that the
+project's clock check measures, so the cause stays, listed with these
+figures.
+
+Not run
+-------
+
+None of C20 to C25 was routed on its own; C25's tree is the one of the whole
+run S9. Power was not estimated at this stage: sign-off's power needs a
+routed database.
