@@ -42,31 +42,21 @@ formed from its input registers; ``dep_valid`` and ``dep_queue`` come from
 the queue unit's ``read_pending`` registers. An enable marked exact is the
 load condition itself, so its registers lose their hold multiplexers.
 
-========== ============================== ===== ====== ==================================================== =====
-Unit       Registers                      Bits  Gates  Enable                                               Exact
-========== ============================== ===== ====== ==================================================== =====
-admission  pool, headroom, port and       160   1      ``reset_q`` or a write to POOL, PORT_THRESH or any   no
-           queue thresholds                            QUEUE_THRESH register
-admission  ``occ[q]``, ``hr[q]`` of two   34    4      ``reset_q``, or ``adm_request`` for either queue,    no
-           queues                                      or ``dep_valid`` for either queue
-admission  ``rx_packets``,                64    1      ``reset_q`` or ``adm_request``                       no
-           ``drop_packets``
-admission  ``bus_rsp_rdata``              32    1      ``reset_q`` or the unit is selected or               no
-                                                       ``bus_rsp_hit``
-free map   ``free_map``, a word of 32     32    8      ``reset_q``; or the word is the lowest with a free  no
-           cells                                       cell, while no cell is prefetched or
-                                                       ``adm_request`` is high; or ``free_valid`` while
-                                                       the word holds the head of a ready queue
-queue      ``tail[q]``, all queues        64    1      ``wr_valid``                                         no
-queue      ``head[q]`` with length,       16    8      an enqueue to queue q while it is empty, or the     yes
-           start, end, error                           relink read of queue q
-scheduler  ``deficit[q]``, all queues     96    1      ``reset_q`` or ``read_go``                           yes
-scheduler  ``quantum``, all queues        88    1      ``reset_q`` or a write to one of the unit's QUANTUM  no
-                                                       registers
-lanes      ``quantum``, all ports         66    1      ``reset_q`` or a register bus write                  no
-lanes      ``bus_rsp_rdata``              32    1      ``reset_q`` or ``request_valid`` or                  no
-                                                       ``bus_rsp_hit``
-========== ============================== ===== ====== ==================================================== =====
+.. csv-table::
+   :header: "Unit", "Registers", "Bits", "Gates", "Enable", "Exact"
+   :widths: 10, 22, 6, 6, 46, 6
+
+   "admission", "pool, headroom, port and queue thresholds", "160", "1", "``reset_q`` or a write to POOL, PORT_THRESH or any QUEUE_THRESH register", "no"
+   "admission", "``occ[q]``, ``hr[q]`` of two queues", "34", "4", "``reset_q``, or ``adm_request`` for either queue, or ``dep_valid`` for either queue", "no"
+   "admission", "``rx_packets``, ``drop_packets``", "64", "1", "``reset_q`` or ``adm_request``", "no"
+   "admission", "``bus_rsp_rdata``", "32", "1", "``reset_q`` or the unit is selected or ``bus_rsp_hit``", "no"
+   "free map", "``free_map``, a word of 32 cells", "32", "8", "``reset_q``; or the word is the lowest with a free cell, while no cell is prefetched or ``adm_request`` is high; or ``free_valid`` while the word holds the head of a ready queue", "no"
+   "queue", "``tail[q]``, all queues", "64", "1", "``wr_valid``", "no"
+   "queue", "``head[q]`` with length, start, end, error", "16", "8", "an enqueue to queue q while it is empty, or the relink read of queue q", "yes"
+   "scheduler", "``deficit[q]``, all queues", "96", "1", "``reset_q`` or ``read_go``", "yes"
+   "scheduler", "``quantum``, all queues", "88", "1", "``reset_q`` or a write to one of the unit's QUANTUM registers", "no"
+   "lanes", "``quantum``, all ports", "66", "1", "``reset_q`` or a register bus write", "no"
+   "lanes", "``bus_rsp_rdata``", "32", "1", "``reset_q`` or ``request_valid`` or ``bus_rsp_hit``", "no"
 
 In all, 158 gates are added (26 a port and 2 in the lane unit) and 6,242
 flip-flops move behind them: 2,352 in admission, 1,536 in the free maps,
@@ -105,25 +95,18 @@ is an error.
 Registers that stay on the free clock
 -------------------------------------
 
-=========================== ====== ===================================================
-Registers                   Bits   Reason
-=========================== ====== ===================================================
-ingress input register      822    loads every beat; the workload window has a beat
-                                   in 97% of cycles on every port
-port 0 record delay line    544    loads every beat
-lane registers and cell     650    a lane carries a cell in 99% of the window's cycles
-counters
-queue ``count[q]`` and      432    the exact enable needs ``read_queue``, on the path to
-``queue_ready``                    the SRAM address; ``read_go`` alone is high in about
-                                   half the cycles
-scheduler ``positive[q]``   66     launch the decision's path to the SRAM address, the
-and ``pointer``                    block's worst setup path
-admission ``total``,        156    a request or a departure in about 73% of cycles
-``shared_used``, ``hr_used``
-lane unit deficits          78     the enable needs the lane grant
-bus request registers,      about  load every cycle from the bus, or groups under 8
-BIST, reset, pause, credits 1,000  bits
-=========================== ====== ===================================================
+.. csv-table::
+   :header: "Registers", "Bits", "Reason"
+   :widths: 30, 10, 60
+
+   "ingress input register", "822", "loads every beat; the workload window has a beat in 97% of cycles on every port"
+   "port 0 record delay line", "544", "loads every beat"
+   "lane registers and cell counters", "650", "a lane carries a cell in 99% of the window's cycles"
+   "queue ``count[q]`` and ``queue_ready``", "432", "the exact enable needs ``read_queue``, on the path to the SRAM address; ``read_go`` alone is high in about half the cycles"
+   "scheduler ``positive[q]`` and ``pointer``", "66", "launch the decision's path to the SRAM address, the block's worst setup path"
+   "admission ``total``, ``shared_used``, ``hr_used``", "156", "a request or a departure in about 73% of cycles"
+   "lane unit deficits", "78", "the enable needs the lane grant"
+   "bus request registers, BIST, reset, pause, credits", "about 1,000", "load every cycle from the bus, or groups under 8 bits"
 
 Effect on the clock tree
 ------------------------
@@ -148,8 +131,37 @@ registers apart from reset.
 Verification
 ------------
 
-The bench is not changed. Every bench test, the coverage run and the
-mutants run are repeated on the new RTL, and sign-off's equivalence compares
-the RTL with the netlist. The X-propagation check of the project runs on the
-new RTL. The review of this plan and the cases it found are in the design
-review table (findings G1 to G11).
+The bench is not changed. On the gated RTL (commit aa52868 and the
+scheduler's quantum branch of the next commit), sign-off's function checks
+gave:
+
+========================= ================================== ===================
+Check                     Result                             Release 1.1 (S8)
+========================= ================================== ===================
+bench, eleven tests       all pass                           all pass
+coverage                  100% of lines, 100% of branches     100%, 100%
+mutants, drawn            26 of 30 (bar 26)                  27 of 30
+mutants, control          16 of 20 (bar 14)                  18 of 20
+X propagation (own)       75 control bits known              75
+gate assertions (own)     11 tests, none fired               not run
+========================= ================================== ===================
+
+Sign-off builds its bench without ``--assert``, so the RTL's immediate
+assertions run only in the project's own check ``own-gate-assertions``,
+which builds the same bench with them. It fails, as it must, on an RTL copy
+whose packet counter gate opens on first cells only.
+
+One new mutant survives sign-off's draw: bit 10 of the free map's taken
+groups stuck at 1 on port 5. It clears free cells 160 to 175 of port 5
+whenever a cell with the same low nibble is taken, but the word's gate is
+closed unless the word holds the lowest free cell or a returned head, so the
+lost cells are few and no bench test runs the pool dry. The free map's
+assertion that no word changes with its gate closed fires on this mutant in
+the gate assertion check; sign-off's mutant run does not see it. The first
+coverage run left the scheduler's quantum ``else`` branch uncovered, since
+the gate now opens only on a write; the branch test was removed, and the
+rerun covered every branch.
+
+Sign-off's equivalence compares the RTL with the netlist of the whole run.
+The review of this plan and the cases it found are in the design review
+table (findings G1 to G11).
