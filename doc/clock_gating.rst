@@ -157,10 +157,17 @@ whenever a cell with the same low nibble is taken, but the word's gate is
 closed unless the word holds the lowest free cell or a returned head, so the
 lost cells are few and no bench test runs the pool dry. The free map's
 assertion that no word changes with its gate closed fires on this mutant in
-the gate assertion check; sign-off's mutant run does not see it. The first
-coverage run left the scheduler's quantum ``else`` branch uncovered, since
-the gate now opens only on a write; the branch test was removed, and the
-rerun covered every branch.
+the gate assertion check; sign-off's mutant run does not see it. The control
+draw's survivors are four (93, 98, 102, 106): the SRAM wrapper's reset
+inverted, ``read_go`` without its reset term, a deficit refill's sign
+update dropped, and port 3's queue 3 threshold write condition stuck at 1.
+The last is of the gated design: the stuck condition loads queue 3's
+thresholds only when the threshold gate opens, on a threshold write of that
+port, where the ungated RTL loaded them in every cycle. Why the bench's
+threshold reads miss it was not traced. The first coverage run left the
+scheduler's quantum ``else`` branch uncovered, since the gate now opens only
+on a write; the branch test was removed, and the rerun (after commit
+448975f's RTL) covered every branch.
 
 Sign-off's equivalence compares the RTL with the netlist of the whole run.
 The review of this plan and the cases it found are in the design review
