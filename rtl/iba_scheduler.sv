@@ -192,7 +192,7 @@ module iba_scheduler #(
   always_ff @(posedge quantum_clk) begin
     if (reset_q) begin
       quantum <= {8{11'd256}};
-    end else if (owned && req_write_q) begin
+    end else begin
       quantum[owned_queue] <= write_quantum;
     end
   end

@@ -13,9 +13,9 @@ OWN_SPEF ?=
 export OWN_THREADS
 
 .PHONY: own-checks own-netlist own-gatesim own-scan-shift own-xprop own-bist-netlist \
-  own-slvt-share own-trace-case own-clock-budget own-faults
+  own-slvt-share own-trace-case own-clock-budget own-gate-assertions own-faults
 
-own-checks: own-trace-case own-xprop own-slvt-share own-scan-shift own-bist-netlist own-clock-budget
+own-checks: own-trace-case own-xprop own-gate-assertions own-slvt-share own-scan-shift own-bist-netlist own-clock-budget
 
 # NETLIST AND CELL MODELS
 # The netlist is written on every run, because OWN_ODB may name another database.
@@ -44,6 +44,9 @@ own-bist-netlist: own-gatesim
 
 own-xprop:
 	$(OWN_SCRIPTS)/xprop.sh rtl
+
+own-gate-assertions:
+	$(OWN_SCRIPTS)/gate_assertions.sh rtl
 
 own-slvt-share:
 	$(OWN_SCRIPTS)/slvt_share.sh $(OWN_ODB)
@@ -91,4 +94,7 @@ own-faults: $(OWN_CELLS)
 	  $(OWN_SCRIPTS)/clock_budget.sh $(OWN_ODB) $(OWN_FAULTS)/clock-leaf/iba.spef
 	OWN_OUT=$(OWN_FAULTS)/missing $(OWN_SCRIPTS)/expect_fail.sh missing-spef "missing input" \
 	  $(OWN_SCRIPTS)/clock_budget.sh $(OWN_ODB) $(OWN_FAULTS)/missing/none.spef
-	@echo "OWN PASS faults 9 broken inputs rejected"
+	python3 $(OWN_SCRIPTS)/make_fault.py narrow-enable rtl $(OWN_FAULTS)/narrow-enable/rtl
+	OWN_OUT=$(OWN_FAULTS)/narrow-enable $(OWN_SCRIPTS)/expect_fail.sh narrow-enable "with its gate closed" \
+	  $(OWN_SCRIPTS)/gate_assertions.sh $(OWN_FAULTS)/narrow-enable/rtl
+	@echo "OWN PASS faults 10 broken inputs rejected"
