@@ -131,9 +131,8 @@ registers apart from reset.
 Verification
 ------------
 
-The bench is not changed. On the gated RTL (commit aa52868 and the
-scheduler's quantum branch of the next commit), sign-off's function checks
-gave:
+The bench is not changed. On the gated RTL with the scheduler's quanta
+loading without their write test, sign-off's function checks gave:
 
 ========================= ================================== ===================
 Check                     Result                             Release 1.1 (S8)
@@ -166,8 +165,8 @@ thresholds only when the threshold gate opens, on a threshold write of that
 port, where the ungated RTL loaded them in every cycle. Why the bench's
 threshold reads miss it was not traced. The first coverage run left the
 scheduler's quantum ``else`` branch uncovered, since the gate now opens only
-on a write; the branch test was removed, and the rerun (after commit
-448975f's RTL) covered every branch.
+on a write; the branch test was removed, and the rerun on that RTL covered every
+branch.
 
 Sign-off's equivalence compares the RTL with the netlist of the whole run.
 The review of this plan and the cases it found are in the design review
