@@ -68,6 +68,20 @@ Known weaknesses
 
 These are known from the runs and reviews.
 
+- Sign-off builds its bench without ``--assert``, so the RTL's immediate
+  assertions, among them those on the clock gate enables, run only in the
+  project's own check ``own-gate-assertions``.
+- Two mutants of the gated RTL survive sign-off's draw where a gate closes
+  over their effect: a free-map group stuck in the taken mask (drawn, 30)
+  and a threshold write condition stuck at 1 (control, 106). The first is
+  caught by the free map's gate assertion in the own check; no bench test
+  reads the thresholds in a way that catches the second, and the bench is
+  locked for release 1.2.
+- About half of the hold buffer chains of the clock tree stage (1,228 of
+  3,284 in C25) delay the data SRAMs' write data, whose model asks for 50 ps
+  of hold, because the write registers and the SRAMs are clocked at the same
+  mean arrival (record of the gated clock trees).
+
 - The ECO stage routes again the nets of every cell beside a repaired one
   (683 of S8's 1,092 nets in the first round), so that pins keep their
   access points. Those nets come back with other wires than the repair
