@@ -38,11 +38,32 @@ proc row_y {y} {
   upvar core core row_height row_height
   return [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
 }
+# A tree cell whose spot falls on an SRAM or its halo moves to the nearest
+# edge of that box: in the first run of C25's tree on its own placement, a
+# repeater halfway along a long wire landed inside a macro, further from any
+# row than detailed placement searches, and the stage stopped.
 proc place_at {inst x y status} {
   upvar core core row_height row_height
+  set block [ord::get_db_block]
   set master [$inst getMaster]
-  set x [expr {min(max(round($x), [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max(round($y), [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set halo_x [expr {round($::macro_halo_x * [$block getDbUnitsPerMicron])}]
+  set halo_y [expr {round($::macro_halo_y * [$block getDbUnitsPerMicron])}]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    set left [expr {[$box xMin] - $halo_x - $width}]
+    set right [expr {[$box xMax] + $halo_x}]
+    set bottom [expr {[$box yMin] - $halo_y - $height}]
+    set top [expr {[$box yMax] + $halo_y + $row_height}]
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+      [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+  }
+  set x [expr {min(max(round($x), [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(round($y), [$core yMin]), [$core yMax] - $height)}]
   $inst setLocation $x [row_y $y]
   $inst setPlacementStatus $status
 }
