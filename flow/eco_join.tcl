@@ -6,8 +6,10 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/eco_splice.tcl
+source $::env(FLOW_DIR)/eco_markers.tcl
 read_db $::env(IBA_BUILD)/5_3_eco_repair.odb
 set block [ord::get_db_block]
+set reports $::env(IBA_BUILD)/reports
 
 set f [open $::env(IBA_BUILD)/5_3_eco_wires.txt]
 set joined 0
@@ -38,4 +40,13 @@ if {[llength $unrouted]} {
 }
 global_connect
 check_supply
+
+# ROUTER MARKERS
+# The route's markers whose objects were all written out are checked again on
+# the joined wires; one that the check confirms stops the stage.
+file mkdir $reports/5_3_eco_recheck
+set confirmed [recheck_router_markers $reports/5_3_eco_markers.txt $reports/5_3_eco_recheck]
+if {[llength $confirmed]} {
+  error "eco join: [llength $confirmed] router markers hold on the joined database:\n[join $confirmed \n]"
+}
 write_db $::env(IBA_BUILD)/5_3_eco.odb

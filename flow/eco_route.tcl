@@ -3,11 +3,36 @@
 # net's wires as text for eco_join.tcl. From the routed database the router
 # crashed after its route, writing access points back (run E4); a design read
 # from DEF carries no access points.
-source $::env(FLOW_DIR)/settings.tcl
-source $::env(FLOW_DIR)/eco_splice.tcl
 set reports $::env(IBA_BUILD)/reports
 set wires_out $::env(IBA_BUILD)/5_3_eco_wires.txt
-file delete -force $wires_out
+set released_file $::env(IBA_BUILD)/5_3_eco_released.txt
+
+# ATTEMPTS
+# Each attempt is a session of its own. A second detailed_route in one session
+# starts from the router's design of the stopped attempt rather than from the
+# DEF: in S7 and S8 it then ended with 134 and 142 markers, most of them on
+# objects that no written wire has. In a fresh session, with the stopped pin's
+# net released from the start, S8's route ended with none. The first session
+# only starts the attempts and holds no design.
+if {![info exists ::env(IBA_ECO_ATTEMPT)]} {
+  file delete -force $wires_out $released_file
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set ::env(IBA_ECO_ATTEMPT) $attempt
+    set command [list openroad -exit -no_init -threads [ord::thread_count] $::env(FLOW_DIR)/eco_route.tcl]
+    if {![catch {exec {*}$command >@ stdout 2>@ stderr} message options]} {
+      exit
+    }
+    set code [lindex [dict get $options -errorcode] end]
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 3} {
+      error "eco route: attempt $attempt failed: $message"
+    }
+  }
+  error "eco route: five attempts stopped on pins without access points"
+}
+set attempt $::env(IBA_ECO_ATTEMPT)
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/eco_splice.tcl
+source $::env(FLOW_DIR)/eco_markers.tcl
 
 set to_route {}
 set f [open $::env(IBA_BUILD)/5_3_eco_nets.txt]
@@ -16,6 +41,7 @@ close $f
 if {[llength $to_route] == 0} {
   puts "eco route: no net to route"
   close [open $wires_out w]
+  close [open $reports/5_3_eco_markers.txt w]
   exit
 }
 
@@ -60,26 +86,41 @@ foreach name $to_route {
 # against the frozen shapes in sign-off's DRC (run S4): it does not apply those
 # rules to special wiring.
 # The route can stop with DRT-1231 on a pin whose access point a new neighbour
-# has taken: that pin's net then loses its wires, and the route starts again; a
+# has taken. That pin's net then loses its wires in every later attempt; a
 # pin named twice, or a fifth stop, ends the stage with the error.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set reroutes {}
-for {set attempt 1} {1} {incr attempt} {
-  set drt_log $reports/5_3_eco_drt_$attempt.log
-  # tee evaluates its command later, so the command is built here as a list.
-  set route [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-  if {![catch {tee -file $drt_log $route} err]} break
+set released {}
+if {[file exists $released_file]} {
+  set f [open $released_file]
+  set released [split [string trim [read $f]] \n]
+  close $f
+}
+foreach pin $released {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco route: released pin $pin is not in the DEF" }
+  set net [$iterm getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  puts "eco route: attempt $attempt, net [$net getName] of $pin starts from its guides"
+}
+set drt_log $reports/5_3_eco_drt_$attempt.log
+set drc_report $reports/5_3_eco_drc.rpt
+file delete -force $drc_report
+# tee evaluates its command later, so the command is built here as a list.
+set route [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+if {[catch {tee -file $drt_log $route} err]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [open $drt_log]]]
-  if {$pins eq "" || $attempt >= 5} { error "eco route: detailed route stopped: $err" }
+  if {$pins eq ""} { error "eco route: detailed route stopped: $err" }
+  set f [open $released_file a]
   foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [lsearch $reroutes $pin] >= 0} { error "eco route: no remedy for $line" }
-    lappend reroutes $pin
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "eco route: attempt $attempt stopped on $pin, net [$net getName] loses its wires"
+    if {[$block findITerm $pin] eq "NULL" || [lsearch -exact $released $pin] >= 0} {
+      error "eco route: no remedy for $line"
+    }
+    puts $f $pin
+    puts "eco route: attempt $attempt stopped on $pin"
   }
+  close $f
+  exit 3
 }
 puts "eco route: detailed route passed at attempt $attempt"
 
@@ -103,10 +144,12 @@ close $out
 if {[llength $missing]} {
   error "eco route: [llength $missing] nets have no wire after the route: [lrange $missing 0 9]"
 }
-set markers 0
-if {[file exists $reports/5_3_eco_drc.rpt]} {
-  set markers [regexp -all {violation type:} [read [open $reports/5_3_eco_drc.rpt]]]
-}
-puts "router violations: $markers"
+
+# MARKERS
+# Every marker is sorted (eco_markers.tcl); those whose objects were all written
+# out are checked again by the join session.
+set markers [read_router_markers $drc_report [$block getDbUnitsPerMicron]]
+set classes [classify_router_markers $block $markers $reports/5_3_eco_markers.txt]
+puts "router violations: [llength $markers] ([dict get $classes absent] absent from the wires written out, [dict get $classes recheck] to check again)"
 file rename -force $wires_out.new $wires_out
 puts "eco route: $written nets written, [llength $to_route] of them repaired"

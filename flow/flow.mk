@@ -51,7 +51,7 @@ CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/scan_r
 GRT_INPUTS := $(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 DRT_INPUTS := $(FLOW_DIR)/route_detail.tcl $(COMMON_TCL)
 ECO_INPUTS := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl \
-  $(FLOW_DIR)/eco_join.tcl $(FLOW_DIR)/eco_splice.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
+  $(FLOW_DIR)/eco_join.tcl $(FLOW_DIR)/eco_splice.tcl $(FLOW_DIR)/eco_markers.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 FINISH_INPUTS := $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/names.tcl $(COMMON_TCL)
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they
@@ -168,6 +168,15 @@ $(ECO2_BUILD)/5_3_eco.odb: $(IBA_BUILD)/5_3_eco.odb $(STAMPS)/eco.md5 | $(JEMALL
 	$(call openroad_stage,eco,5_4_eco_repair,,IBA_BUILD=$(ECO2_BUILD))
 	$(call openroad_stage,eco_route,5_4_eco_route,$(ROUTE_THREADS),$(ROUTE_ENV) IBA_BUILD=$(ECO2_BUILD))
 	$(call openroad_stage,eco_join,5_4_eco,,IBA_BUILD=$(ECO2_BUILD))
+
+# The ECO route's marker checks on the first round's files, and on three broken
+# inputs that they must stop.
+.PHONY: eco-markers-faults
+eco-markers-faults: | $(IBA_BUILD)/5_3_eco.odb
+	@set -o pipefail; for case in round broken; do \
+	  IBA_MARKER_CASE=$$case openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/eco_markers_fault.tcl 2>&1 \
+	  | tee $(IBA_BUILD)/logs/eco_markers_$$case.log || exit 1; \
+	done
 
 # ECO is the number of ECO rounds: 2 by default, 1 for the first round alone,
 # 0 for the final database from the detailed route alone.

@@ -109,7 +109,12 @@ proc build_scan_enable_tree {block port} {
       }
     }
   }
-  foreach buffer [lsort -unique $buffers] {
+  # Buffers are taken out in the order they were found. Sorting their handles,
+  # which are memory addresses, made the order and with it the database ids of
+  # the tree's buffers differ from run to run.
+  set unique {}
+  foreach buffer $buffers { dict set unique [$buffer getName] $buffer }
+  foreach buffer [dict values $unique] {
     set output_net ""
     foreach iterm [$buffer getITerms] {
       if {[$iterm isOutputSignal]} { set output_net [$iterm getNet] }
