@@ -85,14 +85,17 @@ These are known from the runs and reviews.
 - The ECO stage routes again the nets of every cell beside a repaired one
   (683 of S8's 1,092 nets in the first round), so that pins keep their
   access points. Those nets come back with other wires than the repair
-  read. The first round's route in the DEF session ended with router
-  markers (S8: 142, S7: 134) that the final database does not have. The
-  second round's route ended with 0, and sign-off's routing, DRC and LVS
-  checks found nothing. Why the first session keeps them was not traced,
-  and the stage does not stop on the count.
-- The detailed route at 12 threads does not repeat exactly. From the same
-  global route S8 gave 17 um less wire than S7, and its ECO then repaired
-  slightly different paths.
+  read. The first round's route ended with router markers (S8: 142, S7:
+  134) because its retry after a pin without access started, in the same
+  session, from the stopped attempt's design. Since commit 5d5aef0 every
+  attempt has a session of its own and the stage stops on a marker that
+  holds on the joined wires (record of the repeatability probe); no whole
+  run has used this yet.
+- Runs of one commit did not repeat: detailed placement numbered the scan
+  enable tree's buffers in an order of memory addresses, and the detailed
+  route, which repeats on an identical database, then took other paths (S7
+  and S8: 17 um and 160 vias apart). Fixed in commit 5d5aef0; no whole run
+  has used the fix yet, and S9 is of the flow before it.
 - Clock insertion and skew miss the plan's budget (above). At SS a BUFx24
   stage with 50 um of wire takes about 30 ps, and the farthest registers are
   about 405 um from the clock pin on the west edge, so a tree that reached

@@ -88,8 +88,9 @@ Open (status note unless another is named):
   cause are in the record of runs C8 to C19 and R11 to R16.
 - The design is about twice the planned size.
 - Sign-off's power may count the SRAMs twice, by about 36 mW.
-- The ECO's first route leaves router markers, and the detailed route does
-  not repeat exactly.
+- The ECO's first route left router markers, and runs of one commit did
+  not repeat; both causes are found and fixed in the flow (record of the
+  repeatability probe), and no whole run has used the fixes yet.
 - Smaller weaknesses of the bench, models, scan order, stamps and hand-off
   SDCs.
 
