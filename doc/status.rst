@@ -9,7 +9,10 @@ rounds). Every figure below is from S8 unless it names another run, and
 The RTL is frozen. Every unit is written at full size, the bench passes all
 eleven runs, and the outline was set at RTL freeze so that cells, taps and
 macros fill 52% of a 310.6 x 220.3 um core (run P3). After freeze an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. The one
+change since release 1.1 is the clock gating of the control registers, for
+release 1.2, whose reason is S8's power table and whose plan was reviewed
+before it (design review, findings G1 to G11).
 
 Status by class
 ---------------
@@ -58,10 +61,16 @@ Open items
   rest to it (runs C8 to C19 and R11 to R16). Sign-off's clock items pass
   (clock slew 35.8 ps at TT, port skew 25.1 ps at SS), and a top level takes
   the insertion from the hand-off views.
-- Release 1.2 is in progress. It recovers power in the clock network with
-  clock gates on the control registers (note *Clock gating of the control
-  registers*), and its figures are not yet measured. S8's power by group is
-  in its power table (``make power-table``).
+- Release 1.2 is in progress. Its first whole run, S9, met the power and
+  area targets (standard cells 49.99 mW against at most 53 mW, 17,354 um2
+  against at most 17,492 um2) but is not signed off: the second ECO round
+  stopped in its repair with RSZ-0074 on net ``_006383_``, which left setup
+  at -1.5 ps at SS and 11 pins over the slew limit, and the clock skew grew
+  to 90.6 ps at SS with the queue head registers of port 5 latest (record
+  of S9). The next run needs the second round to repair, the late head
+  gates traced, and the flow of commit 5d5aef0 (fresh ECO route sessions,
+  repeatable placement), then the release run and the hand-off views on its
+  database at the release commit.
 
 Known weaknesses
 ----------------

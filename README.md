@@ -26,10 +26,15 @@ Releases
   its record holds the release narrative.
 - Release 1.0 is commit a18f709, the database of run S7. It was not signed
   off, because setup missed by 6.7 ps at SS (record of REL1).
-- Release 1.2 is in progress. It recovers power in the clock network with
-  clock gates on the control registers (note *Clock gating of the control
-  registers*), and its figures are not yet measured. S8's power by group is
-  in its power table in `runs/` (`make power-table`).
+- Release 1.2 is in progress: clock gates on the control registers (note
+  *Clock gating of the control registers*, 158 more gates over 6,242
+  registers) and a clock tree sized for power (record of the gated clock
+  trees, C25). Its first whole run, S9 (flow of commit 24def8b, first ECO
+  round only), took standard-cell power from S8's 62.35 mW to 49.99 mW on
+  sign-off's window (power tables of S8 and S9) and cell area from 17,492
+  to 17,354 um2, with setup -1.5 ps at SS, 11 pins over the slew limit at SS and
+  the clock skew at 90.6 ps, because the second ECO round stopped in its
+  repair (record of S9). S9 is not signed off.
 
 Targets against measured results
 --------------------------------
