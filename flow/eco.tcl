@@ -1,3 +1,38 @@
+# REPAIR SESSIONS
+# The repair runs in a session of its own, started from this one, which holds no
+# design. On S9's first-round result the repair stopped in its first setup move
+# with RSZ-0074 ("Failed to build tree from global routes", net _006383_: route
+# found to 1 pin of 2): the buffer removal and rebuffering moves build the
+# driver's net as a buffered tree from the global routes, and that net's
+# routes, which the first round's incremental global route made after it put a
+# hold buffer beside the driver, did not reach one of its loads. A full global
+# route ahead of the repair stopped the same way; without any routes in the
+# session, the buffer removal move crashed in the global router. When a session
+# stops on RSZ-0074, the repair runs again in a new session without those two
+# kinds of move (sizing, threshold voltage swap, pin swap and cloning remain).
+# On S9's files that repair met setup with +21.1 ps on placement estimates and
+# extraction (margin 20 ps), and hold with +5.0 ps (run E12).
+if {![info exists ::env(IBA_ECO_MOVES)]} {
+  foreach moves {all sizing} {
+    set ::env(IBA_ECO_MOVES) $moves
+    set command [list openroad -exit -no_init -threads [ord::thread_count] $::env(FLOW_DIR)/eco.tcl]
+    if {![catch {exec {*}$command >@ stdout 2>@ stderr} message options]} {
+      exit
+    }
+    set errorcode [dict get $options -errorcode]
+    if {[lindex $errorcode 0] ne "CHILDSTATUS" || [lindex $errorcode end] != 3 || $moves ne "all"} {
+      error "eco repair with $moves moves failed: $message"
+    }
+    puts "eco: the repair stopped on RSZ-0074; again without buffer removal and rebuffering"
+  }
+}
+switch $::env(IBA_ECO_MOVES) {
+  all { set setup_moves {} }
+  sizing { set setup_moves {-skip_buffering -skip_buffer_removal} }
+  default { error "unknown IBA_ECO_MOVES '$::env(IBA_ECO_MOVES)'" }
+}
+puts "eco: setup repair with $::env(IBA_ECO_MOVES) moves"
+
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/names.tcl
@@ -61,7 +96,13 @@ global_route -start_incremental
 # With a 5% margin one scan input stayed 3.9 ps over the 320 ps limit once the
 # new nets were routed (run S4); the margin is 10%.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 20 -repair_tns 100
+if {[catch {repair_timing -setup -setup_margin 20 -repair_tns 100 {*}$setup_moves} message]} {
+  if {$::env(IBA_ECO_MOVES) eq "all" && [string match *RSZ-0074* $message]} {
+    puts "eco: setup repair stopped: $message"
+    exit 3
+  }
+  error $message
+}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
 # LEGALIZE

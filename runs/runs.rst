@@ -75,6 +75,7 @@ REL11 release        +13.32    0          +5.09     0          pass  17,492     
 C24   clock tree     -2.34     -2.90      +3.53     not run    --    17,505     53.1%
 C25   clock tree     -1.55     -3.70      -0.33     not run    --    17,530     53.2%
 S9    sign-off       -1.52     -1.52      +2.33     0          pass  17,354     53.3%
+E12   ECO repair     +21.1 est 0 est      +5.0 est  --         --    --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -105,6 +106,8 @@ Records:
   did not change frozen (E4's DRC figure is the router's count of markers).
 - ``timing_eco.rst``: also E5, the ECO's route in a session read from DEF
   and its wires joined to the repaired database (DRC: the router's markers).
+- ``timing_eco.rst``: also E12, the repair of S9's second round after
+  RSZ-0074, without buffer removal and rebuffering.
 - ``timing_eco.rst``: also E10 and E11, a second round of the ECO on S7's
   ECO database, by hand and then by the flow of commit 6470d9b, with
   sign-off's slack and electrical checks (their DRC figure is the router's).

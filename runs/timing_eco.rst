@@ -545,3 +545,45 @@ extraction of its route (the same path to port 4's data SRAM); the second
 round repaired it with 12 cells resized and 7 buffers, and sign-off read
 +13.3 ps for setup and +5.1 ps for hold at FF (SIGNOFF PASS). The second
 round took 1,093 s.
+
+E12: the second round of S9 and RSZ-0074
+----------------------------------------
+
+S9's second round stopped in its setup repair, at its first move, with::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin
+  'u_port\[5\].u_queue.queue_ready\[1\]$_SDFF_PP0_/QN' and net '_006383_'
+  at grid (280155, 81225): found route to 1 pins, expected 2
+
+The net has three pins: the register's QN, the first round's hold buffer
+``hold23628`` in the same global-route cell (570 nm square) as QN, and the
+buffer ``place16077`` 8 um to the west, which lies on the failing path (-1.5 ps
+at SS, to ``positive[5]`` of port 5's scheduler). Its guides, from the first
+round's incremental global route, run from the driver's cell to the buffer's.
+The buffer removal move estimates the driver's net without the buffer, and the
+rebuffering move rebuilds it; both build the net as a buffered tree from the
+global routes, and the tree builder did not reach one of the two loads. The
+same stop came with a full global route ahead of the repair (same net), and with
+no routes in the session at all the buffer removal move crashed inside the
+global router (signal 11 in ``getPinGridPositions``). The cause inside
+OpenROAD was not traced further.
+
+Runs on a copy of S9's second-round inputs (``eco2/5_2_route.odb`` and its
+extraction), repair session only, 3 threads:
+
+===== =============================================== =====================================
+Case  Setup repair                                    Result
+===== =============================================== =====================================
+T1    without rebuffering (``-skip_buffering``)       RSZ-0074 again (buffer removal move)
+T2    no incremental global route, full route after   signal 11 in the buffer removal move
+T4    without rebuffering and buffer removal          setup +21.088 ps, hold +5.001 ps
+E12   flow/eco.tcl of this commit                     RSZ-0074, then as T4: setup +21.088,
+                                                      hold +5.001, 15 cells, 124 nets to route
+===== =============================================== =====================================
+
+T4 and E12 resized 13 instances (6 up, 7 threshold voltage), swapped pins on 6,
+cloned 1 and added 2 hold buffers; slew repair mended its one net. The repair
+now runs in a session of its own (``flow/eco.tcl``); a session that stops on
+RSZ-0074 is followed by one without those two moves, in either round, and any
+other stop ends the stage. E12's route and join were not run: those scripts are
+unchanged, and the next whole run uses them.
