@@ -3,11 +3,12 @@
 # design. On S9's first-round result the repair stopped in its first setup move
 # with RSZ-0074 ("Failed to build tree from global routes", net _006383_: route
 # found to 1 pin of 2): the buffer removal and rebuffering moves build the
-# driver's net as a buffered tree from the global routes, and that net's
-# routes, which the first round's incremental global route made after it put a
-# hold buffer beside the driver, did not reach one of its loads. A full global
-# route ahead of the repair stopped the same way; without any routes in the
-# session, the buffer removal move crashed in the global router. When a session
+# driver's net as a buffered tree from the global routes, and for that net
+# (the driver, the first round's hold buffer in the driver's routing cell, and
+# a buffer 8 um away) the tree reached one of its two loads, although the
+# net's guides cover both loads' cells. A full global route ahead of the
+# repair stopped the same way; without any routes in the session, the buffer
+# removal move crashed in the global router. When a session
 # stops on RSZ-0074, the repair runs again in a new session without those two
 # kinds of move (sizing, threshold voltage swap, pin swap and cloning remain).
 # On S9's files that repair met setup with +21.1 ps on placement estimates and

@@ -90,6 +90,50 @@ clocks earlier would spread the arrivals at the clock pins that the
 project's clock check measures, so the cause stays, listed with these
 figures.
 
+Late queue heads
+----------------
+
+In S9's sign-off, the latest registers at SS were those of port 5's queue
+heads, 62 ps after the mean. The capture clock path of
+``u_port[5].u_queue.g_head[0].stored_length[4]`` on S9's final database and
+sign-off's SS extraction (OpenSTA, ``report_checks -format
+full_clock_expanded``) runs: pin buffer, three trunk buffers, the port
+buffer, a long-wire repeater, ``clkbuf_free_3_3``, a subtree delay,
+``clkbuf_free_2_26`` (23.2 ps), then the head's gate ``ICGx4`` at 62.4 ps
+and its leaf ``BUFx12f`` at 47.3 ps, to 1,409.0 ps (409.0 ps of insertion).
+The gate is one of the one-level gates that hang in the register tree, and
+it drives five leaf buffers and their wires, 41.4 fF, with an output slew
+of 119.2 ps; a second-level buffer of the register tree in its place
+drives eight leaves, 43.6 fF, at 42.5 ps of slew. The gate and its leaf
+take 109.6 ps where the register tree's two levels take about 60. The
+balance cannot move such a gate: it moves late hooks up the hook tree and
+delays early ones, and the one-level gates are not on the hook tree. At the
+clock tree stage of S9 the five latest were port 5's heads, 27.7 to 37.6 ps
+late after the balance.
+
+Two changes were tried on S9's placement (``3_3_place.odb``) with the clock
+tree stage alone, 4 threads, and neither is in the flow:
+
+===== ============================================ =========== ========== ========== ======== =========
+Run   Change                                       Free regs   Latest     All regs   Hold     Setup
+                                                   at balance  gate       mean (est) buffers  after
+===== ============================================ =========== ========== ========== ======== =========
+C25   the flow (S9's clock tree stage)             364.2 ps    +37.6 ps   367.8 ps   2,868    -0.88 ps
+C26   late one-level gates move one level up       376.3 ps    57.9 off   377.1 ps   3,301    +0.76 ps
+C27   a BUFx16f behind each one-level gate with    384.5 ps    +13.0 ps   382.5 ps   3,435    see below
+      more than two leaves, hung one level higher
+===== ============================================ =========== ========== ========== ======== =========
+
+C26 moved 63 gates in four rounds onto the upper buffers of the register
+tree, which then slowed every free register by 12 ps, and moved some gates
+so early that the worst hook stood 57.9 ps off (delays then added). C27 put
+a driver behind 66 of the 170 one-level gates; the gates then met the free
+registers (worst 13.0 ps late against 37.6), but the extra points at the
+third level gave the register tree a fifth level, 20 ps more on the free
+registers and 567 more hold buffers. A driver that keeps the tree at four
+levels (drivers only for the heaviest gates, or fewer leaves a gate) was not
+tried. The sign-off figures of either were not measured: neither was routed.
+
 Not run
 -------
 

@@ -559,7 +559,8 @@ The net has three pins: the register's QN, the first round's hold buffer
 ``hold23628`` in the same global-route cell (570 nm square) as QN, and the
 buffer ``place16077`` 8 um to the west, which lies on the failing path (-1.5 ps
 at SS, to ``positive[5]`` of port 5's scheduler). Its guides, from the first
-round's incremental global route, run from the driver's cell to the buffer's.
+round's incremental global route, run from the driver's cell to the buffer's
+and cover the cells of all three pins.
 The buffer removal move estimates the driver's net without the buffer, and the
 rebuffering move rebuilds it; both build the net as a buffered tree from the
 global routes, and the tree builder did not reach one of the two loads. The
