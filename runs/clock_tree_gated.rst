@@ -119,22 +119,22 @@ Run   Change                                       Free regs   Latest     All re
                                                    at balance  gate       mean (est) buffers  after
 ===== ============================================ =========== ========== ========== ======== =========
 C25   the flow (S9's clock tree stage)             364.2 ps    +37.6 ps   367.8 ps   2,868    -0.88 ps
-C26   late one-level gates move one level up       376.3 ps    57.9 off   377.1 ps   3,301    +0.76 ps
+C26   late one-level gates move one level up       376.3 ps    +57.9 ps   377.1 ps   3,301    +0.76 ps
 C27   a BUFx16f behind each one-level gate with    384.5 ps    +13.0 ps   382.5 ps   3,435    -2.74 ps
       more than two leaves, hung one level higher
 ===== ============================================ =========== ========== ========== ======== =========
 
 C26 moved 63 gates in four rounds onto the upper buffers of the register
-tree, which then slowed every free register by 12 ps, and moved some gates
-so early that the worst hook stood 57.9 ps off (delays then added). C27 put
-a driver behind 66 of the 170 one-level gates; the gates then met the free
-registers (worst 13.0 ps late against 37.6), but the extra points at the
-third level gave the register tree a fifth level, 20 ps more on the free
-registers and 567 more hold buffers; after the stage's repair setup stood at
--2.74 ps and hold at -1.27 ps (C25: -0.88 and +3.65 ps). A driver that keeps
-the tree at four levels (drivers only for the heaviest gates, or fewer
-leaves a gate) was not tried. The sign-off figures of either were not
-measured: neither was routed.
+tree, which then slowed every free register by 12 ps; port 5's heads, moved
+up with the rest, ended later than before, 57.0 to 57.9 ps after the free
+registers, behind the loaded upper buffers. C27 put a driver behind 66 of
+the 170 one-level gates; the gates then met the free registers (worst 13.0
+ps late against 37.6), but the extra points at the third level gave the
+register tree a fifth level, 20 ps more on the free registers and 567 more
+hold buffers; after the stage's repair setup stood at -2.74 ps and hold at
+-1.27 ps (C25: -0.88 and +3.65 ps). A driver that keeps the tree at four
+levels (drivers only for the heaviest gates, or fewer leaves a gate) was not
+tried. The sign-off figures of either were not measured: neither was routed.
 
 Not run
 -------
