@@ -125,16 +125,16 @@ C27   a BUFx16f behind each one-level gate with    384.5 ps    +13.0 ps   382.5 
 ===== ============================================ =========== ========== ========== ======== =========
 
 C26 moved 63 gates in four rounds onto the upper buffers of the register
-tree, which then slowed every free register by 12 ps; port 5's heads, moved
-up with the rest, ended later than before, 57.0 to 57.9 ps after the free
-registers, behind the loaded upper buffers. C27 put a driver behind 66 of
-the 170 one-level gates; the gates then met the free registers (worst 13.0
-ps late against 37.6), but the extra points at the third level gave the
-register tree a fifth level, 20 ps more on the free registers and 567 more
-hold buffers; after the stage's repair setup stood at -2.74 ps and hold at
--1.27 ps (C25: -0.88 and +3.65 ps). A driver that keeps the tree at four
-levels (drivers only for the heaviest gates, or fewer leaves a gate) was not
-tried. The sign-off figures of either were not measured: neither was routed.
+tree, which then slowed every free register by 12 ps; the latest gates were
+again port 5's heads, now 57.0 to 57.9 ps after the free registers (which of
+them had moved was not traced). C27 put a driver behind 66 of the 170 one-
+level gates; the gates then met the free registers (worst 13.0 ps late
+against 37.6), but the extra points at the third level gave the register
+tree a fifth level, 20 ps more on the free registers and 567 more hold
+buffers; after the stage's repair setup stood at -2.74 ps and hold at -1.27
+ps (C25: -0.88 and +3.65 ps). A driver that keeps the tree at four levels
+(drivers only for the heaviest gates, or fewer leaves a gate) was not tried.
+The sign-off figures of either were not measured: neither was routed.
 
 Not run
 -------
