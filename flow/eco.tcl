@@ -92,6 +92,52 @@ foreach inst [$block getInsts] {
 # Hold keeps 5 ps: with 20 ps on R14's route, 13,581 endpoints fell within the
 # margin, and the repair stopped at its buffer limit (RSZ-0060) after 6,114.
 global_route -start_incremental
+# DATA SRAM CLOCKS
+# The tree balances the SRAMs' clocks to the registers' mean on placement
+# estimates. On S10's first-round extraction the registers' mean at SS was
+# 393.6 ps and the six data SRAMs were clocked 17 to 36 ps before it; their
+# inputs had the least setup slack of the design (11.8 to 22.0 ps, -6.9 ps at
+# port 5's address) and their outputs at least 220 ps. A data SRAM whose
+# inputs are under the setup margin while its outputs have more than 150 ps
+# gets one BUFx2 ahead of its clock buffer, about 15 ps later. On S10's detailed
+# route (run E15) the first round's repair then ended at +19.98 ps instead of
+# +9.42 ps, for 136 hold buffers instead of 31; a BUFx2 at the SRAM's clock
+# pin itself added 40 to 55 ps and 162 hold buffers (run E14).
+set sram_delays 0
+foreach sram [get_cells -hierarchical *u_data.u_ram] {
+  set worst_in 1e9
+  foreach pin [get_pins -of_objects $sram -filter "direction==input"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst_in} { set worst_in $slack }
+  }
+  set worst_out 1e9
+  foreach pin [get_pins -of_objects $sram -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst_out} { set worst_out $slack }
+  }
+  if {$worst_in >= 1e9 || $worst_out >= 1e9} { error "eco: no setup slack at [get_full_name $sram]" }
+  if {$worst_in >= 20.0 || $worst_out <= 150.0} continue
+  set clock_pin [get_pins -of_objects $sram -filter "name==clk"]
+  set clock_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]]
+  if {![string match BUF* [get_property $clock_buffer ref_name]]} {
+    error "eco: [get_full_name $sram] has no clock buffer of its own"
+  }
+  set name [format "clkbuf_sram_eco_%s_%d" [file tail $::env(IBA_BUILD)] $sram_delays]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins -of_objects $clock_buffer -filter "direction==input"] \
+    -buffer_name $name -net_name ${name}_net
+  puts [format "eco: %s inputs %.1f ps, outputs %.1f ps: one delay ahead of %s" \
+    [get_full_name $sram] $worst_in $worst_out [get_full_name $clock_buffer]]
+  incr sram_delays
+}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_sram_eco_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
+    }
+  }
+}
+puts "eco: $sram_delays data SRAM clocks delayed"
+
 # Slew and capacitance first: the extracted scan-enable tree breaks the slow
 # corner's transition limit, and a repaired net changes the paths behind it.
 # With a 5% margin one scan input stayed 3.9 ps over the 320 ps limit once the

@@ -14,9 +14,21 @@ set released_file $::env(IBA_BUILD)/5_3_eco_released.txt
 # objects that no written wire has. In a fresh session, with the stopped pin's
 # net released from the start, S8's route ended with none. The first session
 # only starts the attempts and holds no design.
+#
+# S10's first round stopped three times (two scan enable pins and a scan
+# input) and routed at the fourth attempt of five; its second round stopped
+# again on one of the same pins. So up to eight attempts are made, and the
+# second round's first attempt releases the pins on which the first round
+# stopped, where they are still in the design (``5_3_eco_seeded.txt``).
+set seeded_file $::env(IBA_BUILD)/5_3_eco_seeded.txt
+set attempts 8
 if {![info exists ::env(IBA_ECO_ATTEMPT)]} {
-  file delete -force $wires_out $released_file
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  file delete -force $wires_out $released_file $seeded_file
+  set first_round [file join [file dirname $::env(IBA_BUILD)] 5_3_eco_released.txt]
+  if {[file tail $::env(IBA_BUILD)] eq "eco2" && [file exists $first_round]} {
+    file copy $first_round $seeded_file
+  }
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set ::env(IBA_ECO_ATTEMPT) $attempt
     set command [list openroad -exit -no_init -threads [ord::thread_count] $::env(FLOW_DIR)/eco_route.tcl]
     if {![catch {exec {*}$command >@ stdout 2>@ stderr} message options]} {
@@ -27,7 +39,7 @@ if {![info exists ::env(IBA_ECO_ATTEMPT)]} {
       error "eco route: attempt $attempt failed: $message"
     }
   }
-  error "eco route: five attempts stopped on pins without access points"
+  error "eco route: $attempts attempts stopped on pins without access points"
 }
 set attempt $::env(IBA_ECO_ATTEMPT)
 source $::env(FLOW_DIR)/settings.tcl
@@ -87,12 +99,25 @@ foreach name $to_route {
 # rules to special wiring.
 # The route can stop with DRT-1231 on a pin whose access point a new neighbour
 # has taken. That pin's net then loses its wires in every later attempt; a
-# pin named twice, or a fifth stop, ends the stage with the error.
+# pin named twice, or an eighth stop, ends the stage with the error. A seeded
+# pin that the design no longer has is skipped.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set released {}
 if {[file exists $released_file]} {
   set f [open $released_file]
   set released [split [string trim [read $f]] \n]
+  close $f
+}
+if {[file exists $seeded_file]} {
+  set f [open $seeded_file]
+  foreach pin [split [string trim [read $f]] \n] {
+    if {$pin eq "" || [lsearch -exact $released $pin] >= 0} continue
+    if {[$block findITerm $pin] eq "NULL"} {
+      puts "eco route: seeded pin $pin is not in this round's design"
+      continue
+    }
+    lappend released $pin
+  }
   close $f
 }
 foreach pin $released {

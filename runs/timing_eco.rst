@@ -588,3 +588,42 @@ now runs in a session of its own (``flow/eco.tcl``); a session that stops on
 RSZ-0074 is followed by one without those two moves, in either round, and any
 other stop ends the stage. E12's route and join were not run: those scripts are
 unchanged, and the next whole run uses them.
+
+E13 to E15: later clocks for the data SRAMs
+-------------------------------------------
+
+In S10 (``signoff_s10.rst``) the second ECO round ended its setup repair at
+-0.59 ps on its session's reading, on port 5's data SRAM address. The worst
+path runs from ``u_port[5].u_queue.queue_ready[5]``, clocked at 395.5 ps at SS
+on the first round's extraction, to ``addr_in[6]``, whose SRAM is clocked at
+365.0 ps (late arrivals, OpenSTA on S10's first-round database and its
+extraction). On that extraction the registers' mean clock arrival is
+393.6 ps and the six data SRAMs are clocked 17 to 36 ps before it (357.4 to
+376.4 ps), although the tree balanced them to the mean on placement
+estimates; the link SRAMs are within 14 ps of it. The data SRAMs' inputs
+have the least setup slack of the design (11.8 to 22.0 ps, -6.9 ps at
+port 5), and their outputs at least 220 ps.
+
+Each of E13 to E15 is the first round's repair session on S10's detailed
+route (``5_2_route.odb`` and its extraction), 4 threads, with BUFx2 delays
+put on the clock of each data SRAM whose inputs' worst setup slack was under
+the 20 ps margin and whose outputs' over 150 ps (all six), ahead of the
+repair:
+
+===== ================================== =========== ======= ======== ========== ========
+Run   Delays                             Setup after Hold    Hold     Cells new  Nets to
+                                         the repair  before  buffers  or resized route
+===== ================================== =========== ======= ======== ========== ========
+S10   none (the flow)                    +9.42 ps    -5.46   31       309        1,702
+E13   1 to 4 at the SRAM's clock pin     +22.49 ps   -44.51  386      1,989      8,209
+E14   one at the SRAM's clock pin        +22.49 ps   -29.72  162      1,333      6,261
+E15   one ahead of the SRAM's clock      +19.98 ps   -9.22   136      341        1,993
+      buffer
+===== ================================== =========== ======= ======== ========== ========
+
+A BUFx2 driving the SRAM's clock pin (about 25 fF) added 40 to 55 ps; ahead
+of the SRAM's BUFx12 clock buffer it added 14 to 16 ps, and port 5's inputs
+went from -44.5 to -30.6 ps before the repair. E15 met the margin within
+0.02 ps, for 105 more hold buffers than S10's first round, mostly at the
+data SRAMs' write data. None of them was routed or signed off, and none is
+in the flow of S10.
