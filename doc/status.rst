@@ -61,16 +61,21 @@ Open items
   rest to it (runs C8 to C19 and R11 to R16). Sign-off's clock items pass
   (clock slew 35.8 ps at TT, port skew 25.1 ps at SS), and a top level takes
   the insertion from the hand-off views.
-- Release 1.2 is in progress. Its first whole run, S9, met the power and
-  area targets (standard cells 49.99 mW against at most 53 mW, 17,354 um2
-  against at most 17,492 um2) but is not signed off: the second ECO round
-  stopped in its repair with RSZ-0074 on net ``_006383_``, which left setup
-  at -1.5 ps at SS and 11 pins over the slew limit, and the clock skew grew
-  to 90.6 ps at SS with the queue head registers of port 5 latest (record
-  of S9). The next run needs the second round to repair, the late head
-  gates traced, and the flow of commit 5d5aef0 (fresh ECO route sessions,
-  repeatable placement), then the release run and the hand-off views on its
-  database at the release commit.
+- Release 1.2 is in progress, two of its three attempts used. S9 met the
+  power and area targets but stopped in the second ECO round's repair
+  (RSZ-0074), which left setup at -1.5 ps (record of S9). S10, the second,
+  ran both ECO rounds with the flow of commit 9612683 (the repair's fallback
+  after RSZ-0074, fresh ECO route sessions, repeatable placement) and is not
+  signed off: setup missed by 6.8 ps at SS on port 5's data SRAM address,
+  with every other sign-off check passing (record of S10). On the routed
+  extraction the data SRAMs are clocked 17 to 36 ps before the registers'
+  mean, and their inputs have the least setup slack of the block while their
+  outputs have at least 220 ps; since commit e0f2fc6 the ECO delays such an
+  SRAM's clock by one BUFx2 (timing ECO record, runs E13 to E16). The clock
+  skew stays at 93.8 ps at SS (S10), set by the one-level gates of port 5's
+  queue heads (clock tree record of the gated design, section Late queue
+  heads). The third attempt, the release run and the hand-off views on its
+  database at the release commit remain.
 
 Known weaknesses
 ----------------
@@ -94,17 +99,24 @@ These are known from the runs and reviews.
 - The ECO stage routes again the nets of every cell beside a repaired one
   (683 of S8's 1,092 nets in the first round), so that pins keep their
   access points. Those nets come back with other wires than the repair
-  read. The first round's route ended with router markers (S8: 142, S7:
-  134) because its retry after a pin without access started, in the same
-  session, from the stopped attempt's design. Since commit 5d5aef0 every
-  attempt has a session of its own and the stage stops on a marker that
-  holds on the joined wires (record of the repeatability probe); no whole
-  run has used this yet.
+  read. Since commit 5d5aef0 every route attempt has a session of its own
+  and the stage stops on a marker that holds on the joined wires; S10's
+  rounds ended with 0 router violations. S10's first round stopped on three
+  pins without access points (scan enable and scan input pins of registers
+  beside repaired cells) and routed at the fourth of five attempts, about 7
+  minutes an attempt; since commit e0f2fc6 up to eight attempts are made and
+  the second round starts with the first round's stopped pins released. The
+  cause of those pins' lost access was not traced.
 - Runs of one commit did not repeat: detailed placement numbered the scan
   enable tree's buffers in an order of memory addresses, and the detailed
   route, which repeats on an identical database, then took other paths (S7
-  and S8: 17 um and 160 vias apart). Fixed in commit 5d5aef0; no whole run
-  has used the fix yet, and S9 is of the flow before it.
+  and S8: 17 um and 160 vias apart). Fixed in commit 5d5aef0. S10, the first
+  whole run with the fix, gave S9's clock tree stage figures exactly (2,868
+  hold buffers, -0.88 ps after its repair), but its databases differ from
+  S9's byte for byte from detailed placement on (S9's flow predates the
+  fix, which changes the buffers' numbering), and its detailed route read
+  -44.5 ps on its extraction against S9's -40.8 ps. Two whole runs of one
+  commit with the fix have not been compared.
 - Clock insertion and skew miss the plan's budget (above). At SS a BUFx24
   stage with 50 um of wire takes about 30 ps, and the farthest registers are
   about 405 um from the clock pin on the west edge, so a tree that reached

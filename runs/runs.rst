@@ -76,6 +76,10 @@ C24   clock tree     -2.34     -2.90      +3.53     not run    --    17,505     
 C25   clock tree     -1.55     -3.70      -0.33     not run    --    17,530     53.2%
 S9    sign-off       -1.52     -1.52      +2.33     0          pass  17,354     53.3%
 E12   ECO repair     +21.1 est 0 est      +5.0 est  --         --    --         --
+S10   sign-off       -6.79     -13.4      +5.07     0          pass  17,372     53.3%
+E13   ECO repair     +22.5 est 0 est      +5.0 est  --         --    --         --
+E14   ECO repair     +22.5 est 0 est      +5.0 est  --         --    --         --
+E15   ECO repair     +20.0 est 0 est      +5.0 est  --         --    --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -106,6 +110,12 @@ Records:
   did not change frozen (E4's DRC figure is the router's count of markers).
 - ``timing_eco.rst``: also E5, the ECO's route in a session read from DEF
   and its wires joined to the repaired database (DRC: the router's markers).
+- ``signoff_s10.rst``: S10, ``make signoff`` from an empty build folder with
+  the flow of commit 9612683 and both ECO rounds, SIGNOFF FAIL on setup
+  (-6.8 ps at SS), with its stage times, power table (``power_s10.rst``)
+  and the layout and clock pictures of its final database.
+- ``timing_eco.rst``: also E13 to E15, the first ECO round's repair on
+  S10's route with the data SRAMs' clocks delayed ahead of it.
 - ``timing_eco.rst``: also E12, the repair of S9's second round after
   RSZ-0074, without buffer removal and rebuffering.
 - ``timing_eco.rst``: also E10 and E11, a second round of the ECO on S7's

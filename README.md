@@ -29,12 +29,25 @@ Releases
 - Release 1.2 is in progress: clock gates on the control registers (note
   *Clock gating of the control registers*, 158 more gates over 6,242
   registers) and a clock tree sized for power (record of the gated clock
-  trees, C25). Its first whole run, S9 (flow of commit 24def8b, first ECO
-  round only), took standard-cell power from S8's 62.35 mW to 49.99 mW on
-  sign-off's window (power tables of S8 and S9) and cell area from 17,492
-  to 17,354 um2, with setup -1.5 ps at SS, 11 pins over the slew limit at SS and
-  the clock skew at 90.6 ps, because the second ECO round stopped in its
-  repair (record of S9). S9 is not signed off.
+  trees, C25). Two of its three attempts are used, and neither is signed
+  off. S9 (flow of commit 24def8b) stopped in the second ECO round's repair
+  and missed setup by 1.5 ps (record of S9). S10 (`make signoff` from an
+  empty build folder, flow of commit 9612683, both ECO rounds) failed only
+  on setup: -6.8 ps at SS on port 5's data SRAM address (record of S10).
+  Commit e0f2fc6 delays the clock of a data SRAM whose inputs lack setup
+  slack while its outputs have plenty (timing ECO record, runs E13 to E16).
+
+| Figure | Release 1.1 (S8) | S10 (release 1.2, attempt 2) | Target of 1.2 |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 27 passed, slack failed | SIGNOFF PASS |
+| Standard-cell power, sign-off's window at TT | 62.35 mW | 50.07 mW (-19.7%) | at most 53 mW |
+| Total power | 133.8 mW | 121.5 mW | reported |
+| Standard-cell area | 17,492 um2 | 17,372 um2 | at most 17,492 um2 |
+| Setup at SS, hold at FF | +13.3 ps, +5.1 ps | -6.8 ps, +5.1 ps | at least 0 |
+| Clock mean and skew at SS (own check) | 393.1 ps, 54.5 ps | 367.5 ps, 93.8 ps | not above 393.1 ps; skew under 50 ps |
+| Registers on the free clock, clock gates | 9,972, 70 | 3,730, 228 | |
+
+The power tables by group are in `runs/` (power tables of S8 and S10).
 
 Targets against measured results
 --------------------------------
@@ -94,8 +107,11 @@ Open (status note unless another is named):
 - The design is about twice the planned size.
 - Sign-off's power may count the SRAMs twice, by about 36 mW.
 - The ECO's first route left router markers, and runs of one commit did
-  not repeat; both causes are found and fixed in the flow (record of the
-  repeatability probe), and no whole run has used the fixes yet.
+  not repeat; both causes are fixed in the flow (record of the
+  repeatability probe). S10 used both fixes and its ECO routes ended with 0
+  router violations; two whole runs of one commit have not been compared.
+- Release 1.2 (above): setup at SS, the clock skew at SS (93.8 ps, port 5's
+  queue head gates), the release run and the hand-off views.
 - Smaller weaknesses of the bench, models, scan order, stamps and hand-off
   SDCs.
 
