@@ -103,8 +103,18 @@ global_route -start_incremental
 # route (run E15) the first round's repair then ended at +19.98 ps instead of
 # +9.42 ps, for 136 hold buffers instead of 31; a BUFx2 at the SRAM's clock
 # pin itself added 40 to 55 ps and 162 hold buffers (run E14).
+#
+# Only the first round moves a clock. In run E16 the second round delayed
+# three more data SRAMs and repaired their hold on placement estimates; on
+# the routed wires one write data input of port 1 then missed hold at FF by
+# 0.2 ps (setup +15.8 ps at SS). A clock moved in the first round is read on
+# the extraction by the second.
 set sram_delays 0
-foreach sram [get_cells -hierarchical *u_data.u_ram] {
+set sram_candidates {}
+if {[file tail $::env(IBA_BUILD)] ne "eco2"} {
+  set sram_candidates [get_cells -hierarchical *u_data.u_ram]
+}
+foreach sram $sram_candidates {
   set worst_in 1e9
   foreach pin [get_pins -of_objects $sram -filter "direction==input"] {
     set slack [get_property $pin slack_max]

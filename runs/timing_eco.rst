@@ -627,3 +627,41 @@ went from -44.5 to -30.6 ps before the repair. E15 met the margin within
 0.02 ps, for 105 more hold buffers than S10's first round, mostly at the
 data SRAMs' write data. None of them was routed or signed off, and none is
 in the flow of S10.
+
+E16: the ECO of commit e0f2fc6 on S10's route, to sign-off's slack
+------------------------------------------------------------------
+
+E16 ran ``make gds`` in a clone of commit e0f2fc6 whose build folder held
+S10's files up to the detailed route (the stamps' paths rewritten for the
+clone, so no earlier stage ran), then ``signoff run --only slack,electrical``
+on its final database. The ECO's route ran at the flow's 12 threads, beside
+S10's sign-off run.
+
+- First round: as E15, one delay ahead of each data SRAM's clock buffer,
+  repair to +19.98 ps, 136 hold buffers, 341 cells, 1,993 nets; the route
+  stopped on S10's three pins and passed at the fourth attempt, 0 router
+  violations.
+- Second round: the first round's route read +3.73 ps on its extraction
+  (S10: -6.94 ps). Three data SRAMs (ports 1, 3, 5) were still under the
+  margin and got a second delay; the repair ended at +22.0 ps (4 cells
+  resized, 4 slew buffers, 148 hold buffers, 242 cells, 1,167 nets). The
+  route released the first round's three pins from its start and passed at
+  its first attempt, 0 router violations.
+
+Sign-off on the result::
+
+  PASS  electrical   19 of 19 items passed, 1756 s
+  FAIL  slack        51 of 54 items passed, 1759 s
+        fail hold/func/FF: -0.000201 ns (at least 0), u_port[1].u_ingress.wr_data[125]$_DFF_P_/QN
+             to u_port[1].u_data.u_ram/wd_in[125]; 1 of 46908 endpoints miss, by 0.000201 ns in all
+        (the same endpoint in shift and capture)
+  figures: period_ns=1 setup_slack_ns=0.015766 hold_slack_ns=-0.000201
+
+Setup at SS is +15.8 ps in every mode (S10: -6.8 ps); hold at SS +15.1 ps
+and at TT +10.2 ps. The one miss, 0.2 ps at FF, is at the write data of
+port 1's data SRAM, whose clock the second round delayed and whose hold it
+repaired on placement estimates. The flow since this record moves SRAM
+clocks in the first round only, so that the second round reads their
+effect on the extraction; E17 below is the second round's repair on E16's
+first-round result with that rule. E16's database was not through the other
+sign-off checks, and it is not a sign-off of its own.
