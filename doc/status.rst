@@ -70,8 +70,10 @@ Open items
   with every other sign-off check passing (record of S10). On the routed
   extraction the data SRAMs are clocked 17 to 36 ps before the registers'
   mean, and their inputs have the least setup slack of the block while their
-  outputs have at least 220 ps; since commit e0f2fc6 the ECO delays such an
-  SRAM's clock by one BUFx2 (timing ECO record, runs E13 to E16). The clock
+  outputs have at least 220 ps; since commit df7475a the ECO's first round
+  delays such an SRAM's clock by one BUFx2 (timing ECO record, runs E13 to
+  E17; on S10's route E16 read setup +15.8 ps at SS in sign-off, with one
+  hold miss of 0.2 ps that the first-round-only rule of E17 addresses). The clock
   skew stays at 93.8 ps at SS (S10), set by the one-level gates of port 5's
   queue heads (clock tree record of the gated design, section Late queue
   heads). The third attempt, the release run and the hand-off views on its

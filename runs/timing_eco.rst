@@ -665,3 +665,20 @@ clocks in the first round only, so that the second round reads their
 effect on the extraction; E17 below is the second round's repair on E16's
 first-round result with that rule. E16's database was not through the other
 sign-off checks, and it is not a sign-off of its own.
+
+E17: the second round without a clock move
+------------------------------------------
+
+E17 is the second round's repair of commit df7475a (no clock move in the
+second round) on E16's first-round result and its extraction, 8 threads:
+it read +3.73 ps, as E16's second round did, and ended at +19.40 ps (margin
+20 ps; one endpoint under it, port 5's data SRAM address) with 20 cells
+resized, 4 slew buffers, pins swapped on 12 cells and 3 hold buffers: 30
+cells and 233 nets to route, against E16's 242 and 1,167. Its route and join
+ran with the flow's scripts of that commit (12 threads), and its final
+database was written by ``flow/finish.tcl`` and streamed as the flow does,
+by hand in E16's build folder, then ``signoff run --only
+slack,electrical``:
+
+The sign-off check on E17's database had not ended when this record was
+written.

@@ -34,8 +34,9 @@ Releases
   and missed setup by 1.5 ps (record of S9). S10 (`make signoff` from an
   empty build folder, flow of commit 9612683, both ECO rounds) failed only
   on setup: -6.8 ps at SS on port 5's data SRAM address (record of S10).
-  Commit e0f2fc6 delays the clock of a data SRAM whose inputs lack setup
-  slack while its outputs have plenty (timing ECO record, runs E13 to E16).
+  Since commit df7475a the ECO's first round delays the clock of a data
+  SRAM whose inputs lack setup slack while its outputs have plenty (timing
+  ECO record, runs E13 to E17); the third attempt is to run with it.
 
 | Figure | Release 1.1 (S8) | S10 (release 1.2, attempt 2) | Target of 1.2 |
 |---|---|---|---|
