@@ -73,7 +73,8 @@ Open items
   outputs have at least 220 ps; since commit df7475a the ECO's first round
   delays such an SRAM's clock by one BUFx2 (timing ECO record, runs E13 to
   E17; on S10's route E16 read setup +15.8 ps at SS in sign-off, with one
-  hold miss of 0.2 ps that the first-round-only rule of E17 addresses). The clock
+  hold miss of 0.2 ps; E17, with the clock moved in the first round only,
+  passed sign-off's slack and electrical checks at +15.7 ps and +4.9 ps). The clock
   skew stays at 93.8 ps at SS (S10), set by the one-level gates of port 5's
   queue heads (clock tree record of the gated design, section Late queue
   heads). The third attempt, the release run and the hand-off views on its

@@ -80,6 +80,8 @@ S10   sign-off       -6.79     -13.4      +5.07     0          pass  17,372     
 E13   ECO repair     +22.5 est 0 est      +5.0 est  --         --    --         --
 E14   ECO repair     +22.5 est 0 est      +5.0 est  --         --    --         --
 E15   ECO repair     +20.0 est 0 est      +5.0 est  --         --    --         --
+E16   ECO, sign-off  +15.77    0          -0.20     --         0     --         --
+E17   ECO, sign-off  +15.68    0          +4.93     --         0     --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -115,7 +117,9 @@ Records:
   (-6.8 ps at SS), with its stage times, power table (``power_s10.rst``)
   and the layout and clock pictures of its final database.
 - ``timing_eco.rst``: also E13 to E15, the first ECO round's repair on
-  S10's route with the data SRAMs' clocks delayed ahead of it.
+  S10's route with the data SRAMs' clocks delayed ahead of it, and E16 and
+  E17, both rounds on S10's route with sign-off's slack and electrical
+  checks (their DRC figure is the router's).
 - ``timing_eco.rst``: also E12, the repair of S9's second round after
   RSZ-0074, without buffer removal and rebuffering.
 - ``timing_eco.rst``: also E10 and E11, a second round of the ECO on S7's

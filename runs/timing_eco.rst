@@ -680,5 +680,14 @@ database was written by ``flow/finish.tcl`` and streamed as the flow does,
 by hand in E16's build folder, then ``signoff run --only
 slack,electrical``:
 
-The sign-off check on E17's database had not ended when this record was
-written.
+::
+
+  PASS  electrical   19 of 19 items passed, 1705 s
+  PASS  slack        54 of 54 items passed, 1708 s
+  figures: period_ns=1 setup_slack_ns=0.01568 hold_slack_ns=0.004929
+
+Setup +15.7 ps at SS and hold +4.9 ps at FF: every slack and electrical item
+passes on S10's route with the ECO of commit df7475a. E17's database is
+assembled by hand from E16's first round and was not through sign-off's
+other checks; it is not a sign-off, and the third attempt is to reach it
+with ``make signoff`` from an empty build folder.
