@@ -122,6 +122,9 @@ C25   the flow (S9's clock tree stage)             364.2 ps    +37.6 ps   367.8 
 C26   late one-level gates move one level up       376.3 ps    +57.9 ps   377.1 ps   3,301    +0.76 ps
 C27   a BUFx16f behind each one-level gate with    384.5 ps    +13.0 ps   382.5 ps   3,435    -2.74 ps
       more than two leaves, hung one level higher
+C28   ICGx8DC in place of ICGx4 for each one-      367.4 ps    +18.3 ps   366.8 ps   3,109    -1.46 ps
+      level gate with more than three leaves
+      (S10's placement)
 ===== ============================================ =========== ========== ========== ======== =========
 
 C26 moved 63 gates in four rounds onto the upper buffers of the register
@@ -135,6 +138,36 @@ buffers; after the stage's repair setup stood at -2.74 ps and hold at -1.27
 ps (C25: -0.88 and +3.65 ps). A driver that keeps the tree at four levels
 (drivers only for the heaviest gates, or fewer leaves a gate) was not tried.
 The sign-off figures of either were not measured: neither was routed.
+
+C28 keeps the register tree at four levels and makes the heavy one-level
+gates stronger instead: each of 58 of the 170 one-level gates that drive
+more than three leaves is swapped to ``ICGx8DC_ASAP7_75t_SL`` (the same
+pins, 5.9 fF of clock input against 2.2 fF, 0.70 um2 against 0.31 um2) before
+the register tree is built. It ran on S10's placement, which is S11's byte
+for byte, and is compared with S10's clock tree stage (C25's tree, the same
+figures as S9's on C25's row). The balance then left the latest gate 18.3 ps
+after the free registers against 37.6 ps, at 3 ps more on the free
+registers; the stage's repair needed 241 more hold buffers (3,109), ended
+at -1.46 ps of setup and +2.46 ps of hold (S10: -0.88 and +3.65 ps), and the
+stage's design area grew by 43 um2. The clock arrival at every register and
+SRAM pin, measured as the project's clock check does but on placement
+parasitics (an experiment copy of its script, one SS session each), gave:
+
+======================== ============ ============ ==================================
+Database                 Mean (ps)    Skew (ps)    Latest
+======================== ============ ============ ==================================
+S10's clock tree stage   367.3        59.9         port 5's head 5 (gate 220), 408.6
+C28's clock tree stage   366.1        43.1         port 5's head 6 (gate 221), 393.0
+======================== ============ ============ ==================================
+
+On S10's routed final database the same pins spread by -17.9 to +20.8 ps
+from their placement estimates (mean +0.2 ps), and the skew read 93.8 ps:
+the latest registers, port 5's heads, came 20 ps later and the earliest, a
+data SRAM and port 4's ingress FIFO registers behind gate 174, 12 to 18 ps
+earlier. C28 takes about 15 ps off the late end at this stage, which would
+not bring the routed skew under 50 ps alone, and it was not routed. It is
+not in the flow of release 1.2, whose third attempt had started on the
+flow without it.
 
 Not run
 -------
