@@ -158,14 +158,24 @@ Database                 Mean (ps)    Skew (ps)    Latest
 ======================== ============ ============ ==================================
 S10's clock tree stage   367.3        59.9         port 5's head 5 (gate 220), 408.6
 C28's clock tree stage   366.1        43.1         port 5's head 6 (gate 221), 393.0
+S10's global route       381.0        66.9         port 5's head 5 (gate 220), 424.5
+C28's global route       387.4        45.1         port 5's staging entry 1 (gate 227),
+                                                   408.2
 ======================== ============ ============ ==================================
+
+The global route rows read the stage's databases on global-route
+parasitics. C28's global route stage (the flow's ``route_global.tcl``, 4
+threads) had no overflow and added 1,047 hold buffers (S10: 1,250), and
+ended at -20.93 ps of setup and -6.95 ps of hold on its estimate (S10:
+-23.88 and -1.25 ps).
 
 On S10's routed final database the same pins spread by -17.9 to +20.8 ps
 from their placement estimates (mean +0.2 ps), and the skew read 93.8 ps:
 the latest registers, port 5's heads, came 20 ps later and the earliest, a
 data SRAM and port 4's ingress FIFO registers behind gate 174, 12 to 18 ps
-earlier. C28 takes about 15 ps off the late end at this stage, which would
-not bring the routed skew under 50 ps alone, and it was not routed. It is
+earlier. C28 takes 15 to 20 ps off the skew at these stages; if the detailed route
+widened it by as much as S10's (66.9 to 93.8 ps), C28 would still miss 50
+ps. It was not routed in detail. It is
 not in the flow of release 1.2, whose third attempt had started on the
 flow without it.
 
