@@ -173,8 +173,8 @@ On S10's routed final database the same pins spread by -17.9 to +20.8 ps
 from their placement estimates (mean +0.2 ps), and the skew read 93.8 ps:
 the latest registers, port 5's heads, came 20 ps later and the earliest, a
 data SRAM and port 4's ingress FIFO registers behind gate 174, 12 to 18 ps
-earlier. C28 takes 15 to 20 ps off the skew at these stages; if the detailed route
-widened it by as much as S10's (66.9 to 93.8 ps), C28 would still miss 50
+earlier. C28 takes 15 to 20 ps off the skew at these stages; if the detailed route and the ECO
+widened it by as much as in S10 (66.9 ps to 93.8 ps on the final database), C28 would still miss 50
 ps. It was not routed in detail. It is
 not in the flow of release 1.2, whose third attempt had started on the
 flow without it.
