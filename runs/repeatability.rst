@@ -61,10 +61,67 @@ The check of the joined wires depends on its window: whole-die checks of
 S8's detailed route, which the router left clean, report 581 items, so a
 clean check is weaker evidence than a clean route.
 
+Two whole runs: S10 and S11
+---------------------------
+
+S10 and S11 are both ``make signoff`` from an empty build folder in a fresh
+clone, 8 threads for each stage and 12 for the routes. Their flows differ
+only in the ECO (``flow/eco.tcl`` and ``flow/eco_route.tcl``: S11's first
+round delays the data SRAMs' clocks and its route makes up to eight
+attempts), so every stage up to the detailed route ran the same files.
+Their databases were compared byte for byte (checksums of the ``.odb``
+files), then by a DEF of each where they differed:
+
+.. csv-table::
+   :header: "Stage", "S10 against S11"
+
+   "synthesis", "identical netlists but for the clone's path in the source attributes"
+   "floorplan, scan, macros, grid, pins, global and detailed placement", "identical databases"
+   "clock tree", "3 of 108,716 instances mirrored otherwise (three neighbouring cells, ``_164137_`` to ``_164139_``); every placement, net and the stage's figures the same (2,868 hold buffers, -0.88 ps of setup); 38,575 against 38,574 instances mirrored"
+   "global route", "setup before repair -37.95 against -47.79 ps; after it -23.88 and -5.62 ps, hold -1.25 and -4.02 ps, 1,250 and 1,065 hold buffers"
+   "detailed route", "1,306,861 against 1,307,413 um, 1,375,021 against 1,373,560 vias, 0 violations each; setup on the extraction -44.53 against -6.70 ps"
+
+The first difference is the mirroring at the end of the clock tree stage
+(``optimize_mirroring`` after ``detailed_placement`` in ``flow/cts.tcl``).
+The clock tree stage alone was run three more times on the identical
+placement:
+
+.. csv-table::
+   :header: "Run", "Threads", "Instances mirrored", "Result"
+
+   "S10", "8", "38,575", ""
+   "S11", "8", "38,574", ""
+   "again, 3 threads", "3", "38,576", "S10's three cells, and one more flip-flop of port 3's staging"
+   "again, 4 threads, database written before the mirroring", "4", "38,574", "identical to S11's database"
+   "mirroring alone in a fresh session on that written database, three times", "1, 1, 8", "38,575", "identical to each other; the placement of S10"
+   "mirroring alone in a fresh session on the placed database, five times", "1, 1, 1, 4, 4", "5,683", "identical to each other"
+
+Mirroring in the session that built the tree gives one of several results
+for the same database, and not by thread count (S10 and S11 both ran 8
+threads); from a written database, in a session of its own, it repeated
+every time. Its choices differ only where two orientations give the same
+wire length, and which one it takes then depends on the session's history;
+the mechanism inside the tool was not traced. Mirroring in a session of its
+own, from the legalized database, would make the stage repeat, and is not
+in the flow of release 1.2, whose third attempt (S11) had started.
+
+Three mirrored cells moved the global route's setup by 10 ps and the
+detailed route's extraction by 38 ps: the routers amplify any difference.
+The ECO repairs each run on its own extraction with 20 ps of setup margin
+and 5 ps of hold margin, so the spread lands before the repair: S10's first
+round read -44.5 ps and S11's -6.7 ps. Their final slacks (S10 -6.8 ps,
+S11 +13.6 ps at SS) do not measure the spread, since S11's ECO also moved
+the data SRAMs' clocks. The measured spread of one ECO between runs of one
+commit remains that of S8 and the clean run of its commit, +13.3 and +7.3
+ps, inside the second round's margin of 20 ps.
+
 Not run
 -------
 
-A whole ``make eco`` and ``eco2`` with the fresh sessions, the limit of five
-attempts, a second stop on the same pin, and the stages before the clock
-tree at 8 threads. Run S9 was started before these changes and uses the
-earlier flow.
+Since this record was first written, S10 and S11 ran whole ``make eco``
+and ``eco2`` rounds with the fresh sessions (S10 with five attempts, S11
+with eight; S11's first round stopped on two pins and routed at the third
+attempt, its second round stopped once and routed at the second), and the
+stages before the clock tree at 8 threads (identical in S10 and S11). Not
+run: two whole runs of one commit to the end, and the clock tree stage with
+the mirroring in a session of its own.

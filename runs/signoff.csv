@@ -4,16 +4,16 @@ iba,bench_fill_end_ns,1078.5
 iba,bench_fill_start_ns,44.5
 iba,bench_four_port_cells_per_cycle,2
 iba,bench_single_queue_cells_per_cycle,0.5
-iba,cell_area_um2,17492.3
+iba,cell_area_um2,17375.3
 iba,core_area_um2,68433.2
 iba,die_area_um2,70745.4
 iba,excepted_endpoints,6
 iba,exceptions,10
-iba,hold_slack_ns,0.005094
+iba,hold_slack_ns,0.005202
 iba,max_delays_ns,0.5
 iba,period_ns,1
-iba,power_mw,133.843
-iba,setup_slack_ns,0.013324
-iba,synth_cells,106905
-iba,timed_endpoints,142078
-iba,wire_length_um,1.25596e+06
+iba,power_mw,121.51
+iba,setup_slack_ns,0.013608
+iba,synth_cells,105054
+iba,timed_endpoints,142552
+iba,wire_length_um,1.30766e+06
