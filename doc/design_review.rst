@@ -159,12 +159,12 @@ note is the plan after them.
      - The free map's enables read ``found_cell``, the output of the 256-cell search, and ``free_cell``, which is ``head[read_queue]`` behind the scheduler's decision, the path of the block's worst setup (+13.3 ps in S8). The gate takes its clock ahead of its registers, so these enables would have less time than the paths they replace.
      - serious
      - The taken word is the lowest word with a free cell (eight ORs of 32 and a priority of 8), while no cell is prefetched or ``adm_request`` is high. The returned word is any word that holds a ready queue's head, given by the queue unit from its registers, while ``free_valid`` is high.
-     - Assertion in the free map (a word that changes with its gate closed) in every bench test; setup slack in the sign-off run of the gated design
+     - Assertion in the free map (a word that changes with its gate closed) in every bench test; setup slack in the sign-off run of the gated design (S11: +13.6 ps at SS, worst path from port 5's staging count to lane 1)
    * - G2
      - ``positive[q]`` and ``head[q]`` launch the scheduler's path to the SRAM address. Gated branches of earlier trees arrived up to tens of ps apart from the free registers, and S8 has 13.3 ps of setup margin.
      - serious
      - ``positive[q]`` and ``pointer`` stay on the free clock. The heads are gated, and the paths that start at them are read after the clock tree stage and global route.
-     - Setup slack at the clock tree stage, global route and sign-off
+     - Setup slack at the clock tree stage, global route and sign-off (S9 and S10 missed on paths from ``queue_ready`` to the data SRAM address; S11, with the data SRAMs' clocks delayed by the ECO, +13.6 ps)
    * - G3
      - The plan counted 37 gates a port where its table gave 38.
      - minor
@@ -174,7 +174,7 @@ note is the plan after them.
      - The area cap is S8's 17,492 um2, and the gates, their leaf buffers and hold buffers add area that only the removed hold multiplexers offset. The plan gave no expected power.
      - serious
      - Area and power by group are measured at synthesis, after the clock tree stage and at sign-off, and the power table of each run is recorded.
-     - Power table and cell area of each run of release 1.2
+     - Power table and cell area of each run of release 1.2 (S11: 17,375 um2, standard cells 50.11 mW)
    * - G5
      - The deficit gates a queue opened on ``read_go`` with queue q ready, about half the cycles with all queues ready, and saved little more than their own cost. ``total``, ``shared_used`` and ``hr_used`` would clock in about 73% of cycles.
      - moderate

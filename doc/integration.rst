@@ -95,18 +95,18 @@ else.
 Power and IR
 ------------
 
-The figures below are from sign-off run S8, ``make signoff`` from an empty
-build folder and the database of release 1.1; the run record IR drop at peak
-load, run S8 has the drop map and the worst instances.
+The figures below are from sign-off run S11, ``make signoff`` from an empty
+build folder and the database of release 1.2; the run record IR drop at peak
+load, run S11 has the drop map and the worst instances.
 
-- Power is 133.8 mW at TT on the peak workload's fill window (all six ports
+- Power is 121.5 mW at TT on the peak workload's fill window (all six ports
   writing back-to-back while both lanes drain). The twelve SRAMs draw
-  71.5 mW of it: their Liberty views give 37.3 mW, and 34.2 mW is the plan's
+  71.4 mW of it: their Liberty views give 37.2 mW, and 34.2 mW is the plan's
   estimate of 4.5 mW a data SRAM and 1.2 mW a link SRAM, which sign-off adds
   on top. The power figure and the drop are therefore estimates.
-- The static drop inside the block is 1.60% on VDD (11.2 mV at 0.7 V) and
-  1.35% on VSS (9.4 mV), against 2.4% of the supply at peak power.
-- At 1.25 times peak power the drop is 2.00% on VDD and 1.68% on VSS,
+- The static drop inside the block is 1.50% on VDD (10.5 mV at 0.7 V) and
+  1.27% on VSS (8.9 mV), against 2.4% of the supply at peak power.
+- At 1.25 times peak power the drop is 1.87% on VDD and 1.59% on VSS,
   against 3%. Static drop is linear in the currents, so these are the
   figures at peak power scaled by 1.25.
 
@@ -118,14 +118,17 @@ Clock
 
 ``clk`` enters on the west edge on M4 at mid-height and is the only clock.
 A BUFx24 beside the pin drives a trunk of buffers common to every register,
-which feeds the register tree and a branch of its own for the 70 clock gates
-and the 12 SRAMs; the branch is delayed to the registers' mean. The port
+which feeds the register tree and a branch of its own for the deeper clock
+gates and the 12 SRAMs; the branch is delayed to the registers' mean. Of
+the 228 clock gates, the 170 that drive one level of leaves hang in the
+register tree. A data SRAM whose inputs lack setup slack on the routed
+extraction gets one more buffer ahead of its clock pin. The port
 budgets count from that mean arrival, not from the pin. A top level must
 therefore launch into the MAC and lane inputs, and capture the outputs,
 with its own clock delayed by the block's insertion delay. On the routed
-database of run S8 (release 1.1, the tree of run C19) the mean insertion is
-393.1 ps at SS, 317.0 ps at TT and 277.3 ps at FF, with a skew of 54.5 ps at
-SS, and the port registers lie within 23.2 ps of the mean (the project's
+database of run S11 (release 1.2, the tree of run C25) the mean insertion
+is 373.7 ps at SS, 298.9 ps at TT and 259.7 ps at FF, with a skew of 81.6 ps
+at SS, and the port registers lie within 25.3 ps of the mean (the project's
 clock check). A top level must
 take the figure from the hand-off views of the database it receives.
 
@@ -148,7 +151,7 @@ Memory self-test
 Holding ``bist_start`` high during reset runs the self-test of all twelve
 SRAMs once reset ends. ``ready`` stays low until ``bist_done`` rises, about
 2,600 cycles later, and ``bist_fail`` then reports the result. The test
-passed in simulation of the final netlist of run S8 (2,566 cycles).
+passed in simulation of the final netlist of run S11 (2,566 cycles).
 
 Hand-off views
 --------------

@@ -1,46 +1,49 @@
 Srirangam-IBA status
 ====================
 
-The block is at release 1.1, commit c0c7f3b, whose database is that of run
-S8 (``make signoff`` from an empty build folder at commit 4ffb4a3, both ECO
-rounds). Every figure below is from S8 unless it names another run, and
-``runs/signoff.csv`` holds S8's sign-off figures.
+The block is at release 1.2, whose database is that of run S11 (``make
+signoff`` from an empty build folder at commit 03079ae, both ECO rounds,
+SIGNOFF PASS with 28 passed). Release 1.1 is commit c0c7f3b, the database
+of run S8. Every figure below is from S11 unless it names another run, and
+``runs/signoff.csv`` holds S11's sign-off figures.
 
 The RTL is frozen. Every unit is written at full size, the bench passes all
 eleven runs, and the outline was set at RTL freeze so that cells, taps and
 macros fill 52% of a 310.6 x 220.3 um core (run P3). After freeze an RTL
 change needs a reason from a report, a review or a failing test. The one
-change since release 1.1 is the clock gating of the control registers, for
+change since release 1.1 is the clock gating of the control registers of
 release 1.2, whose reason is S8's power table and whose plan was reviewed
 before it (design review, findings G1 to G11).
 
 Status by class
 ---------------
 
-In S8 every sign-off check passes: lock, DRC, LVS, routing, IR, power,
+In S11 every sign-off check passes: lock, DRC, LVS, routing, IR, power,
 electrical, slack, clocks, equivalence, crossings, gate-level simulation,
 mutants, coverage and the netlist checks.
 
-- Setup: closed in S8, +13.3 ps at SS (S7: -6.7 ps; S6: +14.9 ps; S2:
-  -46.8 ps). The ECO's first round reads the nets it changes on placement
-  estimates, and these read this block's routed wires optimistic. S7 missed
-  because of a split net estimated at 10.2 ps of wire delay that took
-  22.3 ps routed. The second round repairs on the extraction of the first
-  round's route (commit 6470d9b). In S8 it read -10.9 ps there and repaired
-  to +13.3 ps.
-- Hold: closed, +5.1 ps at FF, +12.0 ps at TT, +18.2 ps at SS (S7: +4.9 ps;
-  S6: -27.5 ps; S2: -108.7 ps).
-- Electrical: closed, no pin over a limit. The worst slew is 293.5 ps
-  against 320 ps at SS (S7: 314.3 ps; S6: 8 pins over; S2: 415 pins over).
-- Clock slew at TT: closed, 35.8 ps with 0 of 22,418 clock pins over
-  (S2: 100.3 ps, 97 pins over).
-- Clock structure: open (below). S8 and S7 are C19's tree. S6 on C13's tree
-  read 407.5 ps and 64.3 ps, and S3 on the tree builder's tree 507.7 ps and
-  66.9 ps.
+- Setup: closed in S11, +13.6 ps at SS (S10: -6.8 ps; S9: -1.5 ps; S8:
+  +13.3 ps). On the routed extraction S10's data SRAMs were clocked 17 to
+  36 ps before the registers' mean, and their address inputs set its worst
+  path; since commit df7475a the first ECO round delays such an SRAM's
+  clock by one BUFx2, and in S11 all six data SRAMs lie within 12 ps of the
+  mean. The second round repairs on the extraction of the first round's
+  route (commit 6470d9b); in S11 it read +12.5 ps there.
+- Hold: closed, +5.2 ps at FF, +13.1 ps at TT, +16.9 ps at SS (S8: +5.1 ps).
+- Electrical: closed, no pin over a limit. The worst slew is 309.6 ps
+  against 320 ps at SS (S8: 293.5 ps).
+- Clock slew at TT: closed, 44.7 ps with 0 of 22,418 clock pins over
+  (S8: 35.8 ps).
+- Power: standard cells 50.11 mW on sign-off's window at TT against 62.35
+  mW in S8 (-19.6%, target at most 53 mW), total 121.5 mW (power table of
+  S11). Cell area 17,375 um2 (cap 17,492 um2).
+- Clock structure: open (below). S9 to S11 are C25's tree, S8 and S7 C19's.
+  S6 on C13's tree read 407.5 ps and 64.3 ps, and S3 on the tree builder's
+  tree 507.7 ps and 66.9 ps.
 - Routing time and memory: closed. The whole ``make signoff`` took 3 h
-  37 min from an empty build folder (aim: about five hours), of which the
-  flow to GDS took 1 h 53 min. The detailed route took 26 min at a 20.3 GB
-  peak with 12 threads (R5: 2 h 05 min at 47.6 GB). The ECO routes the
+  58 min from an empty build folder in S11 (aim: about five hours; S8: 3 h
+  37 min), of which the flow to GDS took 2 h 7 min. The detailed route took
+  27 min at a 20.5 GB peak with 12 threads (R5: 2 h 05 min at 47.6 GB). The ECO routes the
   repaired design in a DEF session (S8: 1,092 nets, then 171 in the second
   round, 21.1 GB peak) and the database joins its wires. Sign-off's routing
   check takes 1 h 44 min of the run.
@@ -50,35 +53,21 @@ mutants, coverage and the netlist checks.
 Open items
 ----------
 
-- Clock insertion and skew. The project's own clock check fails on S8 with
-  a mean insertion of 393.1 ps and a skew of 54.5 ps at SS, against the
-  plan's about 300 ps and under 50 ps (46.9 ps at TT, 46.3 ps at FF). The
-  port registers are within 23.2 ps of the mean, against 30 ps. ``make
-  signoff`` ends with exit status 2 on it, after sign-off's PASS. Three
-  designs of tree (C6 and C7, C8 to C14, C15 to C19) have not met the mean.
-  Their latest path takes 12 to 13 cells where about 10 would reach the
-  farthest registers, 405 um from the clock pin, and the balance delays the
-  rest to it (runs C8 to C19 and R11 to R16). Sign-off's clock items pass
-  (clock slew 35.8 ps at TT, port skew 25.1 ps at SS), and a top level takes
-  the insertion from the hand-off views.
-- Release 1.2 is in progress, two of its three attempts used. S9 met the
-  power and area targets but stopped in the second ECO round's repair
-  (RSZ-0074), which left setup at -1.5 ps (record of S9). S10, the second,
-  ran both ECO rounds with the flow of commit 9612683 (the repair's fallback
-  after RSZ-0074, fresh ECO route sessions, repeatable placement) and is not
-  signed off: setup missed by 6.8 ps at SS on port 5's data SRAM address,
-  with every other sign-off check passing (record of S10). On the routed
-  extraction the data SRAMs are clocked 17 to 36 ps before the registers'
-  mean, and their inputs have the least setup slack of the block while their
-  outputs have at least 220 ps; since commit df7475a the ECO's first round
-  delays such an SRAM's clock by one BUFx2 (timing ECO record, runs E13 to
-  E17; on S10's route E16 read setup +15.8 ps at SS in sign-off, with one
-  hold miss of 0.2 ps; E17, with the clock moved in the first round only,
-  passed sign-off's slack and electrical checks at +15.7 ps and +4.9 ps). The clock
-  skew stays at 93.8 ps at SS (S10), set by the one-level gates of port 5's
-  queue heads (clock tree record of the gated design, section Late queue
-  heads). The third attempt, the release run and the hand-off views on its
-  database at the release commit remain.
+- Clock insertion and skew. The project's own clock check fails on S11
+  with a mean insertion of 373.7 ps and a skew of 81.6 ps at SS, against the
+  plan's about 300 ps and under 50 ps (67.2 ps at TT, 60.4 ps at FF); S8
+  read 393.1 ps and 54.5 ps. The port registers are within 25.3 ps of the
+  mean, against 30 ps. ``make signoff`` ends with exit status 2 on it, after
+  sign-off's PASS. The latest registers are port 5's queue heads behind
+  one-level gates that drive five leaves at about 119 ps of slew, the
+  earliest port 0's admission counters (clock tree record of the gated
+  design, section Late queue heads). C28, with stronger gates for the
+  heaviest one-level gates, took the estimated skew from 66.9 to 45.1 ps at
+  global route; it was not routed in detail and is not in the flow. Three
+  designs of tree before it (C6 and C7, C8 to C14, C15 to C19) have not met
+  the mean. Sign-off's clock items pass (clock slew 44.7 ps at TT, port skew
+  25.3 ps at SS), and a top level takes the insertion from the hand-off
+  views.
 
 Known weaknesses
 ----------------
@@ -108,26 +97,31 @@ These are known from the runs and reviews.
   pins without access points (scan enable and scan input pins of registers
   beside repaired cells) and routed at the fourth of five attempts, about 7
   minutes an attempt; since commit e0f2fc6 up to eight attempts are made and
-  the second round starts with the first round's stopped pins released. The
-  cause of those pins' lost access was not traced.
-- Runs of one commit did not repeat: detailed placement numbered the scan
-  enable tree's buffers in an order of memory addresses, and the detailed
-  route, which repeats on an identical database, then took other paths (S7
-  and S8: 17 um and 160 vias apart). Fixed in commit 5d5aef0. S10, the first
-  whole run with the fix, gave S9's clock tree stage figures exactly (2,868
-  hold buffers, -0.88 ps after its repair), but its databases differ from
-  S9's byte for byte from detailed placement on (S9's flow predates the
-  fix, which changes the buffers' numbering), and its detailed route read
-  -44.5 ps on its extraction against S9's -40.8 ps. Two whole runs of one
-  commit with the fix have not been compared.
+  the second round starts with the first round's stopped pins released. In
+  S11 the first round stopped on two scan enable pins and routed at the
+  third attempt, the second stopped once and routed at the second, both
+  with 0 router violations. The cause of those pins' lost access was not
+  traced.
+- Runs of one commit do not repeat from the clock tree stage on. Detailed
+  placement numbered the scan enable tree's buffers in an order of memory
+  addresses (S7 and S8), fixed in commit 5d5aef0: S10 and S11 are identical
+  through detailed placement. The clock tree stage's mirroring
+  (``optimize_mirroring`` in the session that built the tree) then gave one
+  of several results for the same database (three cells mirrored otherwise
+  between S10 and S11), and the routers amplify it: the detailed route's
+  extraction read -44.5 ps in S10 and -6.7 ps in S11. From a written
+  database, in a session of its own, the mirroring repeated every time; that
+  change is not in the flow of release 1.2 (repeatability record). The ECO
+  repairs each run on its own extraction with 20 ps of setup margin.
 - Clock insertion and skew miss the plan's budget (above). At SS a BUFx24
   stage with 50 um of wire takes about 30 ps, and the farthest registers are
   about 405 um from the clock pin on the west edge, so a tree that reached
   them along a straight path in such stages would arrive at about 300 ps.
   C19's tree also needs about 2,900 more hold buffers at the clock tree
-  stage than C13's (S8: 3,392 there and 1,013 at global route).
-- The design is about twice the planned size: 106,905 cells at synthesis in
-  S8, 22,418 of them flip-flops (22,416 scan flip-flops and the two of the
+  stage than C13's (S8: 3,392 there and 1,013 at global route; S11 with
+  C25's tree: 2,868 and 1,065, 4,143 in the end).
+- The design is about twice the planned size: 105,054 cells at synthesis in
+  S11 (S8: 106,905), 22,418 of them flip-flops (22,416 scan flip-flops and the two of the
   reset synchronizer), against the plan's estimate of 50,000 cells. The
   plan's table of cells by unit (``make cells-table``) accounts for it:
   ingress 27%, admission 19%, scheduler 16%, queue and free map 10% each.
@@ -135,11 +129,11 @@ These are known from the runs and reviews.
   paths, so a checkout in another folder builds every stage again, even with
   a copy of the build folder. The project's checkout is always at the same
   place, so a later session reuses its stages.
-- S8 shared the machine with hand-off sessions from placement on, and its
-  sign-off run with S8's hand-off views and the release run, so its stage
-  times are those of a shared machine. The release run ran beside S8's
-  sign-off run rather than after it, and read the record that S8 wrote at
-  its end.
+- S8 (release 1.1) shared the machine with hand-off sessions from placement
+  on, and its release run ran beside its sign-off run rather than after it.
+  For release 1.2 the release run and the hand-off views followed S11's
+  sign-off run, at S11's commit; S11 shared the machine with experiment
+  sessions of 1 to 4 threads (record of S11).
 - Sign-off's power adds the specification's SRAM figures (4.5 mW a data
   SRAM, 1.2 mW a link SRAM, 34.2 mW in all) to the power that the SRAMs'
   Liberty views already carry (S8's IR record). If the figures were meant as

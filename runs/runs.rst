@@ -82,6 +82,8 @@ E14   ECO repair     +22.5 est 0 est      +5.0 est  --         --    --         
 E15   ECO repair     +20.0 est 0 est      +5.0 est  --         --    --         --
 E16   ECO, sign-off  +15.77    0          -0.20     --         0     --         --
 E17   ECO, sign-off  +15.68    0          +4.93     --         0     --         --
+C28   global route   -20.93    -56.17     -6.95     0          --    17,603     53.3%
+S11   sign-off       +13.61    0          +5.20     0          pass  17,375     53.3%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -166,3 +168,11 @@ Records:
   only, and its sign-off run; ``power_s9.rst``: its power by group.
 - ``repeatability.rst``: stages of S8 run again alone, the first stage that
   differs between runs of one commit, and the ECO route's markers.
+- ``clock_tree_gated.rst``: also C26 to C28, changes for the late queue
+  heads at the clock tree stage (C28 also to global route, its figures in
+  the table).
+- ``signoff_s11.rst``: S11, the third attempt at release 1.2, both ECO
+  rounds with the data SRAMs' clock delays; ``power_s11.rst`` its power by
+  group and ``ir_peak_s11.rst`` its drop at peak load.
+- ``repeatability.rst``: also S10 against S11, stage by stage, and the clock
+  tree stage's mirroring run again.

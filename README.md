@@ -10,109 +10,101 @@ them on two 256-bit cell lanes. The block is lossless for MACs that obey
 pause. It is one flat level, `iba`, in ASAP7 at 1.0 GHz with twelve SRAM
 macros.
 
-![Final layout of run S8, release 1.1: SRAMs dark grey, each port in its own colour (darker: ingress, admission and free map; lighter: queue and scheduler), staging olive, lane unit pink, unnamed logic light grey](runs/layout_s8_final.png)
+![Final layout of run S11, release 1.2: SRAMs dark grey, each port in its own colour (darker: ingress, admission and free map; lighter: queue and scheduler), staging olive, lane unit pink, unnamed logic light grey](runs/layout_s11_final.png)
 
 The specification is in `doc/` (plan, interface, physical design, design
-review, protocol models, integration notes). The status note there keeps the
-status by class, the open items and the known weaknesses, and the table of
-runs in `runs/` lists every run with its record.
+review, protocol models, integration notes, clock gating note). The status
+note there keeps the status by class, the open items and the known
+weaknesses, and the table of runs in `runs/` lists every run with its
+record.
 
 Releases
 --------
 
-- Release 1.1 is commit c0c7f3b, the database of run S8 (`make signoff` from
-  an empty build folder at flow commit 4ffb4a3, both ECO rounds, SIGNOFF PASS
-  with 28 passed). Its release run REL11 gives SIGNOFF PASS with 29 passed, and
-  its record holds the release narrative.
+- Release 1.2 is commit RELEASE_COMMIT, the database of run S11 (`make signoff`
+  from an empty build folder at commit 03079ae, both ECO rounds, SIGNOFF
+  PASS with 28 passed). The release commit adds S11's record and documents
+  to 03079ae; the flow, RTL, constraints, bench and limits are 03079ae's.
+  Against 1.1 it gates the clock of the control registers (note *Clock
+  gating of the control registers*: 228 gates, 3,730 registers left on the
+  free clock), sizes the tree for power (record of the gated clock trees,
+  C25), and the ECO delays the clock of a data SRAM whose inputs lack setup
+  slack (timing ECO record, E13 to E17). Its release run REL12 is in the
+  record of release 1.2.
+- Release 1.1 is commit c0c7f3b, the database of run S8 (`make signoff` at
+  commit 4ffb4a3, SIGNOFF PASS with 28 passed; release run REL11, 29
+  passed). It stays buildable from its commit.
 - Release 1.0 is commit a18f709, the database of run S7. It was not signed
   off, because setup missed by 6.7 ps at SS (record of REL1).
-- Release 1.2 is in progress: clock gates on the control registers (note
-  *Clock gating of the control registers*, 158 more gates over 6,242
-  registers) and a clock tree sized for power (record of the gated clock
-  trees, C25). Two of its three attempts are used, and neither is signed
-  off. S9 (flow of commit 24def8b) stopped in the second ECO round's repair
-  and missed setup by 1.5 ps (record of S9). S10 (`make signoff` from an
-  empty build folder, flow of commit 9612683, both ECO rounds) failed only
-  on setup: -6.8 ps at SS on port 5's data SRAM address (record of S10).
-  Since commit df7475a the ECO's first round delays the clock of a data
-  SRAM whose inputs lack setup slack while its outputs have plenty (timing
-  ECO record, runs E13 to E17); the third attempt is to run with it.
 
-| Figure | Release 1.1 (S8) | S10 (release 1.2, attempt 2) | Target of 1.2 |
+Figures of release 1.2 are from run S11 at commit 03079ae and those of
+release 1.1 from run S8 at commit 4ffb4a3, unless a row names another run.
+P3 was recorded at commit 0a7e55b.
+
+| Target | Limit or goal | Release 1.2 (S11) | Release 1.1 (S8) |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 27 passed, slack failed | SIGNOFF PASS |
-| Standard-cell power, sign-off's window at TT | 62.35 mW | 50.07 mW (-19.7%) | at most 53 mW |
-| Total power | 133.8 mW | 121.5 mW | reported |
-| Standard-cell area | 17,492 um2 | 17,372 um2 | at most 17,492 um2 |
-| Setup at SS, hold at FF | +13.3 ps, +5.1 ps | -6.8 ps, +5.1 ps | at least 0 |
-| Clock mean and skew at SS (own check) | 393.1 ps, 54.5 ps | 367.5 ps, 93.8 ps | not above 393.1 ps; skew under 50 ps |
-| Registers on the free clock, clock gates | 9,972, 70 | 3,730, 228 | |
+| Sign-off | SIGNOFF PASS | PASS, 28 passed; release run REL12 RELEASE_VERDICT | PASS, 28 passed; release run 29 passed |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +13.6 ps (port 5 staging to lane 1) | +13.3 ps (SRAM address of port 4) |
+| Hold at FF, TT, SS, 8 ps | slack >= 0 | +5.2, +13.1, +16.9 ps | +5.1, +12.0, +18.2 ps |
+| Slew | Liberty's and the SDC's limits | 0 pins over, worst 309.6 of 320 ps at SS | 0 pins over, worst 293.5 ps |
+| Clock slew at TT | at most 60 ps | 44.7 ps | 35.8 ps |
+| Port skew at SS | at most 50 ps | 25.3 ps | 25.1 ps |
+| Clock tree (own check) | insertion about 300 ps (250 to 350), skew under 50 ps at SS | 373.7 ps, 81.6 ps: fails | 393.1 ps, 54.5 ps: fails |
+| Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` and the constraints checks (CI) | the same |
+| Power window | fill to first pause | 44.5 to 1078.5 ns (1,034 cycles) | the same |
+| Standard-cell power, sign-off's window at TT | 1.2: at most 53 mW | 50.11 mW (-19.6%) | 62.35 mW |
+| Total power | on the peak fill window | 121.5 mW, SRAMs 71.4 mW | 133.8 mW, SRAMs 71.5 mW |
+| Standard-cell area | 1.2: at most 17,492 um2 | 17,375 um2 | 17,492 um2 |
+| Static IR drop | 2.4% a rail at peak power | VDD 1.50%, VSS 1.27% | VDD 1.60%, VSS 1.35% |
+| Four ports backlogged, one queue | 2.0 and 0.5 cells a cycle | 2.000, 0.500 | 2.000, 0.500 |
+| Pause | at most 5 cycles, no refusal | bench `pause` passes (2 cycles, peak 242 of 243 cells, checked exactly) | the same, at commit 1e5c8f8 |
+| Cells | about 50,000 (ceiling 150,000 synthesized) | 105,054 at synthesis, 113,528 placed | 106,905, 114,203 |
+| SLVT share | at most 25% of instances | 8.76% (own check) | 9.55% |
+| Utilization | 52% at RTL freeze | 53.3% routed | 52.1% placed (P3); 53.5% routed |
+| Outline | about 1.4:1, long side south | 310.6 x 220.3 um core | the same |
+| Scan | 12 chains within 5% | 12 of 1,868 flip-flops, each reproduces its pattern | the same |
+| Routing | signals M1 to M7, DRC and LVS | M2 to M7, 0 violations, DRC and LVS pass | the same |
+| BIST, reset | passes on the final netlist; control outputs known | 2,566 cycles; 75 bits known (own checks) | the same |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 26 of 30, 16 of 20 | 100%, 100%; 27 of 30, 18 of 20 |
 
-The power tables by group are in `runs/` (power tables of S8 and S10).
+Power by group on sign-off's window at TT (`make power-table`; power
+tables of S8 and S11 in `runs/`), in mW:
 
-Targets against measured results
---------------------------------
-
-Every figure is from run S8 at commit 4ffb4a3, whose flow, RTL, constraints
-and bench it measures, unless the row names another run. P3 was recorded at
-commit 0a7e55b. The `pause` figures were recorded at commit 1e5c8f8, whose
-RTL is release 1.1's. Earlier runs' figures are in the status note.
-
-| Target | Limit or goal | Measured | Run |
-|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +13.3 ps (SRAM address of port 4) | S8 |
-| Hold at SS and FF, 8 ps | slack >= 0 | +5.1 ps at FF, +12.0 ps at TT, +18.2 ps at SS | S8 |
-| Slew | Liberty's and the SDC's limits | 0 pins over, worst 293.5 ps against 320 ps at SS | S8 |
-| Clock slew at TT | at most 60 ps | 35.8 ps, 0 of 22,418 clock pins over | S8 |
-| Port skew | at most 50 ps | 25.1 ps at SS in every mode | S8 |
-| Clock tree | insertion about 300 ps, skew under 50 ps at SS, routed | 393.1 ps and 54.5 ps at SS (46.9 ps at TT, 46.3 ps at FF), port registers within 23.2 ps (own check, fails) | S8 |
-| Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` and by the constraints checks | S8, CI |
-| Four ports backlogged | 2.0 cells a cycle | 2.000 (sets {0,2,4,1}, {1,3,5,0}, {0,1,2,3}) | S8 bench |
-| One queue | 0.5 cells a cycle | 0.500 | S8 bench |
-| Pause latency | at most 5 cycles | 2 cycles (checked exactly) | bench `pause` |
-| Lossless with pause | no refusal | none refused; peak 242 of 243 cells with the slowest MAC | bench `pause` |
-| Cells | about 50,000 (ceiling 150,000 synthesized) | 106,905 at synthesis, 114,203 placed | S8 |
-| SLVT share | at most 25% of instances | 9.55% of standard cells (own check) | S8 |
-| Utilization at RTL freeze | 52% | 52.1% placed (P3); 53.5% routed | P3, S8 |
-| Outline | about 1.4:1, long side south | 310.6 x 220.3 um core (1.41:1) | S8 |
-| Scan | 12 chains within 5% | 12 chains of 1,868 flip-flops each, ordered along the clock leaves | S8 own check |
-| Routing layers | signals M1 to M7 | M2 to M7, nothing above M7; 0 violations, shorts or opens | S8 |
-| DRC, LVS | no class beyond a stock block's | pass | S8 |
-| Power | on the peak fill window | 133.8 mW, of which SRAMs 71.5 mW | S8 |
-| Static IR drop | 2.4% a rail at peak power | VDD 1.60% (11.2 mV), VSS 1.35% (9.4 mV) | S8 |
-| BIST | passes on the final netlist | passes (2,566 cycles) | S8 own check |
-| Scan shift | every chain | 12 chains of 1,868 flip-flops reproduce their patterns | S8 own check |
-| Reset | no control output unknown after reset | 75 control bits known for 32 cycles after an 8-cycle reset, with and without BIST (Icarus, four-state) | S8 own check |
-| Coverage | 90% of lines and branches | 100% and 100% | S8 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | S8 |
-| Power window | fill to first pause | 44.5 to 1078.5 ns (1,034 cycles) | S8 bench |
+| Group | Release 1.2 (S11) | Release 1.1 (S8) |
+|---|---|---|
+| Registers on the free clock | 7.00 (3,730) | 14.73 (9,972) |
+| Registers behind a gate | 8.67 (18,688) | 7.18 (12,446) |
+| Clock tree buffers | 11.17 (2,253) | 18.20 (1,967) |
+| Clock gates | 0.49 (228) | 0.20 (70) |
+| Combinational | 21.95 | 21.12 |
+| Hold buffers | 0.82 (4,143) | 0.93 (4,460) |
+| Standard cells | 50.11 | 62.35 |
+| SRAMs (Liberty and the specification's figures) | 71.40 | 71.49 |
+| Total | 121.51 | 133.84 |
 
 Status
 ------
 
-Closed in S8 (record of S8 unless another is named):
+Closed in release 1.2 (record of S11 unless another is named):
 
-- Sign-off, every check passed with no pending row.
-- Setup, by the ECO's second round (commit 6470d9b, runs E10 and E11 in the
-  timing ECO record), hold and the electrical limits.
-- Routing time and memory (`make signoff` in 3 h 37 min).
-- Hand-off views, all nine checks passed and 15 broken inputs caught (record
-  of REL11, integration notes).
-- Mutants, coverage and cells by unit (plan, section Cells by unit).
+- Sign-off of the gated design, every check passed with no pending row, at
+  the third of three attempts (S9: setup -1.5 ps; S10: setup -6.8 ps).
+- The power target (50.11 mW, at most 53) and the area cap.
+- Hand-off views, pin order, grid description and drop at peak rebuilt from
+  S11's database after its sign-off run (record of release 1.2).
 
 Open (status note unless another is named):
 
 - The own clock check fails on insertion and skew at SS, so `make signoff`
-  ends with exit status 2 after sign-off's PASS. The trees tried and the
-  cause are in the record of runs C8 to C19 and R11 to R16.
+  ends with exit status 2 after sign-off's PASS. S11's skew (81.6 ps) is
+  set by port 5's queue heads behind one-level gates that drive five leaves;
+  run C28 (stronger gates) took 15 to 20 ps off it before the detailed
+  route and is not in the flow (record of the gated clock trees).
+- Runs of one commit do not repeat from the clock tree stage on: its
+  mirroring gives one of several results for the same database (record of
+  repeatability).
 - The design is about twice the planned size.
 - Sign-off's power may count the SRAMs twice, by about 36 mW.
-- The ECO's first route left router markers, and runs of one commit did
-  not repeat; both causes are fixed in the flow (record of the
-  repeatability probe). S10 used both fixes and its ECO routes ended with 0
-  router violations; two whole runs of one commit have not been compared.
-- Release 1.2 (above): setup at SS, the clock skew at SS (93.8 ps, port 5's
-  queue head gates), the release run and the hand-off views.
 - Smaller weaknesses of the bench, models, scan order, stamps and hand-off
   SDCs.
 
