@@ -21,7 +21,7 @@ record.
 Releases
 --------
 
-- Release 1.2 is commit RELEASE_COMMIT, the database of run S11 (`make signoff`
+- Release 1.2 is the database of run S11 (`make signoff`
   from an empty build folder at commit 03079ae, both ECO rounds, SIGNOFF
   PASS with 28 passed). The release commit adds S11's record and documents
   to 03079ae; the flow, RTL, constraints, bench and limits are 03079ae's.
@@ -43,7 +43,7 @@ P3 was recorded at commit 0a7e55b.
 
 | Target | Limit or goal | Release 1.2 (S11) | Release 1.1 (S8) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 passed; release run REL12 RELEASE_VERDICT | PASS, 28 passed; release run 29 passed |
+| Sign-off | SIGNOFF PASS | PASS, 28 passed; release run REL12: see its record | PASS, 28 passed; release run 29 passed |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +13.6 ps (port 5 staging to lane 1) | +13.3 ps (SRAM address of port 4) |
 | Hold at FF, TT, SS, 8 ps | slack >= 0 | +5.2, +13.1, +16.9 ps | +5.1, +12.0, +18.2 ps |
 | Slew | Liberty's and the SDC's limits | 0 pins over, worst 309.6 of 320 ps at SS | 0 pins over, worst 293.5 ps |
