@@ -174,9 +174,10 @@ File                                Contents
                                     (func, shift, capture) and model corner
 =================================== ==========================================
 
-The views of release 1.1 were built from the final database of run S8
-(``make handoff``, then ``make handoff-check`` once S8's sign-off run had
-ended), with the hand-off scripts of the release commit.
+The views of release 1.2 were built from the final database of run S11
+(``make handoff``, then ``make handoff-check`` and ``make handoff-faults``)
+after S11's sign-off run had ended, in S11's clone, with the hand-off
+scripts of S11's commit, which the release commit keeps.
 
 Timing models and constraints
 -----------------------------
@@ -200,32 +201,32 @@ the mean arrival for an input, and minus it for an output, using the late
 arrival for ``-max`` and the early one for ``-min``. The numbers hold for the
 database they were written from only. ``flow/handoff_sdc.tcl`` writes them.
 With ``scan_en`` held at 1 on a clock gate's SE pin, OpenSTA passes no rising
-edge through the gate, and the 12,446 registers behind the gates lose their
-clock. The shift files therefore take the arrival from the functional mode,
-and hold the 536 pins that ``scan_en`` reaches (scan flip-flops and the
-first buffers of branches without a gate) rather than the port, leaving the
-gates' SE pins free. A tool that passes the clock through a gate held open
+edge through the gate, and the 18,688 registers behind the 228 gates lose
+their clock. The shift files therefore take the arrival from the functional
+mode, and hold the 2,439 pins that ``scan_en`` reaches (scan flip-flops and
+the first buffers of branches without a gate) rather than the port, leaving
+the gates' SE pins free. A tool that passes the clock through a gate held open
 may hold the port instead.
 
 ``make handoff-check`` compares each view with the block, and
 ``make handoff-faults`` shows each check failing on a broken copy (15 cases,
-run on S8's views). On S8's database every check passes:
+run on S11's views). On S11's database every check passes:
 
 - The LEF matches the final DEF in layer and rectangle for all 1,458 signal
   ports, blocks M1 to M7 over the die, and has supply pins on all 22 M8 and
   31 M9 straps of each net.
 - The models match OpenSTA on the hand-off netlist and SPEF at their own
   corner: 1,684 setup, 1,684 hold and 2,396 clock-to-output arcs, setup and
-  hold within 0.01 ps and clock-to-output within 3.6 ps. ``rst_n`` and
-  ``bist_start`` have no arc, and reach their first stage at least 310.6 ps
-  inside the 500 ps bound at SS (302.2 ps with the SDC's derates) and
-  405.7 ps at FF. Against the block with the SDC's derates and clock
-  uncertainty, the SS model's setup constraints are 52 to 62 ps, its hold
-  constraints 31 to 40 ps and its clock-to-output delays 29 to 41 ps smaller
-  (FF: 45 to 52, 24 to 31 and 19 to 25 ps).
-- Each of the six SDCs, read alone with the netlist and SPEF, gives S8's
-  sign-off slack at every endpoint to 0.01 ps (setup +13.3 ps and hold
-  +18.2 ps at SS, hold +5.1 ps at FF; shift clocks both edges at all 22,430
+  hold within 0.01 ps and clock-to-output within 4.4 ps. ``rst_n`` and
+  ``bist_start`` have no arc, and reach their first stage at least 345.2 ps
+  inside the 500 ps bound at SS (338.4 ps with the SDC's derates) and
+  421.6 ps at FF. Against the block with the SDC's derates and clock
+  uncertainty, the SS model's setup constraints are 51 to 60 ps, its hold
+  constraints 30 to 38 ps and its clock-to-output delays 28 to 39 ps smaller
+  (FF: 44 to 50, 23 to 29 and 18 to 24 ps).
+- Each of the six SDCs, read alone with the netlist and SPEF, gives S11's
+  sign-off slack at every endpoint to 0.01 ps (setup +13.6 ps and hold
+  +16.9 ps at SS, hold +5.2 ps at FF; shift clocks both edges at all 22,430
   register and SRAM clock pins).
 - There is no TT model or SDC.
 
@@ -236,9 +237,10 @@ The pin order (``build/iba/pin_order.txt``), the bump map
 Open items
 ----------
 
-Release 1.1 is signed off: sign-off passes every check on run S8's
-database, with setup +13.3 ps at SS, hold +5.1 ps at FF and no pin over a
-limit. The clock insertion is 393.1 ps and the skew 54.5 ps at SS against the
+Release 1.2 is signed off: sign-off passes every check on run S11's
+database, with setup +13.6 ps at SS, hold +5.2 ps at FF and no pin over a
+limit. The clock insertion is 373.7 ps and the skew 81.6 ps at SS against the
 plan's about 300 ps and under 50 ps (the project's clock check); clock slew
 and port skew pass sign-off. The top level takes the insertion from the
-hand-off views.
+hand-off views. Release 1.1 (run S8, 393.1 ps and 54.5 ps) remains buildable
+from its commit.
