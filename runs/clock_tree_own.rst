@@ -408,6 +408,10 @@ long-wire repeaters and subtree and leaf delays among them).
 Open
 ----
 
+- Release 1.2 (S9 to S11) is built on C25's tree for the gated design; its
+  state and the late queue heads are in the record of the gated clock
+  trees. S11 reads 373.7 ps and 81.6 ps at SS. The items below are those of
+  release 1.1.
 - S7 and S8 are built on C19's tree, the tree of the project's own with
   leaf delays that the flow now uses. The project's clock check on S8 reads
   a mean insertion of 393.1 ps and a skew of 54.5 ps at SS (46.9 ps at TT,
