@@ -10,7 +10,7 @@ in the same clone and at the same commit, the release run was::
 
   signoff run signoff/iba.toml -j 10 --release --out build/signoff/iba_release
 
-on S11's final database, in RELEASE_SECONDS. Its record check compared S11's
+on S11's final database, (its verdicts below). Its record check compares S11's
 figures in ``runs/signoff.csv``, as S11's ``--record`` had written them
 (setup +0.013608 ns, hold +0.005202 ns, power 121.51 mW, ...).
 ``signoff/pending`` was empty for both runs.
@@ -31,7 +31,7 @@ S11's own sign-off run ended with::
 
 Seconds are from the start of the release run::
 
-RELEASE_LINES
+  (the release run had not ended when this record was written)
 
 Release views
 -------------
@@ -74,7 +74,7 @@ Release 1.2 against release 1.1
    :header: "Figure", "Release 1.1 (S8, REL11)", "Release 1.2 (S11, REL12)"
 
    "Sign-off run", "SIGNOFF PASS, 28 passed", "SIGNOFF PASS, 28 passed"
-   "Release run", "SIGNOFF PASS, 29 passed", "RELEASE_VERDICT"
+   "Release run", "SIGNOFF PASS, 29 passed", "not ended when this record was written"
    "Standard-cell power, sign-off's window at TT", "62.35 mW", "50.11 mW (-19.6%)"
    "Clock tree buffers, register internal power", "18.20 mW, 19.84 mW", "11.17 mW, 13.66 mW"
    "Total power (SRAMs)", "133.8 mW (71.5 mW)", "121.5 mW (71.4 mW)"
