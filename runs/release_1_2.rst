@@ -10,10 +10,14 @@ in the same clone and at the same commit, the release run was::
 
   signoff run signoff/iba.toml -j 10 --release --out build/signoff/iba_release
 
-on S11's final database, (its verdicts below). Its record check compares S11's
+on S11's final database, in 6,494 s (1 h 48 min, 01:37 to 03:25 UTC; S11
+had ended at 01:36). Its record check compared 20 figures with S11's
 figures in ``runs/signoff.csv``, as S11's ``--record`` had written them
-(setup +0.013608 ns, hold +0.005202 ns, power 121.51 mW, ...).
-``signoff/pending`` was empty for both runs.
+(setup +0.013608 ns, hold +0.005202 ns, power 121.51 mW, ...): all within
+2%. ``signoff/pending`` was empty for both runs.
+
+Release 1.2 passes the release bars and is signed off. Sign-off passes
+every check with no pending row.
 
 The release commit adds S11's record (``runs/signoff.csv``), the run
 records and the documents to 03079ae; the flow up to the GDS, the RTL,
@@ -31,7 +35,41 @@ S11's own sign-off run ended with::
 
 Seconds are from the start of the release run::
 
-  (the release run had not ended when this record was written)
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  size         2 of 2 items passed, 37 s
+  PASS  structure    6 of 6 items passed, 49 s
+  PASS  design       14 of 14 items passed, 68 s
+  PASS  bench        14 of 14 items passed, 75 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  coverage     5 of 5 items passed, 123 s
+  PASS  equiv        6 of 6 items passed, 127 s
+  PASS  placement    4 of 4 items passed, 319 s
+  PASS  gatesim      22 of 22 items passed, 327 s
+  PASS  mutants      2 of 2 items passed, 443 s
+  PASS  lvs          7 of 7 items passed, 454 s
+  PASS  drc          3 of 3 items passed, 961 s
+  PASS  rtl          6 of 6 items passed, 1097 s
+  PASS  power        3 of 3 items passed, 2188 s
+  PASS  crossings    7 of 7 items passed, 2224 s
+  PASS  grid         7 of 7 items passed, 2340 s
+  PASS  parasitics   3 of 3 items passed, 2669 s
+  PASS  electrical   19 of 19 items passed, 2669 s
+  PASS  slack        54 of 54 items passed, 2672 s
+  PASS  corners      14 of 14 items passed, 2672 s
+  PASS  ir           2 of 2 items passed, 2797 s
+  PASS  macros       11 of 11 items passed, 5067 s
+  PASS  exceptions   3 of 3 items passed, 6215 s
+  PASS  constrained  26 of 26 items passed, 6216 s
+  PASS  clocks       15 of 15 items passed, 6216 s
+  PASS  sdc          29 of 29 items passed, 6217 s
+  PASS  routing      5 of 5 items passed, 6494 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS iba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Release views
 -------------
@@ -74,7 +112,7 @@ Release 1.2 against release 1.1
    :header: "Figure", "Release 1.1 (S8, REL11)", "Release 1.2 (S11, REL12)"
 
    "Sign-off run", "SIGNOFF PASS, 28 passed", "SIGNOFF PASS, 28 passed"
-   "Release run", "SIGNOFF PASS, 29 passed", "not ended when this record was written"
+   "Release run", "SIGNOFF PASS, 29 passed", "SIGNOFF PASS, 29 passed, record 20 of 20"
    "Standard-cell power, sign-off's window at TT", "62.35 mW", "50.11 mW (-19.6%)"
    "Clock tree buffers, register internal power", "18.20 mW, 19.84 mW", "11.17 mW, 13.66 mW"
    "Total power (SRAMs)", "133.8 mW (71.5 mW)", "121.5 mW (71.4 mW)"

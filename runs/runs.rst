@@ -84,6 +84,7 @@ E16   ECO, sign-off  +15.77    0          -0.20     --         0     --         
 E17   ECO, sign-off  +15.68    0          +4.93     --         0     --         --
 C28   global route   -20.93    -56.17     -6.95     0          --    17,603     53.3%
 S11   sign-off       +13.61    0          +5.20     0          pass  17,375     53.3%
+REL12 release        +13.61    0          +5.20     0          pass  17,375     53.3%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -176,3 +177,6 @@ Records:
   group and ``ir_peak_s11.rst`` its drop at peak load.
 - ``repeatability.rst``: also S10 against S11, stage by stage, and the clock
   tree stage's mirroring run again.
+- ``release_1_2.rst``: REL12, the release run of release 1.2 on S11's
+  database, and the hand-off views, pin order, grid and drop at peak from
+  it.

@@ -29,8 +29,9 @@ Releases
   gating of the control registers*: 228 gates, 3,730 registers left on the
   free clock), sizes the tree for power (record of the gated clock trees,
   C25), and the ECO delays the clock of a data SRAM whose inputs lack setup
-  slack (timing ECO record, E13 to E17). Its release run REL12 is in the
-  record of release 1.2.
+  slack (timing ECO record, E13 to E17). Its release run REL12 on S11's
+  database, after S11 ended, gives SIGNOFF PASS with 29 passed (record of
+  release 1.2).
 - Release 1.1 is commit c0c7f3b, the database of run S8 (`make signoff` at
   commit 4ffb4a3, SIGNOFF PASS with 28 passed; release run REL11, 29
   passed). It stays buildable from its commit.
@@ -43,7 +44,7 @@ P3 was recorded at commit 0a7e55b.
 
 | Target | Limit or goal | Release 1.2 (S11) | Release 1.1 (S8) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 passed; release run REL12: see its record | PASS, 28 passed; release run 29 passed |
+| Sign-off | SIGNOFF PASS | PASS, 28 passed; release run REL12 29 passed, record 20 of 20 | PASS, 28 passed; release run 29 passed |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +13.6 ps (port 5 staging to lane 1) | +13.3 ps (SRAM address of port 4) |
 | Hold at FF, TT, SS, 8 ps | slack >= 0 | +5.2, +13.1, +16.9 ps | +5.1, +12.0, +18.2 ps |
 | Slew | Liberty's and the SDC's limits | 0 pins over, worst 309.6 of 320 ps at SS | 0 pins over, worst 293.5 ps |
