@@ -1,7 +1,7 @@
 Srirangam-IBA status
 ====================
 
-The block is at release 1.2, whose database is that of run S11 (``make
+The block is at release 1.2, commit d15c73a, whose database is that of run S11 (``make
 signoff`` from an empty build folder at commit 03079ae, both ECO rounds,
 SIGNOFF PASS with 28 passed). Release 1.1 is commit c0c7f3b, the database
 of run S8. Every figure below is from S11 unless it names another run, and

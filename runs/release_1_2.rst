@@ -1,7 +1,7 @@
 Release run REL12: release 1.2 on S11's database
 ================================================
 
-Release 1.2 is cut from the database of run S11 (``signoff_s11.rst``):
+Release 1.2 is commit d15c73a. It is cut from the database of run S11 (``signoff_s11.rst``):
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 03079ae
 with an empty build folder, synthesis to GDS with both rounds of the timing
 ECO, then the whole sign-off run and the own checks, in 3 h 58 min on this

@@ -21,7 +21,7 @@ record.
 Releases
 --------
 
-- Release 1.2 is the database of run S11 (`make signoff`
+- Release 1.2 is commit d15c73a, the database of run S11 (`make signoff`
   from an empty build folder at commit 03079ae, both ECO rounds, SIGNOFF
   PASS with 28 passed). The release commit adds S11's record and documents
   to 03079ae; the flow, RTL, constraints, bench and limits are 03079ae's.
@@ -40,7 +40,8 @@ Releases
 
 Figures of release 1.2 are from run S11 at commit 03079ae and those of
 release 1.1 from run S8 at commit 4ffb4a3, unless a row names another run.
-P3 was recorded at commit 0a7e55b.
+P3 was recorded at commit 0a7e55b. This README's figures come from those
+runs; the commits after d15c73a change only documents.
 
 | Target | Limit or goal | Release 1.2 (S11) | Release 1.1 (S8) |
 |---|---|---|---|
