@@ -793,15 +793,20 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 
 # LEGALIZE
+# Mirroring follows in a session of its own (flow/cts_mirror.tcl): run in this
+# session, after the tree was built, it chose between orientations of equal
+# wire length by the session's history, and two runs of one flow on one
+# placement (S10 and S11) mirrored three cells otherwise; from the written
+# database, in a fresh session, it repeated every time (repeatability record).
 detailed_placement
-optimize_mirroring
 global_connect
 check_placement -verbose
 check_constraints "clock tree"
 check_supply
-write_db $::env(IBA_BUILD)/4_1_cts.odb
+write_db $::env(IBA_BUILD)/4_1_cts_legal.odb
 
 # REPORTS
+# Before mirroring, which moves no cell and changes only pin positions.
 estimate_parasitics -placement
 report_clock_skew >> $reports/4_1_cts_clock.rpt
 report_clock_latency >> $reports/4_1_cts_clock.rpt

@@ -47,7 +47,7 @@ PINS_INPUTS := $(FLOW_DIR)/pins.tcl $(COMMON_TCL)
 GLOBAL_INPUTS := $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/place_regions.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 STITCH_INPUTS := $(FLOW_DIR)/scan_stitch.tcl $(COMMON_TCL)
 DETAIL_INPUTS := $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
-CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
+CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_mirror.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 GRT_INPUTS := $(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 DRT_INPUTS := $(FLOW_DIR)/route_detail.tcl $(COMMON_TCL)
 ECO_INPUTS := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl \
@@ -120,8 +120,11 @@ $(PLACED_ODB): $(IBA_BUILD)/3_2_stitched.odb $(STAMPS)/detail.md5
 # CLOCK TREE
 cts: $(IBA_BUILD)/4_1_cts.odb
 
+# The tree, its repair and legalization, then mirroring in a session of its own.
 $(IBA_BUILD)/4_1_cts.odb: $(PLACED_ODB) $(STAMPS)/cts.md5
-	$(call openroad_stage,cts,4_1_cts)
+	@rm -f $(IBA_BUILD)/4_1_cts_legal.odb $(IBA_BUILD)/4_1_cts.odb
+	$(call openroad_stage,cts,4_1_cts_legal)
+	$(call openroad_stage,cts_mirror,4_1_cts)
 
 # ROUTING
 route: $(IBA_BUILD)/5_2_route.odb
