@@ -90,7 +90,10 @@ Why each enable is safe
 
 Each wide enable has an assertion in its unit's checks: in every cycle of
 every bench test, a load condition of the previous RTL with its gate closed
-is an error.
+is an error. The assertions run in the project's check
+``own-gate-assertions``, which builds the bench with them. Sign-off builds
+its bench without assertions, so its bench, gate-level and mutant runs do
+not evaluate them.
 
 Registers that stay on the free clock
 -------------------------------------

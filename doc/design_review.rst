@@ -159,7 +159,7 @@ note is the plan after them.
      - The free map's enables read ``found_cell``, the output of the 256-cell search, and ``free_cell``, which is ``head[read_queue]`` behind the scheduler's decision, the path of the block's worst setup (+13.3 ps in S8). The gate takes its clock ahead of its registers, so these enables would have less time than the paths they replace.
      - serious
      - The taken word is the lowest word with a free cell (eight ORs of 32 and a priority of 8), while no cell is prefetched or ``adm_request`` is high. The returned word is any word that holds a ready queue's head, given by the queue unit from its registers, while ``free_valid`` is high.
-     - Assertion in the free map (a word that changes with its gate closed) in every bench test; setup slack in the sign-off run of the gated design (S11: +13.6 ps at SS, worst path from port 5's staging count to lane 1)
+     - Assertion in the free map (a word that changes with its gate closed), run in every bench test by ``own-gate-assertions``; setup slack in the sign-off run of the gated design (S11: +13.6 ps at SS, worst path from port 5's staging count to lane 1)
    * - G2
      - ``positive[q]`` and ``head[q]`` launch the scheduler's path to the SRAM address. Gated branches of earlier trees arrived up to tens of ps apart from the free registers, and S8 has 13.3 ps of setup margin.
      - serious
@@ -189,7 +189,7 @@ note is the plan after them.
      - Equivalence compares the RTL with its netlist, so a wrong enable in the RTL passes it. An enable for ``drop_packets`` that missed refusals would pass every bench test, since no test reads the drop counter after refusals.
      - moderate
      - Each wide enable has an assertion that the load condition of the ungated RTL never holds with the gate closed (admission queue pairs, packet counters, response data; free map words; lane unit response data; queue head cases).
-     - Every bench test, through the assertions
+     - The project's check ``own-gate-assertions``, which builds the bench with the RTL's assertions and runs every bench test of the design description. Sign-off builds its bench without assertions, so they do not run in sign-off's bench, gate-level or mutant runs.
    * - G8 to G11
      - No failing case found for the admission thresholds, counters and response, the queue tails and heads, the scheduler and lane unit quanta and responses, and reset, BIST, scan and test mode.
      - none
