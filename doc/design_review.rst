@@ -195,3 +195,143 @@ note is the plan after them.
      - none
      - None.
      - ``config``, ``admission``, ``pause``, ``single_queue``, ``four_ports``, ``short_packets``, ``reset``, ``bist``
+
+Release 1.3 plan
+----------------
+
+The plan for the base layers of release 1.3 (note *Clock tree, hold buffers
+and spare cells: release 1.3 plan*) was reviewed before any of its changes
+were built, against the requirements and the plan, by a reading that took no
+part in writing it. Cases T1 to T5 are the failing cases of the plan as
+first written; R1 to R19 are the review's findings on the draft that took
+them up. The note is the plan after both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 30 30
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A designed offset of the write registers over their data SRAM, the ECO's delay of that SRAM's clock and the clock check act on the same pins apart: the ECO undoes the offset and the second round puts the hold buffers back, and the check counts the offset as skew.
+     - serious
+     - One table of target latencies by group (``constraints/clock_targets.csv``), read by the tree, the ECO and the clock check. The check measures each pin's deviation from its target. The ECO moves no SRAM clock past its group's range and delays the port's write gate with the SRAM.
+     - The clock check on the final database; hold at FF and the write data's hold buffers after the second ECO round
+   * - T2
+     - Half of the hold buffers cannot come from the write data chains alone, an offset built at SS gives about 0.6 of itself at FF, and scan chains that enter an offset group need shift hold repair.
+     - serious
+     - Hold buffers traced by class (``scripts/clock/hold_classes.tcl``), aims by class, the offset sized from the FF shortfall with its setup checked at SS, scan chains ordered by clock group.
+     - Hold buffer counts by class at the tree stage, global route and on the final database
+   * - T3
+     - Clock slew was bounded only at TT, where a tree at 60 ps shows about 1.5 times that at SS, and the SDCs gave a top level no clock-path limit.
+     - serious
+     - ``set_max_transition -clock_path`` in each mode's SDC and the flow's, the tree built to it at SS, and the project's check ``own-clock-slew`` at every tree pin at each corner and mode, which fails ``make signoff`` where a pin is over.
+     - ``own-clock-slew`` on the final database and on its broken inputs
+   * - T4
+     - Spare flip-flops can be unconstrained endpoints at the early check, stop the tree builder as dont_touch cells on ``clk``, or land on scan chains with a tied clock.
+     - serious
+     - One stage for the spares, clocks and inputs tied, dont_touch, outside the chains, exceptions found by query; chains balanced on functional flip-flops.
+     - CI's early check, the tree stage, the scan checks, and sign-off's structure, equivalence and LVS
+   * - T5
+     - Two runs of one flow differed by 37.8 ps of setup from the tree stage's mirroring on, so a tree attempt could pass or miss on run-to-run spread.
+     - serious
+     - Mirroring in a session of its own; each attempt judged on a flow shown to repeat.
+     - Two runs of the stages from the tree to the detailed route; two runs of the release commit
+   * - R1
+     - Delaying the write registers moves the hold shortfall onto their own inputs: at FF 1,200 of their 1,536 data inputs in S11 have under 40 ps of hold slack, so an offset of 25 to 35 ps at FF would bring back 400 to 1,200 buffers there.
+     - serious
+     - W sized on the net count of both sides: 30 ps at SS (about 18 ps at FF), and a class for the write registers' inputs in the count.
+     - Hold buffer counts by class at the tree stage and global route of the first attempt
+   * - R2
+     - The ECO's SRAM delay (about 21 ps at SS, 12.5 ps at FF) eats the offset, and the model's hold with the SRAM's derate is about 55 ps.
+     - serious
+     - The ECO delays the port's write gate with its SRAM; the ratio of 0.6 and the model's hold are used in the sizing.
+     - Hold on ``wd_in`` at FF and the write data class after the second ECO round
+   * - R3
+     - Aims of under 150 for the write data with the other classes at S11's counts add up to 74% of 4,143, not half.
+     - serious
+     - Aims by class that add up, with the total stated plainly as not half.
+     - Hold buffer counts by class on each attempt's databases
+   * - R4
+     - The tree's tolerances (12 ps for hooks, 15 ps for leaves, 20 ps steps) and the step from estimate to route already fill 50 ps; the mean had no estimate.
+     - serious
+     - The balance reads global routes, so the step to the route shrinks; a skew and mean budget in the plan; attempts judged at global route and after the detailed route.
+     - The clock check at global route and on the final database of each attempt
+   * - R5
+     - One clock wire resistance at the tree stage (M2 and M3) would estimate the upper levels seven times too resistive and break the slew sizing on long upper wires.
+     - serious
+     - The balance and the slew sizing read the tree on global routes, each wire on its guide's layers.
+     - The tree stage completes; arrivals at the tree stage against the final database
+   * - R6
+     - A limit of 90 ps derived from a mean SS to TT ratio leaves about half the pins over 60 ps at TT, and a wire-dominated pin scales less; the ratio was not recorded.
+     - serious
+     - The limit derived from the measured ratios at every tree pin of S11, one absolute value in every mode.
+     - The slew measurement record; sign-off's clock slew at TT
+   * - R7
+     - The limit was not in the flow's SDC, nothing repaired it after the tree stage, and the sizing steps left out the SRAM buffers.
+     - serious
+     - The limit in ``flow.sdc``; sizing before and after the balance on global routes; a check at global route.
+     - The tree stage and global route logs; ``own-clock-slew``
+   * - R8
+     - In shift mode OpenSTA passes no edge through a clock gate whose SE is held at 1, so the slew below the gates would go unread.
+     - moderate
+     - The check counts every tree pin and fails on a pin without a slew; a broken case in ``own-faults``.
+     - ``own-clock-slew`` and its broken cases
+   * - R9
+     - The flow's floorplan check and the scan check require every scan flip-flop on a chain and would fail on the spares.
+     - serious
+     - Both leave out ``spare_*`` and require its clock and scan pins tied; broken cases for a spare with a live clock and a functional flip-flop off a chain.
+     - CI's flow check, ``own-scan-shift``, ``own-faults``
+   * - R10
+     - The tree stage's sweep of load-free buffers would remove the spare buffers.
+     - serious
+     - The sweep skips dont_touch cells.
+     - The spare list from the final database against the spare stage's
+   * - R11
+     - Tied spare flip-flops may be unclocked registers for ``check_setup`` and for sign-off's ``constrained`` check, and a query for them in the flow's SDC fails before the spare stage.
+     - serious
+     - Tried on a trial database first; the smallest mechanism, with its reason.
+     - CI's early check on the spare stage's database; the tree stage's check
+   * - R12
+     - 186 extra registers may be left unproved by equivalence; structure and LVS with open outputs were not planned.
+     - moderate
+     - Sign-off's ``structure``, ``equiv`` and ``rtl`` on a trial database with spares.
+     - Those checks, and the release run
+   * - R13
+     - The data SRAMs' range of -10 ps failed on trees like S10's, which clocked them 17 to 36 ps early; a range on a group's mean let one SRAM stray.
+     - moderate
+     - Ranges per pin, -30 ps for the SRAMs.
+     - The clock check per SRAM pin
+   * - R14
+     - The table's terms (base, deviation, corner, the registers' range) were loose, and W had no number.
+     - moderate
+     - Terms defined in the plan; W = 30 ps.
+     - The clock check's broken inputs (an unmatched table, a pin in two groups, a pin out of range)
+   * - R15
+     - The new stages could break ties by memory order, and the three-attempt rule was not stated for skew and mean.
+     - moderate
+     - Ties broken by name and index; the rule stated for both.
+     - Two runs of the release commit
+   * - R16
+     - Nets created after the rule was assigned (delays, the ECO's SRAM delay) get none; the rule's widths are not in the LEF's width table; M5 left out departs from the plan.
+     - minor
+     - The rule assigned after every change and in the ECO; the departure written in the plan.
+     - Sign-off's DRC and routing checks
+   * - R17
+     - The write group holds 275 flip-flops a port, not 268.
+     - minor
+     - Corrected.
+     - The table's group counts in the clock check
+   * - R18
+     - A top level needs the clock-path limit in the hand-off SDCs.
+     - minor
+     - The hand-off SDCs copy it from the mode SDCs.
+     - The hand-off SDC check
+   * - R19
+     - Sign-off's cell area includes the spares (about 17,549 um2 against the 17,492 um2 cap).
+     - minor
+     - The spares reported apart by the power table and the spare report.
+     - The power table and area of the release run
