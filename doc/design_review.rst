@@ -335,3 +335,41 @@ them up. The note is the plan after both.
      - minor
      - The spares reported apart by the power table and the spare report.
      - The power table and area of the release run
+
+Bench of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+The bench was extended, and no test was removed or weakened, against
+release 1.2 (``git diff d15c73a -- tb/``: ``tb/iba_tb.sv``, 178 lines added,
+11 changed). The changed lines are a watchdog raised from 12,000 to 16,000
+cycles in ``admission``, the fairness test split into a round that can start
+from any queue (the first round is the old test, unchanged), and the list of
+surviving mutants in the comment above the test selection.
+
+- ``config`` writes all eight queue thresholds of every port with distinct
+  values and reads them back, after each write to POOL, PORT_THRESH, the
+  quanta, a read-only register and a misaligned address, and after each
+  threshold written alone. It then checks on ports 1 to 5 that each queue's
+  pause bit follows its own threshold only. Mutant 106 (port 3's threshold
+  write condition stuck at 1) fails it.
+- ``fairness`` runs a second round after a reset, loaded from queue 4, which
+  catches mutant 102 on the queues that the first round could not see.
+- ``admission`` fills every port to 200 cells over its upper memory words,
+  and steps the pool limit from 150 to 210 on ports 1 to 5, refusing one
+  packet and admitting one cell at each step. Mutant 30 fails it.
+
+Sign-off's mutants check on the extended bench (same draw as S11) caught
+27 of 30 (S11: 26) and 18 of 20 (S11: 16). The survivors:
+
+====== ============================================================ ==========================
+Mutant Change                                                       Why no test sees it
+====== ============================================================ ==========================
+5      scheduler quantum clamp compares with 33 instead of 32       equivalent: both store 32 for every input below 33
+14     admission request register not cleared in reset              the unit's own reset overrides it, and the bus master's reset clears the request from the second cycle of a reset of at least 8
+27     ingress FIFO full flag also set at a fill of 10              needs a MAC to send two beats beyond its credits, outside the port protocol
+93     port 0 data SRAM's reset register inverted                   the self-test flags only a macro that reads back a wrong value, and the models hold no fault
+98     a read slot taken in the first reset cycle                   the same reset clears queues, free map, staging and deficits
+====== ============================================================ ==========================
+
+Mutant 93 would need a macro model that injects a fault and a run of its own;
+it stays listed.

@@ -1451,7 +1451,7 @@ module iba_tb;
     int limit = 54;
     packet item;
     packet last_packets[PORTS];
-    max_cycles = 12000;
+    max_cycles = 16000;
     start_up();
     board.lossless = 0;
     mac[port].obey_pause = 0;
@@ -1538,6 +1538,55 @@ module iba_tb;
     end
     drain();
 
+    // cells through the upper words of every port's memory, then drained,
+    // so that the last-cell fill below needs every cell returned on the way
+    for (int p = 0; p < PORTS; p++) mac[p].obey_pause = 0;
+    hold_lanes();
+    for (int p = 0; p < PORTS; p++) begin
+      send_cells(p, (p + 2) % PRIOS, 170);
+      send_cells(p, (p + 3) % PRIOS, 30);
+    end
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    settle();
+    drain();
+
+    // A refused first cell must take no cell from the memory. The pool limit
+    // of ports 1 to 5 steps from 150 to 210 cells, one cell is admitted
+    // between steps and a packet is refused at each limit. Port 0 carries
+    // the records and stays out.
+    begin
+      int addresses[$];
+      logic [31:0] values[$];
+      for (int p = 1; p < PORTS; p++) begin
+        addresses.push_back('h100 * p);
+        values.push_back(fields(150 - HEADROOM_MIN, HEADROOM_MIN));
+      end
+      write_registers(addresses, values);
+    end
+    hold_lanes();
+    for (int p = 1; p < PORTS; p++) begin
+      send_cells(p, 7, model.stage_depth);
+      send_cells(p, 0, 150);
+    end
+    for (int p = 1; p < PORTS; p++) wait_sent(p);
+    settle();
+    for (int limit = 150; limit <= 210; limit++) begin
+      for (int p = 1; p < PORTS; p++) void'(send(p, 1, 2));
+      for (int p = 1; p < PORTS; p++) wait_sent(p);
+      record_begin();
+      for (int p = 1; p < PORTS; p++) record_add(OP_WRITE, 'h100 * p, fields(limit + 1 - HEADROOM_MIN, HEADROOM_MIN));
+      void'(record_send());
+      wait_sent(0);
+      tick(6);
+      for (int p = 1; p < PORTS; p++) void'(send(p, 0, 2));
+      for (int p = 1; p < PORTS; p++) wait_sent(p);
+    end
+    record_begin();
+    for (int p = 1; p < PORTS; p++) record_add(OP_WRITE, 'h100 * p, fields(191, 64));
+    void'(record_send());
+    wait_sent(0);
+    drain();
+
     // every port on its last cell, the closing cell taking the reserve
     for (int p = 0; p < PORTS; p++) mac[p].obey_pause = 0;
     hold_lanes();
@@ -1563,6 +1612,100 @@ module iba_tb;
     int addresses[$];
     for (int offset = 0; offset <= 'h78; offset += 4) addresses.push_back('h100 * port + offset);
     read_registers(addresses);
+  endtask
+
+  // QUEUE THRESHOLDS
+  // Distinct levels for every port, queue and round, all below S = 180.
+  function automatic logic [31:0] queue_levels(int port, int queue, int round);
+    int xoff = 20 + 14 * queue + 3 * port + 7 * round;
+    return fields(xoff, xoff / 2 + round);
+  endfunction
+
+  function automatic void add_queue_reads(int port);
+    for (int q = 0; q < PRIOS; q++) record_add(OP_READ, 'h100 * port + 'h10 + 4 * q);
+  endfunction
+
+  // Every queue threshold is read back after each write to its port, so a
+  // write that also moves another queue's XOFF or XON shows in the reads.
+  task automatic check_queue_thresholds();
+    for (int p = 0; p < PORTS; p++) begin
+      int base = 'h100 * p;
+
+      // all eight queues at once
+      record_begin();
+      record_add(OP_WRITE, base + 'h00, fields(180, 64));
+      for (int q = 0; q < PRIOS; q++) record_add(OP_WRITE, base + 'h10 + 4 * q, queue_levels(p, q, 0));
+      add_queue_reads(p);
+      configure(record_send());
+
+      // writes to other registers of the port
+      record_begin();
+      record_add(OP_WRITE, base + 'h00, fields(160, 90));
+      add_queue_reads(p);
+      record_add(OP_WRITE, base + 'h04, fields(150, 120));
+      add_queue_reads(p);
+      record_add(OP_WRITE, base + 'h08, 32'h0000_0100);
+      record_add(OP_WRITE, base + 'h3C, 32'h0000_0080);
+      record_add(OP_WRITE, base + 'h5C, fields(5, 5));
+      record_add(OP_WRITE, base + 'h1E, fields(5, 4));
+      add_queue_reads(p);
+      record_add(OP_READ, base + 'h00);
+      record_add(OP_READ, base + 'h04);
+      configure(record_send());
+
+      // one queue at a time
+      record_begin();
+      for (int q = 0; q < PRIOS; q++) begin
+        record_add(OP_WRITE, base + 'h10 + 4 * q, queue_levels(p, q, 1));
+        add_queue_reads(p);
+      end
+      configure(record_send());
+    end
+  endtask
+
+  // Ports 1 to 5 hold four cells in each of queues 0 to 6, between XON 5 and
+  // XOFF 6. Each queue in turn gets XOFF 3, which must raise its own pause bit
+  // and no other. Records travel on port 0, which stays out of the check
+  // because its queue 0 fills while the lanes are held.
+  task automatic check_queue_pause();
+    int addresses[$];
+    logic [31:0] values[$];
+    addresses.push_back('h010);
+    values.push_back(fields(150, 100));
+    for (int p = 1; p < PORTS; p++) begin
+      addresses.push_back('h100 * p + 'h04);
+      values.push_back(fields(150, 120));
+      for (int q = 0; q < PRIOS; q++) begin
+        addresses.push_back('h100 * p + 'h10 + 4 * q);
+        values.push_back(fields(6, 5));
+      end
+    end
+    write_registers(addresses, values);
+
+    hold_lanes();
+    for (int p = 1; p < PORTS; p++) begin
+      send_cells(p, 7, model.stage_depth);
+      for (int q = 0; q < PRIOS - 1; q++) void'(send(p, q, 8));
+    end
+    for (int p = 1; p < PORTS; p++) wait_sent(p);
+    settle();
+    for (int p = 1; p < PORTS; p++)
+      if (mac_pause[p] !== 8'h00) fail($sformatf("port %0d pause %02h with every queue below XON", p, mac_pause[p]));
+
+    for (int q = 0; q < PRIOS - 1; q++) begin
+      record_begin();
+      for (int p = 1; p < PORTS; p++) begin
+        record_add(OP_WRITE, 'h100 * p + 'h10 + 4 * q, fields(3, 2));
+        if (q > 0) record_add(OP_WRITE, 'h100 * p + 'h10 + 4 * (q - 1), fields(6, 5));
+      end
+      void'(record_send());
+      wait_sent(0);
+      tick(12);
+      for (int p = 1; p < PORTS; p++)
+        if (mac_pause[p] !== 8'(1 << q))
+          fail($sformatf("port %0d pause %02h after queue %0d alone got XOFF 3, expected %02h", p, mac_pause[p], q, 8'(1 << q)));
+    end
+    drain();
   endtask
 
   task automatic test_config();
@@ -1680,6 +1823,10 @@ module iba_tb;
       configure(record_send());
       read_port_registers(p);
     end
+
+    // queue thresholds, one write at a time
+    check_queue_thresholds();
+    check_queue_pause();
 
     // reset returns every register to its reset value
     write_register('h100, fields(120, 100));
@@ -1916,7 +2063,7 @@ module iba_tb;
   // With every quantum at 32 bytes and full cells, a backlogged requester
   // sends one cell a round, so two of them drift at most 2 cells apart once
   // the deficits left from start-up are spent. The check allows 3.
-  task automatic test_fairness();
+  task automatic fairness_round(int first_queue);
     int cells = 31;
     int spread = 3;
     longint start[PORTS][PRIOS];
@@ -1926,15 +2073,13 @@ module iba_tb;
     bit warm = 0;
     int worst_queue = 0;
     int worst_port = 0;
-    max_cycles = 5000;
-    start_up();
     set_quanta(1);
 
     // load every queue
     hold_lanes();
     for (int p = 0; p < PORTS; p++) begin
       mac[p].obey_pause = 0;
-      for (int q = 0; q < PRIOS; q++) void'(send(p, q, 2 * cells));
+      for (int i = 0; i < PRIOS; i++) void'(send(p, (first_queue + i) % PRIOS, 2 * cells));
     end
     for (int p = 0; p < PORTS; p++) wait_sent(p);
     settle();
@@ -1982,7 +2127,8 @@ module iba_tb;
         if (high - low > worst_port) worst_port = int'(high - low);
       end
     end
-    $display("largest spread: %0d cells between queues of a port, %0d cells between ports", worst_queue, worst_port);
+    $display("loaded from queue %0d, largest spread: %0d cells between queues of a port, %0d cells between ports",
+             first_queue, worst_queue, worst_port);
     if (!warm) fail("bench: the ports never sent their first cells");
     if (worst_queue > spread) fail($sformatf("queues of one port drifted %0d cells apart with equal quanta", worst_queue));
     if (worst_port > spread) fail($sformatf("ports drifted %0d cells apart with equal quanta", worst_port));
@@ -1990,16 +2136,37 @@ module iba_tb;
     drain();
   endtask
 
-  // Three mutants of the mutants run of 2026-12-24 (27 of 30 caught) change
-  // nothing that a bench may see within the interface:
+  // The queue loaded first goes to staging alone, and the queue after it
+  // takes the first refill. Those two are served in every round even when a
+  // refill fails to credit a queue that it did not pick, so the second round,
+  // after a reset, loads from queue 4 to give those places to other queues.
+  task automatic test_fairness();
+    max_cycles = 5000;
+    start_up();
+    fairness_round(0);
+    reset_block(8);
+    wait_ready();
+    identify();
+    fairness_round(4);
+  endtask
+
+  // These mutants survive the mutants check and change nothing that a bench
+  // may see within the interface:
   // - the admission's bus request register without its reset takes, in
   //   every reset cycle, the request valid of the register bus master, which
   //   its own reset clears from the second reset cycle on, and rst_n is held
-  //   low for at least 8 cycles (iba_admission line 168);
+  //   low for at least 8 cycles (iba_admission line 230);
   // - a quantum clamp of 'below 33 gives 32' stores the same value as
-  //   'below 32 gives 32' (iba_scheduler line 156);
+  //   'below 32 gives 32' (iba_scheduler line 181);
   // - a FIFO full test that also matches a fill of 10 needs two beats
-  //   beyond the MAC's credits (iba_ingress line 228).
+  //   beyond the MAC's credits (iba_ingress line 228);
+  // - a read decision taken in the first reset cycle is cleared with the
+  //   queues, free map, staging and deficits by the same reset, which lasts
+  //   at least 8 cycles (iba_scheduler line 68);
+  // - a memory wrapper whose reset register is inverted leaves its macro out
+  //   of the self-test and holds its fail flag low, which shows only on a
+  //   macro that reads back a wrong value, and the macro models hold no
+  //   fault (iba_sram_data line 41).
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
