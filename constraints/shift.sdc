@@ -3,6 +3,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Transition at every pin of the clock tree, in every mode, derived in the
+# release 1.3 plan
+set_max_transition -clock_path 60 [get_clocks clk]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -107,11 +107,14 @@ The tree of release 1.2 (run C25) stays, with these changes.
 Clock-path slew limit
 ~~~~~~~~~~~~~~~~~~~~~
 
-To be fixed from the slews of S11's final layout at every tree pin at SS,
-TT and FF (run record *Clock-path slew*): the limit is one absolute value in
-every mode, under 10% of the 1 ns period and such that a pin at the limit at
-SS is under sign-off's 60 ps at TT by the lowest SS to TT ratio of the
-tree's pins.
+The limit is 60 ps, one value in every mode (6% of the functional period).
+On S11's final layout every tree pin's slew at SS was 1.06 to 1.49 times its
+slew at TT (median 1.33), never less, so a tree within 60 ps at SS stays
+within sign-off's 60 ps at TT at every pin. S11's tree had 301 of its 27,393
+pins over 60 ps at SS, 299 of them on the output nets of 47 clock gates
+(ICGx4 driving up to eight leaf buffers over up to 135 um: 119.5 ps at the
+gate, 145.1 ps at the farthest buffer) and two on one BUFx16f's net. Its register clock pins reached 49.0 ps and its
+SRAM clock pins 28.9 ps (record *Clock-path slew*).
 
 Skew and mean budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -198,7 +201,7 @@ open. The cells, their tie and its net are dont_touch in the database.
   exception they need is found by query, with its reason.
 - Sign-off's ``structure``, ``equiv`` and ``rtl`` checks run on a trial
   database with spares before the release run.
-- ``scripts/spares/spare_list.py`` writes the committed list (instance,
+- ``scripts/spares/spare_list.tcl`` writes the committed list (instance,
   master, location) from the final database, and the power table shows the
   spares as a group of their own. Sign-off's cell area includes them; the
   area and power targets are judged without them.

@@ -13,9 +13,9 @@ OWN_SPEF ?=
 export OWN_THREADS
 
 .PHONY: own-checks own-netlist own-gatesim own-scan-shift own-xprop own-bist-netlist \
-  own-slvt-share own-trace-case own-clock-budget own-gate-assertions own-faults
+  own-slvt-share own-trace-case own-clock-budget own-clock-slew own-gate-assertions own-faults
 
-own-checks: own-trace-case own-xprop own-gate-assertions own-slvt-share own-scan-shift own-bist-netlist own-clock-budget
+own-checks: own-trace-case own-xprop own-gate-assertions own-slvt-share own-scan-shift own-bist-netlist own-clock-budget own-clock-slew
 
 # NETLIST AND CELL MODELS
 # The netlist is written on every run, because OWN_ODB may name another database.
@@ -57,6 +57,9 @@ own-trace-case:
 own-clock-budget:
 	$(OWN_SCRIPTS)/clock_budget.sh $(OWN_ODB) $(OWN_SPEF)
 
+own-clock-slew:
+	$(OWN_SCRIPTS)/clock_slew.sh $(OWN_ODB) $(OWN_SPEF)
+
 # BROKEN INPUTS
 # Each check runs once on a copy of its good input with one fault, and must fail
 # for the stated reason.
@@ -88,13 +91,48 @@ own-faults: $(OWN_CELLS)
 	OWN_OUT=$(OWN_FAULTS)/clock-leaf $(OWN_SCRIPTS)/clock_budget.sh --extract $(OWN_ODB) $(OWN_FAULTS)/clock-leaf/good.spef
 	python3 $(OWN_SCRIPTS)/clock_budget.py $(OWN_FAULTS)/clock-leaf/good.spef $(OWN_FAULTS)/clock-leaf/iba.spef \
 	  > $(OWN_FAULTS)/clock-leaf/net.txt
-	@rm $(OWN_FAULTS)/clock-leaf/good.spef
 	OWN_OUT=$(OWN_FAULTS)/clock-leaf OWN_CLOCK_CORNERS=SS $(OWN_SCRIPTS)/expect_fail.sh clock-leaf \
 	  "on net $$(cat $(OWN_FAULTS)/clock-leaf/net.txt)" \
 	  $(OWN_SCRIPTS)/clock_budget.sh $(OWN_ODB) $(OWN_FAULTS)/clock-leaf/iba.spef
+	@rm $(OWN_FAULTS)/clock-leaf/iba.spef
 	OWN_OUT=$(OWN_FAULTS)/missing $(OWN_SCRIPTS)/expect_fail.sh missing-spef "missing input" \
 	  $(OWN_SCRIPTS)/clock_budget.sh $(OWN_ODB) $(OWN_FAULTS)/missing/none.spef
+	OWN_OUT=$(OWN_FAULTS)/missing OWN_CLOCK_TARGETS=$(OWN_FAULTS)/missing/none.csv \
+	  $(OWN_SCRIPTS)/expect_fail.sh missing-targets "missing input $(OWN_FAULTS)/missing/none.csv" \
+	  $(OWN_SCRIPTS)/clock_budget.sh $(OWN_ODB) $(OWN_FAULTS)/clock-leaf/good.spef
+	@mkdir -p $(OWN_FAULTS)/targets
+	python3 $(OWN_SCRIPTS)/clock_budget.py --targets header constraints/clock_targets.csv $(OWN_FAULTS)/targets/header.csv
+	OWN_OUT=$(OWN_FAULTS)/targets/header OWN_CLOCK_CORNERS=SS OWN_CLOCK_TARGETS=$(OWN_FAULTS)/targets/header.csv \
+	  $(OWN_SCRIPTS)/expect_fail.sh targets-header "unexpected header" \
+	  $(OWN_SCRIPTS)/clock_budget.sh $(OWN_ODB) $(OWN_FAULTS)/clock-leaf/good.spef
+	python3 $(OWN_SCRIPTS)/clock_budget.py --targets overlap constraints/clock_targets.csv $(OWN_FAULTS)/targets/overlap.csv
+	OWN_OUT=$(OWN_FAULTS)/targets/overlap OWN_CLOCK_CORNERS=SS OWN_CLOCK_TARGETS=$(OWN_FAULTS)/targets/overlap.csv \
+	  $(OWN_SCRIPTS)/expect_fail.sh targets-overlap "is in groups" \
+	  $(OWN_SCRIPTS)/clock_budget.sh $(OWN_ODB) $(OWN_FAULTS)/clock-leaf/good.spef
+	python3 $(OWN_SCRIPTS)/clock_budget.py --targets narrow constraints/clock_targets.csv $(OWN_FAULTS)/targets/narrow.csv
+	OWN_OUT=$(OWN_FAULTS)/targets/narrow OWN_CLOCK_CORNERS=SS OWN_CLOCK_TARGETS=$(OWN_FAULTS)/targets/narrow.csv \
+	  $(OWN_SCRIPTS)/expect_fail.sh targets-narrow "SS data SRAMs: 6 of 6 pins outside" \
+	  $(OWN_SCRIPTS)/clock_budget.sh $(OWN_ODB) $(OWN_FAULTS)/clock-leaf/good.spef
 	python3 $(OWN_SCRIPTS)/make_fault.py narrow-enable rtl $(OWN_FAULTS)/narrow-enable/rtl
 	OWN_OUT=$(OWN_FAULTS)/narrow-enable $(OWN_SCRIPTS)/expect_fail.sh narrow-enable "with its gate closed" \
 	  $(OWN_SCRIPTS)/gate_assertions.sh $(OWN_FAULTS)/narrow-enable/rtl
-	@echo "OWN PASS faults 10 broken inputs rejected"
+	@mkdir -p $(OWN_FAULTS)/missing-limit
+	for mode in func shift capture; do \
+	  sed '/set_max_transition.*-clock_path/d' $${OWN_SDC_DIR:-constraints}/$$mode.sdc > $(OWN_FAULTS)/missing-limit/$$mode.sdc || exit 1; \
+	done
+	OWN_OUT=$(OWN_FAULTS)/missing-limit OWN_SDC_DIR=$(OWN_FAULTS)/missing-limit $(OWN_SCRIPTS)/expect_fail.sh missing-limit \
+	  "missing input: no set_max_transition -clock_path" $(OWN_SCRIPTS)/clock_slew.sh $(OWN_ODB)
+	OWN_OUT=$(OWN_FAULTS)/weak-buffer $(OWN_SCRIPTS)/clock_slew.sh --weak-buffer $(OWN_ODB) \
+	  $(OWN_FAULTS)/weak-buffer/iba.odb $(OWN_FAULTS)/weak-buffer/net.txt
+	OWN_OUT=$(OWN_FAULTS)/weak-buffer OWN_SLEW_CORNERS=SS OWN_SLEW_MODES=func $(OWN_SCRIPTS)/expect_fail.sh weak-buffer \
+	  "on net $$(cat $(OWN_FAULTS)/weak-buffer/net.txt)" \
+	  $(OWN_SCRIPTS)/clock_slew.sh $(OWN_FAULTS)/weak-buffer/iba.odb $(OWN_FAULTS)/clock-leaf/good.spef
+	@rm $(OWN_FAULTS)/weak-buffer/iba.odb $(OWN_FAULTS)/clock-leaf/good.spef
+	@mkdir -p $(OWN_FAULTS)/spare-loose $(OWN_FAULTS)/spare-clock
+	sed 's/ spare_0_sdfh_0 (/ loose_sdfh_0 (/' $(OWN_NETLIST) > $(OWN_FAULTS)/spare-loose/iba_netlist.v
+	OWN_OUT=$(OWN_FAULTS)/spare-loose $(OWN_SCRIPTS)/expect_fail.sh spare-loose "scan flops on no chain, first loose_sdfh_0" \
+	  $(OWN_SCRIPTS)/scan_shift.sh $(OWN_FAULTS)/spare-loose/iba_netlist.v $(OWN_CELLS) $(OWN_CHAINS)
+	sed '/ spare_0_sdfh_0 (/,/;/s/\.CLK([^)]*)/.CLK(clk)/' $(OWN_NETLIST) > $(OWN_FAULTS)/spare-clock/iba_netlist.v
+	OWN_OUT=$(OWN_FAULTS)/spare-clock $(OWN_SCRIPTS)/expect_fail.sh spare-clock "first CLK of spare_0_sdfh_0" \
+	  $(OWN_SCRIPTS)/scan_shift.sh $(OWN_FAULTS)/spare-clock/iba_netlist.v $(OWN_CELLS) $(OWN_CHAINS)
+	@echo "OWN PASS faults 18 broken inputs rejected"

@@ -1,10 +1,13 @@
-# Clock arrival at every register and SRAM clock pin, at one corner.
+# Clock arrival at every register and SRAM clock pin, at one corner, and its
+# deviation from the pin's target latency in the clock targets table.
 # Environment: OWN_ODB, OWN_SPEF, OWN_SDC, OWN_CORNER (SS, TT or FF), OWN_TABLE,
-# the file that gets one line a clock pin, and OWN_PORT_LIMIT in ps. The summary lines start
-# with "CLOCK"; scripts/own/clock_budget.sh reads them and gives the verdict.
+# the file that gets one line a clock pin, OWN_CLOCK_TARGETS, the table, and
+# OWN_PORT_LIMIT in ps. The summary lines start with "CLOCK";
+# scripts/own/clock_budget.sh reads them and gives the verdict.
 # One corner a session, because delays of several loaded corners mix.
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/clock_common.tcl
 set corner $::env(OWN_CORNER)
 
 proc stop {reason} {
@@ -25,6 +28,15 @@ if {$corner eq "extract"} {
   }
   puts "CLOCK EXTRACTED $::env(OWN_SPEF)"
   exit 0
+}
+
+# CLOCK TARGETS
+# Read before anything else, so that a broken table stops the session at once.
+# The targets hold at SS, and TT and FF are measured against the same ones.
+if {[catch {read_clock_targets $::env(OWN_CLOCK_TARGETS)} groups]} { stop $groups }
+set default_group ""
+foreach group $groups {
+  if {[dict get $group kind] eq "default"} { set default_group [dict get $group name] }
 }
 
 # LIBERTY
@@ -84,6 +96,45 @@ while {[llength $queue]} {
   }
 }
 
+# GROUPS
+# The shared walk gives every pin its group, and must find the same pins. A pin
+# that two groups claim stops the check.
+if {[catch {clock_sink_groups $groups} sink_group]} { stop $sink_group }
+dict for {iterm group} $sink_group {
+  if {![dict exists $sink_net $iterm]} {
+    stop "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has a group but was not found below clk"
+  }
+}
+if {[dict size $sink_group] != [dict size $sink_net]} {
+  stop "[dict size $sink_net] clock pins below clk, [dict size $sink_group] with a group"
+}
+foreach group $groups {
+  set name [dict get $group name]
+  set claimed 0
+  dict for {iterm sink} $sink_group {
+    if {[dict get $sink name] eq $name} {
+      set claimed 1
+      break
+    }
+  }
+  if {!$claimed} { stop "group '$name' ([dict get $group kind] [dict get $group match]) claims no clock pin" }
+}
+
+# Flip-flops off clk, such as the spares tied low, are not measured.
+set off_clock 0
+set off_spares 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    if {[dict exists $sink_net $iterm]} { set clocked 1 }
+  }
+  if {$clocked} continue
+  incr off_clock
+  incr off_spares [string match spare_* [$inst getName]]
+}
+
 # Every clock net must be routed and have its parasitics in the SPEF.
 set unrouted {}
 foreach net $clock_nets {
@@ -120,6 +171,7 @@ set net_of [dict create]
 set gated_of [dict create]
 set sram_of [dict create]
 set label_of [dict create]
+set group_of [dict create]
 set timed [dict create]
 dict for {pin corners} [dict get $latencies clk] {
   if {[dict size $corners] != 1} { stop "[dict size $corners] corners loaded, one expected" }
@@ -130,6 +182,7 @@ dict for {pin corners} [dict get $latencies clk] {
   dict set net_of $label [dict get $sink_net $iterm]
   dict set gated_of $label [dict get $sink_gated $iterm]
   dict set sram_of $label [dict get $sink_sram $iterm]
+  dict set group_of $label [dict get $sink_group $iterm]
   dict set label_of [get_full_name [$pin instance]] $label
   dict set timed $iterm 1
 }
@@ -167,50 +220,107 @@ if {!$inputs_found || [dict size $port_sink] == $inputs_found} {
 }
 
 # FIGURES
-# The mean over all pins gives the insertion; port registers are measured from
-# the mean of the registers alone, which the port budgets count from.
-set sum 0.0
+# The base is the mean arrival of the default group, and a pin's deviation is
+# its arrival less the base and its group's target. Insertion is the mean over
+# every flip-flop, which the port budgets count from, SRAMs left out.
+set base_sum 0.0
+set base_count 0
 set register_sum 0.0
 set registers 0
 set srams 0
 set gated 0
 foreach {label time} $arrival {
-  set sum [expr {$sum + $time}]
   if {[dict get $sram_of $label]} {
     incr srams
   } else {
     incr registers
     set register_sum [expr {$register_sum + $time}]
   }
+  if {[dict get $group_of $label kind] eq "default"} {
+    incr base_count
+    set base_sum [expr {$base_sum + $time}]
+  }
   incr gated [dict get $gated_of $label]
 }
 set layout_srams 0
 foreach inst [$block getInsts] { incr layout_srams [[$inst getMaster] isBlock] }
 if {$srams != $layout_srams} { stop "$srams of $layout_srams SRAMs clocked from clk" }
-set count [dict size $arrival]
-set mean [expr {$sum / $count}]
+if {!$registers} { stop "no flip-flop clocked from clk" }
+if {!$base_count} { stop "no clock pin in the default group '$default_group'" }
+set base [expr {$base_sum / $base_count}]
 set register_mean [expr {$register_sum / $registers}]
-set sorted [lsort -real -stride 2 -index 1 $arrival]
+
+set deviation [dict create]
+foreach {label time} $arrival {
+  dict set deviation $label [expr {$time - $base - [dict get $group_of $label target]}]
+}
+set sorted [lsort -real -stride 2 -index 1 $deviation]
 lassign [lrange $sorted 0 1] first_pin low
 lassign [lrange $sorted end-1 end] last_pin high
 
+# By group
+foreach group $groups {
+  set name [dict get $group name]
+  set group_count($name) 0
+  set group_sum($name) 0.0
+  set group_low($name) 1e9
+  set group_high($name) -1e9
+  set group_outside($name) {}
+}
+set outside {}
+foreach {label value} $deviation {
+  set group [dict get $group_of $label]
+  set name [dict get $group name]
+  incr group_count($name)
+  set group_sum($name) [expr {$group_sum($name) + $value}]
+  set group_low($name) [expr {min($group_low($name), $value)}]
+  set group_high($name) [expr {max($group_high($name), $value)}]
+  set beyond [expr {max([dict get $group low] - $value, $value - [dict get $group high])}]
+  if {$beyond > 0} {
+    lappend outside [list $beyond $value $label]
+    lappend group_outside($name) [list $beyond $value $label]
+  }
+}
+set outside [lsort -real -decreasing -index 0 $outside]
+
 set table [open $::env(OWN_TABLE) w]
-puts $table "# Generated by scripts/own/clock_budget.tcl at $corner from $::env(OWN_ODB) and $::env(OWN_SPEF)"
-puts $table "# arrival_ps from_mean_ps gated port pin net"
+puts $table "# Generated by scripts/own/clock_budget.tcl at $corner from $::env(OWN_ODB), $::env(OWN_SPEF) and $::env(OWN_CLOCK_TARGETS)"
+puts $table [format "# base %.1f ps, the mean arrival of group %s" $base $default_group]
+puts $table "# arrival_ps deviation_ps gated port pin net group"
 set ranked {}
-foreach {label time} $sorted {
+foreach {label value} $sorted {
   set port [expr {[dict exists $port_sink $label] ? [dict get $port_sink $label] : "-"}]
-  puts $table [format "%.1f %+.1f %d %s %s %s" $time [expr {$time - $mean}] [dict get $gated_of $label] $port $label [dict get $net_of $label]]
-  lappend ranked [list [expr {abs($time - $mean)}] $time $label]
+  puts $table [format "%.1f %+.1f %d %s %s %s %s" [dict get $arrival $label] $value [dict get $gated_of $label] \
+    $port $label [dict get $net_of $label] [dict get $group_of $label name]]
+  lappend ranked [list [expr {abs($value)}] $value $label]
 }
 close $table
 
-puts [format "CLOCK pins %d registers %d srams %d gated %d clock_nets %d" $count $registers $srams $gated [llength $clock_nets]]
-puts [format "CLOCK mean %.1f min %.1f max %.1f skew %.1f earliest %s latest %s latest_net %s" \
-  $mean $low $high [expr {$high - $low}] $first_pin $last_pin [dict get $net_of $last_pin]]
+# Group names can hold spaces, so they end every line that carries one.
+puts [format "CLOCK pins %d registers %d srams %d gated %d clock_nets %d off_clock %d spares %d" \
+  [dict size $arrival] $registers $srams $gated [llength $clock_nets] $off_clock $off_spares]
+puts [format "CLOCK base %.1f count %d insertion %.1f skew %.1f low %+.1f high %+.1f earliest %s latest %s latest_net %s group %s" \
+  $base $base_count $register_mean [expr {$high - $low}] $low $high $first_pin $last_pin [dict get $net_of $last_pin] $default_group]
+foreach group $groups {
+  set name [dict get $group name]
+  set worst [lindex [lsort -real -decreasing -index 0 $group_outside($name)] 0]
+  if {![llength $worst]} { set worst {0 0 -} }
+  puts [format "CLOCK group %d %+.1f %+.1f %+.1f %.1f %+.1f %+.1f %d %+.1f %s %s" $group_count($name) \
+    [expr {$group_sum($name) / $group_count($name)}] $group_low($name) $group_high($name) \
+    [dict get $group target] [dict get $group low] [dict get $group high] \
+    [llength $group_outside($name)] [lindex $worst 1] [lindex $worst 2] $name]
+}
 foreach item [lrange [lsort -real -decreasing -index 0 $ranked] 0 9] {
-  lassign $item - time label
-  puts [format "CLOCK worst %.1f %+.1f %s %s" $time [expr {$time - $mean}] $label [dict get $net_of $label]]
+  lassign $item - value label
+  puts [format "CLOCK worst %.1f %+.1f %s %s %s" [dict get $arrival $label] $value $label \
+    [dict get $net_of $label] [dict get $group_of $label name]]
+}
+puts "CLOCK outside [llength $outside]"
+foreach item [lrange $outside 0 9] {
+  lassign $item - value label
+  set group [dict get $group_of $label]
+  puts [format "CLOCK outside_pin %+.1f %+.1f %+.1f %s %s" $value [dict get $group low] [dict get $group high] \
+    $label [dict get $group name]]
 }
 
 set port_low 1e9
@@ -223,10 +333,10 @@ dict for {label kind} $port_sink {
   lappend port_ranked [list [expr {abs($off)}] $off $label]
 }
 set port_ranked [lsort -real -decreasing -index 0 $port_ranked]
-set outside 0
-foreach item $port_ranked { if {[lindex $item 0] > $::env(OWN_PORT_LIMIT)} { incr outside } }
+set port_outside 0
+foreach item $port_ranked { if {[lindex $item 0] > $::env(OWN_PORT_LIMIT)} { incr port_outside } }
 puts [format "CLOCK ports registers %d inputs %d register_mean %.1f from %+.1f to %+.1f outside %d worst %s" \
-  [dict size $port_sink] $inputs_found $register_mean $port_low $port_high $outside [lindex $port_ranked 0 2]]
+  [dict size $port_sink] $inputs_found $register_mean $port_low $port_high $port_outside [lindex $port_ranked 0 2]]
 foreach item [lrange $port_ranked 0 9] {
   lassign $item - off label
   puts [format "CLOCK port_worst %.1f %+.1f %s %s" [dict get $arrival $label] $off $label [dict get $net_of $label]]

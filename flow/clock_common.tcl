@@ -1,0 +1,187 @@
+# TARGET LATENCIES
+# constraints/clock_targets.csv gives each clock group its target latency at
+# SS, relative to the mean arrival of the group "registers", and the range of
+# deviation (arrival minus base minus target) allowed at each of its pins. The
+# tree, the ECO and the project's clock check read the same file. A group is
+# matched by the clocked cell's name (kind cell) or by the clock gate that its
+# registers sit behind (kind gate); "*" is the only wildcard.
+package require csv
+
+proc clock_glob_regexp {pattern} {
+  set parts {}
+  foreach piece [split $pattern *] {
+    lappend parts [regsub -all {[][\\.^$+?(){}|]} $piece {\\&}]
+  }
+  return "^[join $parts .*]\$"
+}
+
+proc read_clock_targets {file} {
+  if {![file readable $file]} { error "clock targets: missing input $file" }
+  set channel [open $file]
+  set rows [split [read $channel] \n]
+  close $channel
+  set header {}
+  set groups {}
+  foreach line $rows {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    set fields [csv::split $line]
+    if {![llength $header]} {
+      set header $fields
+      if {$header ne {group kind match target_ps low_ps high_ps reason}} {
+        error "clock targets: unexpected header '$line' in $file"
+      }
+      continue
+    }
+    if {[llength $fields] != 7} { error "clock targets: unparsed line '$line' in $file" }
+    lassign $fields name kind match target low high reason
+    if {$kind ni {default cell gate}} { error "clock targets: unknown kind '$kind' in '$line'" }
+    foreach value [list $target $low $high] {
+      if {![string is double -strict $value]} { error "clock targets: unparsed figure '$value' in '$line'" }
+    }
+    if {!($low <= 0 && $high >= 0)} { error "clock targets: range $low..$high of $name excludes its target" }
+    if {[string trim $reason] eq ""} { error "clock targets: group $name has no reason" }
+    lappend groups [dict create name $name kind $kind match $match \
+      regexp [clock_glob_regexp $match] target $target low $low high $high]
+  }
+  set defaults 0
+  foreach group $groups { incr defaults [expr {[dict get $group kind] eq "default"}] }
+  if {$defaults != 1} { error "clock targets: $defaults default groups in $file, one expected" }
+  return $groups
+}
+
+# The group of a clock pin, from its instance and the clock gate above it
+# ("" for none). A pin that two groups claim is an error.
+proc clock_group_of {groups instance gate} {
+  set found {}
+  foreach group $groups {
+    switch [dict get $group kind] {
+      cell { if {[regexp [dict get $group regexp] $instance]} { lappend found $group } }
+      gate { if {$gate ne "" && [regexp [dict get $group regexp] $gate]} { lappend found $group } }
+    }
+  }
+  if {[llength $found] > 1} {
+    error "clock targets: $instance is in groups [lmap group $found {dict get $group name}]"
+  }
+  if {[llength $found]} { return [lindex $found 0] }
+  foreach group $groups {
+    if {[dict get $group kind] eq "default"} { return $group }
+  }
+}
+
+# CLOCK-PATH SLEW
+# The limit that constraints/flow.sdc sets with set_max_transition
+# -clock_path, in ps.
+proc clock_path_slew_limit {sdc} {
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set limits [regexp -all -inline -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s} $text]
+  if {[llength $limits] != 2} { error "$sdc: one set_max_transition -clock_path expected, found [expr {[llength $limits] / 2}]" }
+  return [lindex $limits 1]
+}
+
+# Clock tree drivers whose output slew at the slow corner is over the bound
+# get the next size up. Returns the number resized and the drivers over the
+# bound at their largest size, as {instance slew} pairs.
+proc size_clock_drivers {bound} {
+  set steps {
+    BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+    ICGx4_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+  }
+  set over {}
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} continue
+    set out NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set out $iterm }
+    }
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach iterm [[$out getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set pin [get_pins [$inst getName]/[[$out getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    if {$worst <= $bound} continue
+    if {[dict exists $steps $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $steps $master]]
+      incr resized
+    } else {
+      lappend over [list [$inst getName] $worst]
+    }
+  }
+  puts "clock slew: $resized drivers sized up, [llength $over] over $bound ps at the largest size"
+  return [list $resized $over]
+}
+
+# NON-DEFAULT RULE
+# Double width and spacing on M6 and M7 for every clock net that drives tree
+# cells only; on M5, whose tracks the south pins mostly take, such a net keeps
+# the default width. Leaf nets, which reach register and SRAM clock pins, keep
+# the default rule and the signal layers.
+proc assign_clock_rule {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_double]
+  if {$rule eq "NULL"} {
+    create_ndr -name clock_double -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+    set rule [$block findNonDefaultRule clock_double]
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr sinks
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} { set leaf 1 }
+    }
+    if {$leaf || !$sinks} {
+      if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+      continue
+    }
+    $net setNonDefaultRule $rule
+    incr count
+  }
+  return $count
+}
+
+# Every register and SRAM clock pin below clk, with its group: a dict from
+# dbITerm to the group's dict. The walk passes buffers, inverters and clock
+# gates, and a pin takes the group of its cell or of the nearest gate above it.
+proc clock_sink_groups {groups} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "clock targets: no net on port clk" }
+  set sinks [dict create]
+  set queue [list [$port getNet] ""]
+  while {[llength $queue]} {
+    set queue [lassign $queue net gate]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        set next [$inst getName]
+      } elseif {[$master isBlock] || [$master isSequential]} {
+        dict set sinks $iterm [clock_group_of $groups [$inst getName] $gate]
+        continue
+      } else {
+        set next $gate
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] $next }
+      }
+    }
+  }
+  return $sinks
+}
