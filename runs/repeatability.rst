@@ -115,6 +115,34 @@ the data SRAMs' clocks. The measured spread of one ECO between runs of one
 commit remains that of S8 and the clean run of its commit, +13.3 and +7.3
 ps, inside the second round's margin of 20 ps.
 
+Mirroring in a session of its own
+---------------------------------
+
+Mirroring now runs in a session of its own (``flow/cts_mirror.tcl``) on the
+tree stage's legalized database ``4_1_cts_legal.odb``. Runs RPA and RPB
+took S11's detailed placement (``3_3_place.odb``) through the tree stage,
+mirroring, global route and detailed route of commit b4dcdb0, each in a
+build folder of its own, at 8 threads for every stage and 12 for the route
+(RPA's route alone, RPB's after it; the tree and global route side by
+side). Their databases were compared by checksum:
+
+=========================== ===================================== ========
+Stage                       RPA against RPB                       Time (s)
+=========================== ===================================== ========
+tree, before mirroring      identical                             about 780
+mirroring                   identical                             126, 134
+global route                identical                             1,216, 1,183
+detailed route              identical (1,375,021 vias, 0          2,263, 1,687
+                            violations)
+=========================== ===================================== ========
+
+The mirrored database is S10's placement, as the fresh sessions above
+predicted, and global route and detailed route then gave S10's figures
+(setup after the global route's repair -23.88 ps, 1,375,021 vias). The
+flow from the tree stage to the detailed route repeats, so the spread of
+S10 and S11 is gone from it; the ECO rounds were shown to repeat on one
+input before.
+
 Not run
 -------
 
@@ -123,5 +151,4 @@ and ``eco2`` rounds with the fresh sessions (S10 with five attempts, S11
 with eight; S11's first round stopped on two pins and routed at the third
 attempt, its second round stopped once and routed at the second), and the
 stages before the clock tree at 8 threads (identical in S10 and S11). Not
-run: two whole runs of one commit to the end, and the clock tree stage with
-the mirroring in a session of its own.
+run: two whole runs of one commit to the end.
