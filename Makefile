@@ -15,6 +15,7 @@ include scripts/own.mk
 include flow/handoff.mk
 include scripts/handoff/handoff_docs.mk
 include scripts/power/power.mk
+include scripts/clock/clock.mk
 
 # FUNCTION
 bench:

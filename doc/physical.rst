@@ -82,8 +82,9 @@ Clock tree
 
 ``flow/cts.tcl`` builds the tree itself rather than with OpenROAD's tree
 builder, whose binary tree had seven buffer levels below its root (run C8 in
-``runs/clock_tree_own.rst``). Clock wires are estimated as M5 (the
-platform's default clock wire is about 2.7 times as resistive).
+``runs/clock_tree_own.rst``). Target latencies by clock group come from
+``constraints/clock_targets.csv`` (release 1.3 plan). Clock wires are
+estimated with the mean resistance and capacitance of M5 to M7.
 
 - A BUFx24 beside the ``clk`` pin drives a trunk of BUFx24s at most 60 um
   apart, which ends halfway between the root buffer at the centre of the
@@ -91,35 +92,44 @@ platform's default clock wire is about 2.7 times as resistive).
   and feeds both. The trunk is common to every register (run C17).
 - Each tree is built by splitting its sinks at the median along the longer
   side of their box: leaves of at most 24 pins within 30 um, each driven by a
-  BUFx16f at its centre, then BUFx24s over groups of eight, until the root
-  drives at most four buffers (the free registers: four levels, the last
-  grouped by four) or a clock gate at most eight (one or two levels). All
-  clock buffers and the clock gates are SLVT.
-- The 70 clock gates are moved to the centre of their registers and sized
-  to ICGx4; each SRAM clock pin gets a BUFx12 beside it. These 82 hooks hang
-  on a small tree of BUFx24s: the SRAMs and the gates with one level of their
-  own in groups of twelve within 60 um, then all in groups of six; a gate
-  with two levels of its own joins at the second level.
+  BUFx12f at its centre, then BUFx16fs over groups of eight, until the root
+  drives at most four buffers (the free registers: four levels) or a clock
+  gate at most eight (one or two levels). All clock buffers and the clock
+  gates are SLVT.
+- The clock gates are moved to the centre of their registers and sized to
+  ICGx4, or ICGx8DC for a one-level gate with more than three leaves. A
+  one-level gate with more than four leaves is split in two on the same
+  enable, each half at the centre of its leaves, the second fed from the
+  nearest register tree buffer of the same level. Each SRAM clock pin gets
+  a BUFx12 beside it. The SRAMs and the gates with one level of their own
+  hang on the register tree; the other gates and the SRAMs hang on a small
+  tree of BUFx24s (the hook tree).
 - Any tree wire longer than 70 um from its driver to a sink gets a BUFx24
   halfway.
+- Every tree driver is sized to the clock-path slew limit less 4 ps at SS,
+  split, or given a repeater, before and after the balance.
 - The constraints are read again with the tree built. The free tree's
-  subtrees two levels below its root are delayed with BUFx12s to within about
-  10 ps of the latest. Each hook is then delayed until its registers' mean
-  arrival at SS is within 12 ps of the free registers'; a hook that is late
-  with no delay of its own moves one level up the hook tree, and if hooks are
-  still late the free tree is delayed at its root. If the mean is then below
-  the plan's 300 ps, delay buffers go in front of the pin buffer. Last, every
-  leaf whose registers arrive more than 15 ps before the mean of all
-  registers gets a BUFx12 for each 20 ps (runs C15 to C19).
+  subtrees two levels below its root are delayed to within about 10 ps of
+  the latest. Each hook is then delayed until its registers' mean arrival at
+  SS is at its group's target, within 12 ps; a hook that is late with no
+  delay of its own moves one level up the hook tree, and if hooks are still
+  late the free tree is delayed at its root. If the mean is then below 290
+  ps, delay buffers go in front of the pin buffer. Last, every leaf whose
+  registers' deviation is more than 15 ps early gets a BUFx2 for each 20 ps
+  (runs C15 to C19).
+- Scan chains are reordered along the leaves, with the leaves of the write
+  registers together.
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so that
 the port budgets count from the mean arrival at the registers. Setup and hold
-are then repaired at SS and FF together, with 5 ps of hold margin.
+are then repaired at SS and FF together, with 5 ps of hold margin. The
+legalized database is written, and mirroring runs in a session of its own
+(``flow/cts_mirror.tcl``).
 
 Routing
 -------
 
-Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the supply
+Signals and the leaves of the clock tree route on M2 to M7; the clock nets that drive tree cells route on M5 to M7, with double width and spacing on M6 and M7 (``flow/clock_common.tcl``). M8 and M9 carry the supply
 meshes only. Global routing keeps the platform's 25% reduction on each
 signal layer and stops on any overflow, keeping the congested database for
 inspection. Slew, setup (with 20 ps of margin) and hold (with 10 ps, at SS
@@ -145,9 +155,11 @@ Target     Script                   Database
 synth      ORFS synthesis           ``orfs/results/asap7/iba/base/1_2_yosys.v``
 floorplan  ``floorplan.tcl`` to     ``2_1_floorplan.odb`` to ``2_5_pins.odb``
            ``pins.tcl``
-place      ``place_global.tcl`` to  ``3_1_global.odb`` to ``3_3_place.odb``
-           ``place_detail.tcl``
-cts        ``cts.tcl``              ``4_1_cts.odb``
+place      ``place_global.tcl`` to  ``3_1_global.odb`` to ``3_3_place.odb``,
+           ``place_detail.tcl``,    ``3_4_spares.odb``
+           ``spares.tcl``
+cts        ``cts.tcl``,             ``4_1_cts_legal.odb``, ``4_1_cts.odb``
+           ``cts_mirror.tcl``
 route      ``route_global.tcl``,    ``5_1_grt.odb``, ``5_2_route.odb``
            ``route_detail.tcl``
 final      ``finish.tcl``           ``6_final.odb``, ``.def``, ``.v``

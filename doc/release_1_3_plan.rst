@@ -67,38 +67,48 @@ Clock tree
 
 The tree of release 1.2 (run C25) stays, with these changes.
 
-- **Estimate.** The balance reads the tree on global routes. After the tree
-  is built and legalized, the stage routes the design globally, estimates
-  every wire on the layers of its guide, and routes only the changed nets
-  again after each balance round. With one resistance for all clock nets,
-  the leaves (M2 and M3) and the upper levels (M6 and M7 at double width,
-  about 6 ohm/um) could not both be right. The repair after the tree runs
-  on the same global routes.
+- **Estimate.** At the tree stage, clock wires are estimated with the mean
+  resistance and capacitance of M5 to M7, where the trunk and upper levels
+  route. The leaves, at most 30 um across on M2 and M3, are then estimated
+  low by about half their wire resistance, a few ps a leaf. From global
+  route on, every wire is estimated on the layers of its guide, and the ECO
+  reads the extraction. Balancing on global routes, as the review asked
+  (R5), was tried in run C29: the first global route of the tree
+  stage took 10 to 30 minutes, the global router took the rule off clock
+  nets at congested spots, and the repair after the tree stopped on an
+  inconsistent parasitics state, so the tree stage stays on placement
+  estimates and global route checks the slew again.
 - **Layers and rule.** The global router gives its clock layer range only to
   clock nets that drive tree cells; leaves route in the signal range. In S11
   89% of the 44.9 mm of leaf wire ran on M2 and M3, and the upper levels on
-  M4 and M5 at minimum width. The clock range becomes M6 to M7, and every
+  M4 and M5 at minimum width. The clock range becomes M5 to M7, and every
   non-leaf clock net gets a rule of double width and spacing on M6 and M7,
-  assigned again after each change and in the ECO. The router has one
-  clock range for the whole die, and the 1,450 south pins take most of M5's
-  tracks there, so M5 is left to the pins and signals everywhere. This
-  departs from the plan's M5 to M7 by leaving M5 out.
+  assigned again after each change and in the ECO. On M5, where the 1,450
+  south pins take most of the tracks, such a net keeps the default width,
+  since the router has one rule a net for the whole die. With M6 and M7
+  alone as the clock range, a first route of S11's tree took the rule off
+  48 nets at congested spots along the data SRAMs' pin columns, against 18
+  with M5 to M7.
 - **Gate sizing.** One-level gates with more than three leaves are ICGx8DC
   rather than ICGx4 (run C28). In S9 to S11 such a gate with five leaves
   drove 41 fF at 119 ps of slew at SS, and port 5's queue heads behind them
-  were the latest registers.
+  were the latest registers. A one-level gate with more than four leaves is
+  split: a second gate on the same enable takes the half of the leaves on
+  its side, and takes its clock from the first gate's net, so the register
+  tree keeps four levels.
 - **Clock-path slew.** Every mode's SDC and the flow's SDC carry
   ``set_max_transition -clock_path`` on ``clk``, with the value derived
-  below. Before the balance, any tree driver over the limit less 10 ps at
-  SS on the global routes is sized up one step (BUFx12 and BUFx12f to
-  BUFx16f, BUFx16f to BUFx24, ICGx4 to ICGx8DC) and the design is routed
-  again, up to four rounds; the same step runs after the balance's delay
-  cells are in, and the stage stops if a driver stays over. The global
-  route stage checks again at the limit less 5 ps and stops on a miss. The
-  project's check ``own-clock-slew`` reads the slew at every pin of the
-  tree on the final layout at SS, TT and FF in each mode, and ``make
-  signoff`` fails where one is over. Sign-off's own bar of 60 ps at TT at
-  the clock pins still holds.
+  below. Before the balance, any tree driver over the limit less 4 ps at SS
+  is sized up one step (BUFx12 and BUFx12f to BUFx16f, BUFx16f to BUFx24,
+  ICGx4 to ICGx8DC). One still over at the largest size is split in two
+  when it drives leaves or gates, or gets a BUFx24 halfway to its farthest
+  sink when it drives the upper levels, up to ten rounds; the same step runs
+  after the balance's delay cells are in, and the stage stops if a driver
+  stays over. Global route sizes once more at the limit less 2 ps on its
+  own routes and stops if a driver stays over. The project's check
+  ``own-clock-slew`` reads the slew at every pin of the tree on the final
+  layout at SS, TT and FF in each mode, and ``make signoff`` fails where one
+  is over. Sign-off's own bar of 60 ps at TT at the clock pins still holds.
 - **Offset.** The balance targets each hook at its group's target, so the
   six write gates' hooks are delayed by about 30 ps over the free
   registers, and each leaf is judged by its pins' deviation.

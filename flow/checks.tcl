@@ -10,10 +10,25 @@ proc read_sdc_strict {file} {
 }
 
 # Stops on unconstrained endpoints, unclocked registers, missing port delays and loops.
+# check_setup counts a register whose clock is tied to a constant as unclocked,
+# and no constraint changes that, so register clocks are checked here: a spare
+# flip-flop (flow/spares.tcl) has its clock held at 0 by its tie cell.
 proc check_constraints {label} {
   utl::teeStringBegin
-  check_setup -verbose
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock \
+    -unconstrained_endpoints -loops -generated_clocks
   set log [string trim [utl::teeStringEnd]]
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]]} continue
+    set name [get_full_name $pin]
+    if {[string match spare_* $name] && [sta::pin_sim_logic_value $pin] eq "0"} continue
+    lappend unclocked $name
+  }
+  if {[llength $unclocked]} {
+    append log "\nThere are [llength $unclocked] unclocked register pins:\n  [join [lrange $unclocked 0 19] "\n  "]"
+  }
+  set log [string trim $log]
   if {$log ne ""} {
     error "$label: constraints are incomplete\n$log"
   }

@@ -1,11 +1,14 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
-set input_db $::env(IBA_BUILD)/3_3_place.odb
+source $::env(FLOW_DIR)/clock_common.tcl
+set input_db $::env(IBA_BUILD)/3_4_spares.odb
 set timing_corners {slow fast}
 source $::env(FLOW_DIR)/timing_setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(IBA_BUILD)/reports
+set clock_targets [read_clock_targets $::env(IBA_ROOT)/constraints/clock_targets.csv]
+set slew_limit [clock_path_slew_limit $::env(IBA_SDC)]
 
 # SRAM CLOCK PINS
 # The SRAMs' clock pins leave the net while the register tree is built and are
@@ -196,6 +199,52 @@ foreach net $gated_nets gate $gates {
   incr index
 }
 
+# SPLIT GATES
+# A one-level gate with more than four leaves is split in two: a second gate
+# on the same enable drives the half of the leaves on its side, and each
+# stands at the centre of its own. In C29 the ingress entry gates, ICGx8DC
+# with eight leaves over long wires, stayed at up to 66 ps of slew at SS on
+# global routes.
+set split_gates 0
+set twin_of [dict create]
+foreach gate $gates {
+  if {[dict get $gate_levels $gate] != 1} continue
+  set gclk [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$gclk getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+  }
+  if {[llength $points] <= 4} continue
+  set halves [split_groups $points [expr {([llength $points] + 1) / 2}] 1000.0]
+  if {[llength $halves] != 2} { error "[$gate getName]: [llength $halves] groups from [llength $points] leaves" }
+  set twin [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split"]
+  foreach pin {ENA SE} { [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+  set twin_net [odb::dbNet_create $block "[$gclk getName]_split"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm GCLK] connect $twin_net
+  foreach half $halves owner [list $gate $twin] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $half {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+      if {$owner eq $twin} {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $twin_net
+      }
+    }
+    set x [expr {$sum_x / [llength $half] * $dbu - [[$owner getMaster] getWidth] / 2}]
+    place_at $owner $x [expr {$sum_y / [llength $half] * $dbu}] PLACED
+  }
+  lappend gates $twin
+  dict set gate_levels $twin 1
+  dict set twin_of $twin $gate
+  incr split_gates
+}
+puts "split gates: $split_gates"
+
 # The free tree's root buffer stands at the centre of the free registers, fed
 # by the trunk. In R12 the root drove two buffers, each of which drove eight
 # third-level buffers up to 135 um away, and the subtrees at the far ends
@@ -219,16 +268,56 @@ foreach iterm [$root_net getITerms] {
 # its upper buffers until they were 148 ps late (run C20). The register tree
 # groups by eight at every level, which keeps it at four levels with the gates
 # (five and 391 ps with fours at the top, run C24).
+# A one-level gate that drives more than three leaves is an ICGx8DC: as an
+# ICGx4 with five leaves (41 fF) its output slew reached 119 ps at SS and
+# port 5's queue heads were the latest registers of S9 to S11 (run C28).
 set gate_points [dict create]
 set free_gates {}
+set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set strong_gates 0
 foreach gate $gates {
   if {[dict get $gate_levels $gate] != 1} continue
   lappend free_gates $gate
+  set leaves 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] { incr leaves [$iterm isInputSignal] }
+  if {$leaves > 3} {
+    $gate swapMaster $strong_gate
+    incr strong_gates
+  }
+  if {[dict exists $twin_of $gate]} continue
   set pin [$gate findITerm CLK]
   lassign [$pin getAvgXY] - x y
   dict lappend gate_points [dict get $gate_levels $gate] [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $pin]
 }
+puts "one-level gates: [llength $free_gates], $strong_gates of them ICGx8DC"
 set levels [own_tree $block $root_net clkbuf_free $leaf_buffer $trunk_buffer $leaf_count $leaf_span $tree_fanout 4 0 $gate_points]
+
+# A split gate's twin takes its clock from the register tree buffer nearest
+# to it at the level that feeds the gate it came from, so that the tree keeps
+# its four levels (30 more points in C30 gave it a fifth, and a root that
+# drove four buffers across the die). On the first gate's own net, port 5's
+# queue head twins were 42 to 48 ps late (C31).
+dict for {twin gate} $twin_of {
+  set feed [[$gate findITerm CLK] getNet]
+  set level ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} { regexp {^(clkbuf_free_\d+)_} [[$iterm getInst] getName] -> level }
+  }
+  if {$level ne ""} {
+    lassign [[$twin findITerm CLK] getAvgXY] - x y
+    set nearest ""
+    foreach inst [$block getInsts] {
+      if {![string match ${level}_* [$inst getName]]} continue
+      lassign [[$inst findITerm Y] getAvgXY] - bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set feed [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  [$twin findITerm CLK] connect $feed
+}
 puts "free register tree: $count registers, $levels buffer levels"
 set centre_x [expr {$sum_x / $count}]
 set centre_y [expr {$sum_y / $count}]
@@ -333,6 +422,25 @@ foreach gate $gates {
     }
   }
   dict set hooks $gate $sinks
+}
+
+# TARGETS
+# Each hook is balanced to its group's target latency, and so is each leaf
+# below it. A one-level gate hangs in the register tree and cannot be offset.
+set hook_target [dict create]
+set sink_target [dict create]
+dict for {hook sinks} $hooks {
+  set gate [expr {[string match ICG* [[$hook getMaster] getName]] ? [$hook getName] : ""}]
+  set targets {}
+  foreach iterm $sinks {
+    set target [dict get [clock_group_of $clock_targets [[$iterm getInst] getName] $gate] target]
+    dict set sink_target $iterm $target
+    lappend targets $target
+  }
+  set targets [lsort -unique -real $targets]
+  if {[llength $targets] != 1} { error "[$hook getName] clocks pins of targets $targets" }
+  if {$hook in $free_gates && $targets != 0} { error "[$hook getName] hangs in the register tree with a target of $targets ps" }
+  dict set hook_target $hook [lindex $targets 0]
 }
 
 # HOOK TREE
@@ -505,6 +613,161 @@ foreach inst [lsort -command {apply {{a b} {expr {[$a getName] < [$b getName] ? 
 puts "spread: [llength $clock_cells] clock cells, $spread moved"
 detailed_placement
 
+# CONSTRAINTS WITH THE TREE
+# The constraints are read again with the tree built, so that the clock is
+# propagated with real slews (in C12 the first reading, before the tree
+# existed, gave arrivals 167 ps early). Clock wires are estimated on M5 to M7
+# (flow/timing_setup.tcl), where the trunk and upper levels route; the leaves,
+# at most 30 um across, route on M2 and M3 and are estimated low by about half
+# their wire resistance. From global route on every wire is estimated on the
+# layers of its guide. Balancing on global routes instead was tried in C29:
+# the first route alone took 10 to 30 minutes, and the repair after the tree
+# then stopped on an inconsistent parasitics state (EST-0104).
+set ::clock_tree_built 1
+read_sdc_strict $::env(IBA_SDC)
+proc estimate_tree {} {
+  assign_clock_rule
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+estimate_tree
+
+# CLOCK-PATH SLEW
+# The tree is built to the SDC's clock-path limit at SS, with 4 ps kept for
+# the step from placement estimates to the extraction. With 8 ps (run C31)
+# each driver sized up loaded the level above it, and six rounds of sizing
+# and repeaters left two upper buffers over.
+set slew_bound [expr {$slew_limit - 4.0}]
+# A driver still over at its largest size is split: a twin on the same
+# inputs takes the half of its sinks on its side, and each stands at the
+# centre of its own. Drivers of the upper levels, whose sinks are BUFx24s,
+# are not split, since each twin loads the net above it: in C29 that ran up
+# the trunk to the pin buffer.
+proc split_driver {inst} {
+  global dbu core row_height
+  set block [ord::get_db_block]
+  set out NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set out $iterm }
+  }
+  set net [$out getNet]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+  }
+  if {[llength $points] < 2} { return 0 }
+  foreach point $points {
+    if {[[[[lindex $point 2] getInst] getMaster] getName] eq "BUFx24_ASAP7_75t_SL"} { return 0 }
+  }
+  set halves [split_groups $points [expr {([llength $points] + 1) / 2}] 1000.0]
+  set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set twin_net [odb::dbNet_create $block "[$net getName]_split"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm [[$out getMTerm] getName]] connect $twin_net
+  foreach half $halves owner [list $inst $twin] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $half {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+      if {$owner eq $twin} {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $twin_net
+      }
+    }
+    set x [expr {$sum_x / [llength $half] * $dbu - [[$owner getMaster] getWidth] / 2}]
+    place_at $owner $x [expr {$sum_y / [llength $half] * $dbu}] PLACED
+  }
+
+  # A split hook becomes two hooks with the same target
+  global hooks hook_target free_gates
+  if {[dict exists $hooks $inst]} {
+    dict set hooks $inst [sinks_below $inst]
+    dict set hooks $twin [sinks_below $twin]
+    dict set hook_target $twin [dict get $hook_target $inst]
+    if {$inst in $free_gates} { lappend free_gates $twin }
+  }
+  return 1
+}
+
+# The register and SRAM clock pins below a tree cell, through buffers
+proc sinks_below {inst} {
+  set sinks {}
+  set nets [list [output_net $inst]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      if {[string match BUF* [[$cell getMaster] getName]]} {
+        set next [output_net $cell]
+        if {$next ne "NULL"} { lappend nets $next }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# A driver of the upper levels still over gets a BUFx24 halfway to its
+# farthest sink.
+proc repeat_farthest {inst} {
+  global pin_master core row_height
+  set block [ord::get_db_block]
+  set net [output_net $inst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] - driver_x driver_y }
+  }
+  set farthest ""
+  set distance -1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    set d [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$d > $distance} {
+      set distance $d
+      set farthest $iterm
+      set far_x $x
+      set far_y $y
+    }
+  }
+  if {$farthest eq ""} { return 0 }
+  set index [llength [lsearch -all [lmap cell [$block getInsts] {$cell getName}] clkbuf_slew_*]]
+  set buffer [odb::dbInst_create $block $pin_master "clkbuf_slew_$index"]
+  set long_net [odb::dbNet_create $block "clkbuf_slew_net_$index"]
+  $long_net setSigType CLOCK
+  $farthest disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $long_net
+  $farthest connect $long_net
+  place_at $buffer [expr {($far_x + $driver_x) / 2}] [expr {($far_y + $driver_y) / 2}] PLACED
+  return 1
+}
+
+proc size_tree {bound} {
+  for {set round 0} {$round < 10} {incr round} {
+    lassign [size_clock_drivers $bound] resized over
+    set split 0
+    foreach entry $over {
+      set inst [[ord::get_db_block] findInst [lindex $entry 0]]
+      if {![split_driver $inst]} { incr split [repeat_farthest $inst] } else { incr split }
+    }
+    if {$split} { puts "clock slew: $split drivers split or repeated" }
+    if {!$resized && !$split} break
+    estimate_tree
+  }
+  if {[llength $over] || $resized || $split} { error "clock slew over $bound ps after sizing: [lrange $over 0 9]" }
+}
+size_tree $slew_bound
+
 # BALANCE
 # A hook that clocks its sinks early gets one more BUFx12 in front of it each
 # round, and one that is late loses one. A hook that is late before any delay
@@ -520,6 +783,16 @@ proc slow_arrival {iterm} {
 proc mean_arrival {iterms} {
   set total 0.0
   foreach iterm $iterms { set total [expr {$total + [slow_arrival $iterm]}] }
+  return [expr {$total / [llength $iterms]}]
+}
+
+proc mean_deviation {iterms} {
+  global sink_target
+  set total 0.0
+  foreach iterm $iterms {
+    set target [expr {[dict exists $sink_target $iterm] ? [dict get $sink_target $iterm] : 0.0}]
+    set total [expr {$total + [slow_arrival $iterm] - $target}]
+  }
   return [expr {$total / [llength $iterms]}]
 }
 
@@ -548,14 +821,6 @@ foreach leaf $leaf_buffers {
     }
   }
 }
-
-# The constraints are read again with the tree built, so that the clock is
-# propagated with real slews: in the session's first reading, before the tree
-# existed, the arrivals of run C12 came out 167 ps earlier than the same
-# database gave with the built tree's constraints, most of it on the long wires
-# of the pin buffer, the repeater and the upper levels.
-set ::clock_tree_built 1
-read_sdc_strict $::env(IBA_SDC)
 
 # FREE SUBTREES
 # The subtrees two levels below the free tree's root are balanced against the
@@ -588,8 +853,7 @@ foreach inst [$block getInsts] {
 }
 set subtree_delays 0
 for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  estimate_tree
   set means [dict create]
   dict for {buffer pins} $subtrees { dict set means $buffer [mean_arrival $pins] }
   set latest [tcl::mathfunc::max {*}[dict values $means]]
@@ -613,15 +877,14 @@ set root_delays 0
 set tolerance 12.0
 set delay_step 20.0                             ;# one SLVT BUFx12 into one pin at SS (C10)
 for {set round 0} {$round < 12} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  estimate_tree
   set target [mean_arrival $free_pins]
   set offsets {}
   set report {}
   set worst 0.0
   set late 0.0
   dict for {hook sinks} $hooks {
-    set offset [expr {[mean_arrival $sinks] - $target}]
+    set offset [expr {[mean_arrival $sinks] - $target - [dict get $hook_target $hook]}]
     dict set offsets $hook $offset
     lappend report [list [$hook getName] $offset]
     set worst [expr {max($worst, abs($offset))}]
@@ -707,8 +970,7 @@ puts "balance: $root_delays delay buffers at the register tree's root, [llength 
 set insertion_target 290.0
 set pads 0
 for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  estimate_tree
   set mean [mean_arrival $free_pins]
   set steps [expr {round(($insertion_target - $mean) / $delay_step)}]
   puts [format "insertion round %d: free registers at %.1f ps, %d buffers to add" $round $mean $steps]
@@ -718,8 +980,7 @@ for {set round 0} {$round < 2} {incr round} {
     incr pads
   }
 }
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+estimate_tree
 puts [format "insertion: %d buffers in front of the pin buffer, free registers at %.1f ps" $pads [mean_arrival $free_pins]]
 
 # EARLY LEAVES
@@ -742,13 +1003,12 @@ foreach inst [$block getInsts] {
 }
 set leaf_delays 0
 for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  estimate_tree
   set all_pins [concat {*}[dict values $leaf_drivers]]
-  set mean_all [mean_arrival $all_pins]
+  set mean_all [mean_deviation $all_pins]
   set added 0
   dict for {driver pins} $leaf_drivers {
-    set offset [expr {$mean_all - [mean_arrival $pins]}]
+    set offset [expr {$mean_all - [mean_deviation $pins]}]
     if {$offset <= 15.0} continue
     set steps [expr {max(1, round($offset / 20.0))}]
     for {set step 0} {$step < $steps} {incr step} {
@@ -757,10 +1017,14 @@ for {set round 0} {$round < 2} {incr round} {
       incr added
     }
   }
-  puts [format "early leaves round %d: mean of all registers %.1f ps, %d delay buffers" $round $mean_all $added]
+  puts [format "early leaves round %d: mean deviation of all registers %.1f ps, %d delay buffers" $round $mean_all $added]
   if {!$added} break
 }
 global_connect
+
+# The balance's delay cells load the tree's drivers again.
+estimate_tree
+size_tree $slew_bound
 
 # SCAN ORDER
 # Chains are reordered along the leaves of the tree (flow/scan_restitch.tcl). In C2,
@@ -778,6 +1042,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 # The port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc_strict $::env(IBA_SDC)
+assign_clock_rule
 estimate_parasitics -placement
 
 report_clock_skew > $reports/4_1_cts_clock.rpt

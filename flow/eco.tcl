@@ -109,6 +109,35 @@ global_route -start_incremental
 # the routed wires one write data input of port 1 then missed hold at FF by
 # 0.2 ps (setup +15.8 ps at SS). A clock moved in the first round is read on
 # the extraction by the second.
+#
+# The delay must leave the SRAM's clock within its group's range in the
+# clock targets (constraints/clock_targets.csv): its deviation at SS, the
+# arrival less the registers' mean and the group's target, is read again
+# after the delay goes in, and a delay that takes it past the range is
+# removed.
+source $::env(FLOW_DIR)/clock_common.tcl
+set clock_targets [read_clock_targets $::env(IBA_ROOT)/constraints/clock_targets.csv]
+set clock_sinks [clock_sink_groups $clock_targets]
+proc slow_clock_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk slow]} { error "eco: no clock arrives at [get_full_name $pin]" }
+  return [expr {[dict get $times clk slow] * 1e12}]
+}
+proc clock_deviation {iterm} {
+  global clock_sinks
+  set total 0.0
+  set count 0
+  dict for {sink group} $clock_sinks {
+    if {[dict get $group kind] ne "default"} continue
+    set total [expr {$total + [slow_clock_arrival $sink]}]
+    incr count
+  }
+  set group [dict get $clock_sinks $iterm]
+  return [list [expr {[slow_clock_arrival $iterm] - $total / $count - [dict get $group target]}] \
+    [dict get $group low] [dict get $group high]]
+}
+
 set sram_delays 0
 set sram_candidates {}
 if {[file tail $::env(IBA_BUILD)] ne "eco2"} {
@@ -132,21 +161,39 @@ foreach sram $sram_candidates {
   if {![string match BUF* [get_property $clock_buffer ref_name]]} {
     error "eco: [get_full_name $sram] has no clock buffer of its own"
   }
+  set clock_iterm [sta::sta_to_db_pin $clock_pin]
+  lassign [clock_deviation $clock_iterm] before low high
   set name [format "clkbuf_sram_eco_%s_%d" [file tail $::env(IBA_BUILD)] $sram_delays]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins -of_objects $clock_buffer -filter "direction==input"] \
     -buffer_name $name -net_name ${name}_net
-  puts [format "eco: %s inputs %.1f ps, outputs %.1f ps: one delay ahead of %s" \
-    [get_full_name $sram] $worst_in $worst_out [get_full_name $clock_buffer]]
+  set after [lindex [clock_deviation $clock_iterm] 0]
+  if {$after > $high} {
+    remove_buffers [list $name]
+    puts [format "eco: %s inputs %.1f ps: a delay would take its clock from %+.1f to %+.1f ps, past %+.1f ps, so none" \
+      [get_full_name $sram] $worst_in $before $after $high]
+    continue
+  }
+  puts [format "eco: %s inputs %.1f ps, outputs %.1f ps: one delay ahead of %s, clock from %+.1f to %+.1f ps (range %+.1f to %+.1f ps)" \
+    [get_full_name $sram] $worst_in $worst_out [get_full_name $clock_buffer] $before $after $low $high]
+
+  # The port's write registers keep their designed offset over the SRAM
+  regsub {u_data\.u_ram$} [get_full_name $sram] {u_ingress.u_write_gate.u_icg} gate
+  set gate_clock [get_pins -quiet $gate/CLK]
+  if {$gate_clock eq ""} { error "eco: no write gate $gate beside [get_full_name $sram]" }
+  set name [format "clkbuf_write_eco_%s_%d" [file tail $::env(IBA_BUILD)] $sram_delays]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $gate_clock -buffer_name $name -net_name ${name}_net
+  puts "eco: one delay ahead of $gate"
   incr sram_delays
 }
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_sram_eco_* [$inst getName]]} {
+  if {[string match clkbuf_sram_eco_* [$inst getName]] || [string match clkbuf_write_eco_* [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
     }
   }
 }
 puts "eco: $sram_delays data SRAM clocks delayed"
+puts "eco: clock rule on [assign_clock_rule] nets"
 
 # Slew and capacitance first: the extracted scan-enable tree breaks the slow
 # corner's transition limit, and a repaired net changes the paths behind it.

@@ -18,7 +18,7 @@ export FLOW_HOME FLOW_DIR IBA_ROOT IBA_BUILD IBA_RTL
 IBA_SDC := $(IBA_ROOT)/constraints/flow.sdc
 ORFS_WORK := $(IBA_BUILD)/orfs
 SYNTH_NETLIST := $(ORFS_WORK)/results/asap7/iba/base/1_2_yosys.v
-PLACED_ODB := $(IBA_BUILD)/3_3_place.odb
+PLACED_ODB := $(IBA_BUILD)/3_4_spares.odb
 FINAL_ODB := $(IBA_BUILD)/6_final.odb
 FINAL_GDS := $(IBA_BUILD)/6_final.gds
 STAMPS := $(IBA_BUILD)/stamps
@@ -47,6 +47,7 @@ PINS_INPUTS := $(FLOW_DIR)/pins.tcl $(COMMON_TCL)
 GLOBAL_INPUTS := $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/place_regions.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 STITCH_INPUTS := $(FLOW_DIR)/scan_stitch.tcl $(COMMON_TCL)
 DETAIL_INPUTS := $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
+SPARES_INPUTS := $(FLOW_DIR)/spares.tcl $(COMMON_TCL)
 CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_mirror.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 GRT_INPUTS := $(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 DRT_INPUTS := $(FLOW_DIR)/route_detail.tcl $(COMMON_TCL)
@@ -114,8 +115,13 @@ $(IBA_BUILD)/3_1_global.odb: $(IBA_BUILD)/2_5_pins.odb $(STAMPS)/global.md5
 $(IBA_BUILD)/3_2_stitched.odb: $(IBA_BUILD)/3_1_global.odb $(STAMPS)/stitch.md5
 	$(call openroad_stage,scan_stitch,3_2_stitched)
 
-$(PLACED_ODB): $(IBA_BUILD)/3_2_stitched.odb $(STAMPS)/detail.md5
+$(IBA_BUILD)/3_3_place.odb: $(IBA_BUILD)/3_2_stitched.odb $(STAMPS)/detail.md5
 	$(call openroad_stage,place_detail,3_3_place)
+
+# Spare cells for metal-only changes, after detailed placement and before the
+# clock tree.
+$(PLACED_ODB): $(IBA_BUILD)/3_3_place.odb $(STAMPS)/spares.md5
+	$(call openroad_stage,spares,3_4_spares)
 
 # CLOCK TREE
 cts: $(IBA_BUILD)/4_1_cts.odb
@@ -237,17 +243,38 @@ flow-check: $(PLACED_ODB)
 	  | tee $(IBA_BUILD)/logs/check_$$mode.log || exit 1; \
 	done
 
+# The floorplan check on two broken copies of the placed database: a spare flop
+# renamed, which stands for a functional flop off the chains, and a spare flop
+# on the clock.
+FLOORPLAN_FAULTS := $(IBA_BUILD)/faults/floorplan
+.PHONY: flow-check-faults
+flow-check-faults: $(PLACED_ODB)
+	@mkdir -p $(FLOORPLAN_FAULTS)
+	@for case in "loose-flop:scan flops are on the chains" "clocked-spare:CLK of spare flop spare_0_sdfh_0"; do \
+	  fault=$${case%%:*}; expected=$${case#*:}; \
+	  IBA_PLACED=$(PLACED_ODB) IBA_SPARE_FAULT=$$fault IBA_SPARE_FAULT_ODB=$(FLOORPLAN_FAULTS)/$$fault.odb \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) $(IBA_ROOT)/scripts/spares/spare_faults.tcl \
+	    > $(FLOORPLAN_FAULTS)/$$fault.make.log 2>&1 || { tail -3 $(FLOORPLAN_FAULTS)/$$fault.make.log; exit 1; }; \
+	  if IBA_PLACED=$(FLOORPLAN_FAULTS)/$$fault.odb openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    $(IBA_ROOT)/scripts/check_floorplan.tcl > $(FLOORPLAN_FAULTS)/$$fault.log 2>&1; then \
+	    echo "floorplan fault $$fault was not rejected"; exit 1; fi; \
+	  verdict=$$(grep -m1 "^FAIL .*$$expected" $(FLOORPLAN_FAULTS)/$$fault.log) \
+	    || { echo "floorplan fault $$fault failed for another reason:"; grep -E '^(FAIL|Error)' $(FLOORPLAN_FAULTS)/$$fault.log; exit 1; }; \
+	  echo "floorplan fault $$fault rejected: $$verdict"; \
+	done
+
 # SIGN-OFF
 # The whole flow from synthesis to GDS, the bump sources for the drop analysis,
-# then every sign-off check and the project's own. The own checks (about 16
-# minutes on three threads) run beside sign-off rather than after it; their log
-# is printed when both have ended, and the target fails if either does.
+# then every sign-off check and the project's own. The own checks (about 30
+# minutes on three threads) run beside sign-off rather than after it, each to
+# its end even when another fails; their log is printed when both have ended,
+# and the target fails if either does.
 .PHONY: signoff
 signoff: $(FINAL_GDS)
 	tclsh $(FLOW_DIR)/bump_sources.tcl $(IBA_BUILD)/bumps.txt $(IBA_ROOT)/signoff/bumps.toml
 	@rm -f $(IBA_BUILD)/signoff.failed $(IBA_BUILD)/own.failed
 	@mkdir -p $(IBA_BUILD)/logs
-	@{ $(MAKE) --no-print-directory own-checks > $(IBA_BUILD)/logs/own_checks.log 2>&1 \
+	@{ $(MAKE) --no-print-directory -k own-checks > $(IBA_BUILD)/logs/own_checks.log 2>&1 \
 	  || touch $(IBA_BUILD)/own.failed; } & \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || touch $(IBA_BUILD)/signoff.failed; \
 	wait; cat $(IBA_BUILD)/logs/own_checks.log

@@ -33,6 +33,8 @@ if {[catch {
   set registers 0
   set unclocked {}
   foreach pin [all_registers -clock_pins] {
+    # Spare flip-flops have their clock tied low
+    if {[string match spare_* [get_full_name $pin]] && [sta::pin_sim_logic_value $pin] eq "0"} continue
     incr registers
     foreach edge {rise fall} {
       set arrival [get_property $pin arrival_max_$edge]

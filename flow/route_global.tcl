@@ -33,9 +33,22 @@ repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
+# CLOCK-PATH SLEW
+# The tree stage built the tree to the limit less 4 ps on placement
+# estimates. On this stage's routes a driver over the limit less 2 ps is
+# sized up once, and the stage stops if one is still over.
+source $::env(FLOW_DIR)/clock_common.tcl
+set slew_bound [expr {[clock_path_slew_limit $::env(IBA_SDC)] - 2.0}]
 global_route -start_incremental
+lassign [size_clock_drivers $slew_bound] resized over
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+if {$resized} {
+  estimate_parasitics -global_routing
+  lassign [size_clock_drivers $slew_bound] resized over
+  if {$resized} { error "clock slew: $resized drivers still over $slew_bound ps at global route" }
+}
+if {[llength $over]} { error "clock slew over $slew_bound ps at the largest size: [lrange $over 0 9]" }
 
 global_connect
 check_placement -verbose

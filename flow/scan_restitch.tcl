@@ -6,6 +6,8 @@
 # leaves do. The leaves are visited in the order of their flops' mean position
 # in the placement order, and the flops of a leaf keep their placement order,
 # so a chain still runs up and down its stripe from the south edge and back.
+# The caller's ::sink_target (clock pin to target latency) groups the leaves
+# of offset clock groups.
 # Rewrites scan_chains.txt for the new order.
 
 proc restitch_output_net {block inst pin} {
@@ -99,8 +101,25 @@ proc restitch_chains {block chain_count report_path} {
     foreach key [array names group] {
       lappend keys [list $key [expr {$position_sum($key) / [llength $group($key)]}]]
     }
-    set ordered {}
+    # Leaves of an offset clock group (a nonzero target in the clock targets)
+    # follow each other where the first of them falls, so that the chain
+    # enters and leaves the group once.
+    set plain {}
+    set offset {}
+    set first_offset -1
     foreach entry [lsort -real -index 1 $keys] {
+      set flop [lindex $group([lindex $entry 0]) 0]
+      set clock_pin [$flop findITerm CLK]
+      if {[dict exists $::sink_target $clock_pin] && [dict get $::sink_target $clock_pin] != 0} {
+        if {$first_offset < 0} { set first_offset [llength $plain] }
+        lappend offset $entry
+      } else {
+        lappend plain $entry
+      }
+    }
+    if {$first_offset >= 0} { set plain [linsert $plain $first_offset {*}$offset] }
+    set ordered {}
+    foreach entry $plain {
       lappend ordered {*}$group([lindex $entry 0])
     }
     incr groups_total [llength $keys]
@@ -136,7 +155,8 @@ proc restitch_chains {block chain_count report_path} {
   close $report
 
   # Buffers that fed only scan inputs drive nothing now, and go, with their nets.
-  # A flop's output net that fed only its SI link is removed too.
+  # A flop's output net that fed only its SI link is removed too. Spare buffers
+  # (flow/spares.tcl) drive nothing by design and stay.
   set removed 0
   set again 1
   while {$again} {
@@ -144,6 +164,7 @@ proc restitch_chains {block chain_count report_path} {
     foreach inst [$block getInsts] {
       if {![regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]]} continue
       if {[$inst isFixed] || [string match clk* [$inst getName]]} continue
+      if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
       set out [$inst findITerm Y]
       set net [$out getNet]
       if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue

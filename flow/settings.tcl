@@ -80,7 +80,10 @@ set west_pin_spacing 2.16
 # PLACEMENT
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_layer M4
+# Clock nets that drive tree cells only take M5 to M7; the global router
+# gives this range to no leaf net. With M6 and M7 alone, the first route of
+# S11's tree took the rule off 48 nets at congested spots, against 18.
+set min_clock_layer M5
 set place_density_margin 0.20
 
 # SCAN

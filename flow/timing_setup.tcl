@@ -12,7 +12,8 @@ read_db $input_db
 read_sdc_strict $::env(IBA_SDC)
 
 source $platform_dir/setRC.tcl
-# The platform estimates clock wires at 51 ohm/um, well above the M5 they will use.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um. The trunk and upper levels
+# route on M5 to M7.
+set_wire_rc -clock -layers {M5 M6 M7}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -334,10 +334,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   incr on_chain $length
 }
 set scan_flops 0
+set spare_flops {}
 set others {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^SDF} $master]} {
+  if {[regexp {^SDF} $master] && [string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {[regexp {^SDF} $master]} {
     incr scan_flops
   } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
     lappend others [$inst getName]
@@ -349,6 +352,31 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 if {$longest > 1.05 * $shortest} { fail "scan chains range from $shortest to $longest flops"; incr bad }
 if {!$bad} { pass "$scan_chain_count scan chains of $shortest to $longest flops hold all $scan_flops scan flops; outside scan: [join $others {, }]" }
+
+# SPARE FLOPS
+# Spare cells (flow/spares.tcl) stay off the chains. Their clock, data, scan
+# input and scan enable must sit on the net of a spare tie cell, which holds
+# them low and keeps them out of scan and of the clock tree.
+proc spare_tie {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+  }
+  if {[llength $drivers] != 1} { return 0 }
+  set tie [lindex $drivers 0]
+  return [expr {[string match TIELO* [[$tie getMaster] getName]] && [string match spare_* [$tie getName]]}]
+}
+set bad 0
+foreach inst $spare_flops {
+  foreach pin {CLK D SI SE} {
+    if {![spare_tie [[$inst findITerm $pin] getNet]]} {
+      if {$bad < 10} { fail "$pin of spare flop [$inst getName] is not on a spare tie net" }
+      incr bad
+    }
+  }
+}
+if {!$bad} { pass "[llength $spare_flops] spare flops off the chains, CLK, D, SI and SE on spare tie nets" }
 
 if {[llength $failures]} {
   error "[llength $failures] floorplan checks failed"

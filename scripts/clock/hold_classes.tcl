@@ -11,21 +11,27 @@ if {$block eq "NULL"} { error "hold classes: $database holds no design" }
 set classes {
   a {data SRAM write data (wd_in)}
   b {scan input of a flip-flop (SI)}
-  c {register data input (D)}
+  w {write register data input (D)}
+  c {other register data input (D)}
   d {link SRAM, any pin}
   e {data SRAM address and controls}
   f {other}
 }
 set order [dict keys $classes]
 
-proc endpoint_class {master pin} {
+# The write registers are the ingress registers behind each port's write
+# gate (wr_valid is on the free clock).
+proc endpoint_class {master pin instance} {
   regsub {\[.*} $pin {} pin
   switch -glob -- $master {
     fakeram7_256x256* { return [expr {$pin eq "wd_in" ? "a" : "e"}] }
     fakeram7_256x32* { return d }
     SDF* { if {$pin eq "SI"} { return b } }
   }
-  if {$pin eq "D"} { return c }
+  if {$pin eq "D"} {
+    if {[regexp {^u_port\[\d+\]\.u_ingress\.wr_(?!valid)} $instance]} { return w }
+    return c
+  }
   return f
 }
 
@@ -69,7 +75,7 @@ proc reach {inst} {
       set cell [$sink getInst]
       set master [$cell getMaster]
       if {[is_endpoint $master]} {
-        lappend found [endpoint_class [$master getName] [[$sink getMTerm] getName]]$mark
+        lappend found [endpoint_class [$master getName] [[$sink getMTerm] getName] [$cell getName]]$mark
         continue
       }
       foreach token [reach $cell] {

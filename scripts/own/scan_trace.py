@@ -7,6 +7,9 @@ BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 AND_GATE = re.compile(r"^AND\d")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
+TIE_LOW = re.compile(r"^TIELO")
+SPARE = "spare_"
+SPARE_TIED_PINS = ("CLK", "D", "SI", "SE")
 
 
 class NetlistError(Exception):
@@ -275,10 +278,22 @@ def main():
 
         # UNCHAINED FLOPS
         chained = {name for members, _ in traced for name in members}
-        scan_flops = [name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)]
+        scan_flops = [name for name, (master, _) in instances.items()
+                      if SCAN_FLOP.match(master) and not name.startswith(SPARE)]
         loose = [name for name in scan_flops if name not in chained]
         if loose:
             problems.append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
+
+        # SPARE FLOPS
+        # Spare flops stay off the chains, with every input on a spare tie cell's net.
+        tie_nets = {pins.get("L") for name, (master, pins) in instances.items()
+                    if TIE_LOW.match(master) and name.startswith(SPARE)} - {None}
+        spare_flops = sorted(name for name, (master, _) in instances.items()
+                             if SCAN_FLOP.match(master) and name.startswith(SPARE))
+        untied = [f"{pin} of {name}" for name in spare_flops for pin in SPARE_TIED_PINS
+                  if instances[name][1].get(pin) not in tie_nets]
+        if untied:
+            problems.append(f"{len(untied)} spare flop pins not on a spare tie net, first {untied[0]}")
 
         # LENGTH SPREAD
         lengths = [len(members) for members, _ in traced]
@@ -298,7 +313,8 @@ def main():
     for chain, (members, parity) in enumerate(traced):
         print(f"chain {chain}: {len(members)} flops, {'inverted' if parity else 'true'} at scan_out")
     spread = (longest - shortest) / shortest
-    print(f"TRACE {arguments.chains} chains, {len(chained)} flops, {shortest} to {longest} flops, spread {spread:.2%}")
+    spares = f", {len(spare_flops)} spare flops tied off" if spare_flops else ""
+    print(f"TRACE {arguments.chains} chains, {len(chained)} flops, {shortest} to {longest} flops, spread {spread:.2%}{spares}")
     return 0
 
 

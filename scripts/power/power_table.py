@@ -13,6 +13,7 @@ UNITS = ["ingress", "admission", "freemap", "queue", "scheduler", "sram_data",
 OUTPUT_PINS = {"Y", "GCLK", "Q", "QN", "CON", "SN", "H", "L"}
 BUFFER_INPUTS = {"A"}
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
+SPARE = "spare_"
 THRESHOLDS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 
 
@@ -142,8 +143,11 @@ def main():
     if missing:
         fail(f"{len(missing)} instances of the power table are not in the netlist, e.g. {missing[0]}")
 
+    # Spare flops have their clock tied low, so the clock trace leaves them out.
     clock_sinks = []
     for name, cell in cells.items():
+        if name.startswith(SPARE):
+            continue
         if REGISTER.match(cell) or cell.startswith("fakeram"):
             clock_pin = "CLK" if "CLK" in pins[name] else "clk"
             if clock_pin not in pins[name]:
@@ -160,6 +164,8 @@ def main():
     for name, (cell, internal, switching, leak, total) in power.items():
         if cell.startswith("fakeram"):
             group = "SRAM macros (Liberty)"
+        elif name.startswith(SPARE):
+            group = "spare cells"
         elif cell.startswith("ICG"):
             group = "clock gates"
             units[unit_of(name) or "other"]["gates"][0] += 1
@@ -215,7 +221,8 @@ def main():
         return f"{value * 1e3:.2f}"
 
     order = ["registers on the free clock", "registers behind a gate", "clock tree buffers",
-             "clock gates", "combinational", "hold buffers", "fill and taps", "SRAM macros (Liberty)"]
+             "clock gates", "combinational", "hold buffers", "spare cells", "fill and taps",
+             "SRAM macros (Liberty)"]
     unknown = set(groups) - set(order)
     if unknown:
         fail(f"groups without a row: {sorted(unknown)}")
