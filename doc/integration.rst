@@ -132,6 +132,25 @@ at SS, and the port registers lie within 25.3 ps of the mean (the project's
 clock check). A top level must
 take the figure from the hand-off views of the database it receives.
 
+From release 1.3 on, every mode's SDC limits the clock-path transition to
+60 ps (``set_max_transition -clock_path``), and the hand-off SDCs carry the
+limit for the top level. The block's own check reads the slew at every pin
+of its tree at SS, TT and FF. Release 1.2's tree reached 145.1 ps at SS on
+the output nets of its one-level clock gates, so the limit holds only for
+databases of release 1.3.
+
+Spare cells
+-----------
+
+From release 1.3 on, the block holds 93 groups of spare cells (two SDFHx1,
+NAND2, NOR2, NAND3, NOR3, AOI21, OAI21, XOR2, two INVx2 and a BUFx2, all
+LVT, with one TIELOx1 whose net holds every input low), 1,209 cells and
+173.6 um2, spread over the standard-cell area by its cell density. They are
+named ``spare_<group>_<cell>``, their outputs are open, their clocks are
+tied low, and they are on no scan chain. ``scripts/spares/spare_list.tcl``
+writes their instance, master and location from a database, for a
+metal-only change that cuts an input from its tie and wires the cell in.
+
 Scan
 ----
 

@@ -1,0 +1,85 @@
+Clock tree of release 1.3
+=========================
+
+The tree designs of release 1.3 (plan, *Clock tree*) were run from S11's
+detailed placement with the spare cells added by ``flow/spares.tcl``
+(``3_4_spares.odb``, byte for byte the same in three runs), at 8 threads,
+each in a folder of its own with a copy of the flow. None reached the
+detailed route in this record.
+
+C29: balance on global routes
+-----------------------------
+
+C29 balanced the tree on global routes, as the plan's review asked (R5).
+Its first global route of the tree stage, timing driven, had not ended
+after 20 minutes, since it read the slack of every net in its maze routing.
+Without the timing, the router spent 30 minutes taking the double-width rule
+off clock nets one at a time to clear overflow along the data SRAMs' pin
+columns. With five rounds and the overflow allowed, the route took about 10
+minutes; the slew sizing left 23 one-level ICGx8DC gates with eight leaves
+at up to 66 ps, and once those gates were split, the twins' loads ran up
+the trunk until the pin buffer read 143 ps. The repair after the tree then
+stopped on an inconsistent parasitics state (EST-0104). The tree stage went
+back to placement estimates, with clock wires at the mean of M5 to M7.
+
+C30 and C31: placement estimates
+--------------------------------
+
+C30 split the one-level gates with more than four leaves and put each twin
+in the register tree as a point of its own: the 30 twins gave the register
+tree a fifth level, whose root drove four buffers across the die at 85.8
+ps. C31 feeds each twin from the register tree buffer nearest to it at the
+level that feeds its first gate (on the first gate's own net, port 5's
+queue head twins were 42 to 48 ps late), and builds every driver to the
+limit less 4 ps (with 8 ps and six rounds, sizing and repeaters left two
+upper buffers over).
+
+========================================= ============== ==============
+Tree stage                                S11            C31
+========================================= ============== ==============
+one-level gates (ICGx8DC)                 170 (58)       200 (64), 30 split
+drivers sized up for slew                 none           24, then 9 split or repeated
+free registers at SS, estimate (ps)       364.2          365.6
+free subtrees before balance (ps)         302.6 to 372.2 282.2 to 370.9
+delay cells: subtrees, hooks, leaves      79, 49, 125    120, 142, 12
+hold buffers                              2,868          2,476
+setup, hold after repair (ps)             -0.88, +3.65   -0.33, +3.16
+stage time (s)                            713            1,548
+========================================= ============== ==============
+
+Hold buffers of C31's tree stage by class against S11's: write data 791
+(1,118), scan inputs 278 (256), write registers' inputs 0 (0), other
+register inputs 1,318 (1,380), link SRAM 72 (103), other data SRAM pins 17
+(11). The write register offset of 30 ps took 327 buffers off the write
+data at this stage.
+
+On C31's legalized tree the pin buffer reaches the free root's buffer and
+the hook root at 133 ps, through three trunk buffers over 163.5 um, and the
+subtrees below the root start at 303 to 322 ps. The trunk and the long-wire
+repeaters take a third of the insertion.
+
+C31's global route stopped. Before its repair, setup read -77.1 ps and hold
+-43.3 ps (S11: -47.8 and -12.4 ps); the hold repair, with the stage's
+10 ps of margin, found 1,765 endpoints, the worst on the write registers'
+inputs (``u_port[4].u_ingress.wr_start``), and added 2,814 buffers where
+S11's added 1,065. The offset moved the write data's shortfall onto the
+write registers' inputs, as the review's R1 expected, and more than the
+tree stage saved. On the global routes, 15 tree drivers were over the
+limit less 2 ps, seven of them still over after one sizing step, and the
+stage stopped there.
+
+C32: a shorter trunk
+--------------------
+
+C32 is C31 with trunk buffers up to 90 um apart and repeaters only on tree
+wires over 100 um, to take delay out of the trunk. At the tree stage the
+free registers read 351.8 ps (C31: 365.6 ps) and the stage added 2,529
+hold buffers (setup -2.75 ps, hold +0.35 ps). At global route, setup read
+-198.7 ps before repair: the longer clock wires were estimated far faster
+at the tree stage than on their routes.
+
+C33: no offset
+--------------
+
+C33 is C31 with the write registers' target at 0 and the drivers built to
+the limit less 8 ps, with up to 14 rounds of sizing (seven were needed).

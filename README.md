@@ -21,6 +21,14 @@ record.
 Releases
 --------
 
+- Release 1.3 is in progress and not cut. Its plan (note *Clock tree, hold
+  buffers and spare cells: release 1.3 plan*) was reviewed before it was
+  built (design review, cases T1 to T5 and findings R1 to R19). The commits
+  after 99559ec add the clock target table, the clock-path slew limit and
+  its check, spare cells, the new tree, the hold buffer count by class and
+  the extended bench; runs C29 to C32 (record *Clock tree of release 1.3*)
+  tried the tree from S11's placement. No whole run of these commits has
+  been signed off, so the figures below are release 1.2's and 1.1's.
 - Release 1.2 is commit d15c73a, the database of run S11 (`make signoff`
   from an empty build folder at commit 03079ae, both ECO rounds, SIGNOFF
   PASS with 28 passed). The release commit adds S11's record and documents
@@ -41,7 +49,8 @@ Releases
 Figures of release 1.2 are from run S11 at commit 03079ae and those of
 release 1.1 from run S8 at commit 4ffb4a3, unless a row names another run.
 P3 was recorded at commit 0a7e55b. This README's figures come from those
-runs; the commits after d15c73a change only documents.
+runs. The commits after 99559ec change the flow, the checks and the bench
+for release 1.3, and no row below comes from them.
 
 | Target | Limit or goal | Release 1.2 (S11) | Release 1.1 (S8) |
 |---|---|---|---|
