@@ -15,8 +15,43 @@ change since release 1.1 is the clock gating of the control registers of
 release 1.2, whose reason is S8's power table and whose plan was reviewed
 before it (design review, findings G1 to G11).
 
+Release 1.3 in progress
+-----------------------
+
+Release 1.3 makes the base layers ready for a production hand-off and for
+metal-only changes: a clock tree within the plan's budget, fewer hold
+buffers, spare cells and a flow that repeats (note *Clock tree, hold
+buffers and spare cells: release 1.3 plan*, reviewed before it was built:
+design review, T1 to T5 and R1 to R19). It is not cut. What has landed:
+
+- Mirroring of the tree stage runs in a session of its own, and two runs
+  from S11's placement gave identical databases through the detailed route
+  (repeatability record, RPA and RPB).
+- One table of target latencies by clock group, read by the tree, the ECO
+  and the project's clock check, which now measures each pin's deviation
+  from its target.
+- The clock-path transition limit of 60 ps in every mode's SDC, and the
+  project's check ``own-clock-slew`` at every tree pin, corner and mode
+  (S11: 145.1 ps at SS, fails).
+- 93 groups of spare cells (1,209 cells, 173.6 um2, 1.450 uW of leakage at
+  TT) at a stage of their own; CI's early check, the flow's checks, the
+  tree stage, and sign-off's structure, equivalence and RTL checks pass with
+  them (the last three on a trial database from S11's final one).
+- Hold buffers counted by class (``make hold-classes``).
+- The bench reads the queue thresholds back and checks pause against each
+  queue's own threshold: 27 of 30 and 18 of 20 mutants on S11's draw, with
+  mutant 106 killed.
+
+Tree designs C29 to C33 ran from S11's placement (record *Clock tree of
+release 1.3*); none has reached the detailed route with the new tree, and
+none has been signed off. The designed offset of the write registers (30
+ps at SS) took 392 hold buffers off the tree stage and put 2,814 on at
+global route (C31), so the table's write group is the next item to settle.
+
 Status by class
 ---------------
+
+The classes below are release 1.2's.
 
 In S11 every sign-off check passes: lock, DRC, LVS, routing, IR, power,
 electrical, slack, clocks, equivalence, crossings, gate-level simulation,

@@ -75,11 +75,36 @@ C32 is C31 with trunk buffers up to 90 um apart and repeaters only on tree
 wires over 100 um, to take delay out of the trunk. At the tree stage the
 free registers read 351.8 ps (C31: 365.6 ps) and the stage added 2,529
 hold buffers (setup -2.75 ps, hold +0.35 ps). At global route, setup read
--198.7 ps before repair: the longer clock wires were estimated far faster
-at the tree stage than on their routes.
+-198.7 ps before repair (C31: -77.1 ps), and the repair ended at -52.6 ps
+on port 5's data SRAM address with 1,478 endpoints failing; the run was
+stopped in the hold repair that followed (2,126 endpoints). The longer
+clock wires were estimated far faster at the tree stage than on their
+routes, which set the registers' arrivals apart.
 
 C33: no offset
 --------------
 
 C33 is C31 with the write registers' target at 0 and the drivers built to
 the limit less 8 ps, with up to 14 rounds of sizing (seven were needed).
+Its tree stage ended at setup +0.07 ps and hold +3.11 ps with 3,056 hold
+buffers, 580 more than C31's, which is what the offset saved there. At
+global route, setup read -199.1 ps and hold -70.6 ps before repair, and
+the setup repair started from -119.3 ps at port 3's free map words, the
+same endpoints as C31's worst (-77.1 ps).
+
+Findings
+--------
+
+- The placement estimate at the tree stage, with clock wires at the mean
+  of M5 to M7, does not predict the global routes: C31 to C33 read 30 to
+  150 ps worse setup before the global route's repair than S11 (-47.8 ps),
+  whose tree was estimated at M5 and routed on M4 to M7 at minimum width.
+  The next design must compare the arrivals of the tree stage and of the
+  global route pin by pin before it changes the tree again.
+- The write register offset saves about 580 hold buffers at the tree stage
+  and costs more at global route, where the stage's 10 ps of hold margin
+  falls on the write registers' inputs.
+- Sizing, splitting and repeaters meet the slew limit on placement
+  estimates, but the global routes read 15 drivers over the limit less 2
+  ps (C31). Global route must split and repeat as the tree stage does, or
+  the tree stage must estimate the routes it will get.

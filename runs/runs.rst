@@ -85,6 +85,15 @@ E17   ECO, sign-off  +15.68    0          +4.93     --         0     --         
 C28   global route   -20.93    -56.17     -6.95     0          --    17,603     53.3%
 S11   sign-off       +13.61    0          +5.20     0          pass  17,375     53.3%
 REL12 release        +13.61    0          +5.20     0          pass  17,375     53.3%
+RPA   detailed route -23.88    -88.17     -1.25     0          0     --         --
+RPB   detailed route -23.88    -88.17     -1.25     0          0     --         --
+C29   clock tree     stopped   --         --        not run    --    --         --
+C30   clock tree     stopped   --         --        not run    --    --         --
+C31   clock tree     -0.33     -0.55      +3.16     not run    --    --         53.4%
+C31   global route   stopped   --         -43.26    --         --    --         --
+C32   clock tree     -2.75     -32.76     +0.35     not run    --    --         --
+C32   global route   -52.61    -1,072.6   -44.77    --         --    --         --
+C33   clock tree     +0.07     --         +3.11     not run    --    --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -180,3 +189,12 @@ Records:
 - ``release_1_2.rst``: REL12, the release run of release 1.2 on S11's
   database, and the hand-off views, pin order, grid and drop at peak from
   it.
+- ``repeatability.rst``: also RPA and RPB, two runs of the tree stage with
+  mirroring in its own session, global route and detailed route from S11's
+  placement (WNS, TNS and hold are their global routes' after repair).
+- ``clock_slew_s11.rst``: the clock-path slew of S11 at every tree pin;
+  ``hold_classes_s11.rst``: S11's hold buffers by class and the figures
+  behind the write register offset.
+- ``clock_tree_1_3.rst``: C29 to C33, the tree designs of release 1.3 from
+  S11's placement with spare cells (C31 and C32 global routes: before or
+  during their repair, where they stopped).
