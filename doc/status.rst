@@ -44,9 +44,13 @@ design review, T1 to T5 and R1 to R19). It is not cut. What has landed:
 
 Tree designs C29 to C33 ran from S11's placement (record *Clock tree of
 release 1.3*); none has reached the detailed route with the new tree, and
-none has been signed off. The designed offset of the write registers (30
-ps at SS) took 392 hold buffers off the tree stage and put 2,814 on at
-global route (C31), so the table's write group is the next item to settle.
+none has been signed off. On global routes C31's tree reads a skew of 46.2
+ps and an insertion of 374.0 ps at SS (S11's tree: 66.9 ps of skew at its
+global route). Its global route stopped on 15 tree drivers over the slew
+limit less 2 ps, and the designed offset of the write registers (30 ps at
+SS) saved about 580 hold buffers at the tree stage and added 2,814 at
+global route, so the slew repair at global route and the table's write
+group are the next items to settle.
 
 Status by class
 ---------------

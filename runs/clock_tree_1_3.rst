@@ -92,19 +92,46 @@ global route, setup read -199.1 ps and hold -70.6 ps before repair, and
 the setup repair started from -119.3 ps at port 3's free map words, the
 same endpoints as C31's worst (-77.1 ps).
 
+C31's tree on global routes
+---------------------------
+
+C31's tree stage database was routed globally in a session of its own
+(five rounds, overflow allowed, not timing driven) and every register and
+SRAM clock pin timed at SS on placement estimates and on the global routes,
+with the clock targets of the run (write registers +30 ps):
+
+============================= ============= =============
+At SS (ps)                    Estimate      Global routes
+============================= ============= =============
+base (mean of registers)      363.1         371.5
+insertion (every flip-flop)   365.2         374.0
+skew of the deviations        42.7          46.2
+registers' deviation          -16.1 to 26.6 -18.0 to 28.2
+write registers' deviation    -11.5 to 11.6 -6.2 to 16.7
+data SRAMs' deviation         0.7 to 3.0    -5.2 to 10.0
+============================= ============= =============
+
+Pin by pin the global routes were 0.1 to 20.2 ps later (mean 8.8, standard
+deviation 3.8), most in the ingress (10.6 on average). S11's tree read
+66.9 ps of skew at its global route (record of the gated clock trees, C28),
+so this tree takes the skew under 50 ps there; the mean stays about 24 ps
+over 350 ps.
+
 Findings
 --------
 
-- The placement estimate at the tree stage, with clock wires at the mean
-  of M5 to M7, does not predict the global routes: C31 to C33 read 30 to
-  150 ps worse setup before the global route's repair than S11 (-47.8 ps),
-  whose tree was estimated at M5 and routed on M4 to M7 at minimum width.
-  The next design must compare the arrivals of the tree stage and of the
-  global route pin by pin before it changes the tree again.
+- The tree of C31 meets the skew on global routes (46.2 ps at SS) and
+  misses the mean (374.0 ps). The clock estimate of the tree stage agrees
+  with the global routes within 20.2 ps at every pin, so the setup of -77.1
+  ps before the global route's repair (S11: -47.8 ps) lies in the data
+  paths' routes; C31's repair closed it with its 20 ps of margin.
 - The write register offset saves about 580 hold buffers at the tree stage
   and costs more at global route, where the stage's 10 ps of hold margin
-  falls on the write registers' inputs.
+  falls on the write registers' inputs (C31: 2,814 buffers added there).
 - Sizing, splitting and repeaters meet the slew limit on placement
   estimates, but the global routes read 15 drivers over the limit less 2
   ps (C31). Global route must split and repeat as the tree stage does, or
-  the tree stage must estimate the routes it will get.
+  the tree stage must keep a larger margin.
+- C32 and C33 read about -199 ps before the global route's repair, C32
+  with longer trunk spans and C33 with the drivers built to the limit less
+  8 ps and no offset; their cause was not traced.
