@@ -94,6 +94,7 @@ C31   global route   stopped   --         -43.26    --         --    --         
 C32   clock tree     -2.75     -32.76     +0.35     not run    --    --         --
 C32   global route   -52.61    -1,072.6   -44.77    --         --    --         --
 C33   clock tree     +0.07     --         +3.11     not run    --    --         --
+C33   global route   +17.49    --         -70.61    --         --    --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
