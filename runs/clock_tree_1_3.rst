@@ -139,3 +139,15 @@ Findings
 - C32 and C33 read about -199 ps before the global route's repair, C32
   with longer trunk spans and C33 with the drivers built to the limit less
   8 ps and no offset; their cause was not traced.
+
+Picture
+-------
+
+.. image:: clock_c31_cts.png
+
+The cells of C31's tree on its tree stage database (``4_1_cts.odb``),
+drawn by ``scripts/picture/draw_map.py`` in its clock view: tree buffers
+blue, hook tree red, hook delays orange, clock gates green (split gates
+included), the port buffer black, SRAMs dark grey, other logic light grey.
+The SRAM hook buffers sit at the SRAMs' north clock pins, and the port 5
+queue heads' gates, split in two, sit in the east of the lower band.
