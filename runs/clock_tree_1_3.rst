@@ -147,7 +147,6 @@ Picture
 
 The cells of C31's tree on its tree stage database (``4_1_cts.odb``),
 drawn by ``scripts/picture/draw_map.py`` in its clock view: tree buffers
-blue, hook tree red, hook delays orange, clock gates green (split gates
-included), the port buffer black, SRAMs dark grey, other logic light grey.
-The SRAM hook buffers sit at the SRAMs' north clock pins, and the port 5
-queue heads' gates, split in two, sit in the east of the lower band.
+blue, hook tree red, hook delays orange, SRAM clock buffers purple, clock
+gates green (split gates included), the port buffer black, SRAMs dark
+grey, other logic light grey.
