@@ -92,9 +92,9 @@ global route, setup read -199.1 ps and hold -70.6 ps before repair, and
 the setup repair started from -119.3 ps at port 3's free map words, the
 same endpoints as C31's worst (-77.1 ps), and ended with four endpoints
 inside its 20 ps margin. The hold repair then found 2,901 endpoints, the
-worst -70.6 ps at an ingress entry register of port 2
-(``u_port[2].u_ingress.entry[458]``), and had not ended when this record
-was written.
+worst -70.6 ps at the scan input of an ingress entry register of port 2
+(``u_port[2].u_ingress.entry[458]/SI``), a shift path between leaves, and
+was stopped after 36 minutes.
 
 C31's tree on global routes
 ---------------------------
