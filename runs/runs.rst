@@ -197,5 +197,5 @@ Records:
   ``hold_classes_s11.rst``: S11's hold buffers by class and the figures
   behind the write register offset.
 - ``clock_tree_1_3.rst``: C29 to C33, the tree designs of release 1.3 from
-  S11's placement with spare cells (C31 and C32 global routes: before or
+  S11's placement with spare cells (C31, C32 and C33 global routes: before or
   during their repair, where they stopped).
