@@ -105,7 +105,9 @@ The tree of release 1.2 (run C25) stays, with these changes.
   sink when it drives the upper levels, up to ten rounds; the same step runs
   after the balance's delay cells are in, and the stage stops if a driver
   stays over. Global route sizes once more at the limit less 2 ps on its
-  own routes and stops if a driver stays over. The project's check
+  own routes, gives a driver still over at its largest size a BUFx24
+  halfway to its farthest sink, routes again, up to three rounds, and
+  stops if a driver stays over. The project's check
   ``own-clock-slew`` reads the slew at every pin of the tree on the final
   layout at SS, TT and FF in each mode, and ``make signoff`` fails where one
   is over. Sign-off's own bar of 60 ps at TT at the clock pins still holds.

@@ -36,19 +36,31 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 # CLOCK-PATH SLEW
 # The tree stage built the tree to the limit less 4 ps on placement
 # estimates. On this stage's routes a driver over the limit less 2 ps is
-# sized up once, and the stage stops if one is still over.
+# sized up, or given a BUFx24 halfway to its farthest sink at its largest
+# size, and routed again, up to three rounds; the stage stops if one is
+# still over. In C31, 15 drivers were over here and seven still over after
+# one sizing step.
 source $::env(FLOW_DIR)/clock_common.tcl
 set slew_bound [expr {[clock_path_slew_limit $::env(IBA_SDC)] - 2.0}]
-global_route -start_incremental
-lassign [size_clock_drivers $slew_bound] resized over
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
-if {$resized} {
-  estimate_parasitics -global_routing
+set changed 1
+for {set round 0} {$round < 3 && $changed} {incr round} {
+  global_route -start_incremental
   lassign [size_clock_drivers $slew_bound] resized over
-  if {$resized} { error "clock slew: $resized drivers still over $slew_bound ps at global route" }
+  set repeated 0
+  foreach entry $over {
+    incr repeated [repeat_clock_driver [[ord::get_db_block] findInst [lindex $entry 0]]]
+  }
+  assign_clock_rule
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  puts "clock slew round $round: $resized sized up, $repeated repeated"
+  set changed [expr {$resized + $repeated}]
 }
-if {[llength $over]} { error "clock slew over $slew_bound ps at the largest size: [lrange $over 0 9]" }
+lassign [size_clock_drivers $slew_bound] resized over
+if {$resized || [llength $over]} {
+  error "clock slew over $slew_bound ps at global route: $resized drivers to size, [lrange $over 0 9]"
+}
 
 global_connect
 check_placement -verbose

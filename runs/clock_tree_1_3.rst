@@ -134,8 +134,12 @@ Findings
   falls on the write registers' inputs (C31: 2,814 buffers added there).
 - Sizing, splitting and repeaters meet the slew limit on placement
   estimates, but the global routes read 15 drivers over the limit less 2
-  ps (C31). Global route must split and repeat as the tree stage does, or
-  the tree stage must keep a larger margin.
+  ps (C31). Global route now sizes and adds repeaters in rounds of its
+  own: on C31's tree database again (same repair, 2,814 hold buffers),
+  three rounds sized 8, 6 and 1 drivers and repeated 4, 8 and 1, and the
+  stage still stopped on two gate leaf drivers at 89.9 and 72.4 ps
+  (``clkbuf_gate95_0_7``, ``clkbuf_gate171_1_0``), 41 minutes in. More
+  rounds, or a larger margin at the tree stage, are the next step.
 - C32 and C33 read about -199 ps before the global route's repair, C32
   with longer trunk spans and C33 with the drivers built to the limit less
   8 ps and no offset; their cause was not traced.
