@@ -47,7 +47,8 @@ release 1.3*); none has reached the detailed route with the new tree, and
 none has been signed off. On global routes C31's tree reads a skew of 46.2
 ps and an insertion of 374.0 ps at SS (S11's tree: 66.9 ps of skew at its
 global route). Its global route stopped on 15 tree drivers over the slew
-limit less 2 ps, and the designed offset of the write registers (30 ps at
+limit less 2 ps, and on two after three rounds of sizing and repeaters
+added at global route since, and the designed offset of the write registers (30 ps at
 SS) saved about 580 hold buffers at the tree stage and added 2,814 at
 global route, so the slew repair at global route and the table's write
 group are the next items to settle.
