@@ -82,8 +82,9 @@ proc clock_path_slew_limit {sdc} {
 
 # Clock tree drivers whose output slew at the slow corner is over the bound
 # get the next size up. Returns the number resized and the drivers over the
-# bound at their largest size, as {instance slew} pairs.
-proc size_clock_drivers {bound} {
+# bound at their largest size, as {instance slew} pairs. With apply 0 the
+# drivers are counted and not resized.
+proc size_clock_drivers {bound {apply 1}} {
   set steps {
     BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
     BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
@@ -111,7 +112,7 @@ proc size_clock_drivers {bound} {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
     if {$worst <= $bound} continue
     if {[dict exists $steps $master]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $steps $master]]
+      if {$apply} { $inst swapMaster [[ord::get_db] findMaster [dict get $steps $master]] }
       incr resized
     } else {
       lappend over [list [$inst getName] $worst]
@@ -227,5 +228,67 @@ proc repeat_clock_driver {inst} {
   set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  return 1
+}
+
+# A leaf driver over the limit at its largest size at global route is split:
+# a twin of the same master on the same input takes the half of its sinks
+# away from it (split at the median along the longer side of their box), and
+# stands on the sink nearest to that half's centre, a spot inside a row that
+# the legalizer settles. A driver whose sinks include a BUFx24 is an upper
+# level and is not split (each twin loads the net above it), nor is a clock
+# gate, whose registers take their group from its name. Needs
+# split_groups from scan_enable.tcl.
+proc split_clock_driver {inst} {
+  set block [ord::get_db_block]
+  set out NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set out $iterm }
+  }
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} { return 0 }
+  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  set net [$out getNet]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "BUFx24_ASAP7_75t_SL"} { return 0 }
+    lassign [$iterm getAvgXY] - x y
+    lappend points [list [expr {double($x)}] [expr {double($y)}] $iterm]
+  }
+  if {[llength $points] < 2} { return 0 }
+  lassign [split_groups $points [expr {([llength $points] + 1) / 2}] 1e12] near far
+  lassign [$out getAvgXY] - driver_x driver_y
+  lassign [centre $near] near_x near_y
+  lassign [centre $far] far_x far_y
+  if {abs($far_x - $driver_x) + abs($far_y - $driver_y) < abs($near_x - $driver_x) + abs($near_y - $driver_y)} {
+    lassign [list $far $near $near_x $near_y] near far far_x far_y
+  }
+  set spot ""
+  set best -1
+  foreach point $far {
+    set d [expr {abs([lindex $point 0] - $far_x) + abs([lindex $point 1] - $far_y)}]
+    if {$best < 0 || $d < $best} {
+      set best $d
+      set spot [[lindex $point 2] getInst]
+    }
+  }
+  set index 0
+  while {[$block findInst "clkbuf_split_$index"] ne "NULL"} { incr index }
+  set twin [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$index"]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set twin_net [odb::dbNet_create $block "clkbuf_split_net_$index"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm [[$out getMTerm] getName]] connect $twin_net
+  foreach point $far {
+    [lindex $point 2] disconnect
+    [lindex $point 2] connect $twin_net
+  }
+  lassign [$spot getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
   return 1
 }

@@ -36,30 +36,46 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 # CLOCK-PATH SLEW
 # The tree stage built the tree to the limit less 4 ps on placement
 # estimates. On this stage's routes a driver over the limit less 2 ps is
-# sized up, or given a BUFx24 halfway to its farthest sink at its largest
-# size, and routed again, up to three rounds; the stage stops if one is
-# still over. In C31, 15 drivers were over here and seven still over after
-# one sizing step.
+# sized up; one at its largest size is split if it drives leaves, or given a
+# BUFx24 halfway to its farthest sink if it drives the levels below; then
+# the changed nets are routed again, up to five rounds. In C31, 15 drivers
+# were over here; three rounds of sizing and repeaters alone (no split) left
+# two leaf drivers at 89.9 and 72.4 ps. A driver still over after the rounds
+# is written to 5_1_clock_slew.rpt and the stage goes on: the project's
+# clock-path slew check at sign-off (own-clock-slew) judges every tree pin
+# on the final extraction and fails there.
 source $::env(FLOW_DIR)/clock_common.tcl
+source $::env(FLOW_DIR)/scan_enable.tcl
 set slew_bound [expr {[clock_path_slew_limit $::env(IBA_SDC)] - 2.0}]
 set changed 1
-for {set round 0} {$round < 3 && $changed} {incr round} {
+for {set round 0} {$round < 5 && $changed} {incr round} {
   global_route -start_incremental
   lassign [size_clock_drivers $slew_bound] resized over
+  set split 0
   set repeated 0
   foreach entry $over {
-    incr repeated [repeat_clock_driver [[ord::get_db_block] findInst [lindex $entry 0]]]
+    set inst [[ord::get_db_block] findInst [lindex $entry 0]]
+    if {[split_clock_driver $inst]} {
+      incr split
+    } else {
+      incr repeated [repeat_clock_driver $inst]
+    }
   }
   assign_clock_rule
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
   estimate_parasitics -global_routing
-  puts "clock slew round $round: $resized sized up, $repeated repeated"
-  set changed [expr {$resized + $repeated}]
+  puts "clock slew round $round: $resized sized up, $split split, $repeated repeated"
+  set changed [expr {$resized + $split + $repeated}]
 }
-lassign [size_clock_drivers $slew_bound] resized over
+lassign [size_clock_drivers $slew_bound 0] resized over
+set report [open $reports/5_1_clock_slew.rpt w]
+puts $report "clock-path slew bound $slew_bound ps at SS on global routes, after the rounds"
+puts $report "drivers still to size: $resized"
+foreach entry $over { puts $report "over at the largest size: [lindex $entry 0] [format %.1f [lindex $entry 1]] ps" }
+close $report
 if {$resized || [llength $over]} {
-  error "clock slew over $slew_bound ps at global route: $resized drivers to size, [lrange $over 0 9]"
+  puts "WARNING: clock slew over $slew_bound ps at global route: $resized drivers to size, [lrange $over 0 9] (5_1_clock_slew.rpt)"
 }
 
 global_connect
