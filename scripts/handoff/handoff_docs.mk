@@ -9,6 +9,8 @@
 #   grid-fault         the grid cross-check on broken copies, each must fail
 #   ir-picture         the drop map (HANDOFF_DOCS_PICTURE) and the IR figures of
 #                      the sign-off run
+#   spare-list         doc/spare_cells.csv, the spare cells of the final database
+#   spare-list-fault   the spare list on broken inputs, each must fail
 # HANDOFF_DOCS_RUN names the run whose database the tables describe, and
 # HANDOFF_DOCS_PICTURE the drop map's file; change both with the database. The
 # variables are HANDOFF_DOCS_*, apart from flow/handoff.mk.
@@ -85,3 +87,27 @@ ir-picture:
 	@mkdir -p $(HANDOFF_DOCS_OUT)
 	set -o pipefail; $(HANDOFF_DOCS_PYTHON) $(HANDOFF_DOCS_SCRIPTS)/ir_map.py $(HANDOFF_DOCS_SIGNOFF) signoff/iba.limits.toml \
 	  $(HANDOFF_DOCS_DEF) build/iba/bumps.txt $(HANDOFF_DOCS_LEF_DIR) $(HANDOFF_DOCS_PICTURE) | tee $(HANDOFF_DOCS_OUT)/ir_summary.txt
+
+# SPARE CELLS
+# doc/spare_cells.csv, every spare cell of the final database with its master,
+# lower-left corner and orientation, for a later metal-only ECO. The fault
+# cases read a database from before the spare stage and a missing file.
+HANDOFF_DOCS_ODB ?= build/iba/6_final.odb
+.PHONY: spare-list spare-list-fault
+spare-list:
+	IBA_SPARE_INPUT=$(HANDOFF_DOCS_ODB) IBA_SPARE_LIST=doc/spare_cells.csv \
+	  openroad -exit -no_init -threads 2 scripts/spares/spare_list.tcl
+
+define spare_list_expect_fail
+	@out=$$(IBA_SPARE_INPUT=$(2) IBA_SPARE_LIST=$(HANDOFF_DOCS_FAULTS)/spares.csv \
+	  openroad -exit -no_init -threads 2 scripts/spares/spare_list.tcl 2>&1); status=$$?; \
+	if [ $$status -eq 0 ] || [[ "$$out" != *"$(3)"* ]]; then \
+	  echo "OWN FAIL spare-list-fault $(1) was not rejected for its reason (exit $$status)"; exit 1; fi; \
+	echo "fault $(1) rejected: $$(printf '%s\n' "$$out" | grep -m1 'spare list:')"
+endef
+
+spare-list-fault:
+	@mkdir -p $(HANDOFF_DOCS_FAULTS)
+	$(call spare_list_expect_fail,before-spares,build/iba/3_3_place.odb,no spare cell)
+	$(call spare_list_expect_fail,missing-file,$(HANDOFF_DOCS_FAULTS)/none.odb,missing input)
+	@echo "OWN PASS spare-list-fault 2 broken inputs rejected"
