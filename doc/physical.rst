@@ -146,6 +146,28 @@ database, DEF and netlist. The GDS is streamed by KLayout with the platform's
 layer map, with each cell kept as an instance of its library layout. The
 SRAMs have no layout and stay empty.
 
+Spare cells
+-----------
+
+``flow/spares.tcl`` places 93 groups of spare cells after detailed placement
+(``3_4_spares.odb``), shared among 30 by 30 um bins of the core by their
+standard-cell area. A group holds two scan flip-flops (SDFHx1), NAND2, NOR2,
+NAND3, NOR3, AOI21, OAI21, XOR2, two INVx2 and a BUFx2, all LVT, with every
+input, clock and scan pin tied to the group's TIELOx1 and every output open.
+The spares are dont_touch, off ``clk`` and off the scan chains; the later
+stages keep them. ``make spare-list`` writes ``doc/spare_cells.csv``
+(instance, master, lower-left corner, orientation) from the final database.
+
+A metal-only ECO reads that list and takes, for each new gate, the nearest
+spare of the needed function to the pins that it must join (Manhattan
+distance from the group's corner to the centre of those pins). In the
+routed database it cuts the spare's inputs from the tie, connects its pins
+to the nets by incremental global route and detailed route of those nets
+only, and leaves every base layer as it is. A spare flip-flop also needs
+its clock from the nearest leaf net of its clock group and a place on a
+scan chain, or stays off the chains with the reason written down. The ECO
+itself is a later release.
+
 Stages
 ------
 
