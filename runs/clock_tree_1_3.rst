@@ -121,6 +121,60 @@ deviation 3.8), most in the ingress (10.6 on average). S11's tree read
 so this tree takes the skew under 50 ps there; the mean stays about 24 ps
 over 350 ps.
 
+Hold at global route against the tree stage's estimate (C31's tree)
+--------------------------------------------------------------------
+
+C31's tree stage database (``4_1_cts.odb``) was read in three sessions of
+its own at 4 threads, each routing it globally as the global route stage
+does (25% layer adjustment, 50 congestion iterations, no repair), to find
+where the hold at global route goes. Scripts and logs stayed on the machine.
+
+On the tree stage's placement estimate, after its repair with 5 ps of
+margin, 1,566 hold endpoints lay under 12 ps: 303 under 5 ps, 816 from 5 to
+10 ps and 447 from 10 to 12 ps. On the global routes, hold read -43.3 ps
+and setup -77.1 ps, and 1,765 endpoints lay under the stage's 10 ps of hold
+margin. By class, with the number of them that had 10 ps or more on the
+estimate:
+
+=============================== ========= ================ ============ ============
+Class (endpoint)                Endpoints 10 ps or more on Launch clock Capture
+                                          the estimate     (mean shift) clock
+=============================== ========= ================ ============ ============
+register data inputs            670       433              +17.8 ps     +29.7 ps
+data SRAM inputs                429       251              +17.4 ps     not read
+scan inputs                     326       145              +18.4 ps     +25.2 ps
+registers behind input ports    312       13               +9.4 ps      +11.5 ps
+link SRAM inputs                28        15               +12.1 ps     not read
+=============================== ========= ================ ============ ============
+
+The shifts are the paths' start and the capture flip-flop's minimum clock
+arrival over both corners, global routes less estimate. The data paths
+moved by 0 to 3 ps on average; the clocks moved apart. The worst: port 4's
+write registers (``wr_length``, ``wr_start``, ``wr_queue``) were clocked at
+313.4 ps against 254.5 on the estimate, while their launching registers
+(``read_index``) moved by +10.5 ps, so 55 ps of hold went.
+
+Net by net at SS (largest wire delay from driver to sink):
+
+=============== ===== ================= ================= ===================
+Clock nets      Count Estimate (mean)   Global routes     Largest increase
+=============== ===== ================= ================= ===================
+leaf nets       1,701 1.2 ps            2.4 ps            +7.7 ps
+upper levels    837   2.3 ps            3.1 ps            +28.0 ps
+=============== ===== ================= ================= ===================
+
+The largest increases are on long nets of the upper levels: the second
+level of gate 177 (eight sinks over 88 um, 8.8 to 36.8 ps), gates 98 and 96
+(87 um, +25 and +24 ps), the hook net (131 um, 9.3 to 31.7 ps) and a free
+subtree net (74 um, 8.0 to 26.6 ps). Their guides lie on M5 and M6, as
+planned, so the layers are the ones estimated; the estimate falls short on
+the long wires of the upper levels by a factor of three to four, and each
+subtree's sinks move with the long wires above them. The cause inside the
+estimate (length of the route against the estimate's tree, or the
+resistance under the double-width rule) was not traced further. C32, whose
+trunk and repeater spans were longer, read -199 ps before the global
+route's repair, which fits: shorter upper wires are the next tree design.
+
 Findings
 --------
 
@@ -143,6 +197,13 @@ Findings
 - C32 and C33 read about -199 ps before the global route's repair, C32
   with longer trunk spans and C33 with the drivers built to the limit less
   8 ps and no offset; their cause was not traced.
+- The hold lost at global route comes from the clock, not the data: on
+  C31's tree the long upper-level wires are three to four times slower on
+  the global routes than on the tree stage's estimate (up to +28 ps a net
+  at SS), and a subtree's registers move with them (port 4's write
+  registers +59 ps against +10.5 for their launching registers). 1,765
+  endpoints fall under the 10 ps margin there, 857 of them with 10 ps or
+  more on the estimate.
 
 Picture
 -------
