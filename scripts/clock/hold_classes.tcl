@@ -20,9 +20,12 @@ set classes {
 set order [dict keys $classes]
 
 # The write registers are the ingress registers behind each port's write
-# gate (wr_valid is on the free clock).
+# gate (wr_valid is on the free clock). The database escapes the brackets of
+# instance names (u_port\[4\].u_ingress...); the escapes are dropped before
+# the match.
 proc endpoint_class {master pin instance} {
   regsub {\[.*} $pin {} pin
+  set instance [string map {\\ {}} $instance]
   switch -glob -- $master {
     fakeram7_256x256* { return [expr {$pin eq "wd_in" ? "a" : "e"}] }
     fakeram7_256x32* { return d }
@@ -33,6 +36,14 @@ proc endpoint_class {master pin instance} {
     return c
   }
   return f
+}
+
+# The class of a write register's input, as the database names it, and of
+# its neighbours; a wrong answer stops the script.
+foreach {name expected} [list {u_port\[4\].u_ingress.wr_start$_DFF_P_} w {u_port[4].u_ingress.wr_start$_DFF_P_} w \
+    {u_port\[4\].u_ingress.wr_valid$_SDFF_PP0_} c {u_port\[4\].u_ingress.in_data\[3\]$_DFF_P_} c] {
+  set got [endpoint_class DFFHQNx1_ASAP7_75t_L D $name]
+  if {$got ne $expected} { error "hold classes: $name classed $got, not $expected" }
 }
 
 # Registers, latches, clock gates and SRAMs all take a clock pin, and every
