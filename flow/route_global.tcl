@@ -18,6 +18,78 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
   error "global route: $message"
 }
 
+# CLOCK-PATH SLEW
+# The tree stage built the tree to the limit less 4 ps on placement
+# estimates. On this stage's routes a driver over the limit less 2 ps is
+# sized up; one at its largest size is split if it drives leaves, or given a
+# BUFx24 halfway to its farthest sink if it drives the levels below; then
+# the changed nets are routed again, up to five rounds. In C31, 15 drivers
+# were over here; three rounds of sizing and repeaters alone (no split) left
+# two leaf drivers at 89.9 and 72.4 ps. A driver still over after the rounds
+# is written to 5_1_clock_slew.rpt and the stage goes on: the project's
+# clock-path slew check at sign-off (own-clock-slew) judges every tree pin
+# on the final extraction and fails there.
+# Only the new and resized tree cells move when the round is legalized: every
+# other placed cell is LOCKED for detailed_placement and PLACED again after
+# it. In W1 the rounds ran after the repair and legalized the whole die; a
+# BUFx24 set down among other cells pushed them up to 36 um (2,649 um in
+# all), their nets were routed again around the congestion of the SRAM pins,
+# and a data SRAM's read data net took guides over 160 um (setup -1523 ps).
+# The rounds now come before the repair, and the stage stops if they cost
+# more than 30 ps of setup.
+source $::env(FLOW_DIR)/clock_common.tcl
+source $::env(FLOW_DIR)/scan_enable.tcl
+set slew_bound [expr {[clock_path_slew_limit $::env(IBA_SDC)] - 2.0}]
+estimate_parasitics -global_routing
+set setup_before_rounds [expr {[sta::worst_slack_cmd max] * 1e12}]
+set changed 1
+for {set round 0} {$round < 5 && $changed} {incr round} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  global_route -start_incremental
+  lassign [size_clock_drivers $slew_bound] resized over
+  set split 0
+  set repeated 0
+  foreach entry $over {
+    set inst [[ord::get_db_block] findInst [lindex $entry 0]]
+    if {[split_clock_driver $inst]} {
+      incr split
+    } else {
+      incr repeated [repeat_clock_driver $inst]
+    }
+  }
+  assign_clock_rule
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  puts "clock slew round $round: $resized sized up, $split split, $repeated repeated, [llength $locked] cells held"
+  set changed [expr {$resized + $split + $repeated}]
+}
+lassign [size_clock_drivers $slew_bound 0] resized over
+set report [open $reports/5_1_clock_slew.rpt w]
+puts $report "clock-path slew bound $slew_bound ps at SS on global routes, after the rounds"
+puts $report "drivers still to size: $resized"
+foreach entry $over { puts $report "over at the largest size: [lindex $entry 0] [format %.1f [lindex $entry 1]] ps" }
+close $report
+if {$resized || [llength $over]} {
+  puts "WARNING: clock slew over $slew_bound ps at global route: $resized drivers to size, [lrange $over 0 9] (5_1_clock_slew.rpt)"
+}
+set setup_after_rounds [expr {[sta::worst_slack_cmd max] * 1e12}]
+puts [format "setup before the slew rounds %.2f ps, after %.2f ps" $setup_before_rounds $setup_after_rounds]
+if {$setup_after_rounds < $setup_before_rounds - 30.0} {
+  write_db $::env(IBA_BUILD)/5_1_grt_failed.odb
+  error [format "the clock slew rounds cost %.1f ps of setup" [expr {$setup_before_rounds - $setup_after_rounds}]]
+}
+
 # REPAIR ON ROUTED WIRES
 # Slew, setup, then hold. From this stage's estimate to the extraction of the
 # detailed route, setup lost 30 ps (R8 to R10: -5.7 to -35.9 ps), and the
@@ -32,51 +104,6 @@ report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-
-# CLOCK-PATH SLEW
-# The tree stage built the tree to the limit less 4 ps on placement
-# estimates. On this stage's routes a driver over the limit less 2 ps is
-# sized up; one at its largest size is split if it drives leaves, or given a
-# BUFx24 halfway to its farthest sink if it drives the levels below; then
-# the changed nets are routed again, up to five rounds. In C31, 15 drivers
-# were over here; three rounds of sizing and repeaters alone (no split) left
-# two leaf drivers at 89.9 and 72.4 ps. A driver still over after the rounds
-# is written to 5_1_clock_slew.rpt and the stage goes on: the project's
-# clock-path slew check at sign-off (own-clock-slew) judges every tree pin
-# on the final extraction and fails there.
-source $::env(FLOW_DIR)/clock_common.tcl
-source $::env(FLOW_DIR)/scan_enable.tcl
-set slew_bound [expr {[clock_path_slew_limit $::env(IBA_SDC)] - 2.0}]
-set changed 1
-for {set round 0} {$round < 5 && $changed} {incr round} {
-  global_route -start_incremental
-  lassign [size_clock_drivers $slew_bound] resized over
-  set split 0
-  set repeated 0
-  foreach entry $over {
-    set inst [[ord::get_db_block] findInst [lindex $entry 0]]
-    if {[split_clock_driver $inst]} {
-      incr split
-    } else {
-      incr repeated [repeat_clock_driver $inst]
-    }
-  }
-  assign_clock_rule
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  puts "clock slew round $round: $resized sized up, $split split, $repeated repeated"
-  set changed [expr {$resized + $split + $repeated}]
-}
-lassign [size_clock_drivers $slew_bound 0] resized over
-set report [open $reports/5_1_clock_slew.rpt w]
-puts $report "clock-path slew bound $slew_bound ps at SS on global routes, after the rounds"
-puts $report "drivers still to size: $resized"
-foreach entry $over { puts $report "over at the largest size: [lindex $entry 0] [format %.1f [lindex $entry 1]] ps" }
-close $report
-if {$resized || [llength $over]} {
-  puts "WARNING: clock slew over $slew_bound ps at global route: $resized drivers to size, [lrange $over 0 9] (5_1_clock_slew.rpt)"
-}
 
 global_connect
 check_placement -verbose

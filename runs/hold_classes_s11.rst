@@ -19,7 +19,12 @@ other data SRAM pins         11      65       75      54     10
 total                        2,868   3,933    4,143   1,065  210
 ============================ ======= ======== ======= ====== ======
 
-Eleven buffers reach two classes and count in the first. Of the write data's
+Eleven buffers reach two classes and count in the first. The script first
+counted the write registers' inputs as other register inputs, because the
+database escapes the brackets of instance names; counted again with the
+corrected script, the write registers' inputs hold 0 buffers at the tree
+stage and 2 at global route and on the final database, and the other
+register inputs 1,380, 1,736 and 1,737. Of the write data's
 1,679, 1,530 lie between ``wr_data`` and the self-test multiplexer and 149
 after it, on ports 1, 3 and 5. The link SRAM and other data SRAM classes lie
 mostly on the self-test's address and write enable paths.

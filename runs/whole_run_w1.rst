@@ -1,0 +1,95 @@
+Run W1: first whole run of release 1.3, stopped in the detailed route
+=====================================================================
+
+W1 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+924f2b4 with an empty build folder. Its flow is C31's tree (write
+registers' target +30 ps, drivers built to the clock-path limit less 4 ps),
+the spare cells, and the global route's clock-slew rounds with splitting of
+leaf drivers (five rounds, a driver still over is reported and left to the
+sign-off clock-path slew check). Beside it the machine ran the tree stage
+of C34 (4 threads) and short OpenROAD sessions of 2 to 4 threads.
+
+W1 was stopped at 12:10 UTC, 20 minutes into the detailed route,
+because its global route had read setup -1523.24 ps after the slew rounds
+(below). No detailed route, extraction, ECO, sign-off run or own check of
+W1 exists.
+
+Stages
+------
+
+=========================== ======= ==========================================
+Stage                       Seconds Result
+=========================== ======= ==========================================
+synthesis                   205
+floorplan to pins           124
+global placement            293
+detailed placement          181     with scan stitching
+spare cells                 126     93 groups, 1,209 cells and 93 ties
+clock tree                  1,193   setup -0.33 ps, hold +3.16 ps, 2,476 hold
+                                    buffers (C31's figures)
+mirroring                   112
+global route                2,975   see below
+=========================== ======= ==========================================
+
+The tree stage gave C31's figures to the hundredth of a picosecond and the
+same hold buffer count; W1's placement is that of the committed flow, not
+S11's placement that C31 started from.
+
+Global route
+------------
+
+The repair on the global routes read setup -77.14 ps and hold -43.26 ps
+before it, as C31's did, ended setup at +20.08 ps, and inserted 2,814 hold
+buffers (1,765 endpoints). The slew rounds then sized 8, 6, 2, 1 and 0
+drivers, split 0, 5, 1, 1 and 0 leaf drivers and repeated 4, 3, 0, 0 and 1
+drivers, and left one driver over the limit less 2 ps
+(``clkbuf_gate95_1_1``, 78.7 ps at SS), written to ``5_1_clock_slew.rpt``.
+The stage's final timing then read::
+
+  worst slack max -1523.24
+  worst slack min -21.07
+  tns max -53753.11
+
+The worst path runs from port 3's data SRAM read data (``rd_out[97]``)
+through a wire of 1894 ps to ``bist_fail``, and the data SRAMs' address
+inputs of port 2 read -1.3 ns. The read data net's pins lie in a box of 39
+by 107 um; its 178 guides spread over 160 by 198 um, to the die's east
+edge. The first round's legalization, of the whole die, had moved cells by
+2,649 um in all and by up to 36.2 um (HPWL +1%), because each BUFx24 set
+down by sizing or as a repeater pushed its neighbours aside, and the nets of
+the moved cells were routed again in the incremental route around the
+congestion at the SRAM pins.
+
+Cause and fix (commit after 924f2b4): the rounds legalized every cell and
+ran after the repair. The stage now runs the rounds before the repair,
+locks every cell but the new and resized tree cells around each round's
+legalization (as the tool notes for ECO legalization advise), and stops if
+the rounds cost more than 30 ps of setup.
+
+Hold buffers by class
+---------------------
+
+``scripts/clock/hold_classes.tcl`` on W1's tree stage and global route
+databases, with the class of the write registers' inputs corrected (the
+script had counted them as other register inputs). The script counts 2,840
+buffers new at global route, where the hold repair reported 2,814:
+
+=============================== ========= ============= =========
+Class                           Tree      Global route  Total
+                                stage     added
+=============================== ========= ============= =========
+data SRAM write data            791       517           1,308
+scan inputs                     278       452           730
+write register inputs           58        987           1,045
+other register inputs           1,260     668           1,928
+link SRAM pins                  72        98            170
+other data SRAM pins            17        118           135
+total                           2,476     2,840         5,316
+=============================== ========= ============= =========
+
+S11 (record of S11's hold buffers, counted again with the corrected
+script) had no write register input class to speak of: 0 at the tree stage,
+2 at global route and on the final database. The offset takes 327 buffers
+off the write data at the tree stage and 181 at global route against S11,
+and adds 1,043 on the write registers' inputs; W1 carried 5,316 hold
+buffers after global route against S11's 3,933.
