@@ -95,6 +95,8 @@ C32   clock tree     -2.75     -32.76     +0.35     not run    --    --         
 C32   global route   -52.61    -1,072.6   -44.77    --         --    --         --
 C33   clock tree     +0.07     --         +3.11     not run    --    --         --
 C33   global route   +17.49    --         -70.61    --         --    --         --
+W1    clock tree     -0.33     -0.55      +3.16     not run    --    --         53%
+W1    global route   -1,523.24 -53,753.11 -21.07    --         --    --         54%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -199,3 +201,7 @@ Records:
 - ``clock_tree_1_3.rst``: C29 to C33, the tree designs of release 1.3 from
   S11's placement with spare cells (C31, C32 and C33 global routes: before or
   during their repair, where they stopped).
+- ``whole_run_w1.rst``: W1, the first whole run of release 1.3 (commit
+  924f2b4), stopped in the detailed route after its global route's slew
+  rounds left long detours; its hold buffers by class at the tree stage and
+  global route.
