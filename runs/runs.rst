@@ -95,8 +95,8 @@ C32   clock tree     -2.75     -32.76     +0.35     not run    --    --         
 C32   global route   -52.61    -1,072.6   -44.77    --         --    --         --
 C33   clock tree     +0.07     --         +3.11     not run    --    --         --
 C33   global route   +17.49    --         -70.61    --         --    --         --
-W1    clock tree     -0.33     -0.55      +3.16     not run    --    --         53%
-W1    global route   -1,523.24 -53,753.11 -21.07    --         --    --         54%
+W1    clock tree     -0.33     -0.55      +3.16     not run    --    --         53.4%
+W1    global route   -1,523.24 -53,753.11 -21.07    --         --    --         53.7%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
