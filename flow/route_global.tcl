@@ -18,6 +18,21 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
   error "global route: $message"
 }
 
+# REPAIR ON ROUTED WIRES
+# Slew, setup, then hold. From this stage's estimate to the extraction of the
+# detailed route, setup lost 30 ps (R8 to R10: -5.7 to -35.9 ps), and the
+# ECO's repair on the routed database then costs a second route of the whole
+# die (run E6). Setup is therefore repaired with 20 ps of margin here, and hold
+# with 10 ps at both corners. Hold repair on these parasitics made no step in
+# 12 minutes on 1,083 endpoints with the old tree (runs R1 and R6); the tree of
+# run C13 leaves far fewer.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+
 # CLOCK-PATH SLEW
 # The tree stage built the tree to the limit less 4 ps on placement
 # estimates. On this stage's routes a driver over the limit less 2 ps is
@@ -35,12 +50,12 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
 # BUFx24 set down among other cells pushed them up to 36 um (2,649 um in
 # all), their nets were routed again around the congestion of the SRAM pins,
 # and a data SRAM's read data net took guides over 160 um (setup -1523 ps).
-# The rounds now come before the repair, and the stage stops if they cost
-# more than 30 ps of setup.
+# The stage stops if the rounds cost more than 30 ps of setup. The rounds
+# follow the repair: run before it, they left the resizer with
+# "inconsistent parasitics state" (EST-0104) at repair_design.
 source $::env(FLOW_DIR)/clock_common.tcl
 source $::env(FLOW_DIR)/scan_enable.tcl
 set slew_bound [expr {[clock_path_slew_limit $::env(IBA_SDC)] - 2.0}]
-estimate_parasitics -global_routing
 set setup_before_rounds [expr {[sta::worst_slack_cmd max] * 1e12}]
 set changed 1
 for {set round 0} {$round < 5 && $changed} {incr round} {
@@ -89,21 +104,6 @@ if {$setup_after_rounds < $setup_before_rounds - 30.0} {
   write_db $::env(IBA_BUILD)/5_1_grt_failed.odb
   error [format "the clock slew rounds cost %.1f ps of setup" [expr {$setup_before_rounds - $setup_after_rounds}]]
 }
-
-# REPAIR ON ROUTED WIRES
-# Slew, setup, then hold. From this stage's estimate to the extraction of the
-# detailed route, setup lost 30 ps (R8 to R10: -5.7 to -35.9 ps), and the
-# ECO's repair on the routed database then costs a second route of the whole
-# die (run E6). Setup is therefore repaired with 20 ps of margin here, and hold
-# with 10 ps at both corners. Hold repair on these parasitics made no step in
-# 12 minutes on 1,083 endpoints with the old tree (runs R1 and R6); the tree of
-# run C13 leaves far fewer.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-repair_design
-repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
 global_connect
 check_placement -verbose

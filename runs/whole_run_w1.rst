@@ -60,11 +60,15 @@ down by sizing or as a repeater pushed its neighbours aside, and the nets of
 the moved cells were routed again in the incremental route around the
 congestion at the SRAM pins.
 
-Cause and fix (commit after 924f2b4): the rounds legalized every cell and
-ran after the repair. The stage now runs the rounds before the repair,
-locks every cell but the new and resized tree cells around each round's
-legalization (as the tool notes for ECO legalization advise), and stops if
-the rounds cost more than 30 ps of setup.
+Cause and fix (commits after 924f2b4): the rounds legalized every cell.
+The stage now locks every cell but the new and resized tree cells around
+each round's legalization (as the tool notes for ECO legalization advise),
+and stops if the rounds cost more than 30 ps of setup. Moving the rounds
+ahead of the repair was tried on W1's tree database: the rounds converged
+(round 0 sized 8 drivers and repeated 4, round 1 split 1, round 2 changed
+nothing; setup -77.14 ps before and after them), and then ``repair_design``
+stopped with "inconsistent parasitics state" (EST-0104), so the rounds
+follow the repair again.
 
 Hold buffers by class
 ---------------------
