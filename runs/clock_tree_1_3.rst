@@ -175,6 +175,46 @@ resistance under the double-width rule) was not traced further. C32, whose
 trunk and repeater spans were longer, read -199 ps before the global
 route's repair, which fits: shorter upper wires are the next tree design.
 
+C34: upper levels within 60 um
+------------------------------
+
+C34 is W1's flow with the first two buffer levels above the leaves of every
+tree grouped within 60 um (half-perimeter) as well as by eight, to shorten
+the upper-level wires that the global routes time slowest, run from W1's
+placement with spares at 4 threads. Its tree stage could not bring
+``clkbuf_hook_1_3`` under the limit less 4 ps in ten rounds (58.2 ps); for
+the measurement the stage was let go on past that (a scratch copy only).
+
+==================================== =============== ===============
+Figure                               W1 (C31's tree) C34
+==================================== =============== ===============
+free tree levels                     4               5
+free registers at SS (estimate)      365.6 ps        376.2 ps
+tree stage hold buffers              2,476           2,690
+hold endpoints under 10 ps, estimate 1,119           885
+setup before repair, global routes   -77.14 ps       -297.87 ps
+hold before repair, global routes    -43.26 ps       -42.33 ps
+hold endpoints under 10 ps, routes   1,765           1,616
+upper-level nets, largest increase   +28.0 ps        +28.6 ps
+==================================== =============== ===============
+
+The long upper nets moved up to the gates' outputs (``entry_clk`` of port
+2's ingress entries, 70 to 101 um, +22 to +29 ps) and the hook net stayed
+(131 um, +26.6 ps); the mean rose by a level. C34 is not taken further.
+
+By wire length, the global routes' wire delay over the estimate's on C31's
+tree is 1.30 for upper-level nets under 40 um, 1.36 from 40 to 60 um and
+1.46 above, and 2.28 and 1.95 for leaf nets under 20 um and from 20 to 40
+um. The leaves route on the signal layers (gate 28's leaf net: M2 and M3
+with some M1 and M4 in its guides), which the estimate, set to M5 to M7 for
+every clock net, does not see. The few upper nets at three to eight times
+their estimate make the shifts that cost hold. Their wire capacitance on
+the global routes is 1.5 to 2.2 times the estimate's (hook net 22.6 to 34.2
+fF, gate 177's second level 17.1 to 25.6 fF, gate 98's 17.6 to 32.6 fF, a
+free subtree net 6.4 to 14.2 fF; a leaf net 8.9 to 9.7 fF), so these nets,
+all under the double-width rule, take routes 1.5 to 2.2 times the
+estimate's length, on M5 more than M6 and M7.
+
 Findings
 --------
 

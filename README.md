@@ -25,10 +25,14 @@ Releases
   buffers and spare cells: release 1.3 plan*) was reviewed before it was
   built (design review, cases T1 to T5 and findings R1 to R19). The commits
   after 99559ec add the clock target table, the clock-path slew limit and
-  its check, spare cells, the new tree, the hold buffer count by class and
-  the extended bench; runs C29 to C32 (record *Clock tree of release 1.3*)
-  tried the tree from S11's placement. No whole run of these commits has
-  been signed off, so the figures below are release 1.2's and 1.1's.
+  its check, spare cells and their list, the new tree, the hold buffer
+  count by class and the extended bench; runs C29 to C34 (record *Clock
+  tree of release 1.3*) tried the tree from one placement, and the first
+  whole run, W1 at commit 924f2b4 (record *Run W1*), was stopped in its
+  detailed route because the global route's clock-slew rounds had left long
+  detours (setup -1523 ps); the stage was fixed after it. No whole run of
+  these commits has been signed off, so the figures below are release
+  1.2's and 1.1's.
 - Release 1.2 is commit d15c73a, the database of run S11 (`make signoff`
   from an empty build folder at commit 03079ae, both ECO rounds, SIGNOFF
   PASS with 28 passed). The release commit adds S11's record and documents
