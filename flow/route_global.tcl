@@ -33,6 +33,13 @@ repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
+# The repair leaves resized and new cells where they overlap others: they are
+# legalized with the whole die, and their nets routed again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+
 # CLOCK-PATH SLEW
 # The tree stage built the tree to the limit less 4 ps on placement
 # estimates. On this stage's routes a driver over the limit less 2 ps is
@@ -46,10 +53,11 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 # on the final extraction and fails there.
 # Only the new and resized tree cells move when the round is legalized: every
 # other placed cell is LOCKED for detailed_placement and PLACED again after
-# it. In W1 the rounds ran after the repair and legalized the whole die; a
-# BUFx24 set down among other cells pushed them up to 36 um (2,649 um in
-# all), their nets were routed again around the congestion of the SRAM pins,
-# and a data SRAM's read data net took guides over 160 um (setup -1523 ps).
+# it. In W1 the first round also legalized the repair's cells (up to 36 um,
+# 2,649 um in all), the nets of the moved cells were routed again around the
+# congestion of the SRAM pins, and a data SRAM's read data net took guides
+# over 160 um (setup -1523 ps). The repair's cells are now legalized on
+# their own first, as in release 1.2's flow.
 # The stage stops if the rounds cost more than 30 ps of setup. The rounds
 # follow the repair: run before it, they left the resizer with
 # "inconsistent parasitics state" (EST-0104) at repair_design.
@@ -84,7 +92,7 @@ for {set round 0} {$round < 5 && $changed} {incr round} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_rounds.rpt
   estimate_parasitics -global_routing
   puts "clock slew round $round: $resized sized up, $split split, $repeated repeated, [llength $locked] cells held"
   set changed [expr {$resized + $split + $repeated}]
