@@ -215,6 +215,37 @@ free subtree net 6.4 to 14.2 fF; a leaf net 8.9 to 9.7 fF), so these nets,
 all under the double-width rule, take routes 1.5 to 2.2 times the
 estimate's length, on M5 more than M6 and M7.
 
+The double-width rule at global route
+-------------------------------------
+
+Two more sessions routed C31's tree stage database globally (as above, 4
+threads) with one change each:
+
+============================== ============= ============= ==============
+On the global routes           As built      Rule removed  Clock nets on
+                               (rule on M6                 M6 and M7 only,
+                               and M7)                     rule kept
+============================== ============= ============= ==============
+setup before repair            -77.14 ps     -38.61 ps     stopped
+hold before repair             -43.26 ps     -23.67 ps     stopped
+hold endpoints under 10 ps     1,765         1,983         stopped
+upper nets, largest increase   +28.0 ps      +13.1 ps      stopped
+gate 177's second level        36.8 ps       13.6 ps
+gate 98's second level         31.7 ps       9.9 ps
+hook net                       31.7 ps       17.5 ps
+============================== ============= ============= ==============
+
+With the rule taken off all 838 nets that carry it, the worst wire delays
+of the upper levels fell by half and setup before repair by 38.5 ps; the
+count of hold endpoints under the margin rose by 218, while the worst hold
+improved by 19.6 ps. With the clock nets held to M6 and M7, the router
+began to drop the rule net by net to relieve congestion (GRT-0273, 31 nets
+in the first 20 minutes), and the session was stopped. So at this
+utilization the rule's double spacing on M6 and M7 sends the upper levels
+round on M5 and costs the delay that unbalances the tree on the routes.
+The next tree design keeps the rule to the trunk and hook nets, or uses
+double width without double spacing, judged at global route the same way.
+
 Findings
 --------
 
@@ -237,6 +268,9 @@ Findings
 - C32 and C33 read about -199 ps before the global route's repair, C32
   with longer trunk spans and C33 with the drivers built to the limit less
   8 ps and no offset; their cause was not traced.
+- The double-width, double-spacing rule on M6 and M7 doubles the worst
+  upper-level wire delays at global route (+28.0 against +13.1 ps without
+  it) and costs 38.5 ps of setup before repair on C31's tree.
 - The hold lost at global route comes from the clock, not the data: on
   C31's tree the long upper-level wires are three to four times slower on
   the global routes than on the tree stage's estimate (up to +28 ps a net
