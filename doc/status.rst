@@ -42,16 +42,29 @@ design review, T1 to T5 and R1 to R19). It is not cut. What has landed:
   queue's own threshold: 27 of 30 and 18 of 20 mutants on S11's draw, with
   mutant 106 killed.
 
-Tree designs C29 to C33 ran from S11's placement (record *Clock tree of
-release 1.3*); none has reached the detailed route with the new tree, and
-none has been signed off. On global routes C31's tree reads a skew of 46.2
-ps and an insertion of 374.0 ps at SS (S11's tree: 66.9 ps of skew at its
-global route). Its global route stopped on 15 tree drivers over the slew
-limit less 2 ps, and on two after three rounds of sizing and repeaters
-added at global route since, and the designed offset of the write registers (30 ps at
-SS) saved about 580 hold buffers at the tree stage and added 2,814 at
-global route, so the slew repair at global route and the table's write
-group are the next items to settle.
+Tree designs C29 to C34 ran from one placement each (record *Clock tree of
+release 1.3*), and the first whole run, W1 at commit 924f2b4 (record *Run
+W1*), was stopped in its detailed route; no tree of release 1.3 has been
+extracted, and none has been signed off. On global routes C31's tree reads
+a skew of 46.2 ps and an insertion of 374.0 ps at SS (S11's tree: 66.9 ps
+of skew at its global route). What limits the tree on the routes:
+
+- The double-width, double-spacing rule on M6 and M7 sends upper-level
+  nets round on M5: their routes are 1.5 to 2.2 times the estimate's
+  length, the worst upper-level wire delay at SS rises from 13.1 to 28.0
+  ps, and the subtrees below move with them (port 4's write registers 59
+  ps later at global route than on the estimate). Setup before the global
+  route's repair reads -77.1 ps with the rule and -38.6 ps without it.
+- The designed offset of the write registers (30 ps at SS) saves about 330
+  hold buffers on the write data at the tree stage and adds about 990 on
+  the write registers' own inputs at global route (W1: 5,316 hold buffers
+  after global route, S11 3,933).
+- The global route's clock-slew rounds: in W1 they legalized the whole die
+  and left long detours (setup -1523 ps); the stage now legalizes the
+  repair's cells first and locks them in the rounds, and is being run
+  again on W1's tree.
+- The mean insertion, about 374 ps on global routes, is set by the trunk
+  (133 ps to the root) and the latest free subtree.
 
 Status by class
 ---------------

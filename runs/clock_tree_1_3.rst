@@ -218,33 +218,39 @@ estimate's length, on M5 more than M6 and M7.
 The double-width rule at global route
 -------------------------------------
 
-Two more sessions routed C31's tree stage database globally (as above, 4
-threads) with one change each:
+Further sessions routed C31's tree stage database globally (as above, 3 or
+4 threads) with one change each to the rule or the clock layers:
 
-============================== ============= ============= ==============
-On the global routes           As built      Rule removed  Clock nets on
-                               (rule on M6                 M6 and M7 only,
-                               and M7)                     rule kept
-============================== ============= ============= ==============
-setup before repair            -77.14 ps     -38.61 ps     stopped
-hold before repair             -43.26 ps     -23.67 ps     stopped
-hold endpoints under 10 ps     1,765         1,983         stopped
-upper nets, largest increase   +28.0 ps      +13.1 ps      stopped
-gate 177's second level        36.8 ps       13.6 ps
-gate 98's second level         31.7 ps       9.9 ps
-hook net                       31.7 ps       17.5 ps
-============================== ============= ============= ==============
+=================================== ========== ========== ========== ========== =========
+On the global routes                As built   Rule       Double     Rule on    Clock on
+                                    (double    removed    width      the pin,   M6 and M7
+                                    width and             only       trunk,     only
+                                    spacing)                         hooks and
+                                                                     long wires
+=================================== ========== ========== ========== ========== =========
+setup before repair (ps)            -77.14     -38.61     -40.65     -95.76     stopped
+hold before repair (ps)             -43.26     -23.67     -21.49     -14.45     stopped
+hold endpoints under 10 ps          1,765      1,983      1,699      1,309      stopped
+upper nets, largest increase (ps)   +28.0      +13.1      +7.2       +17.5      stopped
+upper nets, mean wire delay (ps)    3.12       3.15       2.88       3.11       stopped
+gate 177's second level (ps)        36.8       13.6       13.3       18.6
+gate 98's second level (ps)         31.7       9.9        8.2        8.0
+hook net (ps)                       31.7       17.5       15.0       9.8
+=================================== ========== ========== ========== ========== =========
 
-With the rule taken off all 838 nets that carry it, the worst wire delays
-of the upper levels fell by half and setup before repair by 38.5 ps; the
-count of hold endpoints under the margin rose by 218, while the worst hold
-improved by 19.6 ps. With the clock nets held to M6 and M7, the router
+The rule is on 838 nets as built; "double width only" gives the same nets
+M6 and M7 at 64 nm with the default spacing; the fourth keeps the double
+width and spacing on 49 nets (pin, trunk, hooks, long-wire repeaters) and
+takes it off the rest. With the clock nets held to M6 and M7, the router
 began to drop the rule net by net to relieve congestion (GRT-0273, 31 nets
-in the first 20 minutes), and the session was stopped. So at this
-utilization the rule's double spacing on M6 and M7 sends the upper levels
-round on M5 and costs the delay that unbalances the tree on the routes.
-The next tree design keeps the rule to the trunk and hook nets, or uses
-double width without double spacing, judged at global route the same way.
+in the first 20 minutes), and the session was stopped.
+
+So at this utilization the double spacing on M6 and M7 sends the upper
+levels round on M5 and costs the delay that unbalances the tree on the
+routes. Double width alone gives the tree closest to its estimate (worst
+upper net +7.2 ps) and the rule on the long nets alone the fewest hold
+endpoints. Setup before repair moves by tens of picoseconds between these
+routes and is not a figure of the tree alone.
 
 Findings
 --------
@@ -270,7 +276,7 @@ Findings
   8 ps and no offset; their cause was not traced.
 - The double-width, double-spacing rule on M6 and M7 doubles the worst
   upper-level wire delays at global route (+28.0 against +13.1 ps without
-  it) and costs 38.5 ps of setup before repair on C31's tree.
+  it, +7.2 ps with double width alone) on C31's tree.
 - The hold lost at global route comes from the clock, not the data: on
   C31's tree the long upper-level wires are three to four times slower on
   the global routes than on the tree stage's estimate (up to +28 ps a net
