@@ -221,27 +221,28 @@ The double-width rule at global route
 Further sessions routed C31's tree stage database globally (as above, 3 or
 4 threads) with one change each to the rule or the clock layers:
 
-=================================== ========== ========== ========== ========== =========
-On the global routes                As built   Rule       Double     Rule on    Clock on
-                                    (double    removed    width      the pin,   M6 and M7
-                                    width and             only       trunk,     only
-                                    spacing)                         hooks and
-                                                                     long wires
-=================================== ========== ========== ========== ========== =========
-setup before repair (ps)            -77.14     -38.61     -40.65     -95.76     stopped
-hold before repair (ps)             -43.26     -23.67     -21.49     -14.45     stopped
-hold endpoints under 10 ps          1,765      1,983      1,699      1,309      stopped
-upper nets, largest increase (ps)   +28.0      +13.1      +7.2       +17.5      stopped
-upper nets, mean wire delay (ps)    3.12       3.15       2.88       3.11       stopped
-gate 177's second level (ps)        36.8       13.6       13.3       18.6
-gate 98's second level (ps)         31.7       9.9        8.2        8.0
-hook net (ps)                       31.7       17.5       15.0       9.8
-=================================== ========== ========== ========== ========== =========
+=================================== ======= ======= ======= ======= ======= =======
+On the global routes                As      Rule    Double  Rule on Rule on Clock
+                                    built   removed width   the     the 49, on M6
+                                                    only    49 long double  and M7
+                                                            nets    width   only
+                                                                    on the
+                                                                    rest
+=================================== ======= ======= ======= ======= ======= =======
+setup before repair (ps)            -77.14  -38.61  -40.65  -95.76  -100.20 stopped
+hold before repair (ps)             -43.26  -23.67  -21.49  -14.45  -21.21  stopped
+hold endpoints under 10 ps          1,765   1,983   1,699   1,309   1,696   stopped
+upper nets, largest increase (ps)   +28.0   +13.1   +7.2    +17.5   +15.1   stopped
+upper nets, mean wire delay (ps)    3.12    3.15    2.88    3.11    2.91    stopped
+gate 177's second level (ps)        36.8    13.6    13.3    18.6    11.5
+gate 98's second level (ps)         31.7    9.9     8.2     8.0     6.7
+hook net (ps)                       31.7    17.5    15.0    9.8     15.6
+=================================== ======= ======= ======= ======= ======= =======
 
 The rule is on 838 nets as built; "double width only" gives the same nets
 M6 and M7 at 64 nm with the default spacing; the fourth keeps the double
 width and spacing on 49 nets (pin, trunk, hooks, long-wire repeaters) and
-takes it off the rest. With the clock nets held to M6 and M7, the router
+takes it off the rest; the fifth gives the rest double width only. With the clock nets held to M6 and M7, the router
 began to drop the rule net by net to relieve congestion (GRT-0273, 31 nets
 in the first 20 minutes), and the session was stopped.
 
@@ -249,7 +250,9 @@ So at this utilization the double spacing on M6 and M7 sends the upper
 levels round on M5 and costs the delay that unbalances the tree on the
 routes. Double width alone gives the tree closest to its estimate (worst
 upper net +7.2 ps) and the rule on the long nets alone the fewest hold
-endpoints. Setup before repair moves by tens of picoseconds between these
+endpoints; each figure is one route, and the counts of hold endpoints do
+not fall in the order of the wire delays, so they carry the noise of one
+route. Setup before repair moves by tens of picoseconds between these
 routes and is not a figure of the tree alone.
 
 Findings
