@@ -97,3 +97,45 @@ script) had no write register input class to speak of: 0 at the tree stage,
 off the write data at the tree stage and 181 at global route against S11,
 and adds 1,043 on the write registers' inputs; W1 carried 5,316 hold
 buffers after global route against S11's 3,933.
+
+W1R: the global route again on W1's tree
+----------------------------------------
+
+W1's clone was moved to the fixed commits and ``make signoff`` resumed in
+its build folder, which starts again at the global route (the stage's
+inputs had changed; synthesis to the tree stage were W1's).
+
+- At 2f10546 (rounds ahead of the repair), the rounds converged in three
+  (8 sized and 4 repeated, then 1 split, then none; setup -77.14 ps before
+  and after), and ``repair_design`` stopped with EST-0104.
+- At a3ef867 (rounds after the repair, every other cell locked), the rounds
+  ran and cost 28.4 ps of setup (+3.28 to -25.16 ps), and ``check_placement``
+  stopped the stage on 2,535 overlaps and 93 cells off their rows that the
+  repair had left (DPL-0033).
+- At 744625a (the repair's cells legalized over the whole die and their nets
+  routed incrementally, as release 1.2's flow did, then the rounds with the
+  other cells locked), the rounds sized 10, 0, 1 and 0 drivers, split 0, 2,
+  1 and 0 and repeated 6, 1, 0 and 0, leaving no driver over; but setup read
+  -1448.94 ps before the rounds and -1427.88 ps after them (hold -34.55 ps).
+  The run was stopped in the detailed route.
+
+So the detours come from the repair's legalization and the incremental
+route that follows it, not from the rounds: the first round of W1 did the
+same legalization. Release 1.2's flow ran the same step on S11's tree
+(clock nets on M4 to M7 with no rule): its legalization moved cells by 887
+um in all and at most 3.8 um, after 1,065 hold buffers, and setup read
+-5.62 ps after it. W1R's moved them by 2,618 um and at most 36.2 um, after
+2,814 hold buffers.
+
+A fresh global route of W1R's global route database (its repaired, legalized
+and resized cells, all nets routed again from scratch with 50 congestion
+iterations, 12 threads, in a session of its own) read setup -422.37 ps
+(``bist_fail`` of port 4 from its data SRAM's read data), hold -52.57 ps,
+and left overflow of one or two tracks on vertical edges at the data SRAMs'
+pins (write data ``ram_wdata`` of port 4, read data of port 2). So the die
+after 5,290 hold buffers (2,476 at the tree stage and 2,814 at global route)
+no longer routes cleanly at the SRAM pins, where the write data's hold
+buffers stand; the incremental route made it worse (-1448.94 ps). Fewer
+hold buffers at global route, from a tree that moves less between its
+estimate and its routes and from the write registers' offset (about 1,000
+of them), are the way out, not the route.
