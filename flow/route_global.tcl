@@ -34,11 +34,21 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
 # The repair leaves resized and new cells where they overlap others: they are
-# legalized with the whole die, and their nets routed again.
+# legalized with the whole die, and their nets routed again. In W1R, after
+# 2,814 hold buffers, this moved cells by up to 36.2 um and the incremental
+# route took setup from +3.3 to -1448.9 ps around the data SRAMs' pins; the
+# stage stops if this step costs more than 30 ps of setup.
+set setup_after_repair [expr {[sta::worst_slack_cmd max] * 1e12}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
+set setup_after_legalizing [expr {[sta::worst_slack_cmd max] * 1e12}]
+puts [format "setup after the repair %.2f ps, after its legalization %.2f ps" $setup_after_repair $setup_after_legalizing]
+if {$setup_after_legalizing < $setup_after_repair - 30.0} {
+  write_db $::env(IBA_BUILD)/5_1_grt_failed.odb
+  error [format "legalizing the repair cost %.1f ps of setup" [expr {$setup_after_repair - $setup_after_legalizing}]]
+}
 
 # CLOCK-PATH SLEW
 # The tree stage built the tree to the limit less 4 ps on placement
