@@ -59,10 +59,13 @@ of skew at its global route). What limits the tree on the routes:
   hold buffers on the write data at the tree stage and adds about 990 on
   the write registers' own inputs at global route (W1: 5,316 hold buffers
   after global route, S11 3,933).
-- The global route's clock-slew rounds: in W1 they legalized the whole die
-  and left long detours (setup -1523 ps); the stage now legalizes the
-  repair's cells first and locks them in the rounds, and is being run
-  again on W1's tree.
+- Routability after the global route's hold repair: W1 carried 5,290 hold
+  buffers after it (S11: 3,933), many at the data SRAMs' pins; legalizing
+  them moved cells up to 36 um and the nets routed again took long detours
+  (setup -1448.9 ps in W1R; a fresh global route of that database read
+  -422.4 ps with overflow at the SRAM pins). The stage now stops when that
+  step costs more than 30 ps of setup, and its clock-slew rounds move only
+  the tree cells they change.
 - The mean insertion, about 374 ps on global routes, is set by the trunk
   (133 ps to the root) and the latest free subtree.
 

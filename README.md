@@ -29,9 +29,9 @@ Releases
   count by class and the extended bench; runs C29 to C34 (record *Clock
   tree of release 1.3*) tried the tree from one placement, and the first
   whole run, W1 at commit 924f2b4 (record *Run W1*), was stopped in its
-  detailed route because the global route's clock-slew rounds had left long
-  detours (setup -1523 ps); the stage was fixed after it. No whole run of
-  these commits has been signed off, so the figures below are release
+  detailed route because its global route had left long detours around the
+  data SRAMs' pins after 2,814 hold buffers (setup -1523 ps). No whole run
+  of these commits has been signed off, so the figures below are release
   1.2's and 1.1's.
 - Release 1.2 is commit d15c73a, the database of run S11 (`make signoff`
   from an empty build folder at commit 03079ae, both ECO rounds, SIGNOFF
