@@ -243,7 +243,7 @@ them up. The note is the plan after both.
    * - R1
      - Delaying the write registers moves the hold shortfall onto their own inputs: at FF 1,200 of their 1,536 data inputs in S11 have under 40 ps of hold slack, so an offset of 25 to 35 ps at FF would bring back 400 to 1,200 buffers there.
      - serious
-     - W sized on the net count of both sides: 30 ps at SS (about 18 ps at FF), and a class for the write registers' inputs in the count.
+     - W sized on the net count of both sides: 30 ps at SS (about 18 ps at FF), and a class for the write registers' inputs in the count. As run (W1, record of run W1): the write registers' inputs took 58 buffers at the tree stage and 987 at global route against S11's 0 and 2, and the write data 327 and 181 fewer, so W = 30 ps costs about 540 buffers net; the class was first counted as other register inputs (bracket escapes), now fixed with a self-test.
      - Hold buffer counts by class at the tree stage and global route of the first attempt
    * - R2
      - The ECO's SRAM delay (about 21 ps at SS, 12.5 ps at FF) eats the offset, and the model's hold with the SRAM's derate is about 55 ps.
@@ -263,7 +263,7 @@ them up. The note is the plan after both.
    * - R5
      - One clock wire resistance at the tree stage (M2 and M3) would estimate the upper levels seven times too resistive and break the slew sizing on long upper wires.
      - serious
-     - The balance and the slew sizing read the tree on global routes, each wire on its guide's layers.
+     - The balance and the slew sizing read the tree on global routes, each wire on its guide's layers. As built, the tree stage estimates every clock wire on M5 to M7 (balance on global routes, C29, was too slow); on C31's tree the global routes' wire delay is 1.3 to 1.5 times the estimate on upper-level nets and about 2 on leaf nets (signal layers), and three to eight times on a few long upper nets under the double-spacing rule (record of the clock trees of release 1.3).
      - The tree stage completes; arrivals at the tree stage against the final database
    * - R6
      - A limit of 90 ps derived from a mean SS to TT ratio leaves about half the pins over 60 ps at TT, and a wire-dominated pin scales less; the ratio was not recorded.
