@@ -255,6 +255,36 @@ not fall in the order of the wire delays, so they carry the noise of one
 route. Setup before repair moves by tens of picoseconds between these
 routes and is not a figure of the tree alone.
 
+C35: no offset, double width only
+---------------------------------
+
+C35 is the committed flow with two changes drawn from the sessions above:
+the write registers' target at 0 (no offset) and the rule on the upper
+levels at double width on M6 and M7 with the default spacing. It ran from
+W1's placement with spares at 12 threads (scratch copy; the committed table
+and rule are unchanged), and its tree stage database was routed globally
+and timed as above, with no repair.
+
+====================================== =============== ===============
+Figure                                 W1 (C31's tree) C35
+====================================== =============== ===============
+tree stage: setup, hold                -0.33, +3.16 ps -0.22, +3.22 ps
+tree stage hold buffers                2,476           3,014
+free registers at SS (estimate)        365.6 ps        365.6 ps
+hold endpoints under 10 ps, estimate   1,119           999
+setup before repair, global routes     -77.14 ps       -37.43 ps
+hold before repair, global routes      -43.26 ps       -17.11 ps
+hold endpoints under 10 ps, routes     1,765           1,128
+upper nets, largest increase           +28.0 ps        +5.8 ps
+leaf nets, largest increase            +7.7 ps         +8.2 ps
+====================================== =============== ===============
+
+Without the offset the tree stage adds 538 hold buffers (the write data's
+shortfall comes back), and on the global routes 637 fewer endpoints fall
+under the 10 ps margin, the worst hold is 26 ps better, and no upper net
+moves by more than 5.8 ps from its estimate. C35 is the design for the
+next whole run, with its global route below.
+
 Findings
 --------
 
