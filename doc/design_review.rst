@@ -335,6 +335,11 @@ them up. The note is the plan after both.
      - minor
      - The spares reported apart by the power table and the spare report.
      - The power table and area of the release run
+   * - R20
+     - After run W1: the write register offset costs more hold buffers than it saves (W1: -508 on the write data, +1,043 on the write registers' inputs), and double spacing on M6 and M7 sends the upper levels round on M5 at global route (worst upper net +28.0 ps over its estimate).
+     - serious
+     - Target 0 for the write group; the rule at double width only (release 1.3 plan, *Changes after the first whole run*); C35 at global route: 1,128 hold endpoints under the margin against 1,765, worst upper net +5.8 ps.
+     - C35's global route; the next whole run
 
 Bench of release 1.3
 ~~~~~~~~~~~~~~~~~~~~

@@ -229,3 +229,26 @@ Every stage must give the same database from the same inputs at its pinned
 thread count. The new stages break ties by name or index. Each tree attempt
 is judged on runs of this flow, and the release commit's flow is run twice
 from empty build folders and compared stage by stage.
+
+Changes after the first whole run
+---------------------------------
+
+Two items of this plan were changed after run W1 and the global route
+sessions on its tree (records of run W1 and of the clock trees of release
+1.3, C31 to C35). Both depart from the plan as reviewed; each is judged on
+the next whole run.
+
+- **No write register offset.** The table's write group keeps its range and
+  its tie to the ECO's SRAM delay, with a target of 0. At +30 ps (W1) the
+  write data took 508 fewer hold buffers at the tree stage and global route
+  and the write registers' own inputs 1,043 more, as review row R1 feared;
+  C35 at 0 ps left 1,128 hold endpoints under the global route's margin
+  against 1,765.
+- **Double width without double spacing.** The rule on M6 and M7 keeps
+  double width and takes the default spacing. With double spacing the upper
+  levels' routes ran 1.5 to 2.2 times the estimate's length, mostly on M5,
+  and the worst upper-level net came out 28.0 ps over its estimate at SS;
+  with double width alone +7.2 ps on C31's tree and +5.8 ps on C35's. The
+  release's layer target asks for double width and spacing, so this is listed
+  as a miss against it with these figures.
+

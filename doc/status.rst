@@ -69,6 +69,13 @@ of skew at its global route). What limits the tree on the routes:
 - The mean insertion, about 374 ps on global routes, is set by the trunk
   (133 ps to the root) and the latest free subtree.
 
+C35 (no write register offset, double width without double spacing, from
+W1's placement) takes these into the committed flow: at global route 1,128
+hold endpoints under the margin before repair (W1: 1,765), 1,181 hold
+buffers added (W1: 2,814), 4,221 in all after it (S11: 3,933), no tree
+driver over the slew limit less 2 ps, setup -19.23 ps and hold +0.18 ps at
+the end of the stage. It has not been routed in detail.
+
 Status by class
 ---------------
 

@@ -282,8 +282,25 @@ leaf nets, largest increase            +7.7 ps         +8.2 ps
 Without the offset the tree stage adds 538 hold buffers (the write data's
 shortfall comes back), and on the global routes 637 fewer endpoints fall
 under the 10 ps margin, the worst hold is 26 ps better, and no upper net
-moves by more than 5.8 ps from its estimate. C35 is the design for the
-next whole run, with its global route below.
+moves by more than 5.8 ps from its estimate.
+
+C35's global route stage (the committed stage, 12 threads, 949 s): the
+repair added 1,181 hold buffers (W1: 2,814; S11: 1,065) and ended setup at
++3.22 ps; legalizing the repair's cells and routing their nets again cost
+22.5 ps (-19.23 ps, under the stage's 30 ps guard; worst the data SRAMs'
+address inputs of ports 1, 4 and 0); the slew rounds added one repeater and
+then changed nothing, with no driver over the limit less 2 ps; the stage
+ended at setup -19.23 ps and hold +0.18 ps.
+
+Hold buffers of C35 by class, tree stage / added at global route (W1's in
+brackets): write data 1,365 / 432 (791 / 517), scan inputs 278 / 282 (278 /
+452), write registers' inputs 8 / 33 (58 / 987), other register inputs
+1,272 / 340 (1,260 / 668), link SRAM 74 / 39 (72 / 98), other data SRAM
+pins 17 / 81 (17 / 118); 3,014 / 1,207, 4,221 after global route (W1
+5,316, S11 3,933).
+
+C35's table target and rule are the committed flow's since this record;
+it is the design of the next whole run.
 
 Findings
 --------

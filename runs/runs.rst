@@ -97,6 +97,8 @@ C33   clock tree     +0.07     --         +3.11     not run    --    --         
 C33   global route   +17.49    --         -70.61    --         --    --         --
 W1    clock tree     -0.33     -0.55      +3.16     not run    --    --         53.4%
 W1    global route   -1,523.24 -53,753.11 -21.07    --         --    --         53.7%
+C35   clock tree     -0.22     -0.22      +3.22     not run    --    --         53.4%
+C35   global route   -19.23    -43.21     +0.18     --         --    --         53.6%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -198,9 +200,10 @@ Records:
 - ``clock_slew_s11.rst``: the clock-path slew of S11 at every tree pin;
   ``hold_classes_s11.rst``: S11's hold buffers by class and the figures
   behind the write register offset.
-- ``clock_tree_1_3.rst``: C29 to C33, the tree designs of release 1.3 from
+- ``clock_tree_1_3.rst``: C29 to C35, the tree designs of release 1.3 from
   S11's placement with spare cells (C31, C32 and C33 global routes: before or
-  during their repair, where they stopped).
+  during their repair, where they stopped) and from W1's (C34, C35), and the
+  global route sessions on C31's tree.
 - ``whole_run_w1.rst``: W1, the first whole run of release 1.3 (commit
   924f2b4), stopped in the detailed route after its global route's slew
   rounds left long detours; its hold buffers by class at the tree stage and

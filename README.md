@@ -30,9 +30,11 @@ Releases
   tree of release 1.3*) tried the tree from one placement, and the first
   whole run, W1 at commit 924f2b4 (record *Run W1*), was stopped in its
   detailed route because its global route had left long detours around the
-  data SRAMs' pins after 2,814 hold buffers (setup -1523 ps). No whole run
-  of these commits has been signed off, so the figures below are release
-  1.2's and 1.1's.
+  data SRAMs' pins after 2,814 hold buffers (setup -1523 ps). The flow now
+  carries C35's design (no write register offset, double width without
+  double spacing), which added 1,181 hold buffers at global route. No whole
+  run of these commits has been signed off, so the figures below are
+  release 1.2's and 1.1's.
 - Release 1.2 is commit d15c73a, the database of run S11 (`make signoff`
   from an empty build folder at commit 03079ae, both ECO rounds, SIGNOFF
   PASS with 28 passed). The release commit adds S11's record and documents
