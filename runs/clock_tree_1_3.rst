@@ -299,6 +299,10 @@ brackets): write data 1,365 / 432 (791 / 517), scan inputs 278 / 282 (278 /
 pins 17 / 81 (17 / 118); 3,014 / 1,207, 4,221 after global route (W1
 5,316, S11 3,933).
 
+C35's detailed route (12 threads, jemalloc, as the flow runs it) was
+stopped at the end of the session at 90% of its second pass, with 16,979
+violations (first pass 49,599; R9's first pass on P5's placement 47,629).
+
 C35's table target and rule are the committed flow's since this record;
 it is the design of the next whole run.
 
