@@ -210,6 +210,7 @@ module iba #(
   logic [5:0]        head_error;
   logic [5:0][2:0]   head_prio;
   logic [5:0]        head_pop;
+  logic [5:0]        port_backlog;
   logic [5:0]        port_rec_valid;
   logic [5:0][63:0]  port_rec_data;
 
@@ -389,6 +390,7 @@ module iba #(
       .entry_freed   (entry_freed),
       .read_go       (read_go),
       .read_queue    (read_queue),
+      .backlog       (port_backlog[n]),
       .bus_req_valid (bus_req_valid),
       .bus_req_write (bus_req_write),
       .bus_req_addr  (bus_req_addr),
@@ -473,6 +475,7 @@ module iba #(
     .head_error    (head_error),
     .head_prio     (head_prio),
     .head_pop      (head_pop),
+    .port_backlog  (port_backlog),
     .lane0_credit  (lane0_credit),
     .lane0_valid   (lane0_valid),
     .lane0_start   (lane0_start),

@@ -326,6 +326,7 @@ module iba_admission #(
     if (reset_q) begin
       pool_shared <= 8'd191;
       pool_headroom <= 8'd64;
+      pool_limit <= 8'd255;
       port_xoff <= 8'd191;
       port_xon <= 8'd160;
       queue_xoff <= {8{8'd64}};
@@ -334,6 +335,7 @@ module iba_admission #(
       if (write_pool) begin
         pool_shared <= new_shared;
         pool_headroom <= new_headroom;
+        pool_limit <= new_shared + new_headroom;
         port_xoff <= fitted_xoff;
         port_xon <= fitted_xon;
       end
@@ -352,15 +354,6 @@ module iba_admission #(
     end
   end
 
-  // The pool limit follows a POOL write one cycle later, which keeps the
-  // adder out of the admission loop.
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      pool_limit <= 8'd255;
-    end else begin
-      pool_limit <= pool_shared + pool_headroom;
-    end
-  end
 
   // Response
   // The data is non-zero only in the cycle after a read that hits, when

@@ -14,6 +14,7 @@ module iba_lanes (
   input  logic [5:0]        head_error,
   input  logic [5:0][2:0]   head_prio,
   output logic [5:0]        head_pop,
+  input  logic [5:0]        port_backlog,     // registered in each scheduler
 
   // LANE 0
   input  logic              lane0_credit,
@@ -60,15 +61,15 @@ module iba_lanes (
   logic                            has_credit0;
   logic                            has_credit1;
   logic [5:0][10:0]                quantum;
-  logic [5:0][11:0]                deficit;         // signed, -31 to 2047
+  logic [5:0][11:0]                deficit;         // signed, -2048 to 2047
   logic [5:0]                      positive;        // deficit above zero
+  logic [5:0]                      backlogged;
+  logic                            refill;
   logic [5:0]                      after_last;      // ports after the last winner
   logic [5:0]                      eligible_positive;
   logic [5:0]                      choice1;
   logic [5:0]                      choice2;
   logic [5:0][5:0]                 second_after;
-  logic                            refill1;
-  logic                            refill2;
   logic [5:0]                      grant1;
   logic [5:0]                      grant2;
   logic [5:0]                      lane0_select;
@@ -150,14 +151,13 @@ module iba_lanes (
 
   assign eligible_positive = head_valid & positive;
 
-  // First decision, with a refill of every eligible port when none has deficit
-  assign refill1 = eligible_positive == 6'd0;
-  assign choice1 = refill1 ? round_robin(head_valid, after_last)
-                           : round_robin(eligible_positive, after_last);
+  // Each decision takes the next staged port with deficit left, else the next
+  // staged port, which is charged below zero.
+  assign choice1 = eligible_positive == 6'd0 ? round_robin(head_valid, after_last)
+                                             : round_robin(eligible_positive, after_last);
 
   // The second decision is computed for every possible first winner and then
-  // selected, which keeps it off the end of the first. The same expression
-  // covers a refill in the first decision, since eligible_positive is then empty.
+  // selected, which keeps it off the end of the first.
   for (genvar first = 0; first < 6; first++) begin : g_second
     localparam logic [5:0] OTHERS = ~(6'd1 << first);
     localparam logic [5:0] LATER  = 6'(6'h3f << (first + 1));
@@ -173,7 +173,6 @@ module iba_lanes (
       choice2 |= choice1[i] ? second_after[i] : 6'd0;
   end
 
-  assign refill2 = (eligible_positive & ~choice1) == 6'd0;
 
   // LANE ASSIGNMENT
   // The first cell takes the lowest lane with a credit, the second the other.
@@ -184,20 +183,28 @@ module iba_lanes (
   assign head_pop     = grant1 | grant2;
 
   // DEFICITS
-  assign refilled = ({6{refill1 && grant1 != 6'd0}} & head_valid)
-                  | ({6{refill2 && grant2 != 6'd0}} & head_valid & ~choice1);
-  assign charged  = grant1 | grant2;
+  // A port with a cell staged is backlogged even before its scheduler's flag
+  // rises. The refill waits until no backlogged port has deficit left, because
+  // a backlogged port's staging runs empty between its reads at full load.
+  assign backlogged = port_backlog | head_valid;
+  assign refill     = (positive & backlogged) == 6'd0;
+  assign refilled   = {6{refill}} & backlogged;
+  assign charged    = grant1 | grant2;
 
   for (genvar port = 0; port < 6; port++) begin : g_deficit
     logic [11:0] minus_length;
     logic [11:0] with_quantum;
     logic [11:0] with_charge;
     logic [11:0] with_both;
+    logic [11:0] sum_charge;
 
-    // Charges precomputed for both outcomes, so only a select follows the decision
+    // Charges precomputed for both outcomes, so only a select follows the decision.
+    // A refill finds the deficit at or below zero, so only a charge alone can
+    // pass the floor.
     assign minus_length = {7'h7f, ~head_bytes[port]};
     assign with_quantum = deficit[port] + {1'b0, quantum[port]};
-    assign with_charge  = deficit[port] + minus_length;
+    assign sum_charge   = deficit[port] + minus_length;
+    assign with_charge  = deficit[port][11] && !sum_charge[11] ? 12'h800 : sum_charge;
     assign with_both    = deficit[port] + {1'b0, quantum[port]} + minus_length;
 
     always_ff @(posedge clk) begin
@@ -218,7 +225,11 @@ module iba_lanes (
             deficit[port]  <= with_charge;
             positive[port] <= !with_charge[11] && with_charge != 12'd0;
           end
-          default: ;
+          default:
+            if (!backlogged[port]) begin
+              deficit[port]  <= 12'd0;
+              positive[port] <= 1'b0;
+            end
         endcase
       end
     end

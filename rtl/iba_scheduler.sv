@@ -14,6 +14,7 @@ module iba_scheduler #(
   input  logic            entry_freed,
   output logic            read_go,
   output logic [2:0]      read_queue,
+  output logic            backlog,        // cells queued, in flight or staged
 
   // REGISTER BUS
   input  logic            bus_req_valid,
@@ -143,6 +144,15 @@ module iba_scheduler #(
       stage_credit <= CREDIT_BITS'(STAGE_DEPTH);
     end else begin
       stage_credit <= stage_credit + CREDIT_BITS'(entry_freed) - CREDIT_BITS'(read_go);
+    end
+  end
+
+  // BACKLOG
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      backlog <= 1'b0;
+    end else begin
+      backlog <= queue_ready != '0 || stage_credit != CREDIT_BITS'(STAGE_DEPTH);
     end
   end
 
