@@ -64,7 +64,8 @@ for release 1.3, and no row below comes from them.
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +13.6 ps (port 5 staging to lane 1) | +13.3 ps (SRAM address of port 4) |
 | Hold at FF, TT, SS, 8 ps | slack >= 0 | +5.2, +13.1, +16.9 ps | +5.1, +12.0, +18.2 ps |
 | Slew | Liberty's and the SDC's limits | 0 pins over, worst 309.6 of 320 ps at SS | 0 pins over, worst 293.5 ps |
-| Clock slew at TT | at most 60 ps | 44.7 ps | 35.8 ps |
+| Clock slew at register pins, TT (sign-off) | at most 60 ps | 44.7 ps | 35.8 ps |
+| Clock-path slew, every tree pin at SS (own check) | at most 60 ps (`set_max_transition -clock_path` in every mode) | 145.1 ps, 301 pins over: fails | not measured |
 | Port skew at SS | at most 50 ps | 25.3 ps | 25.1 ps |
 | Clock tree (own check) | insertion about 300 ps (250 to 350), skew under 50 ps at SS | 373.7 ps, 81.6 ps: fails | 393.1 ps, 54.5 ps: fails |
 | Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` and the constraints checks (CI) | the same |
@@ -112,8 +113,11 @@ Closed in release 1.2 (record of S11 unless another is named):
 
 Open (status note unless another is named):
 
-- The own clock check fails on insertion and skew at SS, so `make signoff`
-  ends with exit status 2 after sign-off's PASS. S11's skew (81.6 ps) is
+- The own clock checks fail at SS: insertion and skew (`own-clock-budget`),
+  and the clock-path slew of 60 ps at every tree pin (`own-clock-slew`), which
+  OpenSTA's slew report does not judge. Both stand in `signoff/pending` with
+  S11's figures, and `make signoff` ends with exit status 2 after sign-off's
+  PASS. S11's skew (81.6 ps) is
   set by port 5's queue heads behind one-level gates that drive five leaves;
   run C28 (stronger gates) took 15 to 20 ps off it before the detailed
   route and is not in the flow (record of the gated clock trees).
