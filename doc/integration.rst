@@ -14,9 +14,10 @@ A copy can be reset alone while its MACs and the pipeline run on.
 - Hold ``rst_n`` low for at least 8 ``clk`` cycles. Both edges are
   synchronized inside, so ``rst_n`` may come from any source in the ``clk``
   domain or from an asynchronous one.
-- ``ready`` falls 4 cycles after ``rst_n`` falls. While it is low, every MAC
-  holds its credit count at zero and the pipeline holds both lane credit
-  counts at zero and discards any packet left open on a lane.
+- ``ready`` is low from the fourth ``clk`` edge that samples ``rst_n`` low.
+  While it is low, every MAC holds its credit count at zero and the
+  pipeline holds both lane credit counts at zero and discards any packet
+  left open on a lane.
 - After ``ready`` rises, the block grants each MAC its initial credits (8,
   or 12 on port 0) as one pulse a cycle, and the pipeline grants its lane
   credits again (up to 32 a lane). Each port discards beats until the next

@@ -139,9 +139,9 @@ Discarded beats still return their credits.
 Pause
 ~~~~~
 
-``macN_pause[p]`` asks the MAC to start no new packet of priority p. When
-the MAC samples a pause bit high at edge k, no ``start`` beat of that priority
-may be sampled by the block at edge k + 2 or later, so the MAC has one cycle
+``macN_pause[p]`` asks the MAC to start no new packet of priority p. A
+``start`` beat of priority p may be sampled by the block at edge j only if
+the MAC sampled ``macN_pause[p]`` low at edge j - 2, so the MAC has one cycle
 to react. It finishes a packet in progress. The block raises a pause bit
 within 5 cycles of the edge that samples, at the pins, the beat whose cell
 crosses a threshold (it takes 2 cycles in this design).
@@ -183,8 +183,8 @@ cell other than a closing cell:
 - bytes 16 to 31 of a one-beat cell repeat a whole beat that the same port
   has taken off its pins, stored or discarded (a record beat with the status
   and read data that the block wrote into it). Until the port has stored as
-  many beats as its initial credits between two resets, they may instead
-  hold any value.
+  many beats as its initial credits since the reset, before the cell's own
+  beat, they may instead hold any value.
 
 Admission rules
 ---------------
@@ -255,24 +255,39 @@ Arbitration
 -----------
 
 Both levels use deficit-weighted round robin with a quantum in bytes for
-each requester. A requester is eligible when it has a cell to send. Each
-decision takes the first eligible requester at or after the round-robin
-pointer whose deficit is above zero, charges the cell's length to its
-deficit, and moves the pointer past it. When no eligible requester has
-deficit left, every eligible requester is credited its quantum and the
-decision is made with the new deficits in the same cycle. Deficits of
-requesters that are not eligible are left unchanged. Quanta are at least
-32 bytes, so a refill always leaves every eligible requester above zero.
+each requester. Each decision takes the first eligible requester at or
+after the round-robin pointer whose deficit is above zero, charges the
+cell's length to its deficit, and moves the pointer past it. Quanta are at
+least 32 bytes.
 
-- Queue level: each port picks one of its eight queues for each read slot.
-  A queue is eligible when it holds a cell that is not already being read.
-- Port level: each cycle the lane unit picks up to two ports among those
-  with a cell waiting for a lane, one decision after the other, the second
-  leaving out the port of the first. The first cell goes to the lowest
-  numbered lane with a credit and the second to the other lane.
+Queue level: each port picks one of its eight queues for each read slot. A
+queue is eligible when it holds a cell that is not already being read. When
+no eligible queue has deficit left, every eligible queue is credited its
+quantum and the decision is made with the new deficits in the same slot.
+Deficits of queues that are not eligible are left unchanged.
+
+Port level: each cycle the lane unit picks up to two ports, one decision
+after the other, the second leaving out the port of the first. The first
+cell goes to the lowest numbered lane with a credit and the second to the
+other lane.
+
+- A port is eligible when a cell of it waits for a lane, and backlogged
+  while it holds a cell that is queued, being read or waiting for a lane. A
+  port reads at most one cell every two cycles, so a backlogged port is not
+  always eligible.
+- When no eligible port has deficit left, a decision takes the first
+  eligible port at or after the pointer and charges it below zero.
+- A refill is made in a cycle in which no backlogged port has deficit left.
+  It credits every backlogged port its quantum, the first winner of that
+  cycle included, and the cycle's charges are made to the credited
+  deficits.
+- A port's deficit returns to zero when it is no longer backlogged, and
+  never falls below -2048 bytes.
 
 Over a long backlog the bytes sent by each requester are in proportion to
-its quantum. The exact order of decisions is not part of the interface.
+its quantum. At the port level this holds while no port's share exceeds
+the quarter of the lanes that its reads can fill. The exact order of
+decisions is not part of the interface.
 
 At the queue level, deficits are zero after reset, never fall below -31
 bytes and never exceed the quantum of the queue's last refill. So while two
@@ -367,8 +382,12 @@ Address Name           Type Fields                                       Reset
 ======= ============== ==== ============================================ =====
 0x0600  LANE0_CELLS    RO   cells sent on lane 0, modulo 2^32            0
 0x0604  LANE1_CELLS    RO   cells sent on lane 1, modulo 2^32            0
-0x0608  LANE0_CREDITS  RO   [5:0] lane 0 credits held                    0
-0x060C  LANE1_CREDITS  RO   [5:0] lane 1 credits held                    0
+0x0608  LANE0_CREDITS  RO   [5:0] lane 0 credits held. A credit counts   0
+                            from the edge after the one that samples
+                            ``lane0_credit``, a cell from the edge that
+                            drives ``lane0_valid``.
+0x060C  LANE1_CREDITS  RO   [5:0] lane 1 credits held, counted as for    0
+                            lane 0
 0x0700  ID             RO   0x1BA0_0100                                  const
 0x0704  STATUS         RO   [0] bist_done, [1] bist_fail,                 
                             [7:4] staging entries a port                 
@@ -383,15 +402,18 @@ Events that meet on one resource
 Events in one cycle                          Outcome
 ============================================ =================================
 Admission and departure on one queue         Both counted. The admission
-                                             compare sees the counters of the
-                                             previous edge.
+                                             compare and the departure's
+                                             choice of pool both see the
+                                             counters of the previous edge.
 Enqueue into a queue whose last cell is      The departing cell leaves and
 being read                                   the new cell becomes the head.
 Enqueue into an empty queue                  The cell can be read from the
                                              read slot after its write slot.
 Record write and admission on the same       Either value may be used for
 port's thresholds                            cells sampled within 4 cycles of
-                                             the record's beat.
+                                             the record's beat. Each
+                                             admission uses S and H of one
+                                             value.
 Record read and traffic on the same counter  The value of one cycle in the
                                              window. The order is free.
 One port wins both lanes' arbitration        Not possible. At most one cell a
