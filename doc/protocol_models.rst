@@ -158,10 +158,10 @@ e + 5        input register samples that start beat
 
 The worst case is then four one-beat packets and a packet of 48 cells, 52
 cells, which still fits the smallest headroom of 52 cells with no spare. The
-interface note now states the MAC's rule by the block's sampling edge: after
-the MAC samples pause high at edge k, no start beat of that priority may be
-sampled at k + 2 or later. Starts are then possible up to e + 4, the worst
-case is 51 cells, and one cell of headroom is spare. The model keeps the
+interface note states the MAC's rule by the block's sampling edge: a start
+beat of priority p may be sampled at edge j only if the MAC sampled
+``macN_pause[p]`` low at edge j - 2. Starts are then possible up to e + 4,
+the worst case is 51 cells, and one cell of headroom is spare. The model keeps the
 looser 5-cycle MAC, which checks the protocol's credits and closure under
 more MAC behaviours than the interface allows.
 
