@@ -49,7 +49,8 @@
       "+test=bist",
       "+test=short_packets",
       "+test=lanes",
-      "+test=fairness"
+      "+test=fairness",
+      "+test=port_shares+pool_window"
     ]
   },
   "spec": "doc/plan.rst",

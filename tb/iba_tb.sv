@@ -68,6 +68,9 @@ package iba_agents;
     int max_beats = MAX_BEATS;
     logic [7:0] prio_mask = 8'hFF;
     bit rotate;                    // take the priorities in turn
+    bit pick_unpaused;             // draw the priority among those not paused
+    int last_bytes = -1;           // bytes field of a last beat, drawn when negative
+    bit whole_cells;               // packets of an even number of beats
     int last_prio = -1;
     int gap_max;                   // idle cycles before a packet
     bit obey_pause = 1;
@@ -110,7 +113,7 @@ package iba_agents;
       if (current != null && beat_index > 0) current.orphan = 1;
     endfunction
 
-    function packet next_packet();
+    function packet next_packet(logic [7:0] paused);
       packet item;
       if (plan.size() > 0) begin
         item = plan[0];
@@ -120,13 +123,19 @@ package iba_agents;
       if (!traffic) return null;
       begin
         int prio = last_prio;
+        int beats;
+        logic [7:0] allowed = prio_mask;
+        if (pick_unpaused)
+          for (int q = 0; q < PRIOS; q++) if (paused[q] === 1'b1) allowed[q] = 0;
+        if (allowed == 0) return null;
         if (rotate) begin
-          do prio = (prio + 1) % PRIOS; while (!prio_mask[prio]);
+          do prio = (prio + 1) % PRIOS; while (!allowed[prio]);
         end else begin
-          do prio = rng.range(0, 7); while (!prio_mask[prio]);
+          do prio = rng.range(0, 7); while (!allowed[prio]);
         end
         last_prio = prio;
-        item = make_packet(rng, port, prio, rng.range(min_beats, max_beats));
+        beats = whole_cells ? 2 * rng.range((min_beats + 1) / 2, max_beats / 2) : rng.range(min_beats, max_beats);
+        item = make_packet(rng, port, prio, beats, last_bytes);
         item.serial = serial++;
       end
       gap_left = rng.range(0, gap_max);
@@ -172,7 +181,7 @@ package iba_agents;
 
       // choose a beat
       if (current == null) begin
-        current = next_packet();
+        current = next_packet(pause_seen);
         beat_index = 0;
         if (current == null) return;
       end
@@ -666,6 +675,7 @@ module iba_tb;
   bit ready_last = 0;
   longint lane_cells[LANES] = '{0, 0};
   longint queue_cells[PORTS][PRIOS];  // cells seen on the lanes, by source queue
+  longint port_bytes[PORTS];          // bytes seen on the lanes, by source port
   longint first_beat_cycle = -1;
   longint first_pause_cycle = -1;
   longint last_lane_cycle = 0;
@@ -854,6 +864,7 @@ module iba_tb;
       if (seen.port < PORTS) begin
         model.depart(seen.port, seen.prio);
         queue_cells[seen.port][seen.prio]++;
+        port_bytes[seen.port] += longint'(seen.bytes) + 1;
       end
     end
   endtask
@@ -2150,6 +2161,208 @@ module iba_tb;
     fairness_round(4);
   endtask
 
+  // PORT SHARES
+  // Six ports offer three cells a cycle to two lanes, so every port stays
+  // backlogged near its XOFF and the port arbiter alone sets the shares.
+  task automatic test_port_shares();
+    int quanta[PORTS] = '{480, 480, 480, 320, 320, 320};
+    longint window_start = cycle + 5000;
+    longint window_end = cycle + 20000;
+    longint bytes_before[PORTS];
+    longint cells_before;
+    longint all_bytes = 0;
+    int quantum_sum = 0;
+    int fewest_held[PORTS];
+    real cells_per_cycle;
+    int addresses[$];
+    logic [31:0] values[$];
+    max_cycles = window_end + 4000;
+    start_up();
+
+    // port quanta
+    for (int p = 0; p < PORTS; p++) begin
+      addresses.push_back('h100 * p + 'h08);
+      values.push_back(quanta[p]);
+      quantum_sum += quanta[p];
+    end
+    write_registers(addresses, values);
+    read_registers(addresses);
+
+    // 32-byte cells on priorities that are not paused
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_on(p, 2, 16);
+      mac[p].last_bytes = 15;
+      mac[p].whole_cells = 1;
+      mac[p].pick_unpaused = 1;
+      fewest_held[p] = PORT_CELLS;
+    end
+    while (cycle < window_start) tick();
+
+    // measure
+    bytes_before = port_bytes;
+    cells_before = lane_total();
+    while (cycle < window_end) begin
+      tick();
+      for (int p = 0; p < PORTS; p++) fewest_held[p] = min2(fewest_held[p], model.total_high(p));
+    end
+    cells_per_cycle = real'(lane_total() - cells_before) / real'(window_end - window_start);
+    for (int p = 0; p < PORTS; p++) all_bytes += port_bytes[p] - bytes_before[p];
+    $display("cycles %0d to %0d: %0d cells, %0.4f cells a cycle, %0d bytes",
+             window_start, window_end, lane_total() - cells_before, cells_per_cycle, all_bytes);
+    for (int p = 0; p < PORTS; p++) begin
+      longint bytes = port_bytes[p] - bytes_before[p];
+      real share = 100.0 * real'(bytes) / real'(all_bytes);
+      real expected = 100.0 * real'(quanta[p]) / real'(quantum_sum);
+      $display("port %0d quantum %0d: %0d bytes, share %0.2f%%, expected %0.2f%%, fewest cells held %0d",
+               p, quanta[p], bytes, share, expected, fewest_held[p]);
+      if (fewest_held[p] == 0) fail($sformatf("bench: port %0d ran empty in the share window", p));
+      if (share > expected + 1.0 || share < expected - 1.0)
+        fail($sformatf("port %0d with quantum %0d took %0.2f%% of the bytes, expected %0.2f%% within 1 point",
+                       p, quanta[p], share, expected));
+      if (share > 25.0) fail($sformatf("port %0d took %0.2f%% of the bytes, above 25%%", p, share));
+    end
+    if (cells_per_cycle < 1.99)
+      fail($sformatf("backlogged ports fill the lanes at %0.4f cells a cycle, below 2.0", cells_per_cycle));
+    drain();
+  endtask
+
+  // POOL WRITE IN THE ADMISSION WINDOW
+  // The model charges a cell that it cannot judge to the pools of the newest
+  // write. Under the older POOL such a cell belongs to the shared pool and
+  // under the newer one it is refused, so its charge moves back there.
+  function automatic void charge_to_shared(int port, int queue);
+    for (int i = 0; i < 2; i++) begin
+      port_counters counters = (i == 0) ? model.counters[port] : model.estimate[port];
+      if (counters.hr[queue] == 0) continue;
+      counters.hr[queue]--;
+      counters.hr_used--;
+      counters.shared_used++;
+    end
+  endfunction
+
+  // The model counts every cell that it cannot judge as admitted and lets a
+  // counter read be one cell off, so the test sets exact bounds itself once
+  // the read has been taken.
+  function automatic void expect_fields(read_check check, int low0, int high0, int low1, int high1);
+    check.kind = CHECK_FIELDS;
+    check.low0 = low0;
+    check.high0 = high0;
+    check.low1 = low1;
+    check.high1 = high1;
+  endfunction
+
+  // Port 1 holds 80 cells, all in the shared pool, when a record shrinks its
+  // POOL to S 20, H 52. Cells of queue 7 follow one a cycle from the given
+  // offset after the record's beat. Within 4 cycles either pool may judge a
+  // cell, which is then admitted to the shared pool or refused; later cells
+  // are refused. No cell may be charged to headroom.
+  task automatic pool_window_case(int first_offset);
+    int port = 1;
+    int queue = 7;
+    int filled = 80;
+    int window = 4;
+    int last_offset = 6;
+    packet record;
+    packet cells[$];
+    read_check occupancy;
+    read_check queue_occupancy;
+    longint pool_edge;
+    int in_window = 0;
+    int admitted = 0;
+    string outcome = "";
+
+    // 80 cells under the reset pools
+    mac[port].obey_pause = 0;
+    hold_lanes();
+    send_cells(port, 0, model.stage_depth);
+    for (int q = 0; q < PRIOS - 1; q++) send_cells(port, q, (q < 3) ? 12 : 11);
+    wait_sent(port);
+    settle();
+    if (model.total_low(port) != filled || model.total_high(port) != filled)
+      fail($sformatf("bench: port %0d holds %0d..%0d cells, expected %0d",
+                     port, model.total_low(port), model.total_high(port), filled));
+    for (int waited = 0; waited < 100 && mac[port].credits < mac[port].limit; waited++) tick();
+
+    // POOL record, then one cell a cycle
+    record_begin();
+    record_add(OP_WRITE, 'h100 * port, fields(20, 52));
+    void'(record_send());
+    tick(first_offset + 1);
+    for (int offset = first_offset; offset <= last_offset; offset++) cells.push_back(send(port, queue, 1, 15));
+    wait_sent(port);
+    wait_sent(0);
+    pool_edge = model.write_cycle[port];
+    foreach (cells[i]) begin
+      if (cells[i].start_cycle - pool_edge != first_offset + i)
+        fail($sformatf("bench: cell %0d sampled %0d cycles after the POOL record, expected %0d",
+                       i, cells[i].start_cycle - pool_edge, first_offset + i));
+      if (cells[i].start_cycle - pool_edge <= window) in_window++;
+      if (cells[i].verdict.size() > 0 && cells[i].verdict[0] == MAYBE) charge_to_shared(port, queue);
+    end
+    settle();
+
+    // counters with the lanes held, then the reset pools and thresholds
+    record_begin();
+    record_add(OP_READ, 'h100 * port + 'h0C);
+    record_add(OP_READ, 'h100 * port + 'h50 + 4 * queue);
+    record_add(OP_WRITE, 'h100 * port, fields(191, 64));
+    record_add(OP_WRITE, 'h100 * port + 'h04, fields(191, 160));
+    record = record_send();
+    wait_sent(0);
+    tick(12);
+    occupancy = record.read_of(1);
+    queue_occupancy = record.read_of(2);
+    if (occupancy == null || queue_occupancy == null || !occupancy.done || !queue_occupancy.done) begin
+      fail("bench: the counter reads were not taken");
+      return;
+    end
+    expect_fields(occupancy, filled, filled + in_window, 0, 0);
+    expect_fields(queue_occupancy, 0, in_window, 0, 0);
+    if (mac_pause[port][queue] !== 1'b0)
+      fail($sformatf("port %0d pause[%0d] stays high with POOL and PORT_THRESH back at reset values (pause %02h)",
+                     port, queue, mac_pause[port]));
+
+    // A last packet of the queue shows which of the cells were refused.
+    lanes_mode(LANE_FULL);
+    configure(record);
+    void'(send(port, queue, 1, 15));
+    drain();
+
+    foreach (cells[i]) begin
+      int offset = int'(cells[i].start_cycle - pool_edge);
+      bit taken = cells[i].cells_seen > 0;
+      string result = taken ? "admitted" : "refused";
+      admitted += taken;
+      outcome = {outcome, $sformatf(" %0d %s", offset, result)};
+      if (taken && offset > window)
+        fail($sformatf("port %0d cell sampled %0d cycles after its POOL record was admitted under the old pool", port, offset));
+    end
+    $display("POOL record at edge %0d, cells by offset:%s", pool_edge, outcome);
+    $display("port %0d PORT_OCC total %0d hr_used %0d, Q_OCC %0d occ %0d hr %0d", port,
+             occupancy.observed[8:0], occupancy.observed[24:16], queue,
+             queue_occupancy.observed[8:0], queue_occupancy.observed[24:16]);
+    if (int'(occupancy.observed[8:0]) != filled + admitted)
+      fail($sformatf("port %0d PORT_OCC total read %0d with %0d cells admitted, expected %0d",
+                     port, occupancy.observed[8:0], admitted, filled + admitted));
+    if (int'(queue_occupancy.observed[8:0]) != admitted)
+      fail($sformatf("port %0d Q_OCC %0d occ read %0d with %0d cells admitted", port, queue, queue_occupancy.observed[8:0], admitted));
+    mac[port].obey_pause = 1;
+  endtask
+
+  task automatic test_pool_window();
+    max_cycles = cycle + 6000;
+    start_up();
+    board.lossless = 0;
+    for (int offset = 0; offset <= 4; offset++) begin
+      if (offset > 0) begin
+        reset_block(8);
+        wait_ready();
+      end
+      pool_window_case(offset);
+    end
+    board.lossless = 1;
+  endtask
+
   // These mutants survive the mutants check and change nothing that a bench
   // may see within the interface:
   // - the admission's bus request register without its reset takes, in
@@ -2168,7 +2381,21 @@ module iba_tb;
   //   macro that reads back a wrong value, and the macro models hold no
   //   fault (iba_sram_data line 41).
   task automatic run_test();
-    case (test_name)
+    string names[$];
+    int from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i < test_name.len() && test_name[i] != "+") continue;
+      names.push_back(test_name.substr(from, i - 1));
+      from = i + 1;
+    end
+    foreach (names[n]) run_one(names[n]);
+  endtask
+
+  // +test may name several tests, as in port_shares+pool_window. They run one
+  // after the other, each from its own reset, so that the bench keeps within
+  // the twelve runs that sign-off allows.
+  task automatic run_one(string name);
+    case (name)
       "workload": test_workload();
       "four_ports": test_four_ports();
       "single_queue": test_single_queue();
@@ -2180,7 +2407,9 @@ module iba_tb;
       "short_packets": test_short_packets();
       "lanes": test_lanes();
       "fairness": test_fairness();
-      default: fail($sformatf("no test named %s", test_name));
+      "port_shares": test_port_shares();
+      "pool_window": test_pool_window();
+      default: fail($sformatf("no test named %s", name));
     endcase
   endtask
 
