@@ -322,13 +322,14 @@ package iba_agents;
 
     // Bytes 16 to 31 of a one-beat cell repeat a beat that the same port took
     // off its pins, once the port has stored as many beats as its initial
-    // credits between two resets; before that they may hold any value
-    // (Srirangam-IBA interface, Lane protocol). The bench keeps every beat
-    // sent with valid high, a superset of those taken, and counts stored
-    // beats from the cells that left, a lower bound.
+    // credits since the reset and before the cell's own beat; until then they
+    // may hold any value. The bench keeps every beat sent with valid high, a
+    // superset of those taken. It counts stored beats at the pins, in the
+    // order the block samples them, and only those of cells known to be
+    // admitted, so the count is a lower bound.
     bit beats_taken[longint];
     int stored_beats[PORTS];
-    bit slots_written[PORTS];
+    bit follower_due[longint];     // by port and packet serial
     longint bytes_checked;
     longint followers_checked;
 
@@ -357,6 +358,7 @@ package iba_agents;
           open[p][q] = null;
         end
       foreach (stored_beats[p]) stored_beats[p] = 0;
+      follower_due.delete();
     endfunction
 
     // Bytes 1 and 4 to 7 are left out of the key: there the block writes a
@@ -370,10 +372,15 @@ package iba_agents;
       beats_taken[beat_key(port, data)] = 1;
     endfunction
 
-    // A cell of 17 bytes or more holds two beats.
-    function void count_stored(int port, logic [4:0] bytes);
-      stored_beats[port] += (bytes > 5'd15) ? 2 : 1;
-      if (stored_beats[port] >= initial_credits(port)) slots_written[port] = 1;
+    function longint packet_key(packet item);
+      return (longint'(item.port) << 32) | longint'(item.serial);
+    endfunction
+
+    // Called for each beat that the block samples, in order.
+    function void count_stored(packet item, int beat, bit stored);
+      bit one_beat_cell = beat == item.beats() - 1 && beat % 2 == 0;
+      if (one_beat_cell && stored_beats[item.port] >= initial_credits(item.port)) follower_due[packet_key(item)] = 1;
+      if (stored) stored_beats[item.port]++;
     endfunction
 
     function void refused(packet item, int cell_number, string how);
@@ -390,7 +397,7 @@ package iba_agents;
         logic [127:0] want;
         read_check check;
         if (beat >= item.beats()) begin
-          if (half == 1 && slots_written[item.port]) begin
+          if (half == 1 && follower_due.exists(packet_key(item))) begin
             followers_checked++;
             if (!beats_taken.exists(beat_key(item.port, seen_beat))) begin
               why = $sformatf("bytes 16 to 31 of the one-beat cell are %032h, no beat that port %0d took", seen_beat, item.port);
@@ -860,7 +867,6 @@ module iba_tb;
       if (lane[l].received + 1 > lane[l].granted_through(3))
         fail($sformatf("lane %0d sends without a credit (%0d cells for %0d credits)", l, lane[l].received + 1, lane[l].granted_through(3)));
       board.check_cell(l, seen);
-      if (seen.port < PORTS) board.count_stored(seen.port, seen.bytes);
       if (seen.port < PORTS) begin
         model.depart(seen.port, seen.prio);
         queue_cells[seen.port][seen.prio]++;
@@ -919,6 +925,8 @@ module iba_tb;
         end
       end
       if (item.record && receiving[p] == item && item.record_beat(index)) take_record(item, index);
+      board.count_stored(item, index, ingress[p] == IN_PACKET && receiving[p] == item
+                                      && item.verdict.size() > index / 2 && item.verdict[index / 2] == ADMIT);
       if (mac[p].drive.last && receiving[p] == item) begin
         if (ingress[p] != WAIT_START) ingress[p] = WAIT_START;
         receiving[p] = null;
@@ -2162,49 +2170,26 @@ module iba_tb;
   endtask
 
   // PORT SHARES
-  // Six ports offer three cells a cycle to two lanes, so every port stays
-  // backlogged near its XOFF and the port arbiter alone sets the shares.
-  task automatic test_port_shares();
-    int quanta[PORTS] = '{480, 480, 480, 320, 320, 320};
-    longint window_start = cycle + 5000;
-    longint window_end = cycle + 20000;
-    longint bytes_before[PORTS];
-    longint cells_before;
+  // Bytes that each port of the set sends over the lanes from now to the end
+  // cycle, against the share that its quantum gives within the set.
+  task automatic check_shares(int quanta[PORTS], logic [PORTS-1:0] ports, longint window_end);
+    longint window_start = cycle;
+    longint bytes_before[PORTS] = port_bytes;
+    longint cells_before = lane_total();
     longint all_bytes = 0;
     int quantum_sum = 0;
     int fewest_held[PORTS];
     real cells_per_cycle;
-    int addresses[$];
-    logic [31:0] values[$];
-    max_cycles = window_end + 4000;
-    start_up();
 
-    // port quanta
     for (int p = 0; p < PORTS; p++) begin
-      addresses.push_back('h100 * p + 'h08);
-      values.push_back(quanta[p]);
-      quantum_sum += quanta[p];
-    end
-    write_registers(addresses, values);
-    read_registers(addresses);
-
-    // 32-byte cells on priorities that are not paused
-    for (int p = 0; p < PORTS; p++) begin
-      traffic_on(p, 2, 16);
-      mac[p].last_bytes = 15;
-      mac[p].whole_cells = 1;
-      mac[p].pick_unpaused = 1;
       fewest_held[p] = PORT_CELLS;
+      if (ports[p]) quantum_sum += quanta[p];
     end
-    while (cycle < window_start) tick();
-
-    // measure
-    bytes_before = port_bytes;
-    cells_before = lane_total();
     while (cycle < window_end) begin
       tick();
       for (int p = 0; p < PORTS; p++) fewest_held[p] = min2(fewest_held[p], model.total_high(p));
     end
+
     cells_per_cycle = real'(lane_total() - cells_before) / real'(window_end - window_start);
     for (int p = 0; p < PORTS; p++) all_bytes += port_bytes[p] - bytes_before[p];
     $display("cycles %0d to %0d: %0d cells, %0.4f cells a cycle, %0d bytes",
@@ -2213,6 +2198,11 @@ module iba_tb;
       longint bytes = port_bytes[p] - bytes_before[p];
       real share = 100.0 * real'(bytes) / real'(all_bytes);
       real expected = 100.0 * real'(quanta[p]) / real'(quantum_sum);
+      if (!ports[p]) begin
+        $display("port %0d idle: %0d bytes", p, bytes);
+        if (bytes > 0) fail($sformatf("bench: idle port %0d sent %0d bytes in the share window", p, bytes));
+        continue;
+      end
       $display("port %0d quantum %0d: %0d bytes, share %0.2f%%, expected %0.2f%%, fewest cells held %0d",
                p, quanta[p], bytes, share, expected, fewest_held[p]);
       if (fewest_held[p] == 0) fail($sformatf("bench: port %0d ran empty in the share window", p));
@@ -2223,6 +2213,51 @@ module iba_tb;
     end
     if (cells_per_cycle < 1.99)
       fail($sformatf("backlogged ports fill the lanes at %0.4f cells a cycle, below 2.0", cells_per_cycle));
+  endtask
+
+  // Six ports offer three cells a cycle to two lanes, so every port stays
+  // backlogged near its XOFF and the port arbiter alone sets the shares.
+  // Then port 4 drains and idles with deficit left. The other five keep the
+  // shares of their quanta only if port 4 no longer counts as backlogged;
+  // otherwise no refill comes and they are served in turn.
+  task automatic test_port_shares();
+    int quanta[PORTS] = '{480, 480, 480, 320, 320, 320};
+    int idle_port = 4;
+    int idle_window = 6000;
+    longint window_start = cycle + 5000;
+    longint window_end = cycle + 20000;
+    int addresses[$];
+    logic [31:0] values[$];
+    max_cycles = window_end + idle_window + 6000;
+    start_up();
+
+    // port quanta
+    for (int p = 0; p < PORTS; p++) begin
+      addresses.push_back('h100 * p + 'h08);
+      values.push_back(quanta[p]);
+    end
+    write_registers(addresses, values);
+    read_registers(addresses);
+
+    // 32-byte cells on priorities that are not paused
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_on(p, 2, 16);
+      mac[p].last_bytes = 15;
+      mac[p].whole_cells = 1;
+      mac[p].pick_unpaused = 1;
+    end
+    while (cycle < window_start) tick();
+    check_shares(quanta, '1, window_end);
+
+    // one port idle
+    mac[idle_port].traffic = 0;
+    for (int waited = 0; waited < 3000; waited++) begin
+      if (mac[idle_port].idle() && model.total_high(idle_port) == 0) break;
+      tick();
+    end
+    if (model.total_high(idle_port) != 0) fail($sformatf("bench: port %0d never drained", idle_port));
+    tick(40);
+    check_shares(quanta, ~(PORTS'(1) << idle_port), cycle + idle_window);
     drain();
   endtask
 
