@@ -8,12 +8,17 @@ of run S8. Every figure below is from S11 unless it names another run, and
 ``runs/signoff.csv`` holds S11's sign-off figures.
 
 The RTL is frozen. Every unit is written at full size, the bench passes all
-eleven runs, and the outline was set at RTL freeze so that cells, taps and
+twelve runs, and the outline was set at RTL freeze so that cells, taps and
 macros fill 52% of a 310.6 x 220.3 um core (run P3). After freeze an RTL
-change needs a reason from a report, a review or a failing test. The one
-change since release 1.1 is the clock gating of the control registers of
-release 1.2, whose reason is S8's power table and whose plan was reviewed
-before it (design review, findings G1 to G11).
+change needs a reason from a report, a review or a failing test. Two
+changes have been made since release 1.1. Release 1.2 gates the clock of
+the control registers; its reason is S8's power table, and its plan was
+reviewed before it (design review, findings G1 to G11). Release 1.3 makes
+the port arbiter's refill wait for every backlogged port and credit them
+all, and loads the POOL limit with the POOL write (interface, sections
+Arbitration and Events that meet on one resource); the bench runs
+``port_shares`` and ``pool_window`` failed before the change and pass
+after it.
 
 Release 1.3 in progress
 -----------------------
@@ -140,12 +145,20 @@ These are known from the runs and reviews.
 - Sign-off builds its bench without ``--assert``, so the RTL's immediate
   assertions, among them those on the clock gate enables, run only in the
   project's own check ``own-gate-assertions``.
-- Two mutants of the gated RTL survive sign-off's draw where a gate closes
-  over their effect: a free-map group stuck in the taken mask (drawn, 30)
-  and a threshold write condition stuck at 1 (control, 106). The first is
-  caught by the free map's gate assertion in the own check; no bench test
-  reads the thresholds in a way that catches the second, and the bench is
-  locked for release 1.2.
+- Sign-off's mutant draw on the RTL of release 1.3 with the present bench
+  (27 of 30 drawn, 18 of 20 control) leaves five survivors. Three are
+  equivalent in effect by reading the RTL, which sign-off's proof did not
+  settle: the quantum clamp compared with 33 instead of 32 (both store 32
+  for a write of 32), the ingress FIFO's full compare with one bit stuck at 0
+  (the fill never passes the depth), and the admission unit's request flag
+  left out of reset (the register bus is idle through the minimum reset of 8
+  cycles, so the flag is low before reset ends). Two control mutants
+  survive as well. Port 0's data SRAM wrapper with its reset register
+  inverted stays in reset outside reset, so the self-test never reaches that
+  macro, and the macro models hold no fault to report. A read slot taken in
+  the scheduler's reset can act in the first cycle of reset only, while the
+  units it feeds are in reset too. No bench run observes either. A port-level mutant, port 4's backlog flag stuck at 1,
+  survived the first draw and is now caught by ``port_shares``.
 - About half of the hold buffer chains of the clock tree stage (1,228 of
   3,284 in C25) delay the data SRAMs' write data, whose model asks for 50 ps
   of hold, because the write registers and the SRAMs are clocked at the same
@@ -210,3 +223,14 @@ These are known from the runs and reviews.
   cycle, before reset takes effect. The sign-off bench runs are not affected.
 - The new shift SDCs name 536 pins by case analysis, and only OpenSTA has
   read them.
+- The port arbiter follows the quanta only while no port's share exceeds the
+  quarter of the lanes that its reads can fill. Beyond that the surplus goes
+  by round-robin order, not by quanta: in a cycle model of the lane unit,
+  quanta of 2047, 32, 32, 32, 32 and 2047 bytes gave ports 1 to 4 shares of
+  24.6%, 24.4%, 1.0% and 0.4%. The bench has no run in that range.
+- The bench's ``lanes`` run measures queue shares at the lanes, and counts
+  cells that were read while only one of the two queues held cells. At the
+  shipped staging depth of 2 it passes; at depth 3, built from a private copy
+  of the bench since sign-off allows no parameter override, it reads 128
+  bytes against 127 (port 0, queue 4) since the port arbiter's change, which
+  moves when those staged cells leave.
