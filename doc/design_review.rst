@@ -318,7 +318,7 @@ them up. The note is the plan after both.
    * - R16
      - Nets created after the rule was assigned (delays, the ECO's SRAM delay) get none; the rule's widths are not in the LEF's width table; M5 left out departs from the plan.
      - minor
-     - The rule assigned after every change and in the ECO; the departure written in the plan.
+     - The rule assigned after every change and in the ECO; the departure written in the plan. W2's DRC failed on the widths (M6.W.3, M7.W.3), and the rule is removed (R21).
      - Sign-off's DRC and routing checks
    * - R17
      - The write group holds 275 flip-flops a port, not 268.
@@ -340,6 +340,11 @@ them up. The note is the plan after both.
      - serious
      - Target 0 for the write group; the rule at double width only (release 1.3 plan, *Changes after the first whole run*); C35 at global route: 1,128 hold endpoints under the margin against 1,765, worst upper net +5.8 ps.
      - C35's global route; the next whole run
+   * - R21
+     - After run W2: the double-width clock wires on M6 and M7 break the kit's rules M6.W.3 and M7.W.3 (even multiples of the minimum width), 84 and 22 markers in 148 of 736 windows, and W2's DRC fails.
+     - serious
+     - The clock nets keep the default width and spacing (release 1.3 plan, *Changes after the first whole run*), as in release 1.2, whose DRC passed.
+     - The next whole run's DRC
 
 Bench of release 1.3
 ~~~~~~~~~~~~~~~~~~~~

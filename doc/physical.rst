@@ -129,7 +129,7 @@ legalized database is written, and mirroring runs in a session of its own
 Routing
 -------
 
-Signals and the leaves of the clock tree route on M2 to M7; the clock nets that drive tree cells route on M5 to M7, with double width on M6 and M7 and the default spacing (``flow/clock_common.tcl``; the double spacing of the release 1.3 plan is left out, see the plan's section *Changes after the first whole run*). M8 and M9 carry the supply
+Signals and the leaves of the clock tree route on M2 to M7; the clock nets that drive tree cells route on M5 to M7 at the default width and spacing, because the kit forbids M6 and M7 wires of an even multiple of the minimum width (the release 1.3 plan's rule is left out, see the plan's section *Changes after the first whole run*). M8 and M9 carry the supply
 meshes only. Global routing keeps the platform's 25% reduction on each
 signal layer and stops on any overflow, keeping the congested database for
 inspection. Slew, setup (with 20 ps of margin) and hold (with 10 ps, at SS

@@ -235,8 +235,8 @@ Changes after the first whole run
 
 Two items of this plan were changed after run W1 and the global route
 sessions on its tree (records of run W1 and of the clock trees of release
-1.3, C31 to C35). Both depart from the plan as reviewed; each is judged on
-the next whole run.
+1.3, C31 to C35), and the rule was dropped after run W2's DRC (record of
+run W2). Both depart from the plan as reviewed.
 
 - **No write register offset.** The table's write group keeps its range and
   its tie to the ECO's SRAM delay, with a target of 0. At +30 ps (W1) the
@@ -244,11 +244,17 @@ the next whole run.
   and the write registers' own inputs 1,043 more, as review row R1 feared;
   C35 at 0 ps left 1,128 hold endpoints under the global route's margin
   against 1,765.
-- **Double width without double spacing.** The rule on M6 and M7 keeps
-  double width and takes the default spacing. With double spacing the upper
-  levels' routes ran 1.5 to 2.2 times the estimate's length, mostly on M5,
-  and the worst upper-level net came out 28.0 ps over its estimate at SS;
-  with double width alone +7.2 ps on C31's tree and +5.8 ps on C35's. The
-  release's layer target asks for double width and spacing, so this is listed
-  as a miss against it with these figures.
+- **No wide-wire rule.** With double spacing the upper levels' routes ran
+  1.5 to 2.2 times the estimate's length, mostly on M5, and the worst
+  upper-level net came out 28.0 ps over its estimate at SS; with double
+  width alone +7.2 ps on C31's tree and +5.8 ps on C35's, so W2 ran with
+  double width and the default spacing. Its DRC then found the double-width
+  wires breaking the kit's rules M6.W.3 and M7.W.3, which forbid a width of
+  an even multiple of the minimum (84 and 22 markers, with 54 of M6.S.1
+  beside them, in the 148 of 736 windows that sign-off checked). The clock
+  nets now keep the default width and spacing on M5 to M7, as in release
+  1.2, whose DRC passed; on C31's tree that gave a worst upper-level net
+  13.1 ps over its estimate at global route. A rule of three times the
+  minimum width has not been tried. The release's layer target asks for
+  double width and spacing, so this is listed as a miss against it.
 

@@ -122,43 +122,6 @@ proc size_clock_drivers {bound {apply 1}} {
   return [list $resized $over]
 }
 
-# NON-DEFAULT RULE
-# Double width on M6 and M7 for every clock net that drives tree cells only;
-# on M5, whose tracks the south pins mostly take, such a net keeps the
-# default width. Leaf nets, which reach register and SRAM clock pins, keep
-# the default rule and the signal layers. The plan's double spacing is left
-# out: on C31's tree it sent the upper levels round on M5 at global route
-# (routes 1.5 to 2.2 times the estimate's length, worst upper net +28.0 ps
-# over its estimate), against +7.2 ps with double width alone and +5.8 ps on
-# C35's tree (record of the clock trees of release 1.3).
-proc assign_clock_rule {} {
-  set block [ord::get_db_block]
-  set rule [$block findNonDefaultRule clock_double]
-  if {$rule eq "NULL"} {
-    create_ndr -name clock_double -width {M6 0.064 M7 0.064}
-    set rule [$block findNonDefaultRule clock_double]
-  }
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set leaf 0
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      incr sinks
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} { set leaf 1 }
-    }
-    if {$leaf || !$sinks} {
-      if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
-      continue
-    }
-    $net setNonDefaultRule $rule
-    incr count
-  }
-  return $count
-}
-
 # Every register and SRAM clock pin below clk, with its group: a dict from
 # dbITerm to the group's dict. The walk passes buffers, inverters and clock
 # gates, and a pin takes the group of its cell or of the nearest gate above it.

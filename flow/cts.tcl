@@ -626,7 +626,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc_strict $::env(IBA_SDC)
 proc estimate_tree {} {
-  assign_clock_rule
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
@@ -1042,7 +1041,6 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 # The port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc_strict $::env(IBA_SDC)
-assign_clock_rule
 estimate_parasitics -placement
 
 report_clock_skew > $reports/4_1_cts_clock.rpt

@@ -193,7 +193,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $sram_delays data SRAM clocks delayed"
-puts "eco: clock rule on [assign_clock_rule] nets"
 
 # Slew and capacitance first: the extracted scan-enable tree breaks the slow
 # corner's transition limit, and a repaired net changes the paths behind it.

@@ -91,7 +91,6 @@ for {set round 0} {$round < 5 && $changed} {incr round} {
       incr repeated [repeat_clock_driver $inst]
     }
   }
-  assign_clock_rule
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]

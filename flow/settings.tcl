@@ -81,8 +81,9 @@ set west_pin_spacing 2.16
 set min_routing_layer M2
 set max_routing_layer M7
 # Clock nets that drive tree cells only take M5 to M7; the global router
-# gives this range to no leaf net. With M6 and M7 alone, the first route of
-# S11's tree took the rule off 48 nets at congested spots, against 18.
+# gives this range to no leaf net. They keep the default width, because the
+# kit's rules M6.W.3 and M7.W.3 forbid a wire of an even multiple of the
+# minimum width, and W2's DRC found double-width clock wires breaking them.
 set min_clock_layer M5
 set place_density_margin 0.20
 
