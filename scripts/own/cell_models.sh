@@ -28,7 +28,7 @@ rm "$out.body"
 # CLOCK GATES
 # read_liberty leaves out integrated clock gates, so every ICG master in the netlist
 # gets a copy of the hand model under its own name.
-for master in $(grep -oE '^ *ICGx[0-9a-z]+_ASAP7_75t_[A-Z]+' "$netlist" | sort -u); do
+for master in $(grep -oE '^ *ICGx[0-9A-Za-z]+_ASAP7_75t_[A-Z]+' "$netlist" | sort -u); do
   sed "s/ICGx1_ASAP7_75t_L/$master/" "$root/tb/models/ICGx1_ASAP7_75t_L.v" >> "$out.new"
 done
 
