@@ -75,11 +75,19 @@ of skew at its global route). What limits the tree on the routes:
   (133 ps to the root) and the latest free subtree.
 
 C35 (no write register offset, double width without double spacing, from
-W1's placement) takes these into the committed flow: at global route 1,128
-hold endpoints under the margin before repair (W1: 1,765), 1,181 hold
-buffers added (W1: 2,814), 4,221 in all after it (S11: 3,933), no tree
-driver over the slew limit less 2 ps, setup -19.23 ps and hold +0.18 ps at
-the end of the stage. It has not been routed in detail.
+W1's placement) took these into the flow, and W2, the second whole run, ran
+it at commit f9a7a64 with the RTL repairs and the SRAM check derates (record
+*Run W2*). At global route it added 1,059 hold buffers and ended at setup
++10.0 ps and hold +1.9 ps; the detailed route ended with 0 router
+violations, and both ECO rounds routed. Sign-off failed on two checks.
+Setup missed by 4.9 ps at SS on lane 1's data registers, a path through
+both port decisions and lane 1's select. The DRC found 160 markers in the
+148 windows that it checked, each beside a double-width clock wire on M6 or
+M7, a width that the kit forbids; the flow now draws clock nets at the
+default width, which C36 took through the tree stage and global route from
+W2's placement. Hold met the SRAM check derate (+2.3 ps at FF), and W2's
+tree read a skew of 57.4 ps and a mean insertion of 382.3 ps at SS, with 7
+tree pins over the clock-path slew limit (64.74 ps).
 
 Status by class
 ---------------
@@ -120,6 +128,12 @@ mutants, coverage and the netlist checks.
 
 Open items
 ----------
+
+- Release 1.3 is not signed off. W2's misses stand in ``signoff/pending``:
+  setup -4.9 ps at SS on lane 1's data registers from port 3's staging
+  count, where the second ECO round's repair had estimated +20.0 ps, and
+  the DRC markers at the double-width clock wires, whose rule the flow no
+  longer applies. One whole attempt of three is left.
 
 - Clock insertion and skew. The project's own clock check fails on S11
   with a mean insertion of 373.7 ps and a skew of 81.6 ps at SS, against the

@@ -7,7 +7,7 @@ estimated parasitics before routing and extracted ones from R5 on. Cell area cou
 Utilization counts cells, taps and macros over the 68,433 um2 core (60,130 um2
 for P1 and P2). R3 was stopped at 30% of the router's first pass, and its DRC
 figure is the router's count of markers at that point. R5's DRC figure is the
-router's final count, and S1's, S2's and S3's are sign-off's drc check. S3
+router's final count, and S1's, S2's, S3's and W2's are sign-off's drc check (W2's in the 148 of 736 windows that it ran on). S3
 ran only some of sign-off's checks (``signoff_s3.rst``), and S5 only DRC, LVS and
 antenna. E6's figures are E5's repair, which it routed again.
 
@@ -99,6 +99,12 @@ W1    clock tree     -0.33     -0.55      +3.16     not run    --    --         
 W1    global route   -1,523.24 -53,753.11 -21.07    --         --    --         53.7%
 C35   clock tree     -0.22     -0.22      +3.22     not run    --    --         53.4%
 C35   global route   -19.23    -43.21     +0.18     --         --    --         53.6%
+W2    clock tree     +0.26     0          -1.72     not run    --    --         53.6%
+W2    global route   +10.01    0          +1.91     0          --    --         53.8%
+W2    detailed route -16.66    -181.51    -2.58     0          0     --         --
+W2    sign-off       -4.93     -8.78      +2.30     0          160   17,966     53.8%
+C36   clock tree     +0.26     0          -1.72     not run    --    --         53.6%
+C36   global route   -15.06    -24.61     -0.36     0          --    --         53.8%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -208,3 +214,8 @@ Records:
   924f2b4), stopped in the detailed route after its global route's slew
   rounds left long detours; its hold buffers by class at the tree stage and
   global route.
+- ``signoff_w2.rst``: W2, the second whole run of release 1.3 (commit
+  f9a7a64, with the port arbiter and POOL repairs and the SRAM check
+  derates), sign-off failed on setup (-4.9 ps) and on DRC at the
+  double-width clock wires; C36, the tree stage and global route of HEAD's
+  flow (clock nets at the default width) from W2's placement.

@@ -23,18 +23,18 @@ Releases
 
 - Release 1.3 is in progress and not cut. Its plan (note *Clock tree, hold
   buffers and spare cells: release 1.3 plan*) was reviewed before it was
-  built (design review, cases T1 to T5 and findings R1 to R19). The commits
-  after 99559ec add the clock target table, the clock-path slew limit and
-  its check, spare cells and their list, the new tree, the hold buffer
-  count by class and the extended bench; runs C29 to C34 (record *Clock
-  tree of release 1.3*) tried the tree from one placement, and the first
-  whole run, W1 at commit 924f2b4 (record *Run W1*), was stopped in its
-  detailed route because its global route had left long detours around the
-  data SRAMs' pins after 2,814 hold buffers (setup -1523 ps). The flow now
-  carries C35's design (no write register offset, double width without
-  double spacing), which added 1,181 hold buffers at global route. No whole
-  run of these commits has been signed off, so the figures below are
-  release 1.2's and 1.1's.
+  built (design review, cases T1 to T5 and findings R1 to R21). Its commits
+  add the clock target table, the clock-path slew limit and its check,
+  spare cells and their list, the new tree and the hold buffer count by
+  class. They also repair two RTL faults found against the interface, the
+  port arbiter's shares at full load and a POOL write inside the admission
+  window, each with a bench run that failed before the repair, and derate
+  the SRAMs' setup and hold checks by 10%. The first whole run, W1 at
+  commit 924f2b4, was stopped in its detailed route (record *Run W1*). The
+  second, W2 at commit f9a7a64 (record *Run W2*), is the layout of the
+  present RTL and constraints: sign-off failed on setup (-4.9 ps at SS) and
+  on DRC at the double-width clock wires, which the flow no longer draws
+  (commit 99d53a9). One whole attempt is left.
 - Release 1.2 is commit d15c73a, the database of run S11 (`make signoff`
   from an empty build folder at commit 03079ae, both ECO rounds, SIGNOFF
   PASS with 28 passed). The release commit adds S11's record and documents
@@ -52,53 +52,56 @@ Releases
 - Release 1.0 is commit a18f709, the database of run S7. It was not signed
   off, because setup missed by 6.7 ps at SS (record of REL1).
 
-Figures of release 1.2 are from run S11 at commit 03079ae and those of
-release 1.1 from run S8 at commit 4ffb4a3, unless a row names another run.
-P3 was recorded at commit 0a7e55b. This README's figures come from those
-runs. The commits after 99559ec change the flow, the checks and the bench
-for release 1.3, and no row below comes from them.
+W2's figures are from its run at commit f9a7a64 and those of release 1.2
+from run S11 at commit 03079ae, unless a row names another run. The bench
+runs `port_shares` and `pool_window` came after f9a7a64; their figures are
+from CI's bench at this README's commit. Release 1.1's figures are in its
+commit.
 
-| Target | Limit or goal | Release 1.2 (S11) | Release 1.1 (S8) |
+| Target | Limit or goal | W2 (f9a7a64, not signed off) | Release 1.2 (S11) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 passed; release run REL12 29 passed, record 20 of 20 | PASS, 28 passed; release run 29 passed |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +13.6 ps (port 5 staging to lane 1) | +13.3 ps (SRAM address of port 4) |
-| Hold at FF, TT, SS, 8 ps | slack >= 0 | +5.2, +13.1, +16.9 ps | +5.1, +12.0, +18.2 ps |
-| Slew | Liberty's and the SDC's limits | 0 pins over, worst 309.6 of 320 ps at SS | 0 pins over, worst 293.5 ps |
-| Clock slew at register pins, TT (sign-off) | at most 60 ps | 44.7 ps | 35.8 ps |
-| Clock-path slew, every tree pin at SS (own check) | at most 60 ps (`set_max_transition -clock_path` in every mode) | 145.1 ps, 301 pins over: fails | not measured |
-| Port skew at SS | at most 50 ps | 25.3 ps | 25.1 ps |
-| Clock tree (own check) | insertion about 300 ps (250 to 350), skew under 50 ps at SS | 373.7 ps, 81.6 ps: fails | 393.1 ps, 54.5 ps: fails |
+| Sign-off | SIGNOFF PASS | FAIL on slack and drc, 19 passed, routing and clocks unfinished when the session stopped | PASS, 28 passed; release run REL12 29 passed |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | -4.9 ps (port 3 staging to lane 1): fails | +13.6 ps (port 5 staging to lane 1) |
+| Hold at FF, TT, SS, 8 ps | slack >= 0; W2: SRAM checks derated 10% (55 ps) | +2.3, +13.2, +12.4 ps | +5.2, +13.1, +16.9 ps (SRAM checks 50 ps) |
+| Slew | Liberty's and the SDC's limits | 0 pins over | 0 pins over, worst 309.6 of 320 ps at SS |
+| Clock slew at register pins, TT (sign-off) | at most 60 ps | not read (sign-off's clocks check unfinished) | 44.7 ps |
+| Clock-path slew, every tree pin at SS (own check) | at most 60 ps (`set_max_transition -clock_path` in every mode) | 64.74 ps, 7 pins over: fails | 145.1 ps, 301 pins over: fails |
+| Port skew at SS | at most 50 ps | not read (sign-off's clocks check unfinished) | 25.3 ps |
+| Clock tree (own check) | insertion about 300 ps (250 to 350), skew under 50 ps at SS | 382.3 ps, 57.4 ps: fails | 373.7 ps, 81.6 ps: fails |
 | Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` and the constraints checks (CI) | the same |
-| Power window | fill to first pause | 44.5 to 1078.5 ns (1,034 cycles) | the same |
-| Standard-cell power, sign-off's window at TT | 1.2: at most 53 mW | 50.11 mW (-19.6%) | 62.35 mW |
-| Total power | on the peak fill window | 121.5 mW, SRAMs 71.4 mW | 133.8 mW, SRAMs 71.5 mW |
-| Standard-cell area | 1.2: at most 17,492 um2 | 17,375 um2 | 17,492 um2 |
-| Static IR drop | 2.4% a rail at peak power | VDD 1.50%, VSS 1.27% | VDD 1.60%, VSS 1.35% |
+| Power window | fill to first pause | 44.5 to 1141.5 ns (1,097 cycles) | 44.5 to 1078.5 ns (1,034 cycles) |
+| Standard-cell power, sign-off's window at TT | 1.2: at most 53 mW | 50.72 mW | 50.11 mW (-19.6%) |
+| Total power | on the peak fill window | 122.15 mW, SRAMs 71.43 mW | 121.5 mW, SRAMs 71.4 mW |
+| Standard-cell area | 1.2: at most 17,492 um2 | 17,740 um2 and 226 um2 of taps (over 1.2's cap) | 17,375 um2 |
+| Static IR drop | 2.4% a rail at peak power | VDD 1.50%, VSS 1.67% | VDD 1.50%, VSS 1.27% |
 | Four ports backlogged, one queue | 2.0 and 0.5 cells a cycle | 2.000, 0.500 | 2.000, 0.500 |
-| Pause | at most 5 cycles, no refusal | bench `pause` passes (2 cycles, peak 242 of 243 cells, checked exactly) | the same, at commit 1e5c8f8 |
-| Cells | about 50,000 (ceiling 150,000 synthesized) | 105,054 at synthesis, 113,528 placed | 106,905, 114,203 |
-| SLVT share | at most 25% of instances | 8.76% (own check) | 9.55% |
-| Utilization | 52% at RTL freeze | 53.3% routed | 52.1% placed (P3); 53.5% routed |
+| Port shares, six ports backlogged | in proportion to the quanta (480 x3, 320 x3: 20% and 13.3%, within 1 point) | 20.00%, 13.33% (bench `port_shares`) | 18.75% and 12.49%: fails (bench `port_shares` on its RTL) |
+| POOL write inside the admission window | one POOL value an admission | no cell charged to headroom (bench `pool_window`) | a cell charged to headroom: fails (bench `pool_window` on its RTL) |
+| Pause | at most 5 cycles, no refusal | bench `pause` passes | bench `pause` passes (2 cycles, peak 242 of 243 cells, checked exactly) |
+| Cells | about 50,000 (ceiling 150,000 synthesized) | 106,789 at synthesis, 116,570 placed | 105,054 at synthesis, 113,528 placed |
+| SLVT share | at most 25% of instances | 9.08% (own check) | 8.76% |
+| Utilization | 52% at RTL freeze | 53.8% routed | 53.3% routed |
 | Outline | about 1.4:1, long side south | 310.6 x 220.3 um core | the same |
-| Scan | 12 chains within 5% | 12 of 1,868 flip-flops, each reproduces its pattern | the same |
-| Routing | signals M1 to M7, DRC and LVS | M2 to M7, 0 violations, DRC and LVS pass | the same |
+| Scan | 12 chains within 5% | 12 of 1,868 to 1,869 flip-flops, 186 spares tied off, each reproduces its pattern | 12 of 1,868 flip-flops, each reproduces its pattern |
+| Routing | signals M1 to M7, DRC and LVS | M2 to M7, 0 router violations, LVS passes, DRC fails (160 markers at double-width clock wires, in 148 of 736 windows) | M2 to M7, 0 violations, DRC and LVS pass |
 | BIST, reset | passes on the final netlist; control outputs known | 2,566 cycles; 75 bits known (own checks) | the same |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 26 of 30, 16 of 20 | 100%, 100%; 27 of 30, 18 of 20 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 18 of 20 | 100%, 100%; 26 of 30, 16 of 20 |
 
 Power by group on sign-off's window at TT (`make power-table`; power
-tables of S8 and S11 in `runs/`), in mW:
+tables of W2 and S11 in `runs/`; W2's without sign-off's total, whose
+report was not written), in mW:
 
-| Group | Release 1.2 (S11) | Release 1.1 (S8) |
+| Group | W2 | Release 1.2 (S11) |
 |---|---|---|
-| Registers on the free clock | 7.00 (3,730) | 14.73 (9,972) |
-| Registers behind a gate | 8.67 (18,688) | 7.18 (12,446) |
-| Clock tree buffers | 11.17 (2,253) | 18.20 (1,967) |
-| Clock gates | 0.49 (228) | 0.20 (70) |
-| Combinational | 21.95 | 21.12 |
-| Hold buffers | 0.82 (4,143) | 0.93 (4,460) |
-| Standard cells | 50.11 | 62.35 |
-| SRAMs (Liberty and the specification's figures) | 71.40 | 71.49 |
-| Total | 121.51 | 133.84 |
+| Registers on the free clock | 6.87 (3,688) | 7.00 (3,730) |
+| Registers behind a gate | 8.79 (18,736) | 8.67 (18,688) |
+| Clock tree buffers | 11.61 (2,318) | 11.17 (2,253) |
+| Clock gates | 0.58 (250) | 0.49 (228) |
+| Combinational | 22.02 | 21.95 |
+| Hold buffers | 0.85 (4,320) | 0.82 (4,143) |
+| Standard cells | 50.72 | 50.11 |
+| SRAMs (Liberty and the specification's figures) | 71.43 | 71.40 |
+| Total | 122.15 | 121.51 |
 
 Status
 ------
@@ -113,17 +116,15 @@ Closed in release 1.2 (record of S11 unless another is named):
 
 Open (status note unless another is named):
 
-- The own clock checks fail at SS: insertion and skew (`own-clock-budget`),
-  and the clock-path slew of 60 ps at every tree pin (`own-clock-slew`), which
-  OpenSTA's slew report does not judge. Both stand in `signoff/pending` with
-  S11's figures, and `make signoff` ends with exit status 2 after sign-off's
-  PASS. S11's skew (81.6 ps) is
-  set by port 5's queue heads behind one-level gates that drive five leaves;
-  run C28 (stronger gates) took 15 to 20 ps off it before the detailed
-  route and is not in the flow (record of the gated clock trees).
-- Runs of one commit do not repeat from the clock tree stage on: its
-  mirroring gives one of several results for the same database (record of
-  repeatability).
+- W2's misses stand in `signoff/pending` with their figures: setup at SS,
+  the DRC markers at the double-width clock wires, and the own clock
+  checks at SS, insertion and skew (`own-clock-budget`, 382.3 ps and 57.4
+  ps) and the clock-path slew of 60 ps at every tree pin (`own-clock-slew`,
+  which OpenSTA's slew report does not judge; 64.74 ps, 7 pins over).
+- Release 1.2's runs did not repeat from the clock tree stage on. Release
+  1.3 mirrors in a session of its own, and two runs from S11's placement
+  were identical through the detailed route (record of repeatability), but
+  no whole run of one commit has been repeated.
 - The design is about twice the planned size.
 - Sign-off's power may count the SRAMs twice, by about 36 mW.
 - Smaller weaknesses of the bench, models, scan order, stamps and hand-off
