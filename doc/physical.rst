@@ -140,7 +140,10 @@ repairs slew, setup and hold on the detailed route's extraction, read over
 placement estimates so that every net it changes is estimated again, with 20
 ps of setup margin and 5 ps of hold margin, and routes the whole repaired design again in a session read from
 DEF (``flow/eco_route.tcl``), whose wires are replayed into the repaired
-database (``flow/eco_join.tcl``). After the ECO, ``flow/finish.tcl`` fills the rows with plain filler
+database (``flow/eco_join.tcl``). The same scripts run a second time on the
+first round's route, since the nets that a round changes are read on
+placement estimates, and a third time, which repairs only if its extraction
+misses setup or hold at either corner and otherwise changes nothing. After the ECO, ``flow/finish.tcl`` fills the rows with plain filler
 cells (decap cells can break spacing to routed wires) and writes the final
 database, DEF and netlist. The GDS is streamed by KLayout with the platform's
 layer map, with each cell kept as an instance of its library layout. The

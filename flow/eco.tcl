@@ -140,7 +140,7 @@ proc clock_deviation {iterm} {
 
 set sram_delays 0
 set sram_candidates {}
-if {[file tail $::env(IBA_BUILD)] ne "eco2"} {
+if {![regexp {^eco[0-9]+$} [file tail $::env(IBA_BUILD)]]} {
   set sram_candidates [get_cells -hierarchical *u_data.u_ram]
 }
 foreach sram $sram_candidates {
@@ -194,19 +194,40 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sram_delays data SRAM clocks delayed"
 
+# ROUNDS THAT REPAIR ONLY A MISS
+# A round run with IBA_ECO_IF_MISSED=1 (the third) repairs only if the
+# extraction that it has read misses setup or hold at either corner. It exists
+# for the nets that the round before it changed and read on placement
+# estimates: in W2 the second round read lane 1's data at +20.0 ps on them, and
+# sign-off read -4.9 ps once they were routed. With no miss it changes no cell,
+# and its route and join then carry the database over unchanged.
+set repair 1
+if {[info exists ::env(IBA_ECO_IF_MISSED)] && $::env(IBA_ECO_IF_MISSED)} {
+  set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$worst_setup >= 0.0 && $worst_hold >= 0.0} {
+    set repair 0
+    puts [format "eco: the extraction meets setup (%+.2f ps) and hold (%+.2f ps), so no repair" $worst_setup $worst_hold]
+  } else {
+    puts [format "eco: the extraction reads setup %+.2f ps and hold %+.2f ps, so the round repairs" $worst_setup $worst_hold]
+  }
+}
+
 # Slew and capacitance first: the extracted scan-enable tree breaks the slow
 # corner's transition limit, and a repaired net changes the paths behind it.
 # With a 5% margin one scan input stayed 3.9 ps over the 320 ps limit once the
 # new nets were routed (run S4); the margin is 10%.
-repair_design -slew_margin 10 -cap_margin 10
-if {[catch {repair_timing -setup -setup_margin 20 -repair_tns 100 {*}$setup_moves} message]} {
-  if {$::env(IBA_ECO_MOVES) eq "all" && [string match *RSZ-0074* $message]} {
-    puts "eco: setup repair stopped: $message"
-    exit 3
+if {$repair} {
+  repair_design -slew_margin 10 -cap_margin 10
+  if {[catch {repair_timing -setup -setup_margin 20 -repair_tns 100 {*}$setup_moves} message]} {
+    if {$::env(IBA_ECO_MOVES) eq "all" && [string match *RSZ-0074* $message]} {
+      puts "eco: setup repair stopped: $message"
+      exit 3
+    }
+    error $message
   }
-  error $message
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
 # LEGALIZE
 # Cells that the repair left alone are locked, so that only new and resized

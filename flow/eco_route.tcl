@@ -24,9 +24,13 @@ set seeded_file $::env(IBA_BUILD)/5_3_eco_seeded.txt
 set attempts 8
 if {![info exists ::env(IBA_ECO_ATTEMPT)]} {
   file delete -force $wires_out $released_file $seeded_file
-  set first_round [file join [file dirname $::env(IBA_BUILD)] 5_3_eco_released.txt]
-  if {[file tail $::env(IBA_BUILD)] eq "eco2" && [file exists $first_round]} {
-    file copy $first_round $seeded_file
+  # A later round (folder ecoN inside the first round's) seeds from the round
+  # before it: the first round's folder for eco2, eco2 for eco3.
+  if {[regexp {^eco([0-9]+)$} [file tail $::env(IBA_BUILD)] -> round]} {
+    set previous [file dirname $::env(IBA_BUILD)]
+    if {$round > 2} { set previous [file join $previous eco[expr {$round - 1}]] }
+    set previous_released [file join $previous 5_3_eco_released.txt]
+    if {[file exists $previous_released]} { file copy $previous_released $seeded_file }
   }
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set ::env(IBA_ECO_ATTEMPT) $attempt

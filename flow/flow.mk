@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-.PHONY: synth floorplan place cts route eco eco2 final gds picture flow-check FORCE
+.PHONY: synth floorplan place cts route eco eco2 eco3 final gds picture flow-check FORCE
 
 # STAGE INPUTS
 # Each stage reruns when the content of its own inputs changes, or when the stage
@@ -178,6 +178,25 @@ $(ECO2_BUILD)/5_3_eco.odb: $(IBA_BUILD)/5_3_eco.odb $(STAMPS)/eco.md5 | $(JEMALL
 	$(call openroad_stage,eco_route,5_4_eco_route,$(ROUTE_THREADS),$(ROUTE_ENV) IBA_BUILD=$(ECO2_BUILD))
 	$(call openroad_stage,eco_join,5_4_eco,,IBA_BUILD=$(ECO2_BUILD))
 
+# THIRD ECO ROUND
+# The same scripts once more, in a folder of their own whose 5_2_route.odb is
+# the second round's result, with IBA_ECO_IF_MISSED=1: the round repairs only
+# if its extraction misses setup or hold, and otherwise carries the second
+# round's database over unchanged. In W2 the second round read lane 1's data at
+# +20.0 ps on placement estimates of the nets it had changed, and sign-off read
+# -4.9 ps once they were routed.
+ECO3_BUILD := $(IBA_BUILD)/eco3
+eco3: $(ECO3_BUILD)/5_3_eco.odb
+
+$(ECO3_BUILD)/5_3_eco.odb: $(ECO2_BUILD)/5_3_eco.odb $(STAMPS)/eco.md5 | $(JEMALLOC)
+	@mkdir -p $(ECO3_BUILD)/reports
+	@rm -f $@ $(ECO3_BUILD)/5_2_route.spef $(ECO3_BUILD)/5_3_eco_nets.txt $(ECO3_BUILD)/5_3_eco_wires.txt
+	ln -sfn ../eco2/5_3_eco.odb $(ECO3_BUILD)/5_2_route.odb
+	$(call openroad_stage,eco_extract,5_5_extract,,IBA_BUILD=$(ECO3_BUILD))
+	$(call openroad_stage,eco,5_5_eco_repair,,IBA_BUILD=$(ECO3_BUILD) IBA_ECO_IF_MISSED=1)
+	$(call openroad_stage,eco_route,5_5_eco_route,$(ROUTE_THREADS),$(ROUTE_ENV) IBA_BUILD=$(ECO3_BUILD))
+	$(call openroad_stage,eco_join,5_5_eco,,IBA_BUILD=$(ECO3_BUILD))
+
 # The ECO route's marker checks on the first round's files, and on three broken
 # inputs that they must stop.
 .PHONY: eco-markers-faults
@@ -187,10 +206,11 @@ eco-markers-faults: | $(IBA_BUILD)/5_3_eco.odb
 	  | tee $(IBA_BUILD)/logs/eco_markers_$$case.log || exit 1; \
 	done
 
-# ECO is the number of ECO rounds: 2 by default, 1 for the first round alone,
-# 0 for the final database from the detailed route alone.
-ECO ?= 2
-ROUTED_ODB := $(if $(filter 2,$(ECO)),$(ECO2_BUILD)/5_3_eco.odb,$(if $(filter 1,$(ECO)),$(IBA_BUILD)/5_3_eco.odb,$(IBA_BUILD)/5_2_route.odb))
+# ECO is the number of ECO rounds: 3 by default (the third repairs only a miss),
+# 2 or 1 for the first rounds alone, 0 for the final database from the
+# detailed route alone.
+ECO ?= 3
+ROUTED_ODB := $(if $(filter 3,$(ECO)),$(ECO3_BUILD)/5_3_eco.odb,$(if $(filter 2,$(ECO)),$(ECO2_BUILD)/5_3_eco.odb,$(if $(filter 1,$(ECO)),$(IBA_BUILD)/5_3_eco.odb,$(IBA_BUILD)/5_2_route.odb)))
 export ROUTED_ODB
 
 # FILL, FINAL VIEWS AND GDS

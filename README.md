@@ -152,9 +152,9 @@ flow-check`) and `signoff run --early` on the placed database.
 | Command | What it does |
 |---|---|
 | `make bench`, `make mutants`, `make coverage` | sign-off's function checks |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make eco2` | flow stages, in `build/iba/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make eco2`, `make eco3` | flow stages, in `build/iba/` |
 | `make flow-check`, `make early` | placed design against floorplan, scan and constraints |
-| `make signoff` | clean checkout to GDS, whole sign-off, own checks (`ECO=1` first ECO round only, `ECO=0` no ECO, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | clean checkout to GDS, whole sign-off, own checks (`ECO=2` or `ECO=1` the first ECO rounds only, `ECO=0` no ECO, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks`, `make own-faults` | own checks, and each on a broken input |
 | `make model` | Murphi models and broken variants (outside CI) |
 | `make cells-table`, `make power-table`, `make ir-picture` | cells by unit, power by group, drop map |
