@@ -33,7 +33,29 @@ reported, so there is no verdict line and no ``report.json``::
 The routing check reruns the router's DRC over strips of the die. Its first
 two strips (x below 127.3 um) had found 92 markers, 62 of them end-of-line
 keep-out and 14 metal spacing, 84 on M3 and M4; a third strip was running.
-S11's routing check found none. They are not traced.
+S11's routing check found none.
+
+They were traced afterwards on W2's final database, outside sign-off, with
+the router's checker (``drt::check_drc``) on one box of 15 by 20 um (x 10 to
+25, y 50 to 70 um), which holds 11 of the markers, at the tile sizes that the
+routing check uses in turn (its gcells of 17, 21.3 and 13.1 um over 7):
+
+- tile 17 um: the same 11 markers (end-of-line keep-out and spacing on M3
+  and M4, one minimum width on M3), whether the wires were the database's
+  own or read back from sign-off's ``nets.def``;
+- tile 21.3 um: none; tile 13.1 um: 4 others, on one net elsewhere in the
+  box;
+- the same 11 at tile 17 um on the detailed route's database
+  (``5_2_route.odb``), before either ECO round, whose router had ended with
+  no violation.
+
+So these markers change with the checker's tiles and are not in the wires:
+the routing check keeps only a marker that shows at every tile size, and
+runs the two further passes over the whole die when the first finds any.
+The first strip's script, run alone on 4 threads from a copy of sign-off's
+folder, took 61 s. In W2's sign-off each of the first two strips started
+about 46 minutes after its script was written (02:15 and 03:03, 03:04 and
+03:50), while sign-off's other runs on the 425 MB database went on.
 
 W2 is not signed off. Two checks of sign-off fail:
 
