@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-.PHONY: synth floorplan place cts route eco eco2 eco3 final gds picture flow-check FORCE
+.PHONY: synth floorplan place cts route eco eco2 eco3 eco4 final gds picture flow-check FORCE
 
 # STAGE INPUTS
 # Each stage reruns when the content of its own inputs changes, or when the stage
@@ -197,6 +197,24 @@ $(ECO3_BUILD)/5_3_eco.odb: $(ECO2_BUILD)/5_3_eco.odb $(STAMPS)/eco.md5 | $(JEMAL
 	$(call openroad_stage,eco_route,5_5_eco_route,$(ROUTE_THREADS),$(ROUTE_ENV) IBA_BUILD=$(ECO3_BUILD))
 	$(call openroad_stage,eco_join,5_5_eco,,IBA_BUILD=$(ECO3_BUILD))
 
+# SPLIT ECO
+# High-fanout and long nets on the paths that still miss setup after the third
+# round are split by location or given a repeater (flow/eco_split.tcl), in a
+# folder of its own whose 5_2_route.odb is the third round's result; route and
+# join are the rounds' own. With no miss it changes nothing.
+ECO4_BUILD := $(IBA_BUILD)/eco4
+SPLIT_INPUTS := $(FLOW_DIR)/eco_split.tcl $(FLOW_DIR)/eco_handover.tcl $(ECO_INPUTS)
+eco4: $(ECO4_BUILD)/5_3_eco.odb
+
+$(ECO4_BUILD)/5_3_eco.odb: $(ECO3_BUILD)/5_3_eco.odb $(STAMPS)/split.md5 | $(JEMALLOC)
+	@mkdir -p $(ECO4_BUILD)/reports
+	@rm -f $@ $(ECO4_BUILD)/5_2_route.spef $(ECO4_BUILD)/5_3_eco_nets.txt $(ECO4_BUILD)/5_3_eco_wires.txt
+	ln -sfn ../eco3/5_3_eco.odb $(ECO4_BUILD)/5_2_route.odb
+	$(call openroad_stage,eco_extract,5_6_extract,,IBA_BUILD=$(ECO4_BUILD))
+	$(call openroad_stage,eco_split,5_6_eco_split,,IBA_BUILD=$(ECO4_BUILD))
+	$(call openroad_stage,eco_route,5_6_eco_route,$(ROUTE_THREADS),$(ROUTE_ENV) IBA_BUILD=$(ECO4_BUILD))
+	$(call openroad_stage,eco_join,5_6_eco,,IBA_BUILD=$(ECO4_BUILD))
+
 # The ECO route's marker checks on the first round's files, and on three broken
 # inputs that they must stop.
 .PHONY: eco-markers-faults
@@ -206,11 +224,11 @@ eco-markers-faults: | $(IBA_BUILD)/5_3_eco.odb
 	  | tee $(IBA_BUILD)/logs/eco_markers_$$case.log || exit 1; \
 	done
 
-# ECO is the number of ECO rounds: 3 by default (the third repairs only a miss),
-# 2 or 1 for the first rounds alone, 0 for the final database from the
-# detailed route alone.
-ECO ?= 3
-ROUTED_ODB := $(if $(filter 3,$(ECO)),$(ECO3_BUILD)/5_3_eco.odb,$(if $(filter 2,$(ECO)),$(ECO2_BUILD)/5_3_eco.odb,$(if $(filter 1,$(ECO)),$(IBA_BUILD)/5_3_eco.odb,$(IBA_BUILD)/5_2_route.odb)))
+# ECO is the number of ECO rounds: 4 by default (the third repairs only a
+# miss, the fourth is the split ECO), 3, 2 or 1 for the first rounds alone, 0
+# for the final database from the detailed route alone.
+ECO ?= 4
+ROUTED_ODB := $(if $(filter 4,$(ECO)),$(ECO4_BUILD)/5_3_eco.odb,$(if $(filter 3,$(ECO)),$(ECO3_BUILD)/5_3_eco.odb,$(if $(filter 2,$(ECO)),$(ECO2_BUILD)/5_3_eco.odb,$(if $(filter 1,$(ECO)),$(IBA_BUILD)/5_3_eco.odb,$(IBA_BUILD)/5_2_route.odb))))
 export ROUTED_ODB
 
 # FILL, FINAL VIEWS AND GDS
