@@ -17,6 +17,8 @@
 #   group gets a BUFx4f at its centre;
 # - a net with one load more than 40 um (x plus y) from its driver gets a
 #   BUFx4f halfway.
+# The nets whose loads break the slew limit on the extraction are taken the
+# same way.
 # No other repair runs: its estimates are what missed. Legalization, the
 # wires to route again and the hand-over to eco_route.tcl and eco_join.tcl
 # are those of eco.tcl (eco_handover.tcl). If no endpoint misses, no cell
@@ -72,50 +74,70 @@ proc split_groups {loads group_max} {
     [split_groups [lrange $sorted $half end] $group_max]]
 }
 
+# The nets to look at: the data nets of each missing endpoint's worst path at
+# SS, then the nets whose loads break the slew limit. In W3's third round a
+# BUFx10 drove 61 loads of lane 1's select, and the routed net gave 347 ps of
+# slew at its far loads against the limit of 320 ps.
 set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
 puts "eco split: [llength $ends] endpoints miss setup at SS on the extraction"
-set done_nets {}
-set splits 0
-set repeaters 0
+set candidates {}
 foreach end $ends {
   foreach pin [[$end path] pins] {
     if {[get_property $pin direction] ne "output"} continue
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $done_nets [$net getName]] >= 0} continue
-    lappend done_nets [$net getName]
-    set loads {}
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} continue
-      lassign [pin_xy $load] x y
-      lappend loads [list [[$load getInst] getName]/[[$load getMTerm] getName] $x $y]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend candidates [$iterm getNet] }
+  }
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_pins 0
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net eq ""} { error "eco split: no net at slew pin $name" }
+  lappend candidates [sta::sta_to_db_net $net]
+  incr slew_pins
+}
+puts "eco split: $slew_pins pins over the slew limit on the extraction"
+
+set done_nets {}
+set splits 0
+set repeaters 0
+foreach net $candidates {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $done_nets [$net getName]] >= 0} continue
+  lappend done_nets [$net getName]
+  if {[llength [$net getBTerms]]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    lassign [pin_xy $iterm] x y
+    lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+  }
+  if {$driver eq ""} continue
+  lassign [pin_xy $driver] dx dy
+  if {[llength $loads] > $fanout_max} {
+    set index 0
+    foreach group [split_groups $loads $group_max] {
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]) / $dbu}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]) / $dbu}]
+      set name [format "split_%d_%d" $splits $index]
+      insert_buffer -buffer_cell $split_cell -load_pins [get_pins [lmap load $group { lindex $load 0 }]] \
+        -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
+      incr index
     }
-    if {[llength [$net getBTerms]]} continue
-    lassign [pin_xy $iterm] dx dy
-    if {[llength $loads] > $fanout_max} {
-      set index 0
-      foreach group [split_groups $loads $group_max] {
-        set cx [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]) / $dbu}]
-        set cy [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]) / $dbu}]
-        set name [format "split_%d_%d" $splits $index]
-        insert_buffer -buffer_cell $split_cell -load_pins [get_pins [lmap load $group { lindex $load 0 }]] \
-          -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
-        incr index
-      }
-      puts [format "eco split: %s, %d loads, in %d groups" [$net getName] [llength $loads] $index]
-      incr splits
-    } elseif {[llength $loads] == 1} {
-      lassign [lindex $loads 0] load x y
-      set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
-      if {$distance <= $long_um} continue
-      set name [format "split_repeater_%d" $repeaters]
-      insert_buffer -buffer_cell $split_cell -load_pins [get_pins $load] \
-        -location [list [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}]] \
-        -buffer_name $name -net_name ${name}_net
-      puts [format "eco split: %s, one load %.1f um away, a repeater halfway" [$net getName] $distance]
-      incr repeaters
-    }
+    puts [format "eco split: %s, %d loads, in %d groups" [$net getName] [llength $loads] $index]
+    incr splits
+  } elseif {[llength $loads] == 1} {
+    lassign [lindex $loads 0] load x y
+    set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+    if {$distance <= $long_um} continue
+    set name [format "split_repeater_%d" $repeaters]
+    insert_buffer -buffer_cell $split_cell -load_pins [get_pins $load] \
+      -location [list [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    puts [format "eco split: %s, one load %.1f um away, a repeater halfway" [$net getName] $distance]
+    incr repeaters
   }
 }
 puts "eco split: $splits nets split, $repeaters repeaters"
