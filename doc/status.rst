@@ -129,11 +129,15 @@ mutants, coverage and the netlist checks.
 Open items
 ----------
 
-- Release 1.3 is not signed off. W2's misses stand in ``signoff/pending``:
-  setup -4.9 ps at SS on lane 1's data registers from port 3's staging
-  count, where the second ECO round's repair had estimated +20.0 ps, and
-  the DRC markers at the double-width clock wires, whose rule the flow no
-  longer applies. One whole attempt of three is left.
+- Release 1.3 is not signed off. W3 (record *Run W3*) is laid out to GDS
+  at this commit and waits for its whole sign-off run. Each ECO round's
+  repair reads the nets it changes on placement estimates, which on this
+  block are optimistic for buffered nets with many loads (W3: +20 ps
+  estimated, -35 ps extracted, twice on lane 1's select and once on port
+  5's scheduler deficit); the split ECO after the third round splits such
+  nets by location. Sign-off's routing check reports markers at its 17 um
+  tiles that are gone at other tile sizes (record of W2), so on this block
+  it runs all three of its passes.
 
 - Clock insertion and skew. The project's own clock check fails on S11
   with a mean insertion of 373.7 ps and a skew of 81.6 ps at SS, against the

@@ -105,6 +105,10 @@ W2    detailed route -16.66    -181.51    -2.58     0          0     --         
 W2    sign-off       -4.93     -8.78      +2.30     0          160   17,966     53.8%
 C36   clock tree     +0.26     0          -1.72     not run    --    --         53.6%
 C36   global route   -15.06    -24.61     -0.36     0          --    --         53.8%
+W3    clock tree     +0.26     0          -1.72     not run    --    --         53.6%
+W3    global route   -15.06    -24.61     -0.36     0          --    --         53.8%
+W3    detailed route -57.96    -1,781     -5.71     0          0     --         --
+W3    split ECO      +6.38     0          +5.09     0          --    --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -214,6 +218,10 @@ Records:
   924f2b4), stopped in the detailed route after its global route's slew
   rounds left long detours; its hold buffers by class at the tree stage and
   global route.
+- ``signoff_w3.rst``: W3, the third whole run of release 1.3, flow to GDS
+  with a third ECO round and the split ECO; its figures are the flow's own
+  extraction, and partial sign-off runs on two earlier databases; no whole
+  sign-off run yet.
 - ``signoff_w2.rst``: W2, the second whole run of release 1.3 (commit
   f9a7a64, with the port arbiter and POOL repairs and the SRAM check
   derates), sign-off failed on setup (-4.9 ps) and on DRC at the

@@ -34,7 +34,12 @@ Releases
   second, W2 at commit f9a7a64 (record *Run W2*), is the layout of the
   present RTL and constraints: sign-off failed on setup (-4.9 ps at SS) and
   on DRC at the double-width clock wires, which the flow no longer draws
-  (commit 99d53a9). One whole attempt is left.
+  (commit 99d53a9). The third, W3 (record *Run W3*), is the flow of this
+  README's commit to GDS with a third ECO round and a split ECO for
+  high-fanout nets; its whole sign-off run has not been made yet. On the
+  flow's own extraction its final database meets setup and hold, and
+  sign-off's partial runs on two earlier W3 databases passed DRC and, on
+  the split ECO's first version, setup and hold.
 - Release 1.2 is commit d15c73a, the database of run S11 (`make signoff`
   from an empty build folder at commit 03079ae, both ECO rounds, SIGNOFF
   PASS with 28 passed). The release commit adds S11's record and documents
