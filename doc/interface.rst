@@ -255,16 +255,17 @@ Arbitration
 -----------
 
 Both levels use deficit-weighted round robin with a quantum in bytes for
-each requester. Each decision takes the first eligible requester at or
-after the round-robin pointer whose deficit is above zero, charges the
-cell's length to its deficit, and moves the pointer past it. Quanta are at
-least 32 bytes.
+each requester. Each decision takes an eligible requester by its deficit
+and the round-robin pointer, as below, charges the cell's length to its
+deficit, and moves the pointer past it. Quanta are at least 32 bytes.
 
 Queue level: each port picks one of its eight queues for each read slot. A
-queue is eligible when it holds a cell that is not already being read. When
-no eligible queue has deficit left, every eligible queue is credited its
-quantum and the decision is made with the new deficits in the same slot.
-Deficits of queues that are not eligible are left unchanged.
+queue is eligible when it holds a cell that is not already being read. A
+decision takes the first eligible queue at or after the pointer whose
+deficit is above zero. When no eligible queue has deficit left, every
+eligible queue is credited its quantum and the decision is made with the
+new deficits in the same slot. Deficits of queues that are not eligible
+are left unchanged.
 
 Port level: each cycle the lane unit picks up to two ports, one decision
 after the other, the second leaving out the port of the first. The first
@@ -274,20 +275,24 @@ other lane.
 - A port is eligible when a cell of it waits for a lane, and backlogged
   while it holds a cell that is queued, being read or waiting for a lane. A
   port reads at most one cell every two cycles, so a backlogged port is not
-  always eligible.
-- When no eligible port has deficit left, a decision takes the first
-  eligible port at or after the pointer and charges it below zero.
-- A refill is made in a cycle in which no backlogged port has deficit left.
-  It credits every backlogged port its quantum, the first winner of that
-  cycle included, and the cycle's charges are made to the credited
-  deficits.
-- A port's deficit returns to zero when it is no longer backlogged, and
-  never falls below -2048 bytes.
+  always eligible, and one port fills at most a quarter of the two lanes.
+- A decision takes the first eligible port at or after the pointer from the
+  highest of three levels: a deficit of 1024 bytes or more, a deficit above
+  zero, and no deficit left. A port taken from the last level is charged
+  below zero.
+- A refill is made in every cycle in which a decision takes a port with no
+  deficit left. It credits every backlogged port its quantum, the first
+  winner of that cycle included, and the cycle's charges are made to the
+  credited deficits.
+- A port's deficit returns to zero when it is no longer backlogged. It
+  never rises above 2047 bytes, where a refill stops, and never falls below
+  -2048 bytes.
 
 Over a long backlog the bytes sent by each requester are in proportion to
-its quantum. At the port level this holds while no port's share exceeds
-the quarter of the lanes that its reads can fill. The exact order of
-decisions is not part of the interface.
+its quantum. At the port level, a port whose quantum asks for more than the
+quarter of the lanes that its reads can fill sends that quarter, and the
+other backlogged ports share the rest in proportion to their quanta. The
+exact order of decisions is not part of the interface.
 
 At the queue level, deficits are zero after reset, never fall below -31
 bytes and never exceed the quantum of the queue's last refill. So while two

@@ -241,11 +241,6 @@ These are known from the runs and reviews.
   cycle, before reset takes effect. The sign-off bench runs are not affected.
 - The new shift SDCs name 536 pins by case analysis, and only OpenSTA has
   read them.
-- The port arbiter follows the quanta only while no port's share exceeds the
-  quarter of the lanes that its reads can fill. Beyond that the surplus goes
-  by round-robin order, not by quanta: in a cycle model of the lane unit,
-  quanta of 2047, 32, 32, 32, 32 and 2047 bytes gave ports 1 to 4 shares of
-  24.6%, 24.4%, 1.0% and 0.4%. The bench has no run in that range.
 - The bench's ``lanes`` run measures queue shares at the lanes, and counts
   cells that were read while only one of the two queues held cells. At the
   shipped staging depth of 2 it passes; at depth 3, built from a private copy

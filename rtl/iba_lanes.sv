@@ -63,10 +63,14 @@ module iba_lanes (
   logic [5:0][10:0]                quantum;
   logic [5:0][11:0]                deficit;         // signed, -2048 to 2047
   logic [5:0]                      positive;        // deficit above zero
+  logic [5:0]                      owed;            // deficit of 1024 bytes or more
   logic [5:0]                      backlogged;
   logic                            refill;
   logic [5:0]                      after_last;      // ports after the last winner
+  logic [5:0]                      eligible_owed;
   logic [5:0]                      eligible_positive;
+  logic                            first_unpaid;
+  logic                            second_unpaid;
   logic [5:0]                      choice1;
   logic [5:0]                      choice2;
   logic [5:0][5:0]                 second_after;
@@ -149,12 +153,27 @@ module iba_lanes (
       port_number |= select[i] ? 3'(i) : 3'd0;
   endfunction
 
+  function automatic logic [5:0] first_of_levels(input logic [5:0] owed_set, input logic [5:0] positive_set,
+                                                  input logic [5:0] staged_set, input logic [5:0] after);
+    if (owed_set != 6'd0)
+      first_of_levels = round_robin(owed_set, after);
+    else if (positive_set != 6'd0)
+      first_of_levels = round_robin(positive_set, after);
+    else
+      first_of_levels = round_robin(staged_set, after);
+  endfunction
+
+  function automatic logic at_least_two(input logic [5:0] set);
+    at_least_two = (set & (set - 6'd1)) != 6'd0;
+  endfunction
+
+  // A port that its reads hold to a quarter of the lanes keeps a large
+  // deficit. It is taken first whenever it has a cell staged, so that its
+  // reads are never held back by a full staging.
+  assign eligible_owed     = head_valid & owed;
   assign eligible_positive = head_valid & positive;
 
-  // Each decision takes the next staged port with deficit left, else the next
-  // staged port, which is charged below zero.
-  assign choice1 = eligible_positive == 6'd0 ? round_robin(head_valid, after_last)
-                                             : round_robin(eligible_positive, after_last);
+  assign choice1 = first_of_levels(eligible_owed, eligible_positive, head_valid, after_last);
 
   // The second decision is computed for every possible first winner and then
   // selected, which keeps it off the end of the first.
@@ -162,9 +181,8 @@ module iba_lanes (
     localparam logic [5:0] OTHERS = ~(6'd1 << first);
     localparam logic [5:0] LATER  = 6'(6'h3f << (first + 1));
 
-    assign second_after[first] = |(eligible_positive & OTHERS)
-                               ? round_robin(eligible_positive & OTHERS, LATER)
-                               : round_robin(head_valid & OTHERS, LATER);
+    assign second_after[first] = first_of_levels(eligible_owed & OTHERS, eligible_positive & OTHERS,
+                                                 head_valid & OTHERS, LATER);
   end
 
   always_comb begin
@@ -183,54 +201,75 @@ module iba_lanes (
   assign head_pop     = grant1 | grant2;
 
   // DEFICITS
+  // A refill is made in every cycle that grants a port with no deficit left.
+  // The owed and positive levels rank first, so the first grant goes to such
+  // a port when no staged port has deficit left, and the second when at most
+  // one has. Counting the flags keeps the refill off the grant path.
+  assign first_unpaid  = eligible_positive == 6'd0 && head_valid != 6'd0;
+  assign second_unpaid = !at_least_two(eligible_positive) && at_least_two(head_valid);
+  assign refill        = ready_q && ((first_unpaid && (has_credit0 || has_credit1)) ||
+                                     (second_unpaid && has_credit0 && has_credit1));
+
   // A port with a cell staged is backlogged even before its scheduler's flag
-  // rises. The refill waits until no backlogged port has deficit left, because
-  // a backlogged port's staging runs empty between its reads at full load.
+  // rises.
   assign backlogged = port_backlog | head_valid;
-  assign refill     = (positive & backlogged) == 6'd0;
   assign refilled   = {6{refill}} & backlogged;
   assign charged    = grant1 | grant2;
 
+  function automatic logic [1:0] levels(input logic [11:0] value);
+    levels = {!value[11] && value[10], !value[11] && value != 12'd0};
+  endfunction
+
   for (genvar port = 0; port < 6; port++) begin : g_deficit
     logic [11:0] minus_length;
+    logic [12:0] sum_quantum;
     logic [11:0] with_quantum;
     logic [11:0] with_charge;
     logic [11:0] with_both;
     logic [11:0] sum_charge;
+    logic [11:0] next_deficit;
+    logic [1:0]  next_levels;
 
-    // Charges precomputed for both outcomes, so only a select follows the decision.
-    // A refill finds the deficit at or below zero, so only a charge alone can
-    // pass the floor.
+    // Charges precomputed for both outcomes, so only a select follows the
+    // decision. A refill stops at 2047, and a refill with a charge cannot
+    // pass the floor because a quantum is never below a cell's length.
     assign minus_length = {7'h7f, ~head_bytes[port]};
-    assign with_quantum = deficit[port] + {1'b0, quantum[port]};
+    assign sum_quantum  = {deficit[port][11], deficit[port]} + {2'b00, quantum[port]};
+    assign with_quantum = !sum_quantum[12] && sum_quantum[11] ? 12'h7ff : sum_quantum[11:0];
     assign sum_charge   = deficit[port] + minus_length;
     assign with_charge  = deficit[port][11] && !sum_charge[11] ? 12'h800 : sum_charge;
-    assign with_both    = deficit[port] + {1'b0, quantum[port]} + minus_length;
+    assign with_both    = with_quantum + minus_length;
+
+    // Levels of each outcome are also formed ahead of the select
+    always_comb begin
+      case ({refilled[port], charged[port]})
+        2'b10: begin
+          next_deficit = with_quantum;
+          next_levels  = levels(with_quantum);
+        end
+        2'b11: begin
+          next_deficit = with_both;
+          next_levels  = levels(with_both);
+        end
+        2'b01: begin
+          next_deficit = with_charge;
+          next_levels  = levels(with_charge);
+        end
+        default: begin
+          next_deficit = backlogged[port] ? deficit[port] : 12'd0;
+          next_levels  = backlogged[port] ? {owed[port], positive[port]} : 2'b00;
+        end
+      endcase
+    end
 
     always_ff @(posedge clk) begin
       if (reset_q) begin
         deficit[port]  <= 12'd0;
         positive[port] <= 1'b0;
+        owed[port]     <= 1'b0;
       end else begin
-        case ({refilled[port], charged[port]})
-          2'b10: begin
-            deficit[port]  <= with_quantum;
-            positive[port] <= 1'b1;
-          end
-          2'b11: begin
-            deficit[port]  <= with_both;
-            positive[port] <= !with_both[11] && with_both != 12'd0;
-          end
-          2'b01: begin
-            deficit[port]  <= with_charge;
-            positive[port] <= !with_charge[11] && with_charge != 12'd0;
-          end
-          default:
-            if (!backlogged[port]) begin
-              deficit[port]  <= 12'd0;
-              positive[port] <= 1'b0;
-            end
-        endcase
+        deficit[port]  <= next_deficit;
+        {owed[port], positive[port]} <= next_levels;
       end
     end
   end
@@ -367,6 +406,8 @@ module iba_lanes (
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset_q) begin
+      assert (refill == ((charged & ~positive) != 6'd0))
+        else $error("lanes: refill %b disagrees with the grants to ports with no deficit left", refill);
       assert (response_enable || bus_rsp_rdata == '0)
         else $error("lanes: response data held with its gate closed");
     end
