@@ -1,9 +1,3 @@
-# ECO HAND-OVER: legalization, the wires to route again and the files that
-# eco_route.tcl and eco_join.tcl read. Sourced after an ECO's edits, with
-# block, reports and master_before (each instance's master before the edits)
-# set and global_route -start_incremental run. The same text ends eco.tcl,
-# which keeps its own copy until the next whole run, so that the rounds'
-# inputs stay those of W3.
 # LEGALIZE
 # Cells that the repair left alone are locked, so that only new and resized
 # cells move.

@@ -21,7 +21,7 @@
 # same way.
 # No other repair runs: its estimates are what missed. Legalization, the
 # wires to route again and the hand-over to eco_route.tcl and eco_join.tcl
-# are those of eco.tcl (eco_handover.tcl). If no endpoint misses, no cell
+# are those of eco.tcl, in eco_handover.tcl. If no endpoint misses, no cell
 # changes and the database is carried over.
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl

@@ -51,7 +51,7 @@ SPARES_INPUTS := $(FLOW_DIR)/spares.tcl $(COMMON_TCL)
 CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_mirror.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 GRT_INPUTS := $(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 DRT_INPUTS := $(FLOW_DIR)/route_detail.tcl $(COMMON_TCL)
-ECO_INPUTS := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl \
+ECO_INPUTS := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_handover.tcl $(FLOW_DIR)/eco_route.tcl \
   $(FLOW_DIR)/eco_join.tcl $(FLOW_DIR)/eco_splice.tcl $(FLOW_DIR)/eco_markers.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 FINISH_INPUTS := $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/names.tcl $(COMMON_TCL)
 
@@ -203,7 +203,7 @@ $(ECO3_BUILD)/5_3_eco.odb: $(ECO2_BUILD)/5_3_eco.odb $(STAMPS)/eco.md5 | $(JEMAL
 # folder of its own whose 5_2_route.odb is the third round's result; route and
 # join are the rounds' own. With no miss it changes nothing.
 ECO4_BUILD := $(IBA_BUILD)/eco4
-SPLIT_INPUTS := $(FLOW_DIR)/eco_split.tcl $(FLOW_DIR)/eco_handover.tcl $(ECO_INPUTS)
+SPLIT_INPUTS := $(FLOW_DIR)/eco_split.tcl $(ECO_INPUTS)
 eco4: $(ECO4_BUILD)/5_3_eco.odb
 
 $(ECO4_BUILD)/5_3_eco.odb: $(ECO3_BUILD)/5_3_eco.odb $(STAMPS)/split.md5 | $(JEMALLOC)
