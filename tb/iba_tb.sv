@@ -2170,21 +2170,39 @@ module iba_tb;
   endtask
 
   // PORT SHARES
+  // A port reads at most one cell every two cycles, so it fills at most a
+  // quarter of the lanes. Ports whose share of the quanta passes 25% are held
+  // there, and the rest of the lanes is shared again among the others by
+  // quantum until no share passes it.
+  function automatic real lane_share(int quanta[PORTS], logic [PORTS-1:0] ports, int port);
+    logic [PORTS-1:0] sharing = ports;
+    logic [PORTS-1:0] over;
+    real rest = 100.0;
+    int quantum_sum;
+    do begin
+      quantum_sum = 0;
+      over = '0;
+      for (int p = 0; p < PORTS; p++) if (sharing[p]) quantum_sum += quanta[p];
+      for (int p = 0; p < PORTS; p++)
+        if (sharing[p] && rest * real'(quanta[p]) > 25.0 * real'(quantum_sum)) over[p] = 1;
+      sharing &= ~over;
+      rest -= 25.0 * real'($countones(over));
+    end while (over != '0);
+    if (sharing[port]) return rest * real'(quanta[port]) / real'(quantum_sum);
+    return ports[port] ? 25.0 : 0.0;
+  endfunction
+
   // Bytes that each port of the set sends over the lanes from now to the end
-  // cycle, against the share that its quantum gives within the set.
+  // cycle, against the share of the lanes that its quantum gives within the set.
   task automatic check_shares(int quanta[PORTS], logic [PORTS-1:0] ports, longint window_end);
     longint window_start = cycle;
     longint bytes_before[PORTS] = port_bytes;
     longint cells_before = lane_total();
     longint all_bytes = 0;
-    int quantum_sum = 0;
     int fewest_held[PORTS];
     real cells_per_cycle;
 
-    for (int p = 0; p < PORTS; p++) begin
-      fewest_held[p] = PORT_CELLS;
-      if (ports[p]) quantum_sum += quanta[p];
-    end
+    for (int p = 0; p < PORTS; p++) fewest_held[p] = PORT_CELLS;
     while (cycle < window_end) begin
       tick();
       for (int p = 0; p < PORTS; p++) fewest_held[p] = min2(fewest_held[p], model.total_high(p));
@@ -2197,7 +2215,7 @@ module iba_tb;
     for (int p = 0; p < PORTS; p++) begin
       longint bytes = port_bytes[p] - bytes_before[p];
       real share = 100.0 * real'(bytes) / real'(all_bytes);
-      real expected = 100.0 * real'(quanta[p]) / real'(quantum_sum);
+      real expected = lane_share(quanta, ports, p);
       if (!ports[p]) begin
         $display("port %0d idle: %0d bytes", p, bytes);
         if (bytes > 0) fail($sformatf("bench: idle port %0d sent %0d bytes in the share window", p, bytes));
@@ -2259,6 +2277,52 @@ module iba_tb;
     tick(40);
     check_shares(quanta, ~(PORTS'(1) << idle_port), cycle + idle_window);
     drain();
+  endtask
+
+  // PORT CAPS
+  // One row of quanta from a fresh reset. Every port stays backlogged, and
+  // a port whose quantum asks for more than a quarter of the lanes sends one
+  // cell every two cycles while the others share the rest by quantum.
+  task automatic port_caps_row(int quanta[PORTS]);
+    longint window_start = cycle + 5000;
+    longint window_end = window_start + 15000;
+    int addresses[$];
+    logic [31:0] values[$];
+    max_cycles = window_end + 6000;
+
+    // port quanta
+    for (int p = 0; p < PORTS; p++) begin
+      addresses.push_back('h100 * p + 'h08);
+      values.push_back(quanta[p]);
+    end
+    write_registers(addresses, values);
+    read_registers(addresses);
+
+    // 32-byte cells on priorities that are not paused
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_on(p, 2, 16);
+      mac[p].last_bytes = 15;
+      mac[p].whole_cells = 1;
+      mac[p].pick_unpaused = 1;
+    end
+    while (cycle < window_start) tick();
+    check_shares(quanta, '1, window_end);
+    drain();
+  endtask
+
+  // Two large quanta leave the four small ones half of the lanes. One large
+  // quantum among five equal ones leaves them three quarters.
+  task automatic test_port_caps();
+    int two_capped[PORTS] = '{2047, 32, 32, 32, 32, 2047};
+    int one_capped[PORTS] = '{100, 100, 1500, 100, 100, 100};
+    max_cycles = cycle + 1000;
+    start_up();
+    port_caps_row(two_capped);
+
+    reset_block(8);
+    wait_ready();
+    identify();
+    port_caps_row(one_capped);
   endtask
 
   // POOL WRITE IN THE ADMISSION WINDOW
@@ -2426,9 +2490,9 @@ module iba_tb;
     foreach (names[n]) run_one(names[n]);
   endtask
 
-  // +test may name several tests, as in port_shares+pool_window. They run one
-  // after the other, each from its own reset, so that the bench keeps within
-  // the twelve runs that sign-off allows.
+  // +test may name several tests, as in port_shares+port_caps+pool_window.
+  // They run one after the other, each from its own reset, so that the bench
+  // keeps within the twelve runs that sign-off allows.
   task automatic run_one(string name);
     case (name)
       "workload": test_workload();
@@ -2443,6 +2507,7 @@ module iba_tb;
       "lanes": test_lanes();
       "fairness": test_fairness();
       "port_shares": test_port_shares();
+      "port_caps": test_port_caps();
       "pool_window": test_pool_window();
       default: fail($sformatf("no test named %s", name));
     endcase
