@@ -38,13 +38,23 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 # 2,814 hold buffers, this moved cells by up to 36.2 um and the incremental
 # route took setup from +3.3 to -1448.9 ps around the data SRAMs' pins; the
 # stage stops if this step costs more than 30 ps of setup.
+# In W4 the legalization cost 44.3 ps (+12.70 to -31.56 ps) on port 3's free
+# map, where an AOI211x1 and a BUFx6f with 16 loads drove wires that grew
+# once their cells moved. Setup is therefore repaired once more on the
+# legalized routes, and that repair's cells legalized in turn, before the
+# guard is read.
 set setup_after_repair [expr {[sta::worst_slack_cmd max] * 1e12}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
-estimate_parasitics -global_routing
-set setup_after_legalizing [expr {[sta::worst_slack_cmd max] * 1e12}]
-puts [format "setup after the repair %.2f ps, after its legalization %.2f ps" $setup_after_repair $setup_after_legalizing]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  set setup_after_legalizing [expr {[sta::worst_slack_cmd max] * 1e12}]
+  puts [format "legalization %d: setup after the repair %.2f ps, after its legalization %.2f ps" \
+    $pass $setup_after_repair $setup_after_legalizing]
+  if {$pass == 2 || $setup_after_legalizing >= $setup_after_repair - 30.0} break
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+}
 if {$setup_after_legalizing < $setup_after_repair - 30.0} {
   write_db $::env(IBA_BUILD)/5_1_grt_failed.odb
   error [format "legalizing the repair cost %.1f ps of setup" [expr {$setup_after_repair - $setup_after_legalizing}]]
