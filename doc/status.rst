@@ -129,15 +129,19 @@ mutants, coverage and the netlist checks.
 Open items
 ----------
 
-- Release 1.3 is not signed off. W3 (record *Run W3*) is laid out to GDS
-  at this commit and waits for its whole sign-off run. Each ECO round's
+- Release 1.3 is not signed off. W3 (record *Run W3*, commit 214ba6c)
+  passed every sign-off check, and its verdict failed only on a pending row
+  for the routing check that had nothing under it, now removed. The port
+  arbiter was repaired again after W3 (commit 2bd1c58), so the layout and
+  sign-off of the present RTL are W4's (record *Run W4*). Each ECO round's
   repair reads the nets it changes on placement estimates, which on this
   block are optimistic for buffered nets with many loads (W3: +20 ps
   estimated, -35 ps extracted, twice on lane 1's select and once on port
   5's scheduler deficit); the split ECO after the third round splits such
-  nets by location. Sign-off's routing check reports markers at its 17 um
-  tiles that are gone at other tile sizes (record of W2), so on this block
-  it runs all three of its passes.
+  nets by location.
+- The own clock checks fail on W3: mean insertion 392.4 ps and skew 80.7
+  ps at SS, and 13 tree pins over the 60 ps clock-path slew limit (67.39
+  ps at SS, none over at TT and FF).
 
 - Clock insertion and skew. The project's own clock check fails on S11
   with a mean insertion of 373.7 ps and a skew of 81.6 ps at SS, against the
@@ -177,6 +181,16 @@ These are known from the runs and reviews.
   the scheduler's reset can act in the first cycle of reset only, while the
   units it feeds are in reset too. No bench run observes either. A port-level mutant, port 4's backlog flag stuck at 1,
   survived the first draw and is now caught by ``port_shares``.
+- The bench run ``port_caps`` has little margin in two places. A MAC sends
+  at most one beat a cycle, half a cell, which is exactly a port's read
+  cap, so a port whose quantum asks for more than a quarter keeps only the
+  cells it queued in the warm-up (4 to 6 at the fewest in the window); if
+  it ran empty, the run's check that no port runs empty would fail with a
+  correct arbiter. Such a port sends exactly 25.00%, and the bench fails a
+  share above 25%, so lanes slightly below 2.0 cells a cycle would fail it
+  too. The bench checks two rows of quanta; thirty random sets in a private
+  build of the bench (STAGE_DEPTH 2) were within 0.52 points of the
+  expected shares, the worst a port held to 25% that sent 24.48%.
 - About half of the hold buffer chains of the clock tree stage (1,228 of
   3,284 in C25) delay the data SRAMs' write data, whose model asks for 50 ps
   of hold, because the write registers and the SRAMs are clocked at the same

@@ -7,7 +7,7 @@ estimated parasitics before routing and extracted ones from R5 on. Cell area cou
 Utilization counts cells, taps and macros over the 68,433 um2 core (60,130 um2
 for P1 and P2). R3 was stopped at 30% of the router's first pass, and its DRC
 figure is the router's count of markers at that point. R5's DRC figure is the
-router's final count, and S1's, S2's, S3's and W2's are sign-off's drc check (W2's in the 148 of 736 windows that it ran on). S3
+router's final count, and S1's, S2's, S3's, W2's and W3's are sign-off's drc check (W2's in the 148 of 736 windows that it ran on). S3
 ran only some of sign-off's checks (``signoff_s3.rst``), and S5 only DRC, LVS and
 antenna. E6's figures are E5's repair, which it routed again.
 
@@ -109,6 +109,9 @@ W3    clock tree     +0.26     0          -1.72     not run    --    --         
 W3    global route   -15.06    -24.61     -0.36     0          --    --         53.8%
 W3    detailed route -57.96    -1,781     -5.71     0          0     --         --
 W3    split ECO      +6.38     0          +5.09     0          --    --         --
+W3    sign-off       +6.38     0          +5.09     0          0     17,795     53.9%
+W4    clock tree     -1.55     -3.31      +3.30     not run    --    --         54%
+W4    global route   stopped   --         --        0          --    --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -218,10 +221,12 @@ Records:
   924f2b4), stopped in the detailed route after its global route's slew
   rounds left long detours; its hold buffers by class at the tree stage and
   global route.
+- ``signoff_w4.rst``: W4, the whole run of the port arbiter's second
+  repair; its first start stopped at the global route's guard.
 - ``signoff_w3.rst``: W3, the third whole run of release 1.3, flow to GDS
-  with a third ECO round and the split ECO; its figures are the flow's own
-  extraction, and partial sign-off runs on two earlier databases; no whole
-  sign-off run yet.
+  with a third ECO round and the split ECO, and its whole sign-off run:
+  every check passed, and the verdict failed only on a pending row with
+  nothing under it.
 - ``signoff_w2.rst``: W2, the second whole run of release 1.3 (commit
   f9a7a64, with the port arbiter and POOL repairs and the SRAM check
   derates), sign-off failed on setup (-4.9 ps) and on DRC at the

@@ -14,15 +14,24 @@ every stage (``md5sum -c`` on each stamp). The make was stopped once,
 one minute into the detailed route, and started again from there; the
 detailed route's time below is that of the second start.
 
-Sign-off did not run in whole on W3: the flow ended at 10:14 UTC, five and a half hours into the session, and a
-whole sign-off run of this block took over two hours on this machine in W2
-without ending. It is the first step of the next run. What was read:
+The whole sign-off run came in the next session: ``make signoff
+SIGNOFF_FLAGS=--record`` in the same checkout and build folder, with every
+stamp still equal to this record's commit, so make went straight to
+sign-off. It took 2 h 23 min (8,552 s), of which the routing check's three
+passes were the last 5 minutes after the clocks, SDC and IR checks.
 
-- the flow's own reading of the final database: the extraction of
-  ``flow/eco_extract.tcl`` and the flow's SDC at SS and FF;
-- sign-off with ``--only slack,clocks,electrical,drc,routing`` (own
-  ``--out`` folders) on two earlier final databases, that of the third
-  round (before the split ECO) and that of the split ECO's first version.
+::
+
+   FAIL  routing      5 of 6 items passed, 8552 s
+           fail pending/*: nothing fails under the pending row iba:routing: remove the row
+   SIGNOFF FAIL iba (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check passes, and the one failure is the pending row for the routing
+check's markers, which had nothing under it: the routing check read 0
+violations, 0 opens and 0 shorts on 119,268 signal nets. The row is
+removed. Sign-off was not run again after that, so W3 has no SIGNOFF PASS
+line. The project's own checks, run beside it, pass except the two clock
+checks that have pending rows (below).
 
 Timing through the flow
 -----------------------
@@ -135,16 +144,51 @@ Flow stage times
    "split ECO (second version)", "1,792", "--"
    "final, GDS", "307", "355"
 
+Whole sign-off run
+------------------
+
+=================================== =========================================
+Figure (sign-off, W3's final data)  Value
+=================================== =========================================
+Setup, func (capture)               +6.38 ps at SS, +181.4 (+178.6) ps at TT, +229.4 (+228.5) ps at FF
+Hold, func, capture and shift       +16.7 ps at SS, +12.8 ps at TT, +5.1 ps at FF
+Slew and capacitance                0 pins over; worst slew 291.6 of 320 ps at SS (place15979/A)
+Clock slew at register pins, TT     34.23 ps (at most 60), 0 of 22,424 pins over
+Port skew, func                     25.1 ps at SS, 22.5 ps at TT, 23.7 ps at FF (at most 50)
+Mean clock arrival                  392.4 ps at SS, 312.0 ps at TT, 269.6 ps at FF
+Routing                             0 violations, 0 opens, 0 shorts, 1,314,369 um of wire
+DRC, LVS                            pass (110,784 markers in 16 rules that stock blocks break too)
+IR drop, static                     VDD 1.51%, VSS 1.67% (at most 2.4%)
+Power, sign-off's window at TT      122.34 mW; SRAMs 71.44 mW, standard cells 50.90 mW
+Cell area, utilization              17,795 um2, 53.9%
+Mutants, coverage                   90% and 90% control; lines and branches 100%
+=================================== =========================================
+
+Own checks run beside it (``make own-checks``): trace-case, xprop,
+gate-assertions, slvt-share (9.07% SLVT), scan-shift (12 chains, 22,422
+flops, every chain reproduced its pattern) and bist-netlist pass. Two fail
+and keep their pending rows:
+
+::
+
+   OWN FAIL clock-budget SS insertion 392.4 ps outside 250..350 ps; SS skew 80.7 ps not under 50 ps, deviations -25.8 to +55.0 ps
+   OWN FAIL clock-slew worst clkbuf_gate59_1_0/A on net u_port[1].u_ingress.g_entry[1].entry_clk 67.39 ps over 60 ps at SS func; worst SS 67.39 ps (13 over), TT 56.94 ps (0 over), FF 55.26 ps (0 over)
+
+Cell area, 17,795 um2, is over release 1.2's 17,492 um2. The growth has
+not been broken down by cause.
+
+W3's RTL is that of commit f9a7a64. The port arbiter was changed after
+it (commit 2bd1c58), so W3 is not the layout of the present RTL. The
+next whole run, W4, lays out that change.
+
 Not run or not checked
 ----------------------
 
-- Sign-off in whole, and so its verdict, the register-pin clock slew and
-  port skew of the final database unless given above, the power table
-  against sign-off's report and the IR drop of the final database.
-- The project's own checks (clock budget, clock-path slew, scan shift,
-  BIST netlist and the rest) on W3.
-- The hand-off views, pin order, grid description, spare list and the
-  release run, which follow a signed-off run.
+- A sign-off run after the routing row's removal, and so a SIGNOFF PASS
+  line for W3.
+- The power table against sign-off's report, the hand-off views, pin
+  order, grid description, spare list and the release run, which follow a
+  signed-off run of the present RTL.
 - The split ECO's rule is applied to the nets of the worst path of each
   missing endpoint and to the slew nets; paths through the split nets'
   other loads gain a buffer's delay and are only read on the extraction

@@ -26,20 +26,25 @@ Releases
   built (design review, cases T1 to T5 and findings R1 to R21). Its commits
   add the clock target table, the clock-path slew limit and its check,
   spare cells and their list, the new tree and the hold buffer count by
-  class. They also repair two RTL faults found against the interface, the
-  port arbiter's shares at full load and a POOL write inside the admission
-  window, each with a bench run that failed before the repair, and derate
-  the SRAMs' setup and hold checks by 10%. The first whole run, W1 at
+  class. They also repair three RTL faults found against the interface,
+  the port arbiter's shares at full load, its shares when a quantum asks
+  for more than a quarter of the lanes, and a POOL write inside the
+  admission window, each with a bench run that failed before the repair,
+  and derate the SRAMs' setup and hold checks by 10%. The first whole run, W1 at
   commit 924f2b4, was stopped in its detailed route (record *Run W1*). The
-  second, W2 at commit f9a7a64 (record *Run W2*), is the layout of the
-  present RTL and constraints: sign-off failed on setup (-4.9 ps at SS) and
+  second, W2 at commit f9a7a64 (record *Run W2*), laid out the first two
+  RTL repairs and the derates: sign-off failed on setup (-4.9 ps at SS) and
   on DRC at the double-width clock wires, which the flow no longer draws
-  (commit 99d53a9). The third, W3 (record *Run W3*), is the flow of this
-  README's commit to GDS with a third ECO round and a split ECO for
-  high-fanout nets; its whole sign-off run has not been made yet. On the
-  flow's own extraction its final database meets setup and hold, and
-  sign-off's partial runs on two earlier W3 databases passed DRC and, on
-  the split ECO's first version, setup and hold.
+  (commit 99d53a9). The third, W3 at commit 214ba6c (record *Run W3*),
+  adds a third ECO round and a split ECO for high-fanout nets. Its whole
+  sign-off run passed every check and failed only on a pending row for the
+  routing check that had nothing under it; the row is removed, and the run
+  was not made again, so W3 has no SIGNOFF PASS line. The project's own
+  clock checks fail on it (insertion, skew and clock-path slew). After W3
+  the port arbiter was repaired again for quanta that ask for more than a
+  quarter of the lanes (commit 2bd1c58, bench run `port_caps`), so W3 is
+  not the layout of this README's RTL. W4, the whole run of that RTL, is
+  in progress (record *Run W4*).
 - Release 1.2 is commit d15c73a, the database of run S11 (`make signoff`
   from an empty build folder at commit 03079ae, both ECO rounds, SIGNOFF
   PASS with 28 passed). The release commit adds S11's record and documents
@@ -57,44 +62,46 @@ Releases
 - Release 1.0 is commit a18f709, the database of run S7. It was not signed
   off, because setup missed by 6.7 ps at SS (record of REL1).
 
-W2's figures are from its run at commit f9a7a64 and those of release 1.2
-from run S11 at commit 03079ae, unless a row names another run. The bench
-runs `port_shares` and `pool_window` came after f9a7a64; their figures are
-from CI's bench at this README's commit. Release 1.1's figures are in its
-commit.
+W3's figures are from its sign-off run and own checks at commit 214ba6c,
+and those of release 1.2 from run S11 at commit 03079ae, unless a row
+names another run. The bench run `port_caps` came after 214ba6c: the
+table gives it on W3's RTL, and on this README's RTL every share of both
+rows is exact to 0.01 point (bench at commit 339c727). Release 1.1's figures
+are in its commit.
 
-| Target | Limit or goal | W2 (f9a7a64, not signed off) | Release 1.2 (S11) |
+| Target | Limit or goal | W3 (214ba6c, not signed off) | Release 1.2 (S11) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL on slack and drc, 19 passed, routing and clocks unfinished when the session stopped | PASS, 28 passed; release run REL12 29 passed |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | -4.9 ps (port 3 staging to lane 1): fails | +13.6 ps (port 5 staging to lane 1) |
-| Hold at FF, TT, SS, 8 ps | slack >= 0; W2: SRAM checks derated 10% (55 ps) | +2.3, +13.2, +12.4 ps | +5.2, +13.1, +16.9 ps (SRAM checks 50 ps) |
-| Slew | Liberty's and the SDC's limits | 0 pins over | 0 pins over, worst 309.6 of 320 ps at SS |
-| Clock slew at register pins, TT (sign-off) | at most 60 ps | not read (sign-off's clocks check unfinished) | 44.7 ps |
-| Clock-path slew, every tree pin at SS (own check) | at most 60 ps (`set_max_transition -clock_path` in every mode) | 64.74 ps, 7 pins over: fails | 145.1 ps, 301 pins over: fails |
-| Port skew at SS | at most 50 ps | not read (sign-off's clocks check unfinished) | 25.3 ps |
-| Clock tree (own check) | insertion about 300 ps (250 to 350), skew under 50 ps at SS | 382.3 ps, 57.4 ps: fails | 373.7 ps, 81.6 ps: fails |
-| Port budgets | MAC 400/450 ps, lane 500/550 ps | in the SDCs; checked by `signoff --early` and the constraints checks (CI) | the same |
+| Sign-off | SIGNOFF PASS | FAIL only on a pending row with nothing under it (routing); 27 passed, every check passes | PASS, 28 passed; release run REL12 29 passed |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +6.38 ps | +13.6 ps (port 5 staging to lane 1) |
+| Hold at FF, TT, SS, 8 ps | slack >= 0; W3: SRAM checks derated 10% (55 ps) | +5.1, +12.8, +16.7 ps | +5.2, +13.1, +16.9 ps (SRAM checks 50 ps) |
+| Slew | Liberty's and the SDC's limits | 0 pins over, worst 291.6 of 320 ps at SS | 0 pins over, worst 309.6 of 320 ps at SS |
+| Clock slew at register pins, TT (sign-off) | at most 60 ps | 34.23 ps | 44.7 ps |
+| Clock-path slew, every tree pin at SS (own check) | at most 60 ps (`set_max_transition -clock_path` in every mode) | 67.39 ps, 13 pins over: fails | 145.1 ps, 301 pins over: fails |
+| Port skew at SS | at most 50 ps | 25.1 ps | 25.3 ps |
+| Clock tree (own check) | insertion about 300 ps (250 to 350), skew under 50 ps at SS | 392.4 ps, 80.7 ps: fails | 373.7 ps, 81.6 ps: fails |
+| Port budgets | MAC 400/450 ps, lane 500/550 ps | the same | the same |
 | Power window | fill to first pause | 44.5 to 1141.5 ns (1,097 cycles) | 44.5 to 1078.5 ns (1,034 cycles) |
-| Standard-cell power, sign-off's window at TT | 1.2: at most 53 mW | 50.72 mW | 50.11 mW (-19.6%) |
-| Total power | on the peak fill window | 122.15 mW, SRAMs 71.43 mW | 121.5 mW, SRAMs 71.4 mW |
-| Standard-cell area | 1.2: at most 17,492 um2 | 17,740 um2 and 226 um2 of taps (over 1.2's cap) | 17,375 um2 |
-| Static IR drop | 2.4% a rail at peak power | VDD 1.50%, VSS 1.67% | VDD 1.50%, VSS 1.27% |
+| Standard-cell power, sign-off's window at TT | 1.2: at most 53 mW | 50.90 mW (sign-off's total less its SRAM power; power table not run) | 50.11 mW (-19.6%) |
+| Total power | on the peak fill window | 122.34 mW, SRAMs 71.44 mW | 121.5 mW, SRAMs 71.4 mW |
+| Standard-cell area | 1.2: at most 17,492 um2 | 17,795 um2 (sign-off's cell area; over 1.2's cap) | 17,375 um2 |
+| Static IR drop | 2.4% a rail at peak power | VDD 1.51%, VSS 1.67% | VDD 1.50%, VSS 1.27% |
 | Four ports backlogged, one queue | 2.0 and 0.5 cells a cycle | 2.000, 0.500 | 2.000, 0.500 |
 | Port shares, six ports backlogged | in proportion to the quanta (480 x3, 320 x3: 20% and 13.3%, within 1 point) | 20.00%, 13.33% (bench `port_shares`) | 18.75% and 12.49%: fails (bench `port_shares` on its RTL) |
+| Port shares, quanta over a quarter of the lanes | such a port sends 25%, the others share the rest by quantum (2047, 32 x4, 2047: 25% and 12.5%; 100 x2, 1500, 100 x3: 15% and 25%), within 1 point | 24.62, 24.60, 0.48, 0.40% on ports 1 to 4: fails (bench `port_caps` on its RTL) | not run |
 | POOL write inside the admission window | one POOL value an admission | no cell charged to headroom (bench `pool_window`) | a cell charged to headroom: fails (bench `pool_window` on its RTL) |
 | Pause | at most 5 cycles, no refusal | bench `pause` passes | bench `pause` passes (2 cycles, peak 242 of 243 cells, checked exactly) |
-| Cells | about 50,000 (ceiling 150,000 synthesized) | 106,789 at synthesis, 116,570 placed | 105,054 at synthesis, 113,528 placed |
-| SLVT share | at most 25% of instances | 9.08% (own check) | 8.76% |
-| Utilization | 52% at RTL freeze | 53.8% routed | 53.3% routed |
+| Cells | about 50,000 (ceiling 150,000 synthesized) | 106,777 at synthesis, 117,187 placed | 105,054 at synthesis, 113,528 placed |
+| SLVT share | at most 25% of instances | 9.07% (own check) | 8.76% |
+| Utilization | 52% at RTL freeze | 53.9% routed | 53.3% routed |
 | Outline | about 1.4:1, long side south | 310.6 x 220.3 um core | the same |
 | Scan | 12 chains within 5% | 12 of 1,868 to 1,869 flip-flops, 186 spares tied off, each reproduces its pattern | 12 of 1,868 flip-flops, each reproduces its pattern |
-| Routing | signals M1 to M7, DRC and LVS | M2 to M7, 0 router violations, LVS passes, DRC fails (160 markers at double-width clock wires, in 148 of 736 windows) | M2 to M7, 0 violations, DRC and LVS pass |
+| Routing | signals M1 to M7, DRC and LVS | M2 to M7, 0 violations, DRC and LVS pass | M2 to M7, 0 violations, DRC and LVS pass |
 | BIST, reset | passes on the final netlist; control outputs known | 2,566 cycles; 75 bits known (own checks) | the same |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 18 of 20 | 100%, 100%; 26 of 30, 16 of 20 |
 
 Power by group on sign-off's window at TT (`make power-table`; power
 tables of W2 and S11 in `runs/`; W2's without sign-off's total, whose
-report was not written), in mW:
+report was not written; W3's table was not made), in mW:
 
 | Group | W2 | Release 1.2 (S11) |
 |---|---|---|
@@ -121,11 +128,12 @@ Closed in release 1.2 (record of S11 unless another is named):
 
 Open (status note unless another is named):
 
-- W2's misses stand in `signoff/pending` with their figures: setup at SS,
-  the DRC markers at the double-width clock wires, and the own clock
-  checks at SS, insertion and skew (`own-clock-budget`, 382.3 ps and 57.4
-  ps) and the clock-path slew of 60 ps at every tree pin (`own-clock-slew`,
-  which OpenSTA's slew report does not judge; 64.74 ps, 7 pins over).
+- The own clock checks fail on W3 and stand in `signoff/pending` with
+  their figures: insertion and skew at SS (`own-clock-budget`, 392.4 ps and
+  80.7 ps) and the clock-path slew of 60 ps at every tree pin
+  (`own-clock-slew`, which OpenSTA's slew report does not judge; 67.39 ps,
+  13 pins over).
+- The layout and sign-off of this README's RTL (W4).
 - Release 1.2's runs did not repeat from the clock tree stage on. Release
   1.3 mirrors in a session of its own, and two runs from S11's placement
   were identical through the detailed route (record of repeatability), but
