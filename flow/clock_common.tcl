@@ -154,50 +154,6 @@ proc clock_sink_groups {groups} {
   return $sinks
 }
 
-# A clock driver over the limit at its largest size gets a BUFx24 halfway to
-# its farthest sink, placed for the legalizer to settle.
-proc repeat_clock_driver {inst} {
-  set block [ord::get_db_block]
-  set out NULL
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { set out $iterm }
-  }
-  set net [$out getNet]
-  lassign [$out getAvgXY] - driver_x driver_y
-  set farthest ""
-  set distance -1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] - x y
-    set d [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$d > $distance} {
-      set distance $d
-      set farthest $iterm
-      set far_x $x
-      set far_y $y
-    }
-  }
-  if {$farthest eq ""} { return 0 }
-  set index 0
-  while {[$block findInst "clkbuf_route_$index"] ne "NULL"} { incr index }
-  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-  set buffer [odb::dbInst_create $block $master "clkbuf_route_$index"]
-  set long_net [odb::dbNet_create $block "clkbuf_route_net_$index"]
-  $long_net setSigType CLOCK
-  $farthest disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $long_net
-  $farthest connect $long_net
-  set core [$block getCoreArea]
-  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
-  set x [expr {min(max(($far_x + $driver_x) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max(($far_y + $driver_y) / 2, [$core yMin]), [$core yMax] - $row_height)}]
-  set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return 1
-}
-
 # A leaf driver over the limit at its largest size at global route is split:
 # a twin of the same master on the same input takes the half of its sinks
 # away from it (split at the median along the longer side of their box), and

@@ -63,14 +63,16 @@ if {$setup_after_legalizing < $setup_after_repair - 30.0} {
 # CLOCK-PATH SLEW
 # The tree stage built the tree to the limit less 4 ps on placement
 # estimates. On this stage's routes a driver over the limit less 2 ps is
-# sized up; one at its largest size is split if it drives leaves, or given a
-# BUFx24 halfway to its farthest sink if it drives the levels below; then
-# the changed nets are routed again, up to five rounds. In C31, 15 drivers
-# were over here; three rounds of sizing and repeaters alone (no split) left
-# two leaf drivers at 89.9 and 72.4 ps. A driver still over after the rounds
-# is written to 5_1_clock_slew.rpt and the stage goes on: the project's
-# clock-path slew check at sign-off (own-clock-slew) judges every tree pin
-# on the final extraction and fails there.
+# sized up, and one at its largest size is split if it drives leaves; then
+# the changed nets are routed again, up to five rounds. A driver of the
+# levels above the leaves is not given a repeater: in W4 the five repeaters
+# of the rounds put a BUFx24 stage ahead of whole subtrees and took lane 1's
+# registers from +29.4 to +54.5 ps off the mean arrival at SS, and ports 4
+# and 5's input registers to +31.3 and +24.6 ps, against sign-off's port
+# skew limit of 50 ps. A driver still over after the rounds is written to
+# 5_1_clock_slew.rpt and the stage goes on: the project's clock-path slew
+# check at sign-off (own-clock-slew) judges every tree pin on the final
+# extraction and fails there.
 # Only the new and resized tree cells move when the round is legalized: every
 # other placed cell is LOCKED for detailed_placement and PLACED again after
 # it. In W1 the first round also legalized the repair's cells (up to 36 um,
@@ -92,14 +94,8 @@ for {set round 0} {$round < 5 && $changed} {incr round} {
   global_route -start_incremental
   lassign [size_clock_drivers $slew_bound] resized over
   set split 0
-  set repeated 0
   foreach entry $over {
-    set inst [[ord::get_db_block] findInst [lindex $entry 0]]
-    if {[split_clock_driver $inst]} {
-      incr split
-    } else {
-      incr repeated [repeat_clock_driver $inst]
-    }
+    incr split [split_clock_driver [[ord::get_db_block] findInst [lindex $entry 0]]]
   }
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -113,8 +109,8 @@ for {set round 0} {$round < 5 && $changed} {incr round} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_rounds.rpt
   estimate_parasitics -global_routing
-  puts "clock slew round $round: $resized sized up, $split split, $repeated repeated, [llength $locked] cells held"
-  set changed [expr {$resized + $split + $repeated}]
+  puts "clock slew round $round: $resized sized up, $split split, [llength $locked] cells held"
+  set changed [expr {$resized + $split}]
 }
 lassign [size_clock_drivers $slew_bound 0] resized over
 set report [open $reports/5_1_clock_slew.rpt w]
