@@ -112,6 +112,8 @@ W3    split ECO      +6.38     0          +5.09     0          --    --         
 W3    sign-off       +6.38     0          +5.09     0          0     17,795     53.9%
 W4    clock tree     -1.55     -3.31      +3.30     not run    --    --         54%
 W4    global route   stopped   --         --        0          --    --         --
+W4    global route   -2.85     -6.81      -19.23    0          --    --         --
+W4    detailed route -58.97    --         -24.34    0          0     --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -222,7 +224,9 @@ Records:
   rounds left long detours; its hold buffers by class at the tree stage and
   global route.
 - ``signoff_w4.rst``: W4, the whole run of the port arbiter's second
-  repair; its first start stopped at the global route's guard.
+  repair; its first start stopped at the global route's guard, and its
+  second was stopped in the first ECO round once its global route had put
+  lane 1's registers 54.5 ps after the mean clock arrival.
 - ``signoff_w3.rst``: W3, the third whole run of release 1.3, flow to GDS
   with a third ECO round and the split ECO, and its whole sign-off run:
   every check passed, and the verdict failed only on a pending row with
