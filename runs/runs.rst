@@ -114,6 +114,7 @@ W4    clock tree     -1.55     -3.31      +3.30     not run    --    --         
 W4    global route   stopped   --         --        0          --    --         --
 W4    global route   -2.85     -6.81      -19.23    0          --    --         --
 W4    detailed route -58.97    --         -24.34    0          0     --         --
+W4    global route   +20.15    0          -5.57     0          --    --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:

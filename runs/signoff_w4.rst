@@ -105,5 +105,31 @@ tree stage runs again because ``clock_common.tcl`` joined its stamp.
 Third start
 -----------
 
-Started from the tree stage at that commit. Its state when this record was
-last written follows.
+Started from the tree stage at commit 780103b. The tree stage gave the
+same figures as before (setup -1.55 ps, hold +3.30 ps). Global route took
+1,864 s; the second repair pass ran as in the second start, and the slew
+rounds, now without repeaters, cost nothing::
+
+    legalization 2: setup after the repair 12.70 ps, after its legalization 20.15 ps
+    clock slew round 0: 6 sized up, 0 split, 116559 cells held
+    setup before the slew rounds 20.15 ps, after 20.15 ps
+
+The stage ended at setup +20.15 ps, TNS 0 and hold -5.57 ps. Four upper
+level drivers stay over the rounds' 58 ps bound at SS on global routes
+(``clkbuf_long_12`` 70.6 ps, ``clkbuf_port`` 66.2 ps, port 4's write gate
+60.7 ps, ``clkbuf_hooks`` 58.2 ps); the clock-path slew check judges them
+on the final extraction. Port registers off the mean arrival at SS on the
+stage's global routes (mean 381.4 ps), worst of each group: lane 0 +13.9
+ps, lane 1 +37.2 ps, port 4's inputs +14.1 ps, port 5's +7.4 ps, the other
+ports' inputs within -9.9 and +8.2 ps.
+
+The detailed route had started when this record was written, and the end
+of the session stopped it. The run goes on from the detailed route.
+
+Not run or not checked
+----------------------
+
+- The detailed route, the ECO rounds, GDS and sign-off of the third start.
+- The port registers' arrival was read by a private script on global
+  route estimates; sign-off's port skew on the final extraction is the
+  judge.
