@@ -275,11 +275,11 @@ other lane.
 - A port is eligible when a cell of it waits for a lane, and backlogged
   while it holds a cell that is queued, being read or waiting for a lane. A
   port reads at most one cell every two cycles, so a backlogged port is not
-  always eligible, and one port fills at most a quarter of the two lanes.
-- A decision takes the first eligible port at or after the pointer from the
-  highest of three levels: a deficit of 1024 bytes or more, a deficit above
-  zero, and no deficit left. A port taken from the last level is charged
-  below zero.
+  always eligible.
+- A port's rank is 0 while its deficit is zero or below, and otherwise 1
+  plus its deficit divided by 256 bytes and rounded down, from 1 to 8.
+- A decision takes an eligible port of the highest rank, the first at or
+  after the pointer.
 - A refill is made in every cycle in which a decision takes a port with no
   deficit left. It credits every backlogged port its quantum, the first
   winner of that cycle included, and the cycle's charges are made to the
@@ -289,9 +289,10 @@ other lane.
   -2048 bytes.
 
 Over a long backlog the bytes sent by each requester are in proportion to
-its quantum. At the port level, a port whose quantum asks for more than the
-quarter of the lanes that its reads can fill sends that quarter, and the
-other backlogged ports share the rest in proportion to their quanta. The
+its quantum, whatever the cycles in which the lanes take cells. At the port
+level, a port whose quantum asks for more than one cell every two cycles
+sends one cell every two cycles, and the other backlogged ports share the
+rest of the cells that the lanes take in proportion to their quanta. The
 exact order of decisions is not part of the interface.
 
 At the queue level, deficits are zero after reset, never fall below -31

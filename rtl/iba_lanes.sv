@@ -62,12 +62,12 @@ module iba_lanes (
   logic                            has_credit1;
   logic [5:0][10:0]                quantum;
   logic [5:0][11:0]                deficit;         // signed, -2048 to 2047
+  logic [5:0][7:0]                 rank;            // deficit in steps of 256 bytes, thermometer
   logic [5:0]                      positive;        // deficit above zero
-  logic [5:0]                      owed;            // deficit of 1024 bytes or more
+  logic [5:0][5:0]                 covers;          // rank of port i at least that of port j
   logic [5:0]                      backlogged;
   logic                            refill;
   logic [5:0]                      after_last;      // ports after the last winner
-  logic [5:0]                      eligible_owed;
   logic [5:0]                      eligible_positive;
   logic                            first_unpaid;
   logic                            second_unpaid;
@@ -153,27 +153,36 @@ module iba_lanes (
       port_number |= select[i] ? 3'(i) : 3'd0;
   endfunction
 
-  function automatic logic [5:0] first_of_levels(input logic [5:0] owed_set, input logic [5:0] positive_set,
-                                                  input logic [5:0] staged_set, input logic [5:0] after);
-    if (owed_set != 6'd0)
-      first_of_levels = round_robin(owed_set, after);
-    else if (positive_set != 6'd0)
-      first_of_levels = round_robin(positive_set, after);
-    else
-      first_of_levels = round_robin(staged_set, after);
+  // A port is taken when no other staged port outranks it. The comparisons
+  // use registered ranks only, so they settle while the heads are formed.
+  function automatic logic [5:0] highest(input logic [5:0] staged_set, input logic [5:0][5:0] covers,
+                                         input logic [5:0] after);
+    logic [5:0] set;
+    for (int i = 0; i < 6; i++) begin
+      set[i] = staged_set[i];
+      for (int j = 0; j < 6; j++)
+        if (j != i)
+          set[i] = set[i] && (!staged_set[j] || covers[i][j]);
+    end
+    highest = round_robin(set, after);
   endfunction
 
   function automatic logic at_least_two(input logic [5:0] set);
     at_least_two = (set & (set - 6'd1)) != 6'd0;
   endfunction
 
-  // A port that its reads hold to a quarter of the lanes keeps a large
-  // deficit. It is taken first whenever it has a cell staged, so that its
-  // reads are never held back by a full staging.
-  assign eligible_owed     = head_valid & owed;
+  // A decision takes the staged port with the largest deficit. A port that
+  // its reads hold back keeps more deficit than the others, so it is taken
+  // whenever it has a cell staged and a full staging never stops its reads.
   assign eligible_positive = head_valid & positive;
 
-  assign choice1 = first_of_levels(eligible_owed, eligible_positive, head_valid, after_last);
+  for (genvar i = 0; i < 6; i++) begin : g_covers
+    for (genvar j = 0; j < 6; j++) begin : g_other
+      assign covers[i][j] = (rank[i] | ~rank[j]) == 8'hff;
+    end
+  end
+
+  assign choice1 = highest(head_valid, covers, after_last);
 
   // The second decision is computed for every possible first winner and then
   // selected, which keeps it off the end of the first.
@@ -181,8 +190,7 @@ module iba_lanes (
     localparam logic [5:0] OTHERS = ~(6'd1 << first);
     localparam logic [5:0] LATER  = 6'(6'h3f << (first + 1));
 
-    assign second_after[first] = first_of_levels(eligible_owed & OTHERS, eligible_positive & OTHERS,
-                                                 head_valid & OTHERS, LATER);
+    assign second_after[first] = highest(head_valid & OTHERS, covers, LATER);
   end
 
   always_comb begin
@@ -201,8 +209,12 @@ module iba_lanes (
   assign head_pop     = grant1 | grant2;
 
   // DEFICITS
+  for (genvar port = 0; port < 6; port++) begin : g_positive
+    assign positive[port] = rank[port][0];
+  end
+
   // A refill is made in every cycle that grants a port with no deficit left.
-  // The owed and positive levels rank first, so the first grant goes to such
+  // Ports with deficit left rank first, so the first grant goes to such
   // a port when no staged port has deficit left, and the second when at most
   // one has. Counting the flags keeps the refill off the grant path.
   assign first_unpaid  = eligible_positive == 6'd0 && head_valid != 6'd0;
@@ -216,8 +228,9 @@ module iba_lanes (
   assign refilled   = {6{refill}} & backlogged;
   assign charged    = grant1 | grant2;
 
-  function automatic logic [1:0] levels(input logic [11:0] value);
-    levels = {!value[11] && value[10], !value[11] && value != 12'd0};
+  function automatic logic [7:0] ranks(input logic [11:0] value);
+    for (int k = 0; k < 8; k++)
+      ranks[k] = !value[11] && value != 12'd0 && value[10:8] >= 3'(k);
   endfunction
 
   for (genvar port = 0; port < 6; port++) begin : g_deficit
@@ -228,7 +241,7 @@ module iba_lanes (
     logic [11:0] with_both;
     logic [11:0] sum_charge;
     logic [11:0] next_deficit;
-    logic [1:0]  next_levels;
+    logic [7:0]  next_rank;
 
     // Charges precomputed for both outcomes, so only a select follows the
     // decision. A refill stops at 2047, and a refill with a charge cannot
@@ -240,24 +253,24 @@ module iba_lanes (
     assign with_charge  = deficit[port][11] && !sum_charge[11] ? 12'h800 : sum_charge;
     assign with_both    = with_quantum + minus_length;
 
-    // Levels of each outcome are also formed ahead of the select
+    // Ranks of each outcome are also formed ahead of the select
     always_comb begin
       case ({refilled[port], charged[port]})
         2'b10: begin
           next_deficit = with_quantum;
-          next_levels  = levels(with_quantum);
+          next_rank    = ranks(with_quantum);
         end
         2'b11: begin
           next_deficit = with_both;
-          next_levels  = levels(with_both);
+          next_rank    = ranks(with_both);
         end
         2'b01: begin
           next_deficit = with_charge;
-          next_levels  = levels(with_charge);
+          next_rank    = ranks(with_charge);
         end
         default: begin
           next_deficit = backlogged[port] ? deficit[port] : 12'd0;
-          next_levels  = backlogged[port] ? {owed[port], positive[port]} : 2'b00;
+          next_rank    = backlogged[port] ? rank[port] : 8'd0;
         end
       endcase
     end
@@ -265,11 +278,10 @@ module iba_lanes (
     always_ff @(posedge clk) begin
       if (reset_q) begin
         deficit[port]  <= 12'd0;
-        positive[port] <= 1'b0;
-        owed[port]     <= 1'b0;
+        rank[port]     <= 8'd0;
       end else begin
         deficit[port]  <= next_deficit;
-        {owed[port], positive[port]} <= next_levels;
+        rank[port]     <= next_rank;
       end
     end
   end
@@ -408,6 +420,9 @@ module iba_lanes (
     if (!reset_q) begin
       assert (refill == ((charged & ~positive) != 6'd0))
         else $error("lanes: refill %b disagrees with the grants to ports with no deficit left", refill);
+      for (int i = 0; i < 6; i++)
+        assert (rank[i] == ranks(deficit[i]))
+          else $error("lanes: port %0d rank %b disagrees with its deficit %0d", i, rank[i], $signed(deficit[i]));
       assert (response_enable || bus_rsp_rdata == '0)
         else $error("lanes: response data held with its gate closed");
     end
