@@ -50,7 +50,7 @@
       "+test=short_packets",
       "+test=lanes",
       "+test=fairness",
-      "+test=port_shares+port_caps+pool_window"
+      "+test=port_shares+port_caps+lane_rates+pool_window"
     ]
   },
   "spec": "doc/plan.rst",

@@ -226,6 +226,7 @@ package iba_agents;
     int stall_left;
     longint granted;               // credits driven, since the last reset
     longint received;              // cells seen, since the last reset
+    real withheld;                 // credits that the limit kept back, at the mode's rate
     longint granted_history[8];
     bit drive_credit;
     bit was_ready;
@@ -253,7 +254,11 @@ package iba_agents;
         return;
       end
       was_ready = 1;
-      if (held() >= LANE_CREDIT_LIMIT) return;
+      if (held() >= LANE_CREDIT_LIMIT) begin
+        if (mode == LANE_FULL) withheld += 1.0;
+        if (mode == LANE_RATE) withheld += real'(rate) / 100.0;
+        return;
+      end
       if (stall_left > 0) begin
         stall_left--;
         return;
@@ -2170,67 +2175,118 @@ module iba_tb;
   endtask
 
   // PORT SHARES
-  // A port reads at most one cell every two cycles, so it fills at most a
-  // quarter of the lanes. Ports whose share of the quanta passes 25% are held
-  // there, and the rest of the lanes is shared again among the others by
-  // quantum until no share passes it.
-  function automatic real lane_share(int quanta[PORTS], logic [PORTS-1:0] ports, int port);
+  localparam real PORT_READ_RATE = 0.5;   // cells a cycle
+
+  // A port reads at most one cell every two cycles. Ports whose quanta ask
+  // for more cells than that are held at half a cell a cycle, and the cells
+  // left on the lanes are shared again among the others until none passes it.
+  // Quanta count bytes, so a port's cells go by its quantum over its cell length.
+  function automatic void fill_lanes(int quanta[PORTS], int cell_bytes[PORTS], logic [PORTS-1:0] ports,
+                                     real lane_rate, output real cells[PORTS], output logic [PORTS-1:0] read_limited);
     logic [PORTS-1:0] sharing = ports;
     logic [PORTS-1:0] over;
-    real rest = 100.0;
-    int quantum_sum;
+    real rest;
+    real weight_sum;
     do begin
-      quantum_sum = 0;
+      rest = lane_rate - PORT_READ_RATE * real'($countones(ports & ~sharing));
+      weight_sum = 0.0;
       over = '0;
-      for (int p = 0; p < PORTS; p++) if (sharing[p]) quantum_sum += quanta[p];
+      for (int p = 0; p < PORTS; p++) if (sharing[p]) weight_sum += real'(quanta[p]) / real'(cell_bytes[p]);
       for (int p = 0; p < PORTS; p++)
-        if (sharing[p] && rest * real'(quanta[p]) > 25.0 * real'(quantum_sum)) over[p] = 1;
+        if (sharing[p] && rest * real'(quanta[p]) / real'(cell_bytes[p]) > PORT_READ_RATE * weight_sum) over[p] = 1;
       sharing &= ~over;
-      rest -= 25.0 * real'($countones(over));
     end while (over != '0);
-    if (sharing[port]) return rest * real'(quanta[port]) / real'(quantum_sum);
-    return ports[port] ? 25.0 : 0.0;
+    read_limited = ports & ~sharing;
+    for (int p = 0; p < PORTS; p++) begin
+      if (sharing[p]) cells[p] = rest * real'(quanta[p]) / real'(cell_bytes[p]) / weight_sum;
+      else cells[p] = read_limited[p] ? PORT_READ_RATE : 0.0;
+    end
+  endfunction
+
+  function automatic real lane_share(int quanta[PORTS], int cell_bytes[PORTS], logic [PORTS-1:0] ports,
+                                     real lane_rate, int port);
+    real cells[PORTS];
+    logic [PORTS-1:0] read_limited;
+    real all_bytes = 0.0;
+    fill_lanes(quanta, cell_bytes, ports, lane_rate, cells, read_limited);
+    for (int p = 0; p < PORTS; p++) all_bytes += cells[p] * real'(cell_bytes[p]);
+    return 100.0 * cells[port] * real'(cell_bytes[port]) / all_bytes;
   endfunction
 
   // Bytes that each port of the set sends over the lanes from now to the end
-  // cycle, against the share of the lanes that its quantum gives within the set.
-  task automatic check_shares(int quanta[PORTS], logic [PORTS-1:0] ports, longint window_end);
+  // cycle, against its share of the cells that the lanes took in that time.
+  task automatic check_shares(int quanta[PORTS], int cell_bytes[PORTS], logic [PORTS-1:0] ports, longint window_end);
     longint window_start = cycle;
     longint bytes_before[PORTS] = port_bytes;
-    longint cells_before = lane_total();
+    longint cells_before[PORTS];
+    longint lane_before = lane_total();
+    longint granted_before[LANES];
+    real withheld_before[LANES];
     longint all_bytes = 0;
     int fewest_held[PORTS];
+    real window;
     real cells_per_cycle;
+    real offered = 0.0;
+    real expected_cells[PORTS];
+    logic [PORTS-1:0] read_limited;
 
-    for (int p = 0; p < PORTS; p++) fewest_held[p] = PORT_CELLS;
+    for (int p = 0; p < PORTS; p++) begin
+      fewest_held[p] = PORT_CELLS;
+      cells_before[p] = port_cells(p);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      granted_before[l] = lane[l].granted;
+      withheld_before[l] = lane[l].withheld;
+    end
     while (cycle < window_end) begin
       tick();
       for (int p = 0; p < PORTS; p++) fewest_held[p] = min2(fewest_held[p], model.total_high(p));
     end
 
-    cells_per_cycle = real'(lane_total() - cells_before) / real'(window_end - window_start);
+    // Lanes against their credits. Credits banked while the ports were idle
+    // keep the pipeline at its limit, so the credits that it held back count
+    // as offered: a lane that skips a cycle then loses one.
+    window = real'(window_end - window_start);
+    for (int l = 0; l < LANES; l++)
+      offered += real'(lane[l].granted - granted_before[l]) + lane[l].withheld - withheld_before[l];
+    cells_per_cycle = real'(lane_total() - lane_before) / window;
     for (int p = 0; p < PORTS; p++) all_bytes += port_bytes[p] - bytes_before[p];
-    $display("cycles %0d to %0d: %0d cells, %0.4f cells a cycle, %0d bytes",
-             window_start, window_end, lane_total() - cells_before, cells_per_cycle, all_bytes);
+    $display("cycles %0d to %0d: %0d cells, %0.4f cells a cycle of %0.4f offered, %0d bytes",
+             window_start, window_end, lane_total() - lane_before, cells_per_cycle, offered / window, all_bytes);
+    if (cells_per_cycle < offered / window - 0.01)
+      fail($sformatf("backlogged ports fill the lanes at %0.4f cells a cycle, below the %0.4f offered",
+                     cells_per_cycle, offered / window));
+
+    // shares of the bytes
+    fill_lanes(quanta, cell_bytes, ports, cells_per_cycle, expected_cells, read_limited);
     for (int p = 0; p < PORTS; p++) begin
       longint bytes = port_bytes[p] - bytes_before[p];
+      longint cells = port_cells(p) - cells_before[p];
       real share = 100.0 * real'(bytes) / real'(all_bytes);
-      real expected = lane_share(quanta, ports, p);
+      real expected = lane_share(quanta, cell_bytes, ports, cells_per_cycle, p);
+      real port_rate = real'(cells) / window;
       if (!ports[p]) begin
         $display("port %0d idle: %0d bytes", p, bytes);
         if (bytes > 0) fail($sformatf("bench: idle port %0d sent %0d bytes in the share window", p, bytes));
         continue;
       end
-      $display("port %0d quantum %0d: %0d bytes, share %0.2f%%, expected %0.2f%%, fewest cells held %0d",
-               p, quanta[p], bytes, share, expected, fewest_held[p]);
+      $display("port %0d quantum %0d: %0d bytes in %0d-byte cells, share %0.2f%%, expected %0.2f%%, %0.4f cells a cycle, expected %0.4f%s, fewest cells held %0d",
+               p, quanta[p], bytes, cell_bytes[p], share, expected, port_rate, expected_cells[p],
+               read_limited[p] ? " (read limit)" : "", fewest_held[p]);
       if (fewest_held[p] == 0) fail($sformatf("bench: port %0d ran empty in the share window", p));
       if (share > expected + 1.0 || share < expected - 1.0)
         fail($sformatf("port %0d with quantum %0d took %0.2f%% of the bytes, expected %0.2f%% within 1 point",
                        p, quanta[p], share, expected));
-      if (share > 25.0) fail($sformatf("port %0d took %0.2f%% of the bytes, above 25%%", p, share));
+      if (read_limited[p] && port_rate < PORT_READ_RATE - 0.01)
+        fail($sformatf("port %0d with quantum %0d sent %0.4f cells a cycle, expected %0.3f from its reads",
+                       p, quanta[p], port_rate, PORT_READ_RATE));
+
+      // Staging may hold STAGE_DEPTH cells at the window's start, which may
+      // leave in consecutive cycles.
+      if (real'(cells - model.stage_depth) > PORT_READ_RATE * window)
+        fail($sformatf("port %0d sent %0d cells in %0d cycles, above %0.3f cells a cycle",
+                       p, cells, window_end - window_start, PORT_READ_RATE));
     end
-    if (cells_per_cycle < 1.99)
-      fail($sformatf("backlogged ports fill the lanes at %0.4f cells a cycle, below 2.0", cells_per_cycle));
   endtask
 
   // Six ports offer three cells a cycle to two lanes, so every port stays
@@ -2240,6 +2296,7 @@ module iba_tb;
   // otherwise no refill comes and they are served in turn.
   task automatic test_port_shares();
     int quanta[PORTS] = '{480, 480, 480, 320, 320, 320};
+    int cell_bytes[PORTS] = '{default: 32};
     int idle_port = 4;
     int idle_window = 6000;
     longint window_start = cycle + 5000;
@@ -2265,7 +2322,7 @@ module iba_tb;
       mac[p].pick_unpaused = 1;
     end
     while (cycle < window_start) tick();
-    check_shares(quanta, '1, window_end);
+    check_shares(quanta, cell_bytes, '1, window_end);
 
     // one port idle
     mac[idle_port].traffic = 0;
@@ -2275,17 +2332,17 @@ module iba_tb;
     end
     if (model.total_high(idle_port) != 0) fail($sformatf("bench: port %0d never drained", idle_port));
     tick(40);
-    check_shares(quanta, ~(PORTS'(1) << idle_port), cycle + idle_window);
+    check_shares(quanta, cell_bytes, ~(PORTS'(1) << idle_port), cycle + idle_window);
     drain();
   endtask
 
   // PORT CAPS
   // One row of quanta from a fresh reset. Every port stays backlogged, and
-  // a port whose quantum asks for more than a quarter of the lanes sends one
-  // cell every two cycles while the others share the rest by quantum.
-  task automatic port_caps_row(int quanta[PORTS]);
+  // a port whose quantum asks for more than one cell every two cycles sends
+  // that while the others share the rest of the lanes by quantum.
+  task automatic port_caps_row(int quanta[PORTS], int cell_bytes[PORTS], int lane1_rate, int window);
     longint window_start = cycle + 5000;
-    longint window_end = window_start + 15000;
+    longint window_end = window_start + window;
     int addresses[$];
     logic [31:0] values[$];
     max_cycles = window_end + 6000;
@@ -2298,15 +2355,25 @@ module iba_tb;
     write_registers(addresses, values);
     read_registers(addresses);
 
-    // 32-byte cells on priorities that are not paused
+    // Cells shorter than 32 bytes come one to a packet, so that every cell
+    // of the port has the same length.
     for (int p = 0; p < PORTS; p++) begin
-      traffic_on(p, 2, 16);
-      mac[p].last_bytes = 15;
+      if (cell_bytes[p] == 32) traffic_on(p, 2, 16);
+      else traffic_on(p, 2, 2);
+      mac[p].last_bytes = cell_bytes[p] - 17;
       mac[p].whole_cells = 1;
       mac[p].pick_unpaused = 1;
     end
+
+    // lane credits
+    lanes_mode(LANE_FULL);
+    if (lane1_rate < 100) begin
+      lane[1].mode = LANE_RATE;
+      lane[1].rate = lane1_rate;
+    end
+
     while (cycle < window_start) tick();
-    check_shares(quanta, '1, window_end);
+    check_shares(quanta, cell_bytes, '1, window_end);
     drain();
   endtask
 
@@ -2315,14 +2382,35 @@ module iba_tb;
   task automatic test_port_caps();
     int two_capped[PORTS] = '{2047, 32, 32, 32, 32, 2047};
     int one_capped[PORTS] = '{100, 100, 1500, 100, 100, 100};
+    int cell_bytes[PORTS] = '{default: 32};
     max_cycles = cycle + 1000;
     start_up();
-    port_caps_row(two_capped);
+    port_caps_row(two_capped, cell_bytes, 100, 15000);
 
     reset_block(8);
     wait_ready();
     identify();
-    port_caps_row(one_capped);
+    port_caps_row(one_capped, cell_bytes, 100, 15000);
+  endtask
+
+  // LANE RATES
+  // Lane 1 takes a cell in some cycles only. A port held by its reads then
+  // gets more than a quarter of the cells, and the others share what is left.
+  // The second row mixes 17-byte cells with full ones, so the ports' cells
+  // and bytes no longer go together.
+  task automatic test_lane_rates();
+    int first_quanta[PORTS] = '{1338, 360, 579, 630, 1945, 450};
+    int first_bytes[PORTS] = '{default: 32};
+    int second_quanta[PORTS] = '{1782, 249, 580, 110, 1632, 470};
+    int second_bytes[PORTS] = '{32, 17, 32, 17, 32, 17};
+    max_cycles = cycle + 1000;
+    start_up();
+    port_caps_row(first_quanta, first_bytes, 46, 20000);
+
+    reset_block(8);
+    wait_ready();
+    identify();
+    port_caps_row(second_quanta, second_bytes, 64, 20000);
   endtask
 
   // POOL WRITE IN THE ADMISSION WINDOW
@@ -2508,6 +2596,7 @@ module iba_tb;
       "fairness": test_fairness();
       "port_shares": test_port_shares();
       "port_caps": test_port_caps();
+      "lane_rates": test_lane_rates();
       "pool_window": test_pool_window();
       default: fail($sformatf("no test named %s", name));
     endcase
