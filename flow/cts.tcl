@@ -642,7 +642,7 @@ set slew_bound [expr {$slew_limit - 4.0}]
 # centre of its own. Drivers of the upper levels, whose sinks are BUFx24s,
 # are not split, since each twin loads the net above it: in C29 that ran up
 # the trunk to the pin buffer.
-proc split_driver {inst} {
+proc split_driver {inst {force 0}} {
   global dbu core row_height
   set block [ord::get_db_block]
   set out NULL
@@ -658,7 +658,7 @@ proc split_driver {inst} {
   }
   if {[llength $points] < 2} { return 0 }
   foreach point $points {
-    if {[[[[lindex $point 2] getInst] getMaster] getName] eq "BUFx24_ASAP7_75t_SL"} { return 0 }
+    if {!$force && [[[[lindex $point 2] getInst] getMaster] getName] eq "BUFx24_ASAP7_75t_SL"} { return 0 }
   }
   set halves [split_groups $points [expr {([llength $points] + 1) / 2}] 1000.0]
   set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
@@ -751,13 +751,26 @@ proc repeat_farthest {inst} {
   return 1
 }
 
+# A driver that is still over after two repeaters is split after all. In
+# W5's first start a free level-2 driver stayed over the bound through seven
+# rounds of one repeater each and ended at 74.4 ps.
 proc size_tree {bound} {
+  set repeated [dict create]
   for {set round 0} {$round < 10} {incr round} {
     lassign [size_clock_drivers $bound] resized over
+    if {[llength $over]} { puts "clock slew: over [lrange $over 0 9]" }
     set split 0
     foreach entry $over {
-      set inst [[ord::get_db_block] findInst [lindex $entry 0]]
-      if {![split_driver $inst]} { incr split [repeat_farthest $inst] } else { incr split }
+      set name [lindex $entry 0]
+      set inst [[ord::get_db_block] findInst $name]
+      if {[dict exists $repeated $name] && [dict get $repeated $name] >= 2} {
+        incr split [split_driver $inst 1]
+      } elseif {![split_driver $inst]} {
+        incr split [repeat_farthest $inst]
+        dict incr repeated $name
+      } else {
+        incr split
+      }
     }
     if {$split} { puts "clock slew: $split drivers split or repeated" }
     if {!$resized && !$split} break
