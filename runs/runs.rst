@@ -115,6 +115,7 @@ W4    global route   stopped   --         --        0          --    --         
 W4    global route   -2.85     -6.81      -19.23    0          --    --         --
 W4    detailed route -58.97    --         -24.34    0          0     --         --
 W4    global route   +20.15    0          -5.57     0          --    --         --
+W4    detailed route -27.96    -545.84    -12.02    0          0     --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -227,7 +228,8 @@ Records:
 - ``signoff_w4.rst``: W4, the whole run of the port arbiter's second
   repair; its first start stopped at the global route's guard, and its
   second was stopped in the first ECO round once its global route had put
-  lane 1's registers 54.5 ps after the mean clock arrival.
+  lane 1's registers 54.5 ps after the mean clock arrival; the third was
+  ended after its detailed route, when the port arbiter changed again.
 - ``signoff_w3.rst``: W3, the third whole run of release 1.3, flow to GDS
   with a third ECO round and the split ECO, and its whole sign-off run:
   every check passed, and the verdict failed only on a pending row with

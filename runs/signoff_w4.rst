@@ -123,13 +123,33 @@ stage's global routes (mean 381.4 ps), worst of each group: lane 0 +13.9
 ps, lane 1 +37.2 ps, port 4's inputs +14.1 ps, port 5's +7.4 ps, the other
 ports' inputs within -9.9 and +8.2 ps.
 
-The detailed route had started when this record was written, and the end
-of the session stopped it. The run goes on from the detailed route.
+Detailed route and end of the run
+---------------------------------
+
+The next session ran ``make route`` on the third start's global route. The
+detailed route took 2,402 s at 12 threads and ended with 0 router
+violations. Its extraction (``flow/eco_extract.tcl``) was read by a private
+script that loads it the way the first ECO round does (placement estimates
+underneath, the flow's SDC read again), before any repair::
+
+    worst slack max -27.96
+    worst slack min -12.02
+    tns max -545.84
+
+The second start's detailed route read -58.97 ps and -24.34 ps there. Port
+registers off the mean arrival at SS on the extraction (mean 372.6 ps),
+worst of each group: lane 1 +36.3 ps, lane 0 +15.4 ps, port 4's inputs
++15.2 ps, port 0's -20.9 ps; every group is within sign-off's 50 ps.
+
+The run ends here. The port arbiter was changed again in commit f8ddd93
+(ranks of 256 bytes in place of the 1024-byte level), so W4's netlist is
+not the RTL's, and W5 lays the new RTL out from synthesis.
 
 Not run or not checked
 ----------------------
 
-- The detailed route, the ECO rounds, GDS and sign-off of the third start.
+- The ECO rounds, GDS and sign-off of the third start: W4 has no sign-off
+  run.
 - The port registers' arrival was read by a private script on global
-  route estimates; sign-off's port skew on the final extraction is the
-  judge.
+  route estimates and on the detailed route's extraction; sign-off's port
+  skew on the final extraction is the judge.
