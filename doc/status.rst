@@ -10,15 +10,18 @@ of run S8. Every figure below is from S11 unless it names another run, and
 The RTL is frozen. Every unit is written at full size, the bench passes all
 twelve runs, and the outline was set at RTL freeze so that cells, taps and
 macros fill 52% of a 310.6 x 220.3 um core (run P3). After freeze an RTL
-change needs a reason from a report, a review or a failing test. Two
-changes have been made since release 1.1. Release 1.2 gates the clock of
-the control registers; its reason is S8's power table, and its plan was
-reviewed before it (design review, findings G1 to G11). Release 1.3 makes
-the port arbiter's refill wait for every backlogged port and credit them
-all, and loads the POOL limit with the POOL write (interface, sections
-Arbitration and Events that meet on one resource); the bench runs
-``port_shares`` and ``pool_window`` failed before the change and pass
-after it.
+change needs a reason from a report, a review or a failing test. Release
+1.2 gates the clock of the control registers; its reason is S8's power
+table, and its plan was reviewed before it (design review, findings G1 to
+G11). Release 1.3 changes the port arbiter and loads the POOL limit with
+the POOL write (interface, sections Arbitration and Events that meet on one
+resource). The arbiter now refills every backlogged port with every grant
+to a port with no deficit left, and takes the eligible port of the highest
+deficit rank, so that bytes follow the quanta and a port that its reads
+hold back sends one cell every two cycles, whatever cycles the lanes take
+cells in. The bench runs ``port_shares``, ``port_caps``, ``lane_rates`` and
+``pool_window`` each failed on the RTL before its change and pass after
+it.
 
 Release 1.3 in progress
 -----------------------
@@ -132,8 +135,10 @@ Open items
 - Release 1.3 is not signed off. W3 (record *Run W3*, commit 214ba6c)
   passed every sign-off check, and its verdict failed only on a pending row
   for the routing check that had nothing under it, now removed. The port
-  arbiter was repaired again after W3 (commit 2bd1c58), so the layout and
-  sign-off of the present RTL are W4's (record *Run W4*). Each ECO round's
+  arbiter was changed twice after W3 (commits 2bd1c58 and f8ddd93). W4, the
+  run of the first, was ended after its detailed route (record *Run W4*),
+  and the layout and sign-off of the present RTL are W5's (record *Run
+  W5*), which is in progress. Each ECO round's
   repair reads the nets it changes on placement estimates, which on this
   block are optimistic for buffered nets with many loads (W3: +20 ps
   estimated, -35 ps extracted, twice on lane 1's select and once on port
@@ -167,8 +172,9 @@ These are known from the runs and reviews.
 - Sign-off builds its bench without ``--assert``, so the RTL's immediate
   assertions, among them those on the clock gate enables, run only in the
   project's own check ``own-gate-assertions``.
-- Sign-off's mutant draw on the RTL of release 1.3 with the present bench
-  (27 of 30 drawn, 18 of 20 control) leaves five survivors. Three are
+- Sign-off's mutant draw on the present RTL and bench (26 of 30 drawn, 18
+  of 20 control; the bar is 85%, so one more survivor would fail it) leaves
+  six survivors. Three are
   equivalent in effect by reading the RTL, which sign-off's proof did not
   settle: the quantum clamp compared with 33 instead of 32 (both store 32
   for a write of 32), the ingress FIFO's full compare with one bit stuck at 0
@@ -179,8 +185,22 @@ These are known from the runs and reviews.
   inverted stays in reset outside reset, so the self-test never reaches that
   macro, and the macro models hold no fault to report. A read slot taken in
   the scheduler's reset can act in the first cycle of reset only, while the
-  units it feeds are in reset too. No bench run observes either. A port-level mutant, port 4's backlog flag stuck at 1,
+  units it feeds are in reset too. No bench run observes either. The sixth,
+  new with the rank arbiter, is the second decision with one comparison's
+  term for another port not being staged stuck at 1 (``rtl/iba_lanes.sv``,
+  function ``highest``): after a first grant to port 3, a staged port 2
+  that outranks port 4 no longer keeps port 4 from the second grant. A third
+  ``lane_rates`` row (quanta 32, 32, 96, 2047, 32, 32, lane 1 at 50%) fails
+  with it (port 4 12.24% against 9.49%) in a private build of the mutated
+  netlist and passes without it; sign-off's draw has not been run again
+  with that row. A port-level mutant, port 4's backlog flag stuck at 1,
   survived the first draw and is now caught by ``port_shares``.
+- The bench run ``lane_rates`` is measured with one seed, and its expected
+  shares follow the lane rate that the seed's credits give. A read-limited
+  port must reach 0.49 cells a cycle; at STAGE_DEPTH 2 port 4 reaches
+  0.4993. The credits that the pipeline's limit held back are counted at
+  the lane's average rate, not from its draws. In the second row the ports
+  with 17-byte cells also send one-cell packets.
 - The bench run ``port_caps`` has little margin in two places. A MAC sends
   at most one beat a cycle, half a cell, which is exactly a port's read
   cap, so a port whose quantum asks for more than a quarter keeps only the

@@ -116,6 +116,10 @@ W4    global route   -2.85     -6.81      -19.23    0          --    --         
 W4    detailed route -58.97    --         -24.34    0          0     --         --
 W4    global route   +20.15    0          -5.57     0          --    --         --
 W4    detailed route -27.96    -545.84    -12.02    0          0     --         --
+W5    clock tree     stopped   --         --        not run    --    --         --
+W5    clock tree     -0.46     -0.50      +3.41     not run    --    --         --
+W5    global route   -13.43    -18.43     -2.57     0          --    --         --
+W5    detailed route -15.71    -62.74     -10.92    0          0     --         --
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -230,6 +234,10 @@ Records:
   second was stopped in the first ECO round once its global route had put
   lane 1's registers 54.5 ps after the mean clock arrival; the third was
   ended after its detailed route, when the port arbiter changed again.
+- ``signoff_w5.rst``: W5, the whole run of the port arbiter by deficit rank
+  (commit f8ddd93); its first start stopped in the tree stage on an
+  upper-level driver over the clock-path slew bound, and its second is in
+  the first ECO round.
 - ``signoff_w3.rst``: W3, the third whole run of release 1.3, flow to GDS
   with a third ECO round and the split ECO, and its whole sign-off run:
   every check passed, and the verdict failed only on a pending row with

@@ -2398,11 +2398,17 @@ module iba_tb;
   // gets more than a quarter of the cells, and the others share what is left.
   // The second row mixes 17-byte cells with full ones, so the ports' cells
   // and bytes no longer go together.
+  // In the third only port 3 is held by its reads, so it takes the first
+  // decision whenever it has a cell staged. Port 4 is then the first after
+  // the pointer for the second, but gives way to port 2 while port 2 ranks
+  // higher; taken by the pointer alone, it sends more than its share.
   task automatic test_lane_rates();
     int first_quanta[PORTS] = '{1338, 360, 579, 630, 1945, 450};
     int first_bytes[PORTS] = '{default: 32};
     int second_quanta[PORTS] = '{1782, 249, 580, 110, 1632, 470};
     int second_bytes[PORTS] = '{32, 17, 32, 17, 32, 17};
+    int third_quanta[PORTS] = '{32, 32, 96, 2047, 32, 32};
+    int third_bytes[PORTS] = '{default: 32};
     max_cycles = cycle + 1000;
     start_up();
     port_caps_row(first_quanta, first_bytes, 46, 20000);
@@ -2411,6 +2417,11 @@ module iba_tb;
     wait_ready();
     identify();
     port_caps_row(second_quanta, second_bytes, 64, 20000);
+
+    reset_block(8);
+    wait_ready();
+    identify();
+    port_caps_row(third_quanta, third_bytes, 50, 6000);
   endtask
 
   // POOL WRITE IN THE ADMISSION WINDOW

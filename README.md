@@ -42,9 +42,13 @@ Releases
   was not made again, so W3 has no SIGNOFF PASS line. The project's own
   clock checks fail on it (insertion, skew and clock-path slew). After W3
   the port arbiter was repaired again for quanta that ask for more than a
-  quarter of the lanes (commit 2bd1c58, bench run `port_caps`), so W3 is
-  not the layout of this README's RTL. W4, the whole run of that RTL, is
-  in progress (record *Run W4*).
+  quarter of the lanes (commit 2bd1c58, bench run `port_caps`), and once
+  more so that a port that its reads hold back keeps one cell every two
+  cycles when lane 1 takes cells in only some cycles (commit f8ddd93,
+  bench run `lane_rates`). W3 is therefore not the layout of this README's
+  RTL. W4, the run of commit 2bd1c58, was ended after its detailed route
+  (record *Run W4*). W5, the whole run of this README's RTL, is in
+  progress (record *Run W5*).
 - Release 1.2 is commit d15c73a, the database of run S11 (`make signoff`
   from an empty build folder at commit 03079ae, both ECO rounds, SIGNOFF
   PASS with 28 passed). The release commit adds S11's record and documents
@@ -64,9 +68,11 @@ Releases
 
 W3's figures are from its sign-off run and own checks at commit 214ba6c,
 and those of release 1.2 from run S11 at commit 03079ae, unless a row
-names another run. The bench run `port_caps` came after 214ba6c: the
-table gives it on W3's RTL, and on this README's RTL every share of both
-rows is exact to 0.01 point (bench at commit 339c727). Release 1.1's figures
+names another run. The bench runs `port_caps` and `lane_rates` came after
+214ba6c: the table gives them on earlier RTL, and on this README's RTL
+every share of `port_caps` is exact to 0.01 point and every share of
+`lane_rates` is within 0.1 point of the expected (bench at commit
+9d7990e). Release 1.1's figures
 are in its commit.
 
 | Target | Limit or goal | W3 (214ba6c, not signed off) | Release 1.2 (S11) |
@@ -87,7 +93,8 @@ are in its commit.
 | Static IR drop | 2.4% a rail at peak power | VDD 1.51%, VSS 1.67% | VDD 1.50%, VSS 1.27% |
 | Four ports backlogged, one queue | 2.0 and 0.5 cells a cycle | 2.000, 0.500 | 2.000, 0.500 |
 | Port shares, six ports backlogged | in proportion to the quanta (480 x3, 320 x3: 20% and 13.3%, within 1 point) | 20.00%, 13.33% (bench `port_shares`) | 18.75% and 12.49%: fails (bench `port_shares` on its RTL) |
-| Port shares, quanta over a quarter of the lanes | such a port sends 25%, the others share the rest by quantum (2047, 32 x4, 2047: 25% and 12.5%; 100 x2, 1500, 100 x3: 15% and 25%), within 1 point | 24.62, 24.60, 0.48, 0.40% on ports 1 to 4: fails (bench `port_caps` on its RTL) | not run |
+| Port shares, quanta that ask for more than one cell every two cycles | such a port sends one cell every two cycles, the others share the rest by quantum (2047, 32 x4, 2047: 25% and 12.5%; 100 x2, 1500, 100 x3: 15% and 25%), within 1 point | 24.62, 24.60, 0.48, 0.40% on ports 1 to 4: fails (bench `port_caps` on its RTL) | not run |
+| Port shares, lane 1 credited in some cycles | the same rule against the cells the lanes take (1338, 360, 579, 630, 1945, 450 at 46%: port 4 at 0.5 cells a cycle, 34.0%), within 1 point | not run on its RTL; commit 2bd1c58's RTL fails (port 4 at 0.456 cells a cycle, 31.0%; bench `lane_rates`) | not run |
 | POOL write inside the admission window | one POOL value an admission | no cell charged to headroom (bench `pool_window`) | a cell charged to headroom: fails (bench `pool_window` on its RTL) |
 | Pause | at most 5 cycles, no refusal | bench `pause` passes | bench `pause` passes (2 cycles, peak 242 of 243 cells, checked exactly) |
 | Cells | about 50,000 (ceiling 150,000 synthesized) | 106,777 at synthesis, 117,187 placed | 105,054 at synthesis, 113,528 placed |
