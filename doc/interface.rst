@@ -289,11 +289,15 @@ other lane.
   -2048 bytes.
 
 Over a long backlog the bytes sent by each requester are in proportion to
-its quantum, whatever the cycles in which the lanes take cells. At the port
-level, a port whose quantum asks for more than one cell every two cycles
-sends one cell every two cycles, and the other backlogged ports share the
-rest of the cells that the lanes take in proportion to their quanta. The
-exact order of decisions is not part of the interface.
+its quantum. At the queue level, and at the port level among ports that
+their reads do not hold back, this holds whatever the cycles in which the
+lanes take cells. At the port level, while at least one lane has a credit
+in every cycle, a port whose quantum asks for more than one cell every two
+cycles sends one cell every two cycles, and the other backlogged ports
+share the rest of the cells that the lanes take in proportion to their
+quanta. Cycles in which neither lane has a credit can cost such a port read
+slots, most at STAGE_DEPTH 2. The exact order of decisions is not part of
+the interface.
 
 At the queue level, deficits are zero after reset, never fall below -31
 bytes and never exceed the quantum of the queue's last refill. So while two

@@ -17,9 +17,9 @@ G11). Release 1.3 changes the port arbiter and loads the POOL limit with
 the POOL write (interface, sections Arbitration and Events that meet on one
 resource). The arbiter now refills every backlogged port with every grant
 to a port with no deficit left, and takes the eligible port of the highest
-deficit rank, so that bytes follow the quanta and a port that its reads
-hold back sends one cell every two cycles, whatever cycles the lanes take
-cells in. The bench runs ``port_shares``, ``port_caps``, ``lane_rates`` and
+deficit rank, so that bytes follow the quanta and, while at least one
+lane has a credit in every cycle, a port that its reads hold back sends one
+cell every two cycles. The bench runs ``port_shares``, ``port_caps``, ``lane_rates`` and
 ``pool_window`` each failed on the RTL before its change and pass after
 it.
 
