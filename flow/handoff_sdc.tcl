@@ -85,13 +85,20 @@ read_sdc_strict $reference_sdc
 set_propagated_clock [all_clocks]
 
 # Every register must take part in the mean: one whose active edge the clock does
-# not reach (as behind a clock gate in shift) would be left out of it.
+# not reach (as behind a clock gate in shift) would be left out of it. The spare
+# flip-flops have their clock pin tied low and take no part; the hand-off SDC
+# check leaves them out by the same rule.
 lassign [::clock_arrival::measure $reference_clock] - measured_pins -
 set macros [::clock_arrival::macros]
 set registers 0
+set spares 0
 set missing {}
 foreach pin [all_registers -clock_pins] {
   if {[[[$pin instance] cell] name] in $macros} continue
+  if {[string match spare_* [get_full_name $pin]] && [sta::pin_sim_logic_value $pin] eq "0"} {
+    incr spares
+    continue
+  }
   incr registers
   if {![dict exists $measured_pins $pin]} { lappend missing [get_full_name $pin] }
 }
@@ -100,7 +107,7 @@ if {[llength $missing]} {
   error "$reference_sdc leaves registers without a clock at their active edge, so the mean would leave out\
     [llength $missing] of $registers, e.g. [lrange $missing 0 4]"
 }
-puts "$reference_mode: all $registers register clock pins in the mean"
+puts "$reference_mode: all $registers register clock pins in the mean, $spares spare flip-flops with the clock tied low left out"
 
 # REFERENCE
 # at_mean_arrival returns '-clock CLOCK -reference_pin PIN': PIN is the clock pin
