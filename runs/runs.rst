@@ -120,6 +120,9 @@ W5    clock tree     stopped   --         --        not run    --    --         
 W5    clock tree     -0.46     -0.50      +3.41     not run    --    --         --
 W5    global route   -13.43    -18.43     -2.57     0          --    --         --
 W5    detailed route -15.71    -62.74     -10.92    0          0     --         --
+W5    first ECO      +4.61     0          +4.76     0          0     --         --
+W5    split ECO      +6.08     0          +5.04     0          0     --         --
+W5    sign-off       +6.08     0          +5.04     0          0     17,718     53.8%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -236,8 +239,11 @@ Records:
   ended after its detailed route, when the port arbiter changed again.
 - ``signoff_w5.rst``: W5, the whole run of the port arbiter by deficit rank
   (commit f8ddd93); its first start stopped in the tree stage on an
-  upper-level driver over the clock-path slew bound, and its second is in
-  the first ECO round.
+  upper-level driver over the clock-path slew bound, its second was ended
+  in the first ECO round with the session, its third, from an empty build
+  folder on a new machine, reached the GDS with the same figures, and its
+  fourth, again from an empty build folder on another machine, reached
+  the GDS and its whole sign-off run: SIGNOFF PASS with 28 passed, the same figures as the third start to the GDS.
 - ``signoff_w3.rst``: W3, the third whole run of release 1.3, flow to GDS
   with a third ECO round and the split ECO, and its whole sign-off run:
   every check passed, and the verdict failed only on a pending row with
