@@ -92,6 +92,9 @@ foreach inst [$block getInsts] {
 # Hold keeps 5 ps: with 20 ps on R14's route, 13,581 endpoints fell within the
 # margin, and the repair stopped at its buffer limit (RSZ-0060) after 6,114.
 global_route -start_incremental
+source $::env(FLOW_DIR)/clock_common.tcl
+source $::env(FLOW_DIR)/eco_clock_slew.tcl
+
 # DATA SRAM CLOCKS
 # The tree balances the SRAMs' clocks to the registers' mean on placement
 # estimates. On S10's first-round extraction the registers' mean at SS was
@@ -115,7 +118,6 @@ global_route -start_incremental
 # arrival less the registers' mean and the group's target, is read again
 # after the delay goes in, and a delay that takes it past the range is
 # removed.
-source $::env(FLOW_DIR)/clock_common.tcl
 set clock_targets [read_clock_targets $::env(IBA_ROOT)/constraints/clock_targets.csv]
 set clock_sinks [clock_sink_groups $clock_targets]
 proc slow_clock_arrival {iterm} {
@@ -180,9 +182,16 @@ foreach sram $sram_candidates {
   regsub {u_data\.u_ram$} [get_full_name $sram] {u_ingress.u_write_gate.u_icg} gate
   set gate_clock [get_pins -quiet $gate/CLK]
   if {$gate_clock eq ""} { error "eco: no write gate $gate beside [get_full_name $sram]" }
-  set name [format "clkbuf_write_eco_%s_%d" [file tail $::env(IBA_BUILD)] $sram_delays]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $gate_clock -buffer_name $name -net_name ${name}_net
-  puts "eco: one delay ahead of $gate"
+  # A twin from the clock-path slew repair (eco_clock_slew.tcl) takes the
+  # same delay, ahead of its own clock pin.
+  set twin_index 0
+  foreach pin [concat $gate_clock [get_pins -quiet ${gate}_slew*/CLK]] {
+    set name [format "clkbuf_write_eco_%s_%d" [file tail $::env(IBA_BUILD)] $sram_delays]
+    if {$twin_index} { append name _$twin_index }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin -buffer_name $name -net_name ${name}_net
+    puts "eco: one delay ahead of [get_full_name $pin]"
+    incr twin_index
+  }
   incr sram_delays
 }
 foreach inst [$block getInsts] {

@@ -51,7 +51,7 @@ SPARES_INPUTS := $(FLOW_DIR)/spares.tcl $(COMMON_TCL)
 CTS_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_mirror.tcl $(FLOW_DIR)/clock_common.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 GRT_INPUTS := $(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/clock_common.tcl $(FLOW_DIR)/scan_enable.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 DRT_INPUTS := $(FLOW_DIR)/route_detail.tcl $(COMMON_TCL)
-ECO_INPUTS := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_handover.tcl $(FLOW_DIR)/clock_common.tcl $(FLOW_DIR)/eco_route.tcl \
+ECO_INPUTS := $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_clock_slew.tcl $(FLOW_DIR)/eco_handover.tcl $(FLOW_DIR)/clock_common.tcl $(FLOW_DIR)/eco_route.tcl \
   $(FLOW_DIR)/eco_join.tcl $(FLOW_DIR)/eco_splice.tcl $(FLOW_DIR)/eco_markers.tcl $(FLOW_DIR)/names.tcl $(FLOW_DIR)/timing_setup.tcl $(COMMON_TCL) $(IBA_SDC)
 FINISH_INPUTS := $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/names.tcl $(COMMON_TCL)
 
