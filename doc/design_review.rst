@@ -273,8 +273,8 @@ them up. The note is the plan after both.
    * - R7
      - The limit was not in the flow's SDC, nothing repaired it after the tree stage, and the sizing steps left out the SRAM buffers.
      - serious
-     - The limit in ``flow.sdc``; sizing before and after the balance on global routes; a check at global route. As built: global route sizes drivers over the limit less 2 ps, splits a leaf driver at its largest size and repeats an upper-level one, in up to five rounds, and writes any driver still over to its report (5_1_clock_slew.rpt) without stopping; ``own-clock-slew`` judges the final extraction.
-     - The tree stage and global route logs; ``own-clock-slew``
+     - The limit in ``flow.sdc``; sizing before and after the balance on global routes; a check at global route. As built: global route sizes drivers over the limit less 2 ps and splits a leaf driver at its largest size, in up to five rounds (a clock gate or an upper-level driver at its largest size is left as it is), and writes any driver still over to its report (5_1_clock_slew.rpt) without stopping; the first ECO round reads every clock net on the detailed route's extraction and gives a net over the limit less 2 ps a larger driver or a twin driver that takes its far loads; ``own-clock-slew`` judges the final extraction.
+     - The tree stage and global route logs, the first ECO round's report (5_3_eco_clock_slew.rpt); ``own-clock-slew``
    * - R8
      - In shift mode OpenSTA passes no edge through a clock gate whose SE is held at 1, so the slew below the gates would go unread.
      - moderate

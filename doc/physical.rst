@@ -140,7 +140,12 @@ repairs slew, setup and hold on the detailed route's extraction, read over
 placement estimates so that every net it changes is estimated again, with 20
 ps of setup margin and 5 ps of hold margin, and routes the whole repaired design again in a session read from
 DEF (``flow/eco_route.tcl``), whose wires are replayed into the repaired
-database (``flow/eco_join.tcl``). The same scripts run a second time on the
+database (``flow/eco_join.tcl``). Before it repairs, the first round reads every clock net at SS on the
+extraction (``flow/eco_clock_slew.tcl``): a net over the clock-path slew
+limit less 2 ps gets the next larger driver, or, where its driver is at its
+largest size, a twin of that driver beside it (with the delay buffers that
+feed the driver alone) that takes the half of its loads farther away; the
+rounds after it read the new tree on their extraction. The same scripts run a second time on the
 first round's route, since the nets that a round changes are read on
 placement estimates, and a third time, which repairs only if its extraction
 misses setup or hold at either corner and otherwise changes nothing. After the ECO, ``flow/finish.tcl`` fills the rows with plain filler
