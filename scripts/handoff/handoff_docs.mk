@@ -17,8 +17,8 @@
 SHELL := /bin/bash
 HANDOFF_DOCS_DEF ?= build/iba/6_final.def
 HANDOFF_DOCS_SIGNOFF ?= build/signoff/iba
-HANDOFF_DOCS_RUN ?= the final database of run W5
-HANDOFF_DOCS_PICTURE ?= runs/ir_peak_w5.png
+HANDOFF_DOCS_RUN ?= the final database of run W6
+HANDOFF_DOCS_PICTURE ?= runs/ir_peak_w6.png
 HANDOFF_DOCS_OUT ?= build/handoff_docs
 HANDOFF_DOCS_PYTHON ?= python3
 HANDOFF_DOCS_LEF_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
