@@ -6,10 +6,11 @@ from an empty build folder at commit 03079ae, both ECO rounds, SIGNOFF PASS
 with 28 passed). Release 1.1 is commit c0c7f3b, the database of run S8.
 
 Release 1.3 is not cut. Its RTL, constraints and flow are laid out by run
-W5 (``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at
-commit 72289d3, record *Run W5*), whose verdict is SIGNOFF PASS with 28 passed (not applicable: frozen, antenna, rebuilt, levels, faults, record). Every
-figure below is W5's unless it names another run, and ``runs/signoff.csv``
-holds W5's sign-off figures.
+W6 (the flow at commit 4e4aaef from an empty build folder, ``make eco4``
+then ``make signoff SIGNOFF_FLAGS=--record``, record *Run W6*), whose
+verdict is SIGNOFF PASS with 28 passed (not applicable: frozen, antenna,
+rebuilt, levels, faults, record). Every figure below is W6's unless it
+names another run, and ``runs/signoff.csv`` holds W6's sign-off figures.
 
 The RTL is frozen: after freeze a change needs a reason from a report, a
 review or a failing test. Every unit is written at full size, and the
@@ -37,50 +38,53 @@ Against release 1.2, release 1.3 changes:
   (``doc/spare_cells.csv``, ``make spare-list``).
 - Hold buffers counted by class (``make hold-classes``).
 - Three ECO rounds on the routed database (the third repairs only a miss)
-  and a split ECO for high-fanout nets on paths that still miss setup.
+  and a split ECO for high-fanout nets on paths that still miss setup. The
+  first round also repairs the clock nets over the clock-path slew limit
+  less 2 ps on the extraction, by a larger driver or a twin driver.
 
 The bench runs ``port_shares``, ``port_caps``, ``lane_rates`` and
-``pool_window`` each failed on the RTL before its change, and pass in W5's
+``pool_window`` each failed on the RTL before its change, and pass in W6's
 sign-off run.
 
 Status by class
 ---------------
 
-Every class below is from W5's sign-off run at commit 72289d3 and the own checks run beside it.
+Every class below is from W6's sign-off run and the own checks run beside it.
 
-- Setup: closed; +6.08 ps at SS (func and capture), +157.5 ps at TT, +218.3 ps at FF; shift +4.6 ns.
-- Hold: closed with the SRAM checks derated by 10%; +5.04 ps at FF, +12.52 ps at TT, +24.03 ps at SS in every mode.
-- Electrical: closed; 0 pins over Liberty's and the SDC's limits (worst slew 286.2 of 320 ps at SS, capacitance 20.06 of 23.04 fF).
-- Clock slew at TT: closed; 44.55 ps at the register clock pins (at most 60), port skew 21.1 ps at SS (at most 50).
-- Power and area: 122.16 mW on sign-off's window at TT, 50.59 mW of it in standard cells; standard-cell area 17,718 um2, over release 1.2's bar of 17,492 um2 (the growth has not been broken down by cause); static IR drop VDD 1.49%, VSS 1.31%.
+- Setup: closed; +5.62 ps at SS (func and capture), +160.1 ps at TT, +218.7 ps at FF; shift +4.6 ns.
+- Hold: closed with the SRAM checks derated by 10%; +3.90 ps at FF, +11.07 ps at TT, +23.15 ps at SS in every mode.
+- Electrical: closed; 0 pins over Liberty's and the SDC's limits in sign-off (worst slew 290.7 of 320 ps at SS, capacitance 19.77 of 23.04 fF), and 0 tree pins over the SDC's clock-path limit of 60 ps in the project's check ``own-clock-slew`` (59.18 ps at SS, 54.28 ps at TT, 54.57 ps at FF, 27,557 pins in func, shift and capture).
+- Clock slew at TT: closed; 43.91 ps at the register clock pins (at most 60), port skew 23.8 ps at SS (at most 50).
+- Power and area: 122.21 mW on sign-off's window at TT, 50.65 mW of it in standard cells; standard-cell area 17,777 um2, over release 1.2's bar of 17,492 um2 (the growth has not been broken down by cause); static IR drop VDD 1.49%, VSS 1.31%.
 - Clock structure: open (below).
-- Routing time and memory: the flow took 3 h 20 min to GDS and sign-off 2 h 26 min on 15 cores (record *Run W5*).
+- Routing time and memory: the flow took 3 h 8 min to the split ECO and sign-off 2 h 19 min on 15 cores (record *Run W6*).
 - Mutants and coverage: closed; lines 100%, branches 99.7%; 27 of 30 mutants and 18 of 20 control (below).
 
 Open items
 ----------
 
-- Sign-off of the present RTL is closed: W5 ends in SIGNOFF PASS, and its hand-off views are built from its final database and pass their checks (``make handoff-check``, ``make handoff-faults``).
-- Clock insertion, skew and clock-path slew. The project's own checks fail
-  on W5: insertion 384.1 ps and skew 53.9 ps at SS (``own-clock-budget``; 142 of 1,477 write registers outside their window), and clock-path slew 66.15 ps at SS with 2 of 27,559 pins over, 0 at TT and FF (``own-clock-slew``). Both stand in ``signoff/pending``. The plan asks for a mean insertion of about 300 ps (250
-  to 350) and a skew under 50 ps at SS, and a clock-path transition of at
-  most 60 ps. Sign-off's clock items pass (clock slew at register pins,
-  port skew), and a top level takes the insertion from the hand-off views.
-  ``make signoff`` ends with a failure status on these checks after
-  sign-off's verdict.
+- Sign-off of the present RTL is closed: W6 ends in SIGNOFF PASS. Its hand-off views are built from its final database; ``make handoff-check`` passes the LEF, and its timing model and SDC checks and ``make handoff-faults`` on W6 had not ended when this note was written (record *Run W6*).
+- Clock insertion and skew. The project's own check fails on W6:
+  insertion 381.8 ps and skew 53.4 ps at SS (``own-clock-budget``; 32 of
+  1,650 write registers outside their window). It stands in
+  ``signoff/pending``. The plan asks for a mean insertion of about 300 ps
+  (250 to 350) and a skew under 50 ps at SS. Sign-off's clock items pass
+  (clock slew at register pins, port skew), and a top level takes the
+  insertion from the hand-off views. ``make signoff`` ends with a failure
+  status on this check after sign-off's verdict.
 - The release 1.3 plan's own targets for the base layers (note *Clock
   tree, hold buffers and spare cells: release 1.3 plan*) are missed in
-  three places. The mean insertion is 384.1 ps at SS against at most
+  three places. The mean insertion is 381.8 ps at SS against at most
   350 ps. The clock nets keep the default width and spacing on M5 to M7,
   where the layer target asks for double width and spacing on M6 and M7:
   double width breaks the kit's width rules M6.W.3 and M7.W.3, and a rule
-  of three times the minimum width has not been tried. W5 ends with
-  4,276 hold buffers, against the plan's aim of 3,350 and the
+  of three times the minimum width has not been tried. W6 ends with
+  4,826 hold buffers (W5: 4,276), against the plan's aim of 3,350 and the
   target of half of release 1.2's 4,143, about 2,070, which the plan
-  judges out of reach of its means (1,713 on the data SRAMs' write data, 721 on scan inputs, 1,525 on other register inputs, 317 on SRAM pins; ``make hold-classes``).
-- Repeatability: W5's third and fourth starts, each from an empty build folder on a machine of its own, gave the same final DEF, the same ECO rounds and the same sign-off figures (record *Run W5*).
+  judges out of reach of its means (1,786 on the data SRAMs' write data, 853 on scan inputs, 1,763 on other register inputs, 424 on SRAM pins; ``make hold-classes``). The ECO rounds added 658 of them in W6 and 108 in W5; the cause of the difference has not been measured.
+- Repeatability: W5's third and fourth starts, each from an empty build folder on a machine of its own, gave the same final DEF, the same ECO rounds and the same sign-off figures (record *Run W5*). W6 has had one start; its stages before the ECO gave W5's figures.
 - Release 1.3 is not cut: the release run (``signoff run --release``) has
-  not been made on W5.
+  not been made on W6.
 
 Known weaknesses
 ----------------
@@ -131,16 +135,26 @@ flow.
 - The ECO's timing estimate is optimistic on high-fanout nets: it reads the
   extraction, and the nets it routes again come back with other wires. The
   ECO routes again the nets of every cell beside a repaired one, so that
-  pins keep their access points (1,087 of the 1,632 nets of W5's first
+  pins keep their access points (2,998 of the 4,486 nets of W6's first
   round). The route stops on pins that lost their access points and is
-  tried again with them released (W5's first round routed at its third
+  tried again with them released (W6's first round routed at its second
   attempt); the cause of the lost access was not traced.
-- Two upper-level clock drivers stay over the global route's slew bound of
-  58 ps in W5 (port 1's write gate, 65.9 ps, and ``clkbuf_port``, 64.0 ps,
-  on global routes); the stage goes on, and the project's check
-  ``own-clock-slew`` judges the final layout (open items).
+- Two clock drivers at their largest size stay over the global route's
+  slew bound of 58 ps (port 1's write gate, 65.9 ps, and ``clkbuf_port``,
+  64.0 ps, on global routes); the first ECO round gives them twins on the
+  extraction. Only that round repairs clock nets: a net that a later round
+  takes over the limit is not repaired, and W6's worst clock-path pin,
+  59.18 ps at SS, is 0.82 ps under the limit.
+- The first ECO round reads a net that lost loads to a twin on an
+  extraction that still holds the wires to those loads (pessimistic), and
+  the twin's nets on placement estimates, until the second round's
+  extraction.
+- The first ECO round's delay ahead of a write gate goes ahead of the
+  gate's twins from the ECO (``_slew``) but not of a twin from the tree
+  stage (``_split``, port 5's write gate in W6); port 5's data SRAM clock
+  was not delayed in W6.
 - The design is about twice the planned size: 106,543 cells at
-  synthesis in W5, 22,466 of them flip-flops (22,464 scan flip-flops and
+  synthesis in W6, 22,466 of them flip-flops (22,464 scan flip-flops and
   the two of the reset synchronizer), against
   the plan's estimate of 50,000 cells. The plan's table of cells by unit
   (``make cells-table``) accounts for it: ingress 27%, admission 19%,
@@ -158,5 +172,5 @@ flow.
   interface allows, so it checks a looser MAC than the interface's.
 - With Verilator's random start-up values, RTL assertions fire in the first
   cycle, before reset takes effect. The sign-off bench runs are not affected.
-- The hand-off shift SDCs of W5 hold 2,511 pins by case analysis (the pins
+- The hand-off shift SDCs of W6 hold 2,510 pins by case analysis (the pins
   that ``scan_en`` reaches), and only OpenSTA has read them.

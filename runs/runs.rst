@@ -123,6 +123,10 @@ W5    detailed route -15.71    -62.74     -10.92    0          0     --         
 W5    first ECO      +4.61     0          +4.76     0          0     --         --
 W5    split ECO      +6.08     0          +5.04     0          0     --         --
 W5    sign-off       +6.08     0          +5.04     0          0     17,718     53.8%
+W6    detailed route -15.71    -62.74     -10.92    0          0     --         --
+W6    first ECO      -7.33     -12.98     -9.28     0          0     --         --
+W6    split ECO      +5.62     0          +3.90     0          0     --         --
+W6    sign-off       +5.62     0          +3.90     0          0     17,777     53.9%
 ===== ============== ========= ========== ========= ========== ===== ========== ===========
 
 Records:
@@ -244,6 +248,11 @@ Records:
   folder on a new machine, reached the GDS with the same figures, and its
   fourth, again from an empty build folder on another machine, reached
   the GDS and its whole sign-off run: SIGNOFF PASS with 28 passed, the same figures as the third start to the GDS.
+- ``signoff_w6.rst``: W6, W5's RTL and constraints with the first ECO
+  round's clock-path slew repair on the extraction (flow at commit
+  4e4aaef), from an empty build folder to the GDS and its whole sign-off
+  run: SIGNOFF PASS with 28 passed, and the project's clock-path slew check
+  passes (59.18 ps at SS, 0 pins over 60 ps).
 - ``signoff_w3.rst``: W3, the third whole run of release 1.3, flow to GDS
   with a third ECO round and the split ECO, and its whole sign-off run:
   every check passed, and the verdict failed only on a pending row with

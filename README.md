@@ -10,7 +10,7 @@ them on two 256-bit cell lanes. The block is lossless for MACs that obey
 pause. It is one flat level, `iba`, in ASAP7 at 1.0 GHz with twelve SRAM
 macros.
 
-![Final layout of run W5, the layout of release 1.3's RTL: SRAMs dark grey, each port in its own colour (darker: ingress, admission and free map; lighter: queue and scheduler), staging olive, lane unit pink, unnamed logic light grey](runs/layout_w5_final.png)
+![Final layout of run W6, the layout of release 1.3's RTL: SRAMs dark grey, each port in its own colour (darker: ingress, admission and free map; lighter: queue and scheduler), staging olive, lane unit pink, unnamed logic light grey](runs/layout_w6_final.png)
 
 The specification is in `doc/` (plan, interface, physical design, design
 review, protocol models, integration notes, clock gating note). The status
@@ -29,13 +29,15 @@ Releases
   derates the SRAMs' setup and hold checks by 10%; and adds the clock
   target table, the clock-path slew limit and its check, spare cells and
   their list, the hold buffer count by class, a third ECO round and a
-  split ECO. Each of the four bench runs failed on the RTL before its
-  change. Its layout is run W5 (record *Run W5*): `make signoff
-  SIGNOFF_FLAGS=--record` from an empty build folder at commit 72289d3,
-  SIGNOFF PASS with 28 passed. The third ECO round and the split ECO run in every `make
-  signoff` at that commit; on W5 each read its extraction, found no miss
-  and carried the database over unchanged. The layout has no hand patch
-  and no metal-only change.
+  split ECO, and a repair of the clock nets over the clock-path slew limit
+  in the first ECO round. Each of the four bench runs failed on the RTL
+  before its change. Its layout is run W6 (record *Run W6*): the flow at
+  commit 4e4aaef from an empty build folder (`make eco4`, then `make
+  signoff SIGNOFF_FLAGS=--record`), SIGNOFF PASS with 28 passed. The first
+  ECO round gave three clock nets a twin driver; the third ECO round and
+  the split ECO read their extraction, found no miss and carried the
+  database over unchanged. The layout has no hand patch and no metal-only
+  change.
 - Release 1.2 is commit d15c73a, the database of run S11 (`make signoff`
   from an empty build folder at commit 03079ae, both ECO rounds, SIGNOFF
   PASS with 28 passed; release run REL12, 29 passed). It gates the clock of
@@ -47,25 +49,25 @@ Releases
 - Release 1.0 is commit a18f709, the database of run S7. It was not signed
   off, because setup missed by 6.7 ps at SS (record of REL1).
 
-The figures below are W5's, from its sign-off run and own checks at commit
-72289d3, and release 1.2's from run S11 at commit 03079ae, unless a row
-names another run. Release 1.1's figures are in its commit.
+The figures below are W6's, from its sign-off run and own checks with the
+flow at commit 4e4aaef, and release 1.2's from run S11 at commit 03079ae,
+unless a row names another run. Release 1.1's figures are in its commit.
 
-| Target | Limit or goal | W5 (72289d3) | Release 1.2 (S11) |
+| Target | Limit or goal | W6 (4e4aaef) | Release 1.2 (S11) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 28 passed; release run REL12 29 passed |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +6.08 ps (port 3 free map word to word) | +13.6 ps (port 5 staging to lane 1) |
-| Hold at FF, TT, SS, 8 ps | slack >= 0; W5: SRAM checks derated 10% (55 ps) | +5.04, +12.52, +24.03 ps | +5.2, +13.1, +16.9 ps (SRAM checks 50 ps) |
-| Slew | Liberty's and the SDC's limits | 0 pins over, worst 286.2 of 320 ps at SS | 0 pins over, worst 309.6 of 320 ps at SS |
-| Clock slew at register pins, TT (sign-off) | at most 60 ps | 44.55 ps | 44.7 ps |
-| Clock-path slew, every tree pin at SS (own check) | at most 60 ps (`set_max_transition -clock_path` in every mode) | 66.15 ps, 2 of 27,559 pins over (a leaf buffer behind port 1's write gate): fails; TT 59.22 ps, FF 57.09 ps | 145.1 ps, 301 pins over: fails |
-| Port skew at SS | at most 50 ps | 21.1 ps | 25.3 ps |
-| Clock tree (own check) | insertion about 300 ps (250 to 350), skew under 50 ps at SS | 384.1 ps, 53.9 ps: fails (TT 305.9, 45.2; FF 264.7, 43.3) | 373.7 ps, 81.6 ps: fails |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 1.0 GHz | +5.62 ps (port 3 free map word to word) | +13.6 ps (port 5 staging to lane 1) |
+| Hold at FF, TT, SS, 8 ps | slack >= 0; W6: SRAM checks derated 10% (55 ps) | +3.90, +11.07, +23.15 ps | +5.2, +13.1, +16.9 ps (SRAM checks 50 ps) |
+| Slew | Liberty's and the SDC's limits | 0 pins over, worst 290.7 of 320 ps at SS | 0 pins over, worst 309.6 of 320 ps at SS |
+| Clock slew at register pins, TT (sign-off) | at most 60 ps | 43.91 ps | 44.7 ps |
+| Clock-path slew, every tree pin at SS (own check) | at most 60 ps (`set_max_transition -clock_path` in every mode) | 59.18 ps, 0 of 27,557 pins over: passes; TT 54.28 ps, FF 54.57 ps | 145.1 ps, 301 pins over: fails |
+| Port skew at SS | at most 50 ps | 23.8 ps | 25.3 ps |
+| Clock tree (own check) | insertion about 300 ps (250 to 350), skew under 50 ps at SS | 381.8 ps, 53.4 ps: fails (TT 304.8, 44.7; FF 264.3, 41.5) | 373.7 ps, 81.6 ps: fails |
 | Port budgets | MAC 400/450 ps, lane 500/550 ps | the same | the same |
 | Power window | fill to first pause | 44.5 to 1149.5 ns | 44.5 to 1078.5 ns (1,034 cycles) |
-| Standard-cell power, sign-off's window at TT | 1.2: at most 53 mW | 50.59 mW | 50.11 mW (-19.6%) |
-| Total power | on the peak fill window | 122.16 mW, SRAMs 71.56 mW | 121.5 mW, SRAMs 71.4 mW |
-| Standard-cell area | 1.2: at most 17,492 um2 | 17,718 um2: over 1.2's bar | 17,375 um2 |
+| Standard-cell power, sign-off's window at TT | 1.2: at most 53 mW | 50.65 mW | 50.11 mW (-19.6%) |
+| Total power | on the peak fill window | 122.21 mW, SRAMs 71.56 mW | 121.5 mW, SRAMs 71.4 mW |
+| Standard-cell area | 1.2: at most 17,492 um2 | 17,777 um2: over 1.2's bar | 17,375 um2 |
 | Static IR drop | 2.4% a rail at peak power | VDD 1.49%, VSS 1.31% | VDD 1.50%, VSS 1.27% |
 | Four ports backlogged, one queue | 2.0 and 0.5 cells a cycle | 2.000, 0.500 | 2.000, 0.500 |
 | Port shares, six ports backlogged | in proportion to the quanta (480 x3, 320 x3: 20% and 13.3%, within 1 point) | bench `port_shares` passes | 18.75% and 12.49%: fails (bench `port_shares` on its RTL) |
@@ -74,8 +76,8 @@ names another run. Release 1.1's figures are in its commit.
 | POOL write inside the admission window | one POOL value an admission | bench `pool_window` passes | a cell charged to headroom: fails (bench `pool_window` on its RTL) |
 | Pause | at most 5 cycles, no refusal | bench `pause` passes | bench `pause` passes (2 cycles, peak 242 of 243 cells, checked exactly) |
 | Cells | about 50,000 (ceiling 150,000 synthesized) | 106,543 at synthesis (22,466 flip-flops) | 105,054 at synthesis, 113,528 placed |
-| SLVT share | at most 25% of instances | 8.43% (9,827 of 116,506) | 8.76% |
-| Utilization | 52% at RTL freeze | 53.8% routed | 53.3% routed |
+| SLVT share | at most 25% of instances | 8.46% (9,899 of 117,064) | 8.76% |
+| Utilization | 52% at RTL freeze | 53.9% routed | 53.3% routed |
 | Outline | about 1.4:1, long side south | 310.6 x 220.3 um core | the same |
 | Scan | 12 chains within 5% | 12 of 1,872 flip-flops (186 spares tied off), each reproduces its pattern | 12 of 1,868 flip-flops, each reproduces its pattern |
 | Routing | signals M1 to M7, DRC and LVS | 0 violations, 0 opens, 0 shorts; DRC and LVS pass | M2 to M7, 0 violations, DRC and LVS pass |
@@ -83,38 +85,39 @@ names another run. Release 1.1's figures are in its commit.
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 99.7%; 27 of 30, 18 of 20 | 100%, 100%; 26 of 30, 16 of 20 |
 
 Power by group on sign-off's window at TT (`make power-table`; tables of
-W5 and S11 in `runs/`), in mW, with the number of cells:
+W6 and S11 in `runs/`), in mW, with the number of cells:
 
-| Group | W5 | Release 1.2 (S11) |
+| Group | W6 | Release 1.2 (S11) |
 |---|---|---|
 | Registers on the free clock | 7.03 (3,730) | 7.00 (3,730) |
 | Registers behind a gate | 8.73 (18,736) | 8.67 (18,688) |
-| Clock tree buffers | 11.69 (2,282) | 11.17 (2,253) |
-| Clock gates | 0.65 (258) | 0.49 (228) |
-| Combinational | 21.68 | 21.95 |
-| Hold buffers | 0.81 (4,276) | 0.82 (4,143) |
+| Clock tree buffers | 11.71 (2,279) | 11.17 (2,253) |
+| Clock gates | 0.66 (260) | 0.49 (228) |
+| Combinational | 21.67 | 21.95 |
+| Hold buffers | 0.85 (4,826) | 0.82 (4,143) |
 | Spare cells | 0.00 (1,209) | none |
-| Standard cells | 50.59 | 50.11 |
+| Standard cells | 50.65 | 50.11 |
 | SRAMs (Liberty and the specification's figures) | 71.56 | 71.40 |
-| Total | 122.16 | 121.51 |
+| Total | 122.21 | 121.51 |
 
 Status
 ------
 
-Closed by W5 (record *Run W5*): the port arbiter's faults at full load, with quanta that ask for more than a port's reads and with lane 1 credited in some cycles (bench runs `port_shares`, `port_caps`, `lane_rates`), the POOL write inside the admission window (`pool_window`), and the SRAMs' setup and hold checks derated by 10% in every mode, all on a layout that ends in SIGNOFF PASS, with hand-off views built from it and checked (`make handoff-check`, `make handoff-faults`).
+Closed by W6 (record *Run W6*): the clock-path slew of 60 ps at every tree pin in every mode at SS (`own-clock-slew` passes, 59.18 ps; in W5 two pins were over, 66.15 and 61.19 ps), on a layout that ends in SIGNOFF PASS. Closed by W5 and kept in W6: the port arbiter's faults at full load, with quanta that ask for more than a port's reads and with lane 1 credited in some cycles (bench runs `port_shares`, `port_caps`, `lane_rates`), the POOL write inside the admission window (`pool_window`), and the SRAMs' setup and hold checks derated by 10% in every mode, all on a layout that ends in SIGNOFF PASS. W6's hand-off views are built from its final database; of their checks, the LEF check passes, and the timing model and SDC checks and `make handoff-faults` had not ended when this record was written (record *Run W6*).
 
 Open (status note unless another is named):
 
-- Release 1.3 is not cut: the release run (`signoff run --release`) has not been made on W5.
-- The own clock checks fail on W5 and stand in `signoff/pending` with
-  their figures: insertion and skew at SS (`own-clock-budget`, 384.1 ps and 53.9 ps) and
-  the clock-path slew of 60 ps at every tree pin (`own-clock-slew`, which
-  OpenSTA's slew report does not judge; 66.15 ps, 2 pins over at SS).
+- Release 1.3 is not cut: the release run (`signoff run --release`) has not been made on W6.
+- The own clock budget check fails on W6 and stands in `signoff/pending`
+  with its figures: insertion 381.8 ps and skew 53.4 ps at SS
+  (`own-clock-budget`).
+- The worst clock-path pin, 59.18 ps at SS, is 0.82 ps under the limit;
+  only the first ECO round repairs clock nets.
 - The release 1.3 plan's base-layer targets are missed: mean insertion
-  384.1 ps (at most 350), clock nets at the default width (the layer
-  target asks for double width and spacing on M6 and M7), and 4,276 hold
+  381.8 ps (at most 350), clock nets at the default width (the layer
+  target asks for double width and spacing on M6 and M7), and 4,826 hold
   buffers (aim 3,350; half of release 1.2's 4,143 is judged out of reach).
-- Standard-cell area, 17,718 um2, is over release 1.2's bar of 17,492 um2.
+- Standard-cell area, 17,777 um2, is over release 1.2's bar of 17,492 um2.
 - The design is about twice the planned size.
 - Sign-off's power may count the SRAMs twice, by about 36 mW.
 - Smaller weaknesses of the bench, models, scan order, stamps and hand-off
