@@ -82,7 +82,7 @@ Open items
   4,826 hold buffers (W5: 4,276), against the plan's aim of 3,350 and the
   target of half of release 1.2's 4,143, about 2,070, which the plan
   judges out of reach of its means (1,786 on the data SRAMs' write data, 853 on scan inputs, 1,763 on other register inputs, 424 on SRAM pins; ``make hold-classes``). The ECO rounds added 658 of them in W6 and 108 in W5; the cause of the difference has not been measured.
-- Repeatability: W5's third and fourth starts, each from an empty build folder on a machine of its own, gave the same final DEF, the same ECO rounds and the same sign-off figures (record *Run W5*). W6 has had one start; its stages before the ECO gave W5's figures.
+- Repeatability: W5's third and fourth starts, each from an empty build folder on a machine of its own, gave the same final DEF, the same ECO rounds and the same sign-off figures (record *Run W5*). W6's second start, from an empty build folder in a fresh clone on a new machine, reached the GDS with the first start's figures at every stage and the same final DEF (SHA-256 6f62eeaf50e7d38c), and was ended with the session before its sign-off run; W6's sign-off figures have been made once (record *Run W6*, section *Second start*).
 - Release 1.3 is not cut: the release run (``signoff run --release``) has
   not been made on W6.
 

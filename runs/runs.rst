@@ -252,7 +252,10 @@ Records:
   round's clock-path slew repair on the extraction (flow at commit
   4e4aaef), from an empty build folder to the GDS and its whole sign-off
   run: SIGNOFF PASS with 28 passed, and the project's clock-path slew check
-  passes (59.18 ps at SS, 0 pins over 60 ps).
+  passes (59.18 ps at SS, 0 pins over 60 ps); its second start, from an
+  empty build folder in a fresh clone, reached the GDS with the same
+  figures at every stage and the same final DEF, and was ended with the
+  session before its sign-off run.
 - ``signoff_w3.rst``: W3, the third whole run of release 1.3, flow to GDS
   with a third ECO round and the split ECO, and its whole sign-off run:
   every check passed, and the verdict failed only on a pending row with

@@ -188,16 +188,64 @@ this record was written, and their result on W6 is not known here.
 .. image:: ir_peak_w6.png
 
 
+Second start
+------------
+
+The second start ran ``make signoff SIGNOFF_FLAGS=--record`` as one
+command in a fresh clone of commit 2d62e25 (the flow of 4e4aaef; the
+commits after it change documents only) with an empty build folder, on a
+new machine of the same kind (Debian 13, OpenROAD 26Q2, 15 cores, 47 GB),
+from 14:30 UTC, at the same thread counts. For its first 44 minutes the
+landing check ran beside it on the same machine. Nothing was edited,
+stopped or touched while it ran. It reached the GDS at 20:10 UTC and was
+ended with the session at the start of its sign-off run, so it has no
+sign-off figures. Its final DEF has the first start's SHA-256
+(``6f62eeaf50e7d38c``), and every figure it printed came out the same as
+the first start's:
+
+=================================== ====================================== ==========
+Stage                               Second start (same as the first)       Time (s)
+=================================== ====================================== ==========
+Tree stage                          setup -0.46 ps, hold +3.41 ps, 3,110   2,361, 207
+                                    hold buffers
+Global route                        setup -13.43 ps, hold -2.57 ps after   2,218
+                                    repair, 1,028 hold buffers; port 1's
+                                    write gate 65.9 ps and
+                                    ``clkbuf_port`` 64.0 ps over the
+                                    bound at the largest size
+Detailed route, extraction          0 router violations                    3,818, 95
+First round: extraction, repair     setup -15.71 ps, hold -10.92 ps; the   880
+                                    same three clock nets over 58 ps
+                                    (66.11, 61.16, 59.59 ps), 3 twins;
+                                    525 hold buffers
+First round: route, join            0 router violations at the second      4,663, 385
+                                    attempt (the same pin without an
+                                    access point)
+Second round: extraction, repair    setup -7.33 ps, hold -9.28 ps; 122     92, 505
+                                    hold buffers
+Second round: route, join           0 router violations at the first       1,587, 252
+                                    attempt
+Third round                         setup +5.62 ps, hold +3.90 ps: no      92, 302,
+                                    miss, carried over                     1, 197
+Split ECO                           0 endpoints miss setup: carried over   78, 284,
+                                                                           1, 180
+Final (fill), GDS                   final DEF SHA-256 6f62eeaf50e7d38c     360, 37
+=================================== ====================================== ==========
+
+The stages took longer than in the first start (the first round's route
+4,663 s against 2,024 s); the landing check's load explains only the
+first 44 minutes, and the rest of the difference has not been looked
+into.
+
 Not run or not checked
 ----------------------
 
 - The release run (``signoff run --release``) on W6.
 - The hand-off timing model and SDC checks and ``handoff-faults`` on W6
   (running, not finished, when this record was written).
-- A second start of W6 from an empty build folder: make did not run the
-  whole flow in one session (see *ECO rounds*), so W6's repeatability
-  rests on its stages before the ECO matching W5's and on the first
-  round's repair printing the same lines twice.
+- Sign-off of the second start: it reached the same final DEF as the
+  first start (section *Second start*) and was ended with the session
+  before its sign-off run; W6's sign-off figures have been made once.
 - The growth of the hold buffers in the ECO rounds (658 against W5's 108)
   and of the cell area (17,777 against W5's 17,718 um2) has not been
   broken down by cause.
